@@ -106,30 +106,30 @@ ignored.
 
 .. table:: Table 3. Configuration registers
 
-   =========  ==============  =======  =========================================
-   address    name            default  meaning (in cycles unless stated)
-   =========  ==============  =======  =========================================
-   ``0x00``   ``t_rcd``       12       ACT to RD or WR, same bank
-   ``0x01``   ``t_rp``        12       PRE to ACT or REFpb, same bank
-   ``0x02``   ``t_ras``       27       ACT to PRE, same bank
-   ``0x03``   ``t_rrd_s``     2        ACT to ACT, other bank group
-   ``0x04``   ``t_rrd_l``     3        ACT to ACT, same bank group
-   ``0x05``   ``t_faw``       12       window holding at most four ACT
-   ``0x06``   ``t_ccd_s``     1        column to column, other bank group
-   ``0x07``   ``t_ccd_l``     2        column to column, same bank group
-   ``0x08``   ``t_wtr_s``     8        WR to RD, other bank group
-   ``0x09``   ``t_wtr_l``     10       WR to RD, same bank group
-   ``0x0A``   ``t_rtw``       6        RD to WR, any bank
-   ``0x0B``   ``t_wrpre``     20       WR to PRE, same bank
-   ``0x0C``   ``t_rtp``       4        RD to PRE, same bank
-   ``0x0D``   ``t_rfcpb``     128      REFpb to any command, same bank
-   ``0x0E``   ``t_rrefd``     6        REFpb to REFpb or ACT, other bank
-   ``0x0F``   ``t_refi``      3120     refresh interval of one bank
-   ``0x10``   ``ref_wake``    2        refresh debt that wakes a region
-   ``0x11``   ``ref_urgent``  6        refresh debt that closes a bank to traffic
-   ``0x12``   ``wake_hold``   16       cycles a region stays awake after work
-   ``0x20``+c ``cap_c``       128      credit cap of channel c (0 to 7), 8 to 128
-   =========  ==============  =======  =========================================
+   ============  ==============  =======  =========================================
+   address       name            default  meaning (in cycles unless stated)
+   ============  ==============  =======  =========================================
+   ``0x00``      ``t_rcd``       12       ACT to RD or WR, same bank
+   ``0x01``      ``t_rp``        12       PRE to ACT or REFpb, same bank
+   ``0x02``      ``t_ras``       27       ACT to PRE, same bank
+   ``0x03``      ``t_rrd_s``     2        ACT to ACT, other bank group
+   ``0x04``      ``t_rrd_l``     3        ACT to ACT, same bank group
+   ``0x05``      ``t_faw``       12       window holding at most four ACT
+   ``0x06``      ``t_ccd_s``     1        column to column, other bank group
+   ``0x07``      ``t_ccd_l``     2        column to column, same bank group
+   ``0x08``      ``t_wtr_s``     8        WR to RD, other bank group
+   ``0x09``      ``t_wtr_l``     10       WR to RD, same bank group
+   ``0x0A``      ``t_rtw``       6        RD to WR, any bank
+   ``0x0B``      ``t_wrpre``     20       WR to PRE, same bank
+   ``0x0C``      ``t_rtp``       4        RD to PRE, same bank
+   ``0x0D``      ``t_rfcpb``     128      REFpb to any command, same bank
+   ``0x0E``      ``t_rrefd``     6        REFpb to REFpb or ACT, other bank
+   ``0x0F``      ``t_refi``      3120     refresh interval of one bank
+   ``0x10``      ``ref_wake``    2        refresh debt that wakes a region
+   ``0x11``      ``ref_urgent``  6        refresh debt that closes a bank to traffic
+   ``0x12``      ``wake_hold``   16       cycles a region stays awake after work
+   ``0x20`` + c  ``cap_c``       128      credit cap of channel c (0 to 7), 8 to 128
+   ============  ==============  =======  =========================================
 
 Timing values are 12 bits and count ``mc_clk`` cycles. A value of 0 is taken
 as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A register

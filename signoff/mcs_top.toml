@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# mcs_top.toml
+# Sign-off configuration of the Leticia-MCS top level
+# ----------------------------------------------------------------------
+
+include = "signoff/mcs_top.limits.toml"
+design  = "designs/mcs_top.json"
+patience = 4
+
+[files]
+synth = "build/mcs_top/1_synth.v"
+def   = "build/mcs_top/6_final.def"
+gds   = "build/mcs_top/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcs_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "chan_sched"
+lef  = "build/chan_sched/abstract/chan_sched.lef"
+gds  = "build/chan_sched/6_final.gds"
+lib  = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after placement"
