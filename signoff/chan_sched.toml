@@ -32,3 +32,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["win_valid*", "win_replay*", "win_op*", "win_bank*", "win_row*", "win_col*", "win_tag*", "win_hold*", "cfg_*", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["cmd_*", "win_release*", "win_ready*", "wake_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
