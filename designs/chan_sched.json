@@ -1,0 +1,99 @@
+{
+ "top": "chan_sched",
+ "files": [
+  "rtl/mcs_pkg.sv",
+  "rtl/chan_bank_state.sv",
+  "rtl/chan_cmd_out.sv",
+  "rtl/chan_params.sv",
+  "rtl/chan_pick.sv",
+  "rtl/chan_refresh.sv",
+  "rtl/chan_sched.sv",
+  "rtl/chan_timer.sv",
+  "rtl/chan_window.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "gclk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "mc_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "mcs_tb",
+  "files": [
+   "rtl/cap_crossing.sv",
+   "rtl/clock_gate.sv",
+   "rtl/config_unit.sv",
+   "rtl/credit_arbiter.sv",
+   "rtl/gate_ctrl.sv",
+   "rtl/ingress.sv",
+   "rtl/ingress_read.sv",
+   "rtl/ingress_write.sv",
+   "rtl/mcs_slice.sv",
+   "rtl/mcs_top.sv",
+   "rtl/reset_ctrl.sv",
+   "rtl/reset_sync.sv",
+   "rtl/retry_list.sv",
+   "rtl/retry_sram.sv",
+   "rtl/ring_sram.sv",
+   "rtl/sync_bit.sv",
+   "rtl/sync_bus.sv",
+   "tb/mcs_tb_pkg.sv",
+   "tb/mcs_tb.sv",
+   "tb/mcs_tb_datapath.sv",
+   "tb/mcs_tb_dram_check.sv",
+   "tb/mcs_tb_mesh.sv",
+   "tb/mcs_tb_scoreboard.sv",
+   "tb/models/ICGx2_ASAP7_75t_R.v",
+   "tb/models/fakeram7_128x64.v",
+   "tb/models/fakeregfile_64x64.v"
+  ],
+  "inc": [],
+  "data": [
+   "model/random_traffic.hex",
+   "model/random_expect.hex"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_chan_0",
+  "plusargs": [
+   "+test=workload",
+   "+test=idle",
+   "+test=noc_reset",
+   "+test=mc_reset",
+   "+test=parity",
+   "+test=config",
+   "+test=order",
+   "+test=latency",
+   "+test=random +seed=1"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/mcs_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/chan_sched.cfg",
+  "sdc": [
+   "constraints/chan_sched.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_col_cmd_rate",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
