@@ -1,0 +1,121 @@
+// ----------------------------------------------------------------------
+// chan_params.sv
+// Local copy of the broadcast timing parameters
+// ----------------------------------------------------------------------
+
+module chan_params
+  import mcs_pkg::*;
+#(
+  parameter int NUM_PARAMS = int'(REG_REF_URGENT) + 1
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      cfg_valid,
+  input  logic [4:0]                cfg_addr,
+  input  logic [CFG_DATA_WIDTH-1:0] cfg_data,
+  output logic [CFG_DATA_WIDTH-1:0] value  [NUM_PARAMS],
+  output logic [CFG_DATA_WIDTH-1:0] reload [NUM_PARAMS],
+  output logic                      update [NUM_PARAMS],
+
+  output logic [CFG_DATA_WIDTH-1:0] wr_rd_l,
+  output logic [CFG_DATA_WIDTH-1:0] wr_rd_s,
+  output logic [CFG_DATA_WIDTH-1:0] rd_wr_l,
+  output logic [CFG_DATA_WIDTH-1:0] rd_wr_s,
+  output logic [CFG_DATA_WIDTH-1:0] rtp_late,
+  output logic [CFG_DATA_WIDTH-1:0] wrpre_late,
+  output logic [CFG_DATA_WIDTH-1:0] row_ceiling,
+  output logic [CFG_DATA_WIDTH-1:0] pre_ceiling,
+  output logic [CFG_DATA_WIDTH-1:0] read_ceiling,
+  output logic [CFG_DATA_WIDTH-1:0] write_ceiling,
+  output logic [CFG_DATA_WIDTH-1:0] act_ceiling
+);
+
+  // ---------------------------------------------------------------------
+  // Defaults by register address
+  // ---------------------------------------------------------------------
+  localparam logic [CFG_DATA_WIDTH-1:0] DEFAULTS [NUM_PARAMS] = '{
+    DEF_T_RCD,    DEF_T_RP,     DEF_T_RAS,    DEF_T_RRD_S,
+    DEF_T_RRD_L,  DEF_T_FAW,    DEF_T_CCD_S,  DEF_T_CCD_L,
+    DEF_T_WTR_S,  DEF_T_WTR_L,  DEF_T_RTW,    DEF_T_WRPRE,
+    DEF_T_RTP,    DEF_T_RFCPB,  DEF_T_RREFD,  DEF_T_REFI,
+    DEF_REF_WAKE, DEF_REF_URGENT
+  };
+
+  // ---------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------
+  logic                      write   [NUM_PARAMS];
+  logic                      written_late [NUM_PARAMS];
+  logic [CFG_DATA_WIDTH-1:0] written;
+  logic [CFG_DATA_WIDTH-1:0] written_reload;
+
+  // A written 0 is kept as 1, so every wait lasts at least one cycle
+  assign written        = (cfg_data == '0) ? CFG_DATA_WIDTH'(1) : cfg_data;
+  assign written_reload = written - 1'b1;
+
+  always_comb begin
+    for (int k = 0; k < NUM_PARAMS; k++)
+      write[k] = cfg_valid && (cfg_addr == 5'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_PARAMS; k++) begin
+      if (!rst_n) begin
+        value[k]        <= DEFAULTS[k];
+        reload[k]       <= DEFAULTS[k] - 1'b1;
+        written_late[k] <= 1'b0;
+        update[k]       <= 1'b0;
+      end else begin
+        written_late[k] <= write[k];
+        update[k]       <= written_late[k];
+        if (write[k]) begin
+          value[k]        <= written;
+          reload[k]       <= written_reload;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Combined loads and ceilings
+  // ---------------------------------------------------------------------
+  // Registered once more to keep the comparators off the timer paths. The
+  // update pulse is delayed to match, so a write takes effect two cycles
+  // after cfg_valid. A ceiling only has to be no shorter than any of its
+  // loads, so it is their bitwise OR.
+  function automatic logic [CFG_DATA_WIDTH-1:0] longest(logic [CFG_DATA_WIDTH-1:0] a,
+                                                        logic [CFG_DATA_WIDTH-1:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Load for a wait that starts one cycle after its command
+  function automatic logic [CFG_DATA_WIDTH-1:0] shorter(logic [CFG_DATA_WIDTH-1:0] a);
+    return (a == '0) ? '0 : a - 1'b1;
+  endfunction
+
+  logic [CFG_DATA_WIDTH-1:0] wr_rd_l_next;
+  logic [CFG_DATA_WIDTH-1:0] wr_rd_s_next;
+  logic [CFG_DATA_WIDTH-1:0] rd_wr_l_next;
+  logic [CFG_DATA_WIDTH-1:0] rd_wr_s_next;
+
+  assign wr_rd_l_next = longest(reload[int'(REG_T_CCD_L)], reload[int'(REG_T_WTR_L)]);
+  assign wr_rd_s_next = longest(reload[int'(REG_T_CCD_S)], reload[int'(REG_T_WTR_S)]);
+  assign rd_wr_l_next = longest(reload[int'(REG_T_CCD_L)], reload[int'(REG_T_RTW)]);
+  assign rd_wr_s_next = longest(reload[int'(REG_T_CCD_S)], reload[int'(REG_T_RTW)]);
+
+  always_ff @(posedge clk) begin
+    wr_rd_l       <= wr_rd_l_next;
+    wr_rd_s       <= wr_rd_s_next;
+    rd_wr_l       <= rd_wr_l_next;
+    rd_wr_s       <= rd_wr_s_next;
+    rtp_late      <= shorter(reload[int'(REG_T_RTP)]);
+    wrpre_late    <= shorter(reload[int'(REG_T_WRPRE)]);
+    row_ceiling   <= reload[int'(REG_T_RCD)] | reload[int'(REG_T_RP)];
+    pre_ceiling   <= reload[int'(REG_T_RAS)] | reload[int'(REG_T_RTP)] | reload[int'(REG_T_WRPRE)];
+    read_ceiling  <= reload[int'(REG_T_CCD_L)] | reload[int'(REG_T_CCD_S)]
+                   | reload[int'(REG_T_WTR_L)] | reload[int'(REG_T_WTR_S)];
+    write_ceiling <= reload[int'(REG_T_CCD_L)] | reload[int'(REG_T_CCD_S)] | reload[int'(REG_T_RTW)];
+    act_ceiling   <= reload[int'(REG_T_RRD_L)] | reload[int'(REG_T_RRD_S)];
+  end
+
+endmodule

@@ -1,0 +1,181 @@
+// ----------------------------------------------------------------------
+// chan_refresh.sv
+// Refresh debt, busy time and reset sequence
+// ----------------------------------------------------------------------
+
+module chan_refresh
+  import mcs_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic [CFG_DATA_WIDTH-5:0] refresh_step,
+  input  logic [CFG_DATA_WIDTH-1:0] busy_reload,
+  input  logic [CFG_DATA_WIDTH-1:0] wake_level,
+  input  logic [CFG_DATA_WIDTH-1:0] urgent_level,
+
+  input  logic                      ref_toggle,
+  input  logic [BANK_WIDTH-1:0]     ref_index,
+
+  output logic [NUM_BANKS-1:0]      refresh_due,
+  output logic [NUM_BANKS-1:0]      urgent,
+  output logic [NUM_BANKS-1:0]      urgent_next,
+  output logic [NUM_BANKS-1:0]      refresh_busy,
+  output logic                      wake_reached,
+  output logic                      debt_clear,
+  output logic                      quiet_done,
+  output logic                      sequence_done
+);
+
+  localparam int DEBT_WIDTH  = $clog2(REFRESH_DEBT_MAX + 1);
+  localparam int QUIET_WIDTH = $clog2(QUIET_CYCLES);
+
+  // ---------------------------------------------------------------------
+  // Quiet period after reset
+  // ---------------------------------------------------------------------
+  logic [QUIET_WIDTH-1:0] quiet_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+      quiet_done  <= 1'b0;
+    end else if (!quiet_done) begin
+      quiet_count <= quiet_count + 1'b1;
+      quiet_done  <= (quiet_count == QUIET_WIDTH'(QUIET_CYCLES - 1));
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Refresh events from the gated side
+  // ---------------------------------------------------------------------
+  logic                 toggle_seen;
+  logic [NUM_BANKS-1:0] refreshed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      toggle_seen <= 1'b0;
+    else
+      toggle_seen <= ref_toggle;
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++)
+      refreshed[b] = (ref_toggle != toggle_seen) && (ref_index == BANK_WIDTH'(b));
+  end
+
+  // ---------------------------------------------------------------------
+  // Staggered interval
+  // ---------------------------------------------------------------------
+  logic [CFG_DATA_WIDTH-5:0] step;
+  logic [CFG_DATA_WIDTH-5:0] step_count;
+  logic                      step_due;
+  logic [BANK_WIDTH-1:0]     step_bank;
+
+  // One bank falls due every t_refi / 16 cycles, at least every cycle
+  assign step     = (refresh_step == '0) ? '0 : refresh_step - 1'b1;
+  assign step_due = (step_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_count <= '0;
+      step_bank  <= '0;
+    end else if (step_due) begin
+      step_count <= step;
+      step_bank  <= step_bank + 1'b1;
+    end else begin
+      step_count <= step_count - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Debt per bank
+  // ---------------------------------------------------------------------
+  logic [DEBT_WIDTH-1:0] debt      [NUM_BANKS];
+  logic [DEBT_WIDTH-1:0] debt_next [NUM_BANKS];
+  logic [NUM_BANKS-1:0]  initial_pending;
+  logic [NUM_BANKS-1:0]  initial_next;
+  logic [NUM_BANKS-1:0]  wake_next;
+  logic [NUM_BANKS-1:0]  clear_next;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      debt_next[b] = debt[b];
+      if (step_due && step_bank == BANK_WIDTH'(b) && debt[b] != DEBT_WIDTH'(REFRESH_DEBT_MAX))
+        debt_next[b] = debt_next[b] + 1'b1;
+      if (refreshed[b] && debt[b] != '0)
+        debt_next[b] = debt_next[b] - 1'b1;
+
+      initial_next[b] = initial_pending[b] & ~refreshed[b];
+      wake_next[b]    = (wake_level[CFG_DATA_WIDTH-1:DEBT_WIDTH] == '0)
+                      && (debt_next[b] >= wake_level[DEBT_WIDTH-1:0]);
+      urgent_next[b]  = (urgent_level[CFG_DATA_WIDTH-1:DEBT_WIDTH] == '0)
+                      && (debt_next[b] >= urgent_level[DEBT_WIDTH-1:0]);
+      clear_next[b]   = (debt_next[b] == '0);
+    end
+  end
+
+  // Every bank owes one refresh to the reset sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        debt[b] <= '0;
+      initial_pending <= '1;
+      refresh_due     <= '1;
+      urgent          <= '0;
+      wake_reached    <= 1'b0;
+      debt_clear      <= 1'b1;
+      sequence_done   <= 1'b0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        debt[b] <= debt_next[b];
+      initial_pending <= initial_next;
+      refresh_due     <= initial_next | ~clear_next;
+      urgent          <= urgent_next;
+      wake_reached    <= |wake_next;
+      debt_clear      <= &clear_next;
+      sequence_done   <= quiet_done & ~|initial_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Busy time after REFpb
+  // ---------------------------------------------------------------------
+  // The event arrives one cycle after the pick, so the count starts at
+  // t_rfcpb - 2. The pseudo-channel's next row cycle is two cycles after
+  // the REFpb and already sees the count.
+  logic [CFG_DATA_WIDTH-1:0] busy_start;
+  logic [CFG_DATA_WIDTH-1:0] busy_loads [1];
+  logic [CFG_DATA_WIDTH-1:0] busy_start_seen;
+  logic                      busy_update;
+  logic [NUM_BANKS-1:0]      busy_done;
+
+  assign busy_start  = (busy_reload == '0) ? '0 : busy_reload - 1'b1;
+  assign busy_loads  = '{busy_start};
+  assign busy_update = (busy_start != busy_start_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy_start_seen <= DEF_T_RFCPB - CFG_DATA_WIDTH'(2);
+    else
+      busy_start_seen <= busy_start;
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_busy
+    chan_timer #(
+      .WIDTH   (CFG_DATA_WIDTH),
+      .SOURCES (1)
+    ) u_rfcpb (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .start   (refreshed[b]),
+      .reload  (busy_loads),
+      .update  (busy_update),
+      .ceiling (busy_start),
+      .done    (busy_done[b]),
+      .ending  ()
+    );
+  end
+
+  assign refresh_busy = ~busy_done;
+
+endmodule

@@ -1,0 +1,64 @@
+// ----------------------------------------------------------------------
+// gate_ctrl.sv
+// Wake logic and clock gate of one region
+// ----------------------------------------------------------------------
+
+module gate_ctrl (
+  input  logic        mc_clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Wake sources
+  input  logic [1:0]  ring_nonempty,
+  input  logic [1:0]  retry_busy,
+  input  logic        output_busy,
+  input  logic        wake_busy,
+  input  logic        wake_refresh,
+  input  logic        cfg_wake,
+  input  logic [11:0] wake_hold,
+
+  output logic        gate_open,
+  output logic        gclk
+);
+
+  logic        awake;
+  logic [11:0] hold_count;
+  logic [11:0] hold_length;
+  logic        enable;
+
+  assign awake       = |ring_nonempty || |retry_busy || output_busy || wake_busy || wake_refresh || cfg_wake;
+  assign hold_length = (wake_hold == '0) ? 12'd1 : wake_hold;
+
+  // ---------------------------------------------------------------------
+  // Enable register
+  // ---------------------------------------------------------------------
+  // Clocked from the balanced tree like every other register, and wired
+  // straight to the gate, so the early gate has the whole cycle for it.
+  always_ff @(posedge mc_clk) begin
+    if (!rst_n) begin
+      enable     <= 1'b1;
+      hold_count <= hold_length;
+    end else if (awake) begin
+      enable     <= 1'b1;
+      hold_count <= hold_length;
+    end else if (hold_count != '0) begin
+      enable     <= 1'b1;
+      hold_count <= hold_count - 12'd1;
+    end else begin
+      enable     <= 1'b0;
+    end
+  end
+
+  assign gate_open = enable;
+
+  // ---------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------
+  clock_gate u_gate (
+    .clk         (mc_clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+endmodule
