@@ -49,15 +49,15 @@
    "rtl/ring_sram.sv",
    "rtl/sync_bit.sv",
    "rtl/sync_bus.sv",
-   "tb/mcs_tb_pkg.sv",
-   "tb/mcs_tb.sv",
-   "tb/mcs_tb_datapath.sv",
-   "tb/mcs_tb_dram_check.sv",
-   "tb/mcs_tb_mesh.sv",
-   "tb/mcs_tb_scoreboard.sv",
    "tb/models/ICGx2_ASAP7_75t_R.v",
    "tb/models/fakeram7_128x64.v",
-   "tb/models/fakeregfile_64x64.v"
+   "tb/models/fakeregfile_64x64.v",
+   "tb/mcs_tb_pkg.sv",
+   "tb/mcs_tb_mesh.sv",
+   "tb/mcs_tb_datapath.sv",
+   "tb/mcs_tb_scoreboard.sv",
+   "tb/mcs_tb_dram_check.sv",
+   "tb/mcs_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -75,8 +75,10 @@
    "+test=config",
    "+test=order",
    "+test=latency",
-   "+test=random +seed=1"
-  ]
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/mcs_model.py",
