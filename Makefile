@@ -18,24 +18,143 @@ PACKAGE       = rtl/mcs_pkg.sv
 RTL_FILES     = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 PARTITION_LIB = $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
 
+PYTHON        ?= python3
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 2
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the version of a stage's tool, printed by the command
+# $(2), and the sums of the stage's inputs $(1). It is rewritten only when
+# these change, so the stage is redone on a change of content and never
+# on a date alone.
+define stamp
+@mkdir -p $(@D)
+@{ $(2) && sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: .stamp-always
+.stamp-always:
 
 include tools/*.mk
 
 # ----------------------------------------------------------------------
-# Targets
+# Synthesis and equivalence
 # ----------------------------------------------------------------------
 
-.PHONY: all synth-chan_sched synth-mcs_top equiv-chan_sched clean
+.PHONY: all synth-chan_sched synth-mcs_top equiv-chan_sched
 
 all: synth-chan_sched equiv-chan_sched synth-mcs_top
 
 synth-chan_sched: $(BUILD_DIR)/chan_sched/1_synth.v
-
-synth-mcs_top: $(BUILD_DIR)/mcs_top/1_synth.v
+synth-mcs_top:    $(BUILD_DIR)/mcs_top/1_synth.v
 
 equiv-chan_sched: $(BUILD_DIR)/chan_sched/1_synth.equivalent
 
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+.PHONY: floorplan-chan_sched floorplan-mcs_top place-chan_sched place-mcs_top \
+        abstract-chan_sched picture-chan_sched picture-mcs_top layout
+
+floorplan-chan_sched: $(BUILD_DIR)/chan_sched/2_floorplan.odb
+floorplan-mcs_top:    $(BUILD_DIR)/mcs_top/2_floorplan.odb
+
+place-chan_sched: $(BUILD_DIR)/chan_sched/3_place.odb
+place-mcs_top:    $(BUILD_DIR)/mcs_top/3_place.odb
+
+abstract-chan_sched: $(PARTITION_VIEWS) $(addprefix $(BUILD_DIR)/chan_sched/abstract/chan_sched,_tt.lib _ff.lib)
+
+picture-chan_sched: $(BUILD_DIR)/chan_sched/pictures/3_place.png
+picture-mcs_top:    $(BUILD_DIR)/mcs_top/pictures/3_place.png
+
+# The top is synthesized against the partition's slow view once that
+# exists, so the partition's layout runs to its end in a make of its own
+layout:
+	$(MAKE) place-chan_sched abstract-chan_sched
+	$(MAKE) place-mcs_top
+
+# ----------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan-chan_sched check-floorplan-mcs_top test-check-floorplan
+
+check-floorplan-chan_sched: $(BUILD_DIR)/chan_sched/3_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --level chan_sched --def $(BUILD_DIR)/chan_sched/3_place.def \
+	    --build-dir $(BUILD_DIR)
+
+check-floorplan-mcs_top: $(BUILD_DIR)/mcs_top/3_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --level mcs_top --def $(BUILD_DIR)/mcs_top/3_place.def \
+	    --build-dir $(BUILD_DIR)
+
+# The partition as the CI flow placed it
+check-floorplan-ci: $(BUILD_DIR)/chan_sched/3_global.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --level chan_sched --def $(BUILD_DIR)/chan_sched/3_global.def \
+	    --build-dir $(BUILD_DIR)
+
+# The check must reject a partition whose pins, chain, supply and
+# utilization are off the plan
+test-check-floorplan: scripts/check_floorplan.py tests/cases/floorplan_bad.def
+	@mkdir -p $(BUILD_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --level chan_sched --def tests/cases/floorplan_bad.def \
+	    > $(BUILD_DIR)/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan.py passed tests/cases/floorplan_bad.def"; exit 1; fi
+	@for check in utilization pins scan layers; do \
+	  grep -q "^FAIL $$check:" $(BUILD_DIR)/floorplan_bad.log \
+	    || { echo "check_floorplan.py missed the bad $$check"; cat $(BUILD_DIR)/floorplan_bad.log; exit 1; }; \
+	done
+	@echo "check_floorplan.py rejects tests/cases/floorplan_bad.def"
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci ci-flow ci-equiv check-floorplan-ci test-flow-checks early
+
+# Every CI step, with a count of passes and failures
+ci:
+	BUILD_DIR=$(BUILD_DIR) scripts/ci_steps.sh
+
+# The partition from RTL to global placement, with its checks
+ci-flow: $(BUILD_DIR)/chan_sched/3_global_checks.rpt
+
+ci-equiv: $(BUILD_DIR)/chan_sched/3_global.equivalent
+
+test-flow-checks: $(BUILD_DIR)/flow_checks/rejected.rpt
+
+# Constraints and taps of the partition as the CI flow placed it, and of
+# the top as synthesized. Each run spends minutes timing its two modes on
+# one core apiece, so the two runs go side by side on four cores. Either
+# one's failure fails the target.
+EARLY_DIR = $(BUILD_DIR)/signoff
+
+early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
+	@mkdir -p $(EARLY_DIR)
+	@$(SIGNOFF) run signoff/chan_sched.toml --early $(BUILD_DIR)/chan_sched/3_global.def \
+	    -j $(SIGNOFF_CORES) --out $(EARLY_DIR)/chan_sched.early > $(EARLY_DIR)/chan_sched.early.log 2>&1 & \
+	partition=$$!; \
+	$(SIGNOFF) run signoff/mcs_top.toml --early $(BUILD_DIR)/mcs_top/1_synth.v \
+	    -j $(SIGNOFF_CORES) --out $(EARLY_DIR)/mcs_top.early > $(EARLY_DIR)/mcs_top.early.log 2>&1; \
+	top=$$?; \
+	wait $$partition; \
+	partition=$$?; \
+	cat $(EARLY_DIR)/chan_sched.early.log $(EARLY_DIR)/mcs_top.early.log; \
+	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------
+
+.PHONY: clean
+
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS) flow_checks floorplan_bad.log) \
+	    $(addprefix $(EARLY_DIR)/,chan_sched.early chan_sched.early.log mcs_top.early mcs_top.early.log)

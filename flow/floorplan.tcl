@@ -27,6 +27,9 @@ source flow/pdn_$level.tcl
 
 source flow/scan_swap.tcl
 
+# The scan twins are new instances, made after the grid joined the supply pins
+global_connect
+
 # ----------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------

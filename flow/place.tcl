@@ -39,6 +39,9 @@ improve_placement
 check_placement
 estimate_parasitics -placement
 
+# The chain's buffer and the repair buffers are new instances
+global_connect
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------

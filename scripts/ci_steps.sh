@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci_steps.sh
+# Runs each CI step and counts the results
+# ----------------------------------------------------------------------
+set -uo pipefail
+
+build_dir="${BUILD_DIR:-build}"
+log_dir="$build_dir/ci"
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' "$log_dir/$name.log" | sed 's/^/    /' || true
+}
+
+# Reference model
+step model-tests python3 -m pytest -q tests
+
+# Testbench and mutants of each level
+step function-chan_sched signoff run signoff/chan_sched.toml --only lock,design,bench,mutants \
+  --out "$build_dir/signoff/chan_sched.function"
+step function-mcs_top signoff run signoff/mcs_top.toml --only lock,design,bench,mutants \
+  --out "$build_dir/signoff/mcs_top.function"
+
+# Partition flow through global placement
+step flow make ci-flow
+step equivalence make ci-equiv
+step floorplan make check-floorplan-ci
+step floorplan-rejects make test-check-floorplan
+step flow-checks-reject make test-flow-checks
+
+# Constraints of every level
+step early make early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
