@@ -4,31 +4,26 @@
 # ----------------------------------------------------------------------
 
 GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
 
 # ----------------------------------------------------------------------
-# Content stamps
+# Stamps
 # ----------------------------------------------------------------------
-
-# A stamp holds the tool version and the sums of a stage's inputs, and is
-# rewritten only when these change, so the stage is redone on a change of
-# content and never on a date alone.
-define stamp
-@mkdir -p $(@D)
-@{ $(GATESYN) --version; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
 synth_inputs = tools/synth.tcl constraints/$(1).func.sdc $(RTL_FILES) \
                $(if $(filter mcs_top,$(1)),$(wildcard $(PARTITION_LIB)))
 
 $(BUILD_DIR)/%/1_synth.stamp: .stamp-always
-	$(call stamp,$(call synth_inputs,$*))
+	$(call stamp,$(call synth_inputs,$*),$(GATESYN) --version)
+
+# A view of the partition, once there is one, is brought up to date first
+$(BUILD_DIR)/mcs_top/1_synth.stamp: $(wildcard $(PARTITION_LIB))
+
+# The reference is written by synthesis, the proof made by the checker
+equiv_version = $(GATESYN) --version && $(EQCHECK) --version
 
 $(BUILD_DIR)/chan_sched/1_synth.equivalent.stamp: $(BUILD_DIR)/chan_sched/1_synth.v .stamp-always
-	$(call stamp,$(BUILD_DIR)/chan_sched/1_synth.v $(wildcard tools/eqcheck/*) $(RTL_FILES))
-
-.PHONY: .stamp-always
-.stamp-always:
+	$(call stamp,$(BUILD_DIR)/chan_sched/1_synth.v $(wildcard tools/eqcheck/*) $(RTL_FILES),$(equiv_version))
 
 .PRECIOUS: $(BUILD_DIR)/%/1_synth.stamp
 
@@ -51,8 +46,13 @@ CELL_LIBS     = $(sort $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE A
                   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
                 $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
+# Proves netlist $(1) of the partition equal to the RTL, with the hints of
+# its synthesis, in work folder $(2), with its log in $(3)
+define prove
+tools/eqcheck/prove.sh chan_sched $(1) $(BUILD_DIR)/chan_sched/1_synth.hints $(2) $(CELL_LIBS) -- $(RTL_FILES) \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
 $(BUILD_DIR)/chan_sched/1_synth.equivalent: $(BUILD_DIR)/chan_sched/1_synth.equivalent.stamp
-	tools/eqcheck/prove.sh chan_sched $(BUILD_DIR)/chan_sched/1_synth.v $(BUILD_DIR)/chan_sched/1_synth.hints \
-	    $(BUILD_DIR)/chan_sched/eqcheck $(CELL_LIBS) -- $(RTL_FILES) > $(BUILD_DIR)/chan_sched/eqcheck.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/chan_sched/eqcheck.log; exit 1; }
+	$(call prove,$(BUILD_DIR)/chan_sched/1_synth.v,$(BUILD_DIR)/chan_sched/eqcheck,$(BUILD_DIR)/chan_sched/eqcheck.log)
 	grep 'Verdict' $(BUILD_DIR)/chan_sched/eqcheck.log | tee $@
