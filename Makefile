@@ -150,6 +150,16 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
 # ----------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------
+
+# Model checking of the message and pick protocols, outside CI
+.PHONY: model
+
+model:
+	$(MAKE) -C murphi model
+
+# ----------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------
 

@@ -180,8 +180,10 @@ After the ``noc_clk`` domain leaves reset, the sender holds no credits and
 the block returns up to 16 credits to each ring within the cap. A descriptor
 leaves its ring when it moves to the window (or, for a configuration
 descriptor, to the configuration unit), and its slot then returns a credit.
-Lowering a cap below the channel's present charge returns no credit until
-the charge has fallen below the new cap. No credit is lost or duplicated:
+Lowering a cap below the channel's present charge returns no shared credit
+until the charge has fallen below the new cap. A ring with no charge still
+receives its reserved credit, so a sender that waits on an empty ring is
+never stalled by a lowered cap. No credit is lost or duplicated:
 over any run the credits returned to a ring equal the descriptors accepted
 into it plus the credits the sender holds, and never exceed 16 in flight.
 

@@ -1,0 +1,185 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst
+   Review findings, fixes and their coverage
+   ----------------------------------------------------------------------
+
+==============================
+Leticia-MCS design review
+==============================
+
+The plan was reviewed before design work against the requirements alone,
+and only faults that could be shown with a failing case were reported.
+Findings D1 to D13 come from that review. Findings R1 to R6 were found later
+by working cases through the plan, and M1 to M3 by the protocol models. The
+fixes of D1 to R6 are part of the plan and the Interface specification. The
+fixes of M1 to M3 are stated in Protocol model checks, Section 4.
+
+1 Findings
+==========
+
+A finding is serious when it loses data, breaks the order rules, hangs the
+block or misses a target of the specification, and minor otherwise. Bench
+runs are named as in the testbench (workload, idle, noc_reset, mc_reset,
+parity, config, order, latency, random), and tests T1 to T13 are the
+directed tests of Protocol model checks, Section 5. The findings, their
+fixes and the runs that cover them are listed in Table 1.
+
+.. list-table:: Table 1. Review findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One credit per ``noc_clk`` cycle over a channel's eight rings feeds
+       only 0.625 column commands per cycle to each pseudo-channel
+     - serious
+     - Up to one credit pulse per ring per cycle, with round-robin only
+       where the channel cap binds
+     - workload (``col_cmd_rate`` at least 0.95, mesh sends only on
+       credit), config at the least cap
+   * - D2
+     - ACT of one pseudo-channel and PRE of the other meet on the shared
+       row bus
+     - serious
+     - Row cycles alternate between the pseudo-channels, and an ACT takes
+       both phases of its cycle
+     - row bus checker in every run, order (both pseudo-channels open rows
+       together)
+   * - D3
+     - A younger WR to one address issues before an older RD that waits
+       for write-to-read time
+     - serious
+     - A dependency bit per older same-address entry, set at window entry
+       and ANDed into the ready term
+     - order (T4), pipeline model
+   * - D4
+     - PRE and RD to one bank in one cycle when the oldest entry misses
+     - serious
+     - Both picks decide from the start-of-cycle state, and a bank whose
+       oldest entry misses takes no column command
+     - order (T6), DRAM timing checker in every run, pipeline model
+   * - D5
+     - Gate enable register on the early branch breaks skew and scan hold
+     - serious
+     - The enable register is clocked from the balanced tree and only the
+       gate sits early
+     - sign-off clocks and gating slack at every corner, flat clock report
+   * - D6
+     - After a reset of ``mc_clk`` alone a new request opens an open bank
+       or one still in refresh
+     - serious
+     - A quiet period of 256 cycles, then PRE and REFpb to every bank,
+       before ``desc_ready`` rises
+     - mc_reset, with a DRAM timing checker that keeps its state through
+       the reset
+   * - D7
+     - A completion from before a reset of ``mc_clk`` frees a reused slot
+       before it issues
+     - serious
+     - Completions are ignored in the quiet period, and so is a completion
+       for a slot not yet issued
+     - mc_reset, returning completions of commands issued before the reset
+   * - D8
+     - A younger write to an address issues while an older write's replay
+       re-enters the window
+     - serious
+     - No column command but replays from the registered error until the
+       replay is in the window, and replays enter in report order
+     - parity (T1, T13), both models
+   * - D9
+     - A cap written before a reset of one domain is lost
+     - minor
+     - The caps are sent again after either reset, and no credit is
+       returned until they have arrived
+     - noc_reset, config
+   * - D10
+     - Refresh keeps every region awake in an idle block
+     - serious
+     - A running bank timer does not keep a region awake, tRFCpb counts on
+       the free-running clock, and refreshes are gathered into one wake
+     - idle (awake share at most 10%), idle power
+   * - D11
+     - The skew budget leaves nothing for OCV at the slow corner
+     - serious
+     - A nominal arrival spread of 50 ps at each level, with OCV on the
+       unshared tree budgeted on its own
+     - flat clock report at SS with OCV, sign-off clocks
+   * - D12
+     - An outline frozen from synthesized area routes at 58 to 66%
+     - serious
+     - Start from 0.16 um2 per cell, and freeze the outline from a routed
+       partition
+     - floorplan check (utilization 50 +/- 3% on the routed partition)
+   * - D13
+     - Idle ``noc_clk`` port registers and ring write clocks toggle at
+       1 GHz
+     - serious
+     - Clock gates from synthesis in both domains, and the port registers
+       and ring write clocks gated by the descriptor's valid
+     - idle power, sign-off power
+   * - R1
+     - A parity error while new requests fill the window hangs the
+       pseudo-channel
+     - serious
+     - One window entry is kept for replays, and replays in the window
+       issue while new column commands are held
+     - parity (T9), message model
+   * - R2
+     - Continuous row hits starve a row miss and the bank's refresh
+     - serious
+     - A bank whose oldest entry misses takes no column command, and a
+       bank at the urgent refresh debt takes no new work until refreshed
+     - order (T7), workload (T8), pipeline model
+   * - R3
+     - Round-robin under the channel cap leaves an active ring without
+       credits
+     - serious
+     - One unit of the cap is reserved for each ring, and the cap is at
+       least 8
+     - config (T10), message model
+   * - R4
+     - A replayed write overwrites newer data, or a replayed read returns
+       it
+     - serious
+     - Interface rule that a requester waits for the completion of every
+       earlier request to an address when either is a write
+     - parity (T12), message model
+   * - R5
+     - Younger same-address requests already in the window overtake a
+       replay once the hold falls
+     - serious
+     - A replay entering the window sets a dependency bit in younger
+       same-address entries
+     - parity (T2), both models
+   * - R6
+     - A reset of one domain makes the other misread the ring pointers
+     - serious
+     - Each side freezes its view on seeing the other's reset, and a
+       request and acknowledge handshake clears both pointers before
+       restart
+     - noc_reset, mc_reset
+   * - M1
+     - A request that enters as an older one to its address issues keeps
+       a dependency bit that is never cleared, and hangs
+     - serious
+     - The dependency compare ignores the entry picked in the same cycle
+     - order (T5), pipeline model
+   * - M2
+     - A hold released when the replay is read from the retry list lets a
+       younger request to its address issue one cycle before the replay is
+       in the window
+     - serious
+     - The hold stays set until the window holds the replay
+     - parity (T3), pipeline model
+   * - M3
+     - A cap lowered below the channel's charge withholds even the reserved
+       credit, and a sender waiting on an uncharged ring hangs
+     - serious
+     - A ring with no charge receives its reserved credit above a lowered
+       cap, and shared credits wait until the charge has fallen
+     - config (T11), message model
