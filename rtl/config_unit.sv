@@ -16,7 +16,6 @@ module config_unit
   output logic [NUM_PCS-1:0]                taken,
 
   // Region wake
-  input  logic [NUM_CHANNELS-1:0]           gate_open,
   output logic                              cfg_wake,
   output logic [CFG_DATA_WIDTH-1:0]         wake_hold,
 
@@ -30,32 +29,71 @@ module config_unit
   output logic                              caps_write
 );
 
+  // The retry lists forward only addresses that hold a register, and bits
+  // 5:0 tell these apart. Bit 5 marks a cap, and bits 2:0 its channel.
+  localparam int INDEX_WIDTH = 6;
+
+  // ---------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------
+  // Requests come from every slice across the die, so they and their
+  // descriptors are registered here before any logic. A retry list holds
+  // its descriptor from the request until it sees the take, and the take
+  // is masked for one more cycle, while the registered request still
+  // shows the old one.
+  logic [NUM_PCS-1:0]        request_q;
+  logic [NUM_PCS-1:0]        taken_q;
+  logic [INDEX_WIDTH-1:0]    index_q [NUM_PCS];
+  logic [CFG_DATA_WIDTH-1:0] data_q  [NUM_PCS];
+
+  always_ff @(posedge mc_clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      taken_q   <= '0;
+    end else begin
+      request_q <= request;
+      taken_q   <= taken;
+    end
+  end
+
+  always_ff @(posedge mc_clk) begin
+    for (int i = 0; i < NUM_PCS; i++) begin
+      if (request[i]) begin
+        index_q[i] <= request_addr[i*CFG_ADDR_WIDTH +: INDEX_WIDTH];
+        data_q[i]  <= request_data[i*CFG_DATA_WIDTH +: CFG_DATA_WIDTH];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------
   // Requests above the last grant go first, then the rest from the bottom.
-  logic [NUM_PCS-1:0]         last_grant;
-  logic [NUM_PCS-1:0]         above_last;
-  logic [NUM_PCS-1:0]         upper;
-  logic [NUM_PCS-1:0]         grant;
-  logic [CFG_ADDR_WIDTH-1:0]  grant_addr;
-  logic [CFG_DATA_WIDTH-1:0]  grant_data;
-  logic                       pending;
-  logic                       arbitrate;
+  logic [NUM_PCS-1:0]        eligible;
+  logic [NUM_PCS-1:0]        last_grant;
+  logic [NUM_PCS-1:0]        above_last;
+  logic [NUM_PCS-1:0]        upper;
+  logic [NUM_PCS-1:0]        grant;
+  logic [INDEX_WIDTH-1:0]    grant_index;
+  logic [CFG_DATA_WIDTH-1:0] grant_data;
+  logic                      grant_timing;
+  logic                      pending;
+  logic                      arbitrate;
 
-  assign arbitrate = !pending && |request;
+  assign eligible  = request_q & ~taken_q;
+  assign arbitrate = !pending && |eligible;
 
   always_comb begin
     above_last = '0;
     for (int i = 1; i < NUM_PCS; i++)
       above_last[i] = above_last[i-1] | last_grant[i-1];
-    upper = request & above_last;
+    upper = eligible & above_last;
   end
 
   always_comb begin
     logic [NUM_PCS-1:0] pool;
     logic               found;
-    pool  = (upper != '0) ? upper : request;
+    pool  = (upper != '0) ? upper : eligible;
     grant = '0;
     found = 1'b0;
     for (int i = 0; i < NUM_PCS; i++) begin
@@ -67,44 +105,48 @@ module config_unit
   end
 
   always_comb begin
-    grant_addr = '0;
-    grant_data = '0;
+    grant_index = '0;
+    grant_data  = '0;
     for (int i = 0; i < NUM_PCS; i++) begin
-      grant_addr |= grant[i] ? request_addr[i*CFG_ADDR_WIDTH +: CFG_ADDR_WIDTH] : '0;
-      grant_data |= grant[i] ? request_data[i*CFG_DATA_WIDTH +: CFG_DATA_WIDTH] : '0;
+      grant_index |= grant[i] ? index_q[i] : '0;
+      grant_data  |= grant[i] ? data_q[i] : '0;
     end
   end
+
+  assign grant_timing = !grant_index[5] && grant_index[4:0] <= REG_REF_URGENT[4:0];
 
   // ---------------------------------------------------------------------
   // Pending write
   // ---------------------------------------------------------------------
-  logic [CFG_ADDR_WIDTH-1:0] pending_addr;
+  logic [INDEX_WIDTH-1:0]    pending_index;
   logic [CFG_DATA_WIDTH-1:0] pending_data;
   logic                      pending_timing;
   logic                      pending_cap;
   logic                      pending_wake_hold;
   logic                      launch;
 
-  assign pending_timing    = pending && pending_addr <= REG_REF_URGENT;
-  assign pending_wake_hold = pending && pending_addr == REG_WAKE_HOLD;
-  assign pending_cap       = pending && pending_addr[7:3] == REG_CAP_BASE[7:3];
+  assign pending_cap       = pending && pending_index[5];
+  assign pending_wake_hold = pending && !pending_index[5] && pending_index[4:0] == REG_WAKE_HOLD[4:0];
 
   always_ff @(posedge mc_clk) begin
     if (!rst_n) begin
-      pending      <= 1'b0;
-      pending_addr <= '0;
-      pending_data <= '0;
-      taken        <= '0;
-      last_grant   <= '0;
+      pending        <= 1'b0;
+      pending_timing <= 1'b0;
+      pending_index  <= '0;
+      pending_data   <= '0;
+      taken          <= '0;
+      last_grant     <= '0;
     end else begin
       taken <= arbitrate ? grant : '0;
       if (arbitrate) begin
-        pending      <= 1'b1;
-        pending_addr <= grant_addr;
-        pending_data <= grant_data;
-        last_grant   <= grant;
+        pending        <= 1'b1;
+        pending_timing <= grant_timing;
+        pending_index  <= grant_index;
+        pending_data   <= grant_data;
+        last_grant     <= grant;
       end else if (!pending_timing || launch) begin
-        pending      <= 1'b0;
+        pending        <= 1'b0;
+        pending_timing <= 1'b0;
       end
     end
   end
@@ -129,7 +171,7 @@ module config_unit
       if (pending_wake_hold)
         wake_hold <= pending_data;
       if (pending_cap)
-        caps[pending_addr[2:0]*CAP_WIDTH +: CAP_WIDTH] <= cap_clamped;
+        caps[pending_index[2:0]*CAP_WIDTH +: CAP_WIDTH] <= cap_clamped;
       caps_write <= pending_cap;
     end
   end
@@ -137,32 +179,38 @@ module config_unit
   // ---------------------------------------------------------------------
   // Wake and broadcast
   // ---------------------------------------------------------------------
-  // The regions are woken first, and the write leaves only once the wake
-  // has been seen for a cycle and every gate reports open. The wake is held
-  // two cycles past the launch, until the slice stage and the partition
-  // copy have both been clocked.
-  logic       wake_seen;
-  logic [1:0] tail;
+  // The wake is registered here and once more in each slice, and the gate
+  // enable follows it at the next edge. A timing write therefore leaves on
+  // the second edge after it was taken, when every region's clock is
+  // certain to run, and the wake is held two cycles past the launch, until
+  // the slice stage and the partition copy have both been clocked.
+  logic [1:0] wake_count;
 
-  assign cfg_wake = pending_timing || tail != '0;
-  assign launch   = pending_timing && wake_seen && &gate_open;
+  assign launch = pending_timing && wake_count == 2'd1;
 
   always_ff @(posedge mc_clk) begin
     if (!rst_n) begin
-      wake_seen   <= 1'b0;
-      tail        <= '0;
+      cfg_wake   <= 1'b0;
+      wake_count <= '0;
+    end else if (arbitrate && grant_timing) begin
+      cfg_wake   <= 1'b1;
+      wake_count <= '0;
+    end else if (cfg_wake) begin
+      cfg_wake   <= wake_count != 2'd3;
+      wake_count <= wake_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge mc_clk) begin
+    if (!rst_n) begin
       bcast_valid <= 1'b0;
       bcast_addr  <= '0;
       bcast_data  <= '0;
     end else begin
-      wake_seen   <= cfg_wake;
       bcast_valid <= launch;
       if (launch) begin
-        tail       <= 2'd2;
-        bcast_addr <= pending_addr[4:0];
+        bcast_addr <= pending_index[4:0];
         bcast_data <= (pending_data == '0) ? CFG_DATA_WIDTH'(1) : pending_data;
-      end else if (tail != '0) begin
-        tail       <= tail - 2'd1;
       end
     end
   end

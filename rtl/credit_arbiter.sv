@@ -37,7 +37,7 @@ module credit_arbiter
   logic [CAP_WIDTH-1:0] cap_shared;
   logic                 cap_change;
   logic                 cap_update;
-  left_t                cap_delta;
+  logic                 grant_allowed;
 
   always_comb begin
     if (cap_value < MIN_CAP) begin
@@ -52,16 +52,19 @@ module credit_arbiter
   assign cap_shared_target = cap_clamped - MIN_CAP;
   assign cap_change        = cap_valid && !cap_update && (cap_shared_target != cap_shared);
 
+  // Grants are allowed from the cycle after the caps are seen, and never in
+  // a cycle that applies a new cap. The flag is a register of its own, so
+  // the cap inputs do not start the deep path below.
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
-      cap_shared <= '0;
-      cap_update <= 1'b0;
-      cap_delta  <= '0;
+      cap_shared    <= '0;
+      cap_update    <= 1'b0;
+      grant_allowed <= 1'b0;
     end else begin
-      cap_update <= cap_change;
+      cap_update    <= cap_change;
+      grant_allowed <= cap_valid && !cap_change;
       if (cap_change) begin
         cap_shared <= cap_shared_target;
-        cap_delta  <= left_t'(cap_shared_target) - left_t'(cap_shared);
       end
     end
   end
@@ -85,7 +88,7 @@ module credit_arbiter
       is_zero         = (charge[r] == '0);
       is_one          = (charge[r] == charge_t'(1));
       is_full         = (charge[r] == charge_t'(RING_DEPTH));
-      ring_enable[r]  = ring_open[r / NUM_BANK_GROUPS] && cap_valid && !cap_update;
+      ring_enable[r]  = ring_open[r / NUM_BANK_GROUPS] && grant_allowed;
       empty[r]        = is_zero || (is_one && ring_release[r]);
       wants_shared[r] = ring_enable[r] && !empty[r] && !(is_full && !ring_release[r]);
       frees_shared[r] = ring_release[r] && !is_zero && !is_one;
@@ -95,9 +98,9 @@ module credit_arbiter
   // ---------------------------------------------------------------------
   // Shared unit decision
   // ---------------------------------------------------------------------
-  // While no shared unit is left after a cap was lowered, the reserved
-  // units are withheld too, so no credit is returned until the charge is
-  // back under the new cap.
+  // An empty ring takes its reserved unit even while the shared units are
+  // overdrawn after a cap was lowered, so only rings that already hold a
+  // charge wait for the charge to fall under the new cap.
   left_t              shared_left;
   count_t             want_count;
   count_t             free_count;
@@ -109,7 +112,6 @@ module credit_arbiter
   logic [RINGS-1:0]   rotate_pool;
   logic [RINGS-1:0]   rotate_pick;
   logic [RINGS-1:0]   grant;
-  logic [RINGS-1:0]   grant_q;
 
   always_comb begin
     want_count = '0;
@@ -132,7 +134,7 @@ module credit_arbiter
 
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
-      grant[r] = (ring_enable[r] && empty[r] && !left_negative)
+      grant[r] = (ring_enable[r] && empty[r])
                  || (wants_shared[r] && grant_all)
                  || (rotate_pick[r] && grant_one);
     end
@@ -141,30 +143,41 @@ module credit_arbiter
   // ---------------------------------------------------------------------
   // Charges and shared units
   // ---------------------------------------------------------------------
-  left_t left_base;
-  left_t left_used;
+  // Freed shared units and the difference of a new cap are summed a cycle
+  // ahead and added back one cycle late, which only delays their reuse and
+  // leaves two operands beside the grant. The three outcomes of the grant
+  // are formed beside the decision.
+  //
+  // credit_return leaves straight from its register. A pulse registered
+  // just before a reset of noc_clk lasts until the first edge of the reset,
+  // where the sender is already in reset and does not count it.
+  left_t shared_return;
+  left_t left_after_all;
+  left_t left_after_one;
+  left_t left_after_none;
 
-  assign left_base = shared_left + left_t'(free_count) + (cap_update ? cap_delta : left_t'(0));
-
-  always_comb begin
-    if (grant_all) begin
-      left_used = left_t'(want_count);
-    end else if (grant_one) begin
-      left_used = left_t'(1);
-    end else begin
-      left_used = '0;
-    end
-  end
+  assign left_after_none = shared_left + shared_return;
+  assign left_after_all  = left_after_none - left_t'(want_count);
+  assign left_after_one  = left_after_none - left_t'(1);
 
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       charge        <= '0;
       shared_left   <= '0;
+      shared_return <= '0;
       rotate_mask   <= '0;
-      grant_q       <= '0;
+      credit_return <= '0;
     end else begin
-      shared_left   <= left_base - left_used;
-      grant_q       <= grant;
+      shared_return <= left_t'(free_count)
+                       + (cap_change ? left_t'(cap_shared_target) - left_t'(cap_shared) : left_t'(0));
+      credit_return <= grant;
+      if (grant_all) begin
+        shared_left <= left_after_all;
+      end else if (grant_one) begin
+        shared_left <= left_after_one;
+      end else begin
+        shared_left <= left_after_none;
+      end
       if (grant_one) begin
         rotate_mask <= ~(rotate_pick | (rotate_pick - 1'b1));
       end
@@ -177,12 +190,5 @@ module credit_arbiter
       end
     end
   end
-
-  // ---------------------------------------------------------------------
-  // Credit output
-  // ---------------------------------------------------------------------
-  // The reset is asserted asynchronously, so it also masks the pulse that
-  // was registered just before, and no pulse is seen during the reset.
-  assign credit_return = grant_q & {RINGS{noc_rst_n}};
 
 endmodule

@@ -17,7 +17,6 @@ module gate_ctrl (
   input  logic        cfg_wake,
   input  logic [11:0] wake_hold,
 
-  output logic        gate_open,
   output logic        gclk
 );
 
@@ -48,8 +47,6 @@ module gate_ctrl (
       enable     <= 1'b0;
     end
   end
-
-  assign gate_open = enable;
 
   // ---------------------------------------------------------------------
   // Clock gate

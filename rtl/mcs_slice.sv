@@ -23,7 +23,6 @@ module mcs_slice
   input  logic                                      noc_reset_seen_n,
   input  logic                                      scan_en,
   output logic                                      gclk,
-  output logic                                      gate_open,
 
   // Command pins
   output logic [1:0]                                cmd_row_valid,
@@ -111,6 +110,24 @@ module mcs_slice
   end
 
   // ---------------------------------------------------------------------
+  // Wake copy
+  // ---------------------------------------------------------------------
+  // The wake and the hold length also cross the die, so they are taken
+  // here before the hold counter.
+  logic                      cfg_wake_q;
+  logic [CFG_DATA_WIDTH-1:0] wake_hold_q;
+
+  always_ff @(posedge mc_clk) begin
+    if (!mc_rst_n) begin
+      cfg_wake_q  <= 1'b0;
+      wake_hold_q <= DEF_WAKE_HOLD;
+    end else begin
+      cfg_wake_q  <= cfg_wake;
+      wake_hold_q <= wake_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // Region clock
   // ---------------------------------------------------------------------
   gate_ctrl u_gate_ctrl (
@@ -122,9 +139,8 @@ module mcs_slice
     .output_busy   (|cmd_row_valid || |cmd_col_valid),
     .wake_busy     (wake_busy),
     .wake_refresh  (wake_refresh),
-    .cfg_wake      (cfg_wake),
-    .wake_hold     (wake_hold),
-    .gate_open     (gate_open),
+    .cfg_wake      (cfg_wake_q),
+    .wake_hold     (wake_hold_q),
     .gclk          (gclk)
   );
 
@@ -257,5 +273,10 @@ module mcs_slice
       cfg_data <= bcast_data;
     end
   end
+
+  // The configuration unit launches a write a fixed number of cycles after
+  // its wake, without a report from the gates, so the gate must be open
+  // whenever a write is on the broadcast.
+  broadcast_gate_open: assert property (@(posedge mc_clk) disable iff (!mc_rst_n) bcast_valid |-> u_gate_ctrl.enable);
 
 endmodule

@@ -66,7 +66,6 @@ module mcs_top
   logic [NUM_PCS*CFG_ADDR_WIDTH-1:0] cfg_request_addr;
   logic [NUM_PCS*CFG_DATA_WIDTH-1:0] cfg_request_data;
   logic [NUM_PCS-1:0]                cfg_taken;
-  logic [NUM_CHANNELS-1:0]           gate_open;
   logic                              cfg_wake;
   logic [CFG_DATA_WIDTH-1:0]         wake_hold;
   logic                              bcast_valid;
@@ -84,7 +83,6 @@ module mcs_top
     .request_addr (cfg_request_addr),
     .request_data (cfg_request_data),
     .taken        (cfg_taken),
-    .gate_open    (gate_open),
     .cfg_wake     (cfg_wake),
     .wake_hold    (wake_hold),
     .bcast_valid  (bcast_valid),
@@ -154,7 +152,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[0]),
-    .gate_open          (gate_open[0]),
     .cmd_row_valid      (cmd_row_valid[1:0]),
     .cmd_row_op         (cmd_row_op[3:0]),
     .cmd_row_pc         (cmd_row_pc[1:0]),
@@ -219,7 +216,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[1]),
-    .gate_open          (gate_open[1]),
     .cmd_row_valid      (cmd_row_valid[3:2]),
     .cmd_row_op         (cmd_row_op[7:4]),
     .cmd_row_pc         (cmd_row_pc[3:2]),
@@ -284,7 +280,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[2]),
-    .gate_open          (gate_open[2]),
     .cmd_row_valid      (cmd_row_valid[5:4]),
     .cmd_row_op         (cmd_row_op[11:8]),
     .cmd_row_pc         (cmd_row_pc[5:4]),
@@ -349,7 +344,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[3]),
-    .gate_open          (gate_open[3]),
     .cmd_row_valid      (cmd_row_valid[7:6]),
     .cmd_row_op         (cmd_row_op[15:12]),
     .cmd_row_pc         (cmd_row_pc[7:6]),
@@ -414,7 +408,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[4]),
-    .gate_open          (gate_open[4]),
     .cmd_row_valid      (cmd_row_valid[9:8]),
     .cmd_row_op         (cmd_row_op[19:16]),
     .cmd_row_pc         (cmd_row_pc[9:8]),
@@ -479,7 +472,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[5]),
-    .gate_open          (gate_open[5]),
     .cmd_row_valid      (cmd_row_valid[11:10]),
     .cmd_row_op         (cmd_row_op[23:20]),
     .cmd_row_pc         (cmd_row_pc[11:10]),
@@ -544,7 +536,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[6]),
-    .gate_open          (gate_open[6]),
     .cmd_row_valid      (cmd_row_valid[13:12]),
     .cmd_row_op         (cmd_row_op[27:24]),
     .cmd_row_pc         (cmd_row_pc[13:12]),
@@ -609,7 +600,6 @@ module mcs_top
     .noc_reset_seen_n   (noc_reset_seen_n),
     .scan_en            (scan_en),
     .gclk               (gclk[7]),
-    .gate_open          (gate_open[7]),
     .cmd_row_valid      (cmd_row_valid[15:14]),
     .cmd_row_op         (cmd_row_op[31:28]),
     .cmd_row_pc         (cmd_row_pc[15:14]),

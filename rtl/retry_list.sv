@@ -68,52 +68,28 @@ module retry_list
   endfunction
 
   // ---------------------------------------------------------------------
-  // Fetch buffer
+  // Head descriptor
   // ---------------------------------------------------------------------
-  // A pull lands two edges later. The pull is granted while the buffer,
-  // with the descriptor already on read_data and the one leaving this
-  // cycle counted, still has room for one more.
-  logic [DESC_WIDTH-1:0]  fetch_data [2];
-  logic [1:0]             fetch_cfg;
-  logic                   fetch_head;
-  logic                   fetch_tail;
-  logic [1:0]             fetch_count;
-  logic [DESC_WIDTH-1:0]  head;
-  logic                   head_valid;
-  logic                   head_is_cfg;
-  logic                   fetch_pop;
+  // The ring memory keeps its output until the next read, so the head is
+  // used in place on read_data, and a new read is asked for only in a
+  // cycle that frees the head.
+  logic head_held;
+  logic head_valid;
+  logic head_is_cfg;
+  logic head_listed;
+  logic head_pop;
 
-  assign head        = fetch_data[fetch_head];
-  assign head_is_cfg = fetch_cfg[fetch_head];
-  assign head_valid  = fetch_count != 2'd0;
-
-  always_comb begin
-    case (fetch_count)
-      2'd0:    read_pull = rst_n;
-      2'd1:    read_pull = rst_n && (!read_valid || fetch_pop);
-      default: read_pull = rst_n && !read_valid && fetch_pop;
-    endcase
-  end
+  assign head_valid  = read_valid || head_held;
+  assign head_is_cfg = read_data[DESC_OPCODE_HI:DESC_OPCODE_LO] == OPCODE_CFG;
+  assign head_listed = read_data[DESC_REG_HI:DESC_REG_LO] <= REG_WAKE_HOLD
+                    || read_data[DESC_REG_HI:DESC_REG_LO+3] == REG_CAP_BASE[7:3];
+  assign read_pull   = rst_n && (!head_valid || head_pop);
 
   always_ff @(posedge gclk) begin
-    if (read_valid) begin
-      fetch_data[fetch_tail] <= read_data;
-      fetch_cfg[fetch_tail]  <= read_data[DESC_OPCODE_HI:DESC_OPCODE_LO] == OPCODE_CFG;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      fetch_head  <= 1'b0;
-      fetch_tail  <= 1'b0;
-      fetch_count <= '0;
-    end else begin
-      if (read_valid)
-        fetch_tail <= !fetch_tail;
-      if (fetch_pop)
-        fetch_head <= !fetch_head;
-      fetch_count <= fetch_count + 2'(read_valid) - 2'(fetch_pop);
-    end
+    if (!rst_n)
+      head_held <= 1'b0;
+    else
+      head_held <= head_valid && !head_pop;
   end
 
   // ---------------------------------------------------------------------
@@ -124,12 +100,6 @@ module retry_list
   logic [RETRY_SLOTS-1:0] slot_generation;
   logic [SLOT_WIDTH-1:0]  free_slot;
   logic                   free_slot_valid;
-  logic [RETRY_SLOTS-1:0] free_slot_onehot;
-  logic [RETRY_SLOTS-1:0] below_free_slot;
-  logic                   lower_free;
-  logic [SLOT_WIDTH:0]    other_free;
-  logic                   other_valid;
-  logic [SLOT_WIDTH-1:0]  other_slot;
 
   // ---------------------------------------------------------------------
   // Replay queue
@@ -158,17 +128,29 @@ module retry_list
   logic [CREDIT_WIDTH-1:0] credits;
   logic                    credit_for_replay;
   logic                    credit_for_request;
+  logic                    partition_ready;
   logic                    request_enter;
-  logic                    cfg_move;
+  logic                    cfg_raise;
+  logic                    cfg_drop;
+
+  // The partition's ready level arrives late in the cycle and changes only
+  // around a reset, so it is registered before it gates entry.
+  always_ff @(posedge gclk) begin
+    if (!rst_n)
+      partition_ready <= 1'b0;
+    else
+      partition_ready <= win_ready;
+  end
 
   assign credit_for_replay  = credits != '0 || win_release;
   assign credit_for_request = credits >= CREDIT_WIDTH'(2) || (credits == CREDIT_WIDTH'(1) && win_release);
 
-  assign replay_start  = win_ready && replay_count != '0 && credit_for_replay;
-  assign request_enter = win_ready && head_valid && !head_is_cfg && !replay_start && !replay_landing
+  assign replay_start  = partition_ready && replay_count != '0 && credit_for_replay;
+  assign request_enter = partition_ready && head_valid && !head_is_cfg && !replay_start && !replay_landing
                       && credit_for_request && free_slot_valid;
-  assign cfg_move      = head_valid && head_is_cfg && !cfg_request;
-  assign fetch_pop     = request_enter || cfg_move;
+  assign cfg_raise     = head_valid && head_is_cfg && head_listed && !cfg_request;
+  assign cfg_drop      = head_valid && head_is_cfg && !head_listed;
+  assign head_pop      = request_enter || cfg_taken || cfg_drop;
 
   // ---------------------------------------------------------------------
   // Retry copy
@@ -180,7 +162,7 @@ module retry_list
     .enable     (request_enter || replay_start),
     .write_en   (request_enter),
     .addr       (replay_start ? replay_tag[SLOT_WIDTH-1:0] : free_slot),
-    .write_data (head),
+    .write_data (read_data),
     .read_data  (copy_data)
   );
 
@@ -214,10 +196,10 @@ module retry_list
       win_tag    <= landing_tag;
     end else if (request_enter) begin
       win_replay <= 1'b0;
-      win_op     <= head[DESC_OPCODE_LO];
-      win_bank   <= head[DESC_BANK_HI:DESC_BANK_LO];
-      win_row    <= head[DESC_ROW_HI:DESC_ROW_LO];
-      win_col    <= head[DESC_COL_HI:DESC_COL_LO];
+      win_op     <= read_data[DESC_OPCODE_LO];
+      win_bank   <= read_data[DESC_BANK_HI:DESC_BANK_LO];
+      win_row    <= read_data[DESC_ROW_HI:DESC_ROW_LO];
+      win_col    <= read_data[DESC_COL_HI:DESC_COL_LO];
       win_tag    <= {slot_generation[free_slot], free_slot};
     end
   end
@@ -225,40 +207,57 @@ module retry_list
   // ---------------------------------------------------------------------
   // Configuration hand-off
   // ---------------------------------------------------------------------
+  // The descriptor stays on read_data until the configuration unit takes
+  // it, so only the request is registered here. An address that no
+  // register answers to is dropped at once.
   always_ff @(posedge gclk) begin
     if (!rst_n)
       cfg_request <= 1'b0;
-    else if (cfg_move)
+    else if (cfg_raise)
       cfg_request <= 1'b1;
     else if (cfg_taken)
       cfg_request <= 1'b0;
   end
 
-  always_ff @(posedge gclk) begin
-    if (cfg_move) begin
-      cfg_request_addr <= head[DESC_REG_HI:DESC_REG_LO];
-      cfg_request_data <= head[DESC_VALUE_HI:DESC_VALUE_LO];
-    end
-  end
+  assign cfg_request_addr = read_data[DESC_REG_HI:DESC_REG_LO];
+  assign cfg_request_data = read_data[DESC_VALUE_HI:DESC_VALUE_LO];
 
   // ---------------------------------------------------------------------
-  // Issue and completion match
+  // Completion match
   // ---------------------------------------------------------------------
   // Completions are ignored until the partition is ready again, so a
   // completion of a command issued before a reset cannot free a slot.
   // One with a parity error is also ignored while the replay queue is full.
-  logic                   cpl_accept;
-  logic [RETRY_SLOTS-1:0] issue_hit;
+  // A slot is marked issued only while it is allocated, so the issued bit
+  // alone tells a slot that may complete. Each slot matches on its own,
+  // which keeps the slot updates off the wide OR of the matches.
+  localparam int LOW_BITS   = 4;
+  localparam int HIGH_BITS  = SLOT_WIDTH - LOW_BITS;
+  localparam int LOW_SLOTS  = 1 << LOW_BITS;
+  localparam int HIGH_SLOTS = 1 << HIGH_BITS;
+
+  logic [SLOT_WIDTH-1:0]  cpl_slot;
+  logic                   cpl_take;
+  logic [LOW_SLOTS-1:0]   cpl_low;
+  logic [HIGH_SLOTS-1:0]  cpl_high [2];
   logic [RETRY_SLOTS-1:0] cpl_hit;
 
-  assign cpl_accept = cpl_valid && win_ready && !(cpl_parity_err && replay_full);
+  assign cpl_slot = cpl_tag[SLOT_WIDTH-1:0];
+  assign cpl_take = cpl_valid && partition_ready && !(cpl_parity_err && replay_full);
+
+  // Slot decode in two parts, the upper part split by the tag's generation
+  always_comb begin
+    for (int k = 0; k < LOW_SLOTS; k++)
+      cpl_low[k] = cpl_slot[LOW_BITS-1:0] == LOW_BITS'(k);
+    for (int j = 0; j < HIGH_SLOTS; j++) begin
+      cpl_high[0][j] = cpl_take && cpl_slot[SLOT_WIDTH-1:LOW_BITS] == HIGH_BITS'(j) && !cpl_tag[TAG_WIDTH-1];
+      cpl_high[1][j] = cpl_take && cpl_slot[SLOT_WIDTH-1:LOW_BITS] == HIGH_BITS'(j) && cpl_tag[TAG_WIDTH-1];
+    end
+  end
 
   always_comb begin
-    for (int i = 0; i < RETRY_SLOTS; i++) begin
-      issue_hit[i] = issue_valid && issue_slot == SLOT_WIDTH'(i);
-      cpl_hit[i]   = cpl_accept && cpl_tag[SLOT_WIDTH-1:0] == SLOT_WIDTH'(i)
-                  && slot_allocated[i] && slot_issued[i] && slot_generation[i] == cpl_tag[TAG_WIDTH-1];
-    end
+    for (int i = 0; i < RETRY_SLOTS; i++)
+      cpl_hit[i] = cpl_low[i % LOW_SLOTS] && slot_issued[i] && cpl_high[slot_generation[i]][i / LOW_SLOTS];
   end
 
   assign replay_push = cpl_parity_err && |cpl_hit;
@@ -266,44 +265,54 @@ module retry_list
   // ---------------------------------------------------------------------
   // Slot update
   // ---------------------------------------------------------------------
-  always_comb begin
-    for (int i = 0; i < RETRY_SLOTS; i++) begin
-      free_slot_onehot[i] = free_slot_valid && free_slot == SLOT_WIDTH'(i);
-      below_free_slot[i]  = SLOT_WIDTH'(i) < free_slot;
-    end
-  end
-
+  // An allocation and a completion never meet on one slot, because the
+  // slot on offer is free and a completion needs an issued one.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       slot_allocated  <= '0;
       slot_issued     <= '0;
       slot_generation <= '0;
     end else begin
-      slot_allocated  <= (slot_allocated | (request_enter ? free_slot_onehot : '0))
-                       & ~(cpl_parity_err ? '0 : cpl_hit);
-      slot_issued     <= (slot_issued | issue_hit) & ~cpl_hit & ~(request_enter ? free_slot_onehot : '0);
-      slot_generation <= slot_generation ^ (cpl_parity_err ? cpl_hit : '0);
+      if (request_enter)
+        slot_allocated[free_slot] <= 1'b1;
+      if (issue_valid)
+        slot_issued[issue_slot] <= 1'b1;
+      for (int i = 0; i < RETRY_SLOTS; i++) begin
+        if (cpl_hit[i]) begin
+          slot_issued[i] <= 1'b0;
+          if (cpl_parity_err)
+            slot_generation[i] <= !slot_generation[i];
+          else
+            slot_allocated[i] <= 1'b0;
+        end
+      end
     end
   end
 
   // ---------------------------------------------------------------------
   // Next free slot
   // ---------------------------------------------------------------------
-  // The search excludes the slot already held, so it runs from registers
-  // alone and the cycle's own allocation only picks between two results.
-  // A lower slot freed since is found beside the search, not after it.
-  assign other_free  = lowest_set(~slot_allocated & ~free_slot_onehot);
-  assign other_valid = other_free[SLOT_WIDTH];
-  assign other_slot  = other_free[SLOT_WIDTH-1:0];
-  assign lower_free  = |(~slot_allocated & below_free_slot);
+  // The search runs from registers alone and leaves out the slot on
+  // offer, so the cycle's own allocation only decides whether its result
+  // is taken.
+  logic [RETRY_SLOTS-1:0] free_mask;
+  logic [SLOT_WIDTH:0]    next_free;
+
+  always_comb begin
+    free_mask = ~slot_allocated;
+    if (free_slot_valid)
+      free_mask[free_slot] = 1'b0;
+  end
+
+  assign next_free = lowest_set(free_mask);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       free_slot       <= '0;
       free_slot_valid <= 1'b1;
-    end else if (request_enter || !free_slot_valid || lower_free) begin
-      free_slot       <= other_slot;
-      free_slot_valid <= other_valid;
+    end else if (request_enter || !free_slot_valid) begin
+      free_slot       <= next_free[SLOT_WIDTH-1:0];
+      free_slot_valid <= next_free[SLOT_WIDTH];
     end
   end
 
@@ -312,7 +321,7 @@ module retry_list
   // ---------------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (replay_push)
-      replay_queue[replay_tail] <= {~cpl_tag[TAG_WIDTH-1], cpl_tag[SLOT_WIDTH-1:0]};
+      replay_queue[replay_tail] <= {~cpl_tag[TAG_WIDTH-1], cpl_slot};
   end
 
   always_ff @(posedge gclk) begin
@@ -353,7 +362,7 @@ module retry_list
   // ---------------------------------------------------------------------
   // Wake request
   // ---------------------------------------------------------------------
-  assign busy = |slot_allocated || read_valid || head_valid || cfg_request || win_valid
+  assign busy = |slot_allocated || head_valid || cfg_request || win_valid
              || replay_count != '0 || replay_landing || win_hold;
 
 endmodule
