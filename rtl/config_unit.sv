@@ -80,8 +80,11 @@ module config_unit
   logic                      pending;
   logic                      arbitrate;
 
+  logic                      granting;
+  logic [NUM_PCS-1:0]        grant_q;
+
   assign eligible  = request_q & ~taken_q;
-  assign arbitrate = !pending && |eligible;
+  assign arbitrate = !pending && !granting && |eligible;
 
   always_comb begin
     above_last = '0;
@@ -104,12 +107,25 @@ module config_unit
     end
   end
 
+  // The pick and the gathering of its descriptor take a cycle each, since
+  // the two in one cycle missed timing at placement.
+  always_ff @(posedge mc_clk) begin
+    if (!rst_n) begin
+      granting <= 1'b0;
+      grant_q  <= '0;
+    end else begin
+      granting <= arbitrate;
+      if (arbitrate)
+        grant_q <= grant;
+    end
+  end
+
   always_comb begin
     grant_index = '0;
     grant_data  = '0;
     for (int i = 0; i < NUM_PCS; i++) begin
-      grant_index |= grant[i] ? index_q[i] : '0;
-      grant_data  |= grant[i] ? data_q[i] : '0;
+      grant_index |= grant_q[i] ? index_q[i] : '0;
+      grant_data  |= grant_q[i] ? data_q[i] : '0;
     end
   end
 
@@ -138,12 +154,13 @@ module config_unit
       last_grant     <= '0;
     end else begin
       taken <= arbitrate ? grant : '0;
-      if (arbitrate) begin
+      if (arbitrate)
+        last_grant <= grant;
+      if (granting) begin
         pending        <= 1'b1;
         pending_timing <= grant_timing;
         pending_index  <= grant_index;
         pending_data   <= grant_data;
-        last_grant     <= grant;
       end else if (!pending_timing || launch) begin
         pending        <= 1'b0;
         pending_timing <= 1'b0;
@@ -162,6 +179,16 @@ module config_unit
                      : (pending_data > CFG_DATA_WIDTH'(DEF_CAP)) ? DEF_CAP
                      : pending_data[CAP_WIDTH-1:0];
 
+  // Each channel's cap has its own write enable. A part-select at a
+  // variable offset is written out by synthesis as a select at a negative
+  // offset, which the simulator misreads, so the cap would arrive as zero.
+  logic [NUM_CHANNELS-1:0] cap_write_enable;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      cap_write_enable[c] = pending_cap && pending_index[2:0] == 3'(c);
+  end
+
   always_ff @(posedge mc_clk) begin
     if (!rst_n) begin
       wake_hold  <= DEF_WAKE_HOLD;
@@ -170,8 +197,9 @@ module config_unit
     end else begin
       if (pending_wake_hold)
         wake_hold <= pending_data;
-      if (pending_cap)
-        caps[pending_index[2:0]*CAP_WIDTH +: CAP_WIDTH] <= cap_clamped;
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (cap_write_enable[c])
+          caps[c*CAP_WIDTH +: CAP_WIDTH] <= cap_clamped;
       caps_write <= pending_cap;
     end
   end
@@ -192,7 +220,7 @@ module config_unit
     if (!rst_n) begin
       cfg_wake   <= 1'b0;
       wake_count <= '0;
-    end else if (arbitrate && grant_timing) begin
+    end else if (granting && grant_timing) begin
       cfg_wake   <= 1'b1;
       wake_count <= '0;
     end else if (cfg_wake) begin

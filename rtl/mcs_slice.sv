@@ -130,9 +130,17 @@ module mcs_slice
   // ---------------------------------------------------------------------
   // Region clock
   // ---------------------------------------------------------------------
+  // The gate control takes the reset from a local register, since the
+  // synchronized reset arrives from the middle of the die.
+  logic gate_rst_n;
+
+  always_ff @(posedge mc_clk) begin
+    gate_rst_n <= mc_rst_n;
+  end
+
   gate_ctrl u_gate_ctrl (
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_n),
+    .rst_n         (gate_rst_n),
     .scan_en       (scan_en),
     .ring_nonempty (ring_nonempty),
     .retry_busy    (retry_busy),

@@ -59,6 +59,17 @@ module mcs_top
     .noc_reset_seen_n (noc_reset_seen_n)
   );
 
+  // Each partition takes its reset from a register of its own, a cycle
+  // after the slice, because the reset reaches every partition flop
+  // through its pin and would otherwise cross the die in the same cycle.
+  // The slice's command registers are cleared first, so no command leaves
+  // in that cycle.
+  logic [NUM_CHANNELS-1:0] partition_rst_n;
+
+  always_ff @(posedge mc_clk) begin
+    partition_rst_n <= {NUM_CHANNELS{mc_rst_sync_n}};
+  end
+
   // ---------------------------------------------------------------------
   // Configuration and caps
   // ---------------------------------------------------------------------
@@ -655,7 +666,7 @@ module mcs_top
   chan_sched u_chan_0 (
     .gclk          (gclk[0]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[0]),
     .win_valid     (win_valid[0]),
     .win_replay    (win_replay[0]),
     .win_op        (win_op[0]),
@@ -689,7 +700,7 @@ module mcs_top
   chan_sched u_chan_1 (
     .gclk          (gclk[1]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[1]),
     .win_valid     (win_valid[1]),
     .win_replay    (win_replay[1]),
     .win_op        (win_op[1]),
@@ -723,7 +734,7 @@ module mcs_top
   chan_sched u_chan_2 (
     .gclk          (gclk[2]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[2]),
     .win_valid     (win_valid[2]),
     .win_replay    (win_replay[2]),
     .win_op        (win_op[2]),
@@ -757,7 +768,7 @@ module mcs_top
   chan_sched u_chan_3 (
     .gclk          (gclk[3]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[3]),
     .win_valid     (win_valid[3]),
     .win_replay    (win_replay[3]),
     .win_op        (win_op[3]),
@@ -791,7 +802,7 @@ module mcs_top
   chan_sched u_chan_4 (
     .gclk          (gclk[4]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[4]),
     .win_valid     (win_valid[4]),
     .win_replay    (win_replay[4]),
     .win_op        (win_op[4]),
@@ -825,7 +836,7 @@ module mcs_top
   chan_sched u_chan_5 (
     .gclk          (gclk[5]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[5]),
     .win_valid     (win_valid[5]),
     .win_replay    (win_replay[5]),
     .win_op        (win_op[5]),
@@ -859,7 +870,7 @@ module mcs_top
   chan_sched u_chan_6 (
     .gclk          (gclk[6]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[6]),
     .win_valid     (win_valid[6]),
     .win_replay    (win_replay[6]),
     .win_op        (win_op[6]),
@@ -893,7 +904,7 @@ module mcs_top
   chan_sched u_chan_7 (
     .gclk          (gclk[7]),
     .mc_clk        (mc_clk),
-    .rst_n         (mc_rst_sync_n),
+    .rst_n         (partition_rst_n[7]),
     .win_valid     (win_valid[7]),
     .win_replay    (win_replay[7]),
     .win_op        (win_op[7]),
