@@ -150,6 +150,39 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
 # ----------------------------------------------------------------------
+# Clock uncertainty of the top
+# ----------------------------------------------------------------------
+
+# Stands in for the sign-off uncertainty items of gclk[0] to gclk[7]
+.PHONY: check-uncertainty test-check-uncertainty
+
+UNCERTAINTY_LIMITS = noc_clk 30 10 * 40 10
+UNCERTAINTY_LIBS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)) \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+# $(1) SDC, $(2) output folder
+define uncertainty_run
+mkdir -p $(2) && NETLIST=$(BUILD_DIR)/mcs_top/1_synth.v TOP=mcs_top SDC=$(1) OUT=$(2) \
+  LIMITS="$(UNCERTAINTY_LIMITS)" LIBS="$(UNCERTAINTY_LIBS)" \
+  sta -no_splash -exit scripts/check_clock_uncertainty.tcl > $(2)/check.log 2>&1
+endef
+
+check-uncertainty: $(BUILD_DIR)/mcs_top/1_synth.v
+	@for mode in func shift; do \
+	  $(call uncertainty_run,constraints/mcs_top.$$mode.sdc,$(BUILD_DIR)/uncertainty/$$mode) \
+	    || { grep FAIL $(BUILD_DIR)/uncertainty/$$mode/check.log; tail -5 $(BUILD_DIR)/uncertainty/$$mode/check.log; exit 1; }; \
+	  grep '^PASS' $(BUILD_DIR)/uncertainty/$$mode/check.log | sed "s/^/$$mode: /"; \
+	done
+
+test-check-uncertainty: $(BUILD_DIR)/mcs_top/1_synth.v
+	@if $(call uncertainty_run,tests/cases/uncertainty_low.sdc,$(BUILD_DIR)/uncertainty/bad); then \
+	  echo "the uncertainty check passes tests/cases/uncertainty_low.sdc"; exit 1; fi
+	@grep -q '^FAIL gclk\[3\] setup' $(BUILD_DIR)/uncertainty/bad/check.log \
+	  || { echo "the uncertainty check misses gclk[3]"; tail -5 $(BUILD_DIR)/uncertainty/bad/check.log; exit 1; }
+	@echo "the uncertainty check rejects tests/cases/uncertainty_low.sdc"
+
+# ----------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------
 
