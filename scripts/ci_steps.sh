@@ -46,8 +46,11 @@ step floorplan make check-floorplan-ci
 step floorplan-rejects make test-check-floorplan
 step flow-checks-reject make test-flow-checks
 
-# Constraints of every level
+# Constraints of every level, and the top's clock uncertainty, which the
+# early run cannot judge for the gclk clocks
 step early make early
+step uncertainty make check-uncertainty
+step uncertainty-rejects make test-check-uncertainty
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
