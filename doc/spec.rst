@@ -560,9 +560,29 @@ Interface specification defines them at the ports.
    could overtake the replay (Interface specification, Section 6.3).
 
 6. After a reset of either domain the rings are cleared by handshake. Each
-   side freezes its view of the pointers of the other side when it sees the
-   reset of the other domain. Once both are out of reset, a request and
-   acknowledge between the domains clear both pointers before ``desc_ready``
-   rises and credits are returned. This keeps a half-reset Gray pointer from
-   being read as new descriptors or freed slots (Interface specification,
-   Sections 4.1 and 10).
+   side keeps its outgoing Gray pointers through its own reset, so the other
+   side never sees a pointer jump. The write side then advances a two-bit
+   Gray step count, and the read side echoes each step once it has acted.
+   An odd step stops reading and clears the pointers, and an even step
+   reopens the rings. ``desc_ready`` rises and credits are returned only
+   after the echo. This keeps a half-reset pointer from being read as new
+   descriptors or freed slots (Interface specification, Sections 4.1 and
+   10).
+
+7. The hold on new column commands after a parity error ends only once the
+   replay has been written into the window, not when it is read from the
+   retry list. Otherwise a new request to the same address could be picked
+   in the cycle between.
+
+8. A request that enters the window in the cycle its older same-address
+   entry issues sets no dependency on that entry. A dependency set there
+   would never be cleared, and the request would wait for ever.
+
+9. Lowering a cap below the present charge of its channel still grants the
+   reserved credit of an empty ring. Otherwise a sender that waits on that
+   ring would hang until other rings drain (Interface specification,
+   Section 4.2).
+
+Decisions 7 to 9 came from the protocol models, which are described with
+their properties and counterexamples in "Leticia-MCS protocol model
+checks", Sections 4 and 5.
