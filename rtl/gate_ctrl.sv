@@ -7,6 +7,7 @@ module gate_ctrl (
   input  logic        mc_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        reset_active,
 
   // Wake sources
   input  logic [1:0]  ring_nonempty,
@@ -25,7 +26,9 @@ module gate_ctrl (
   logic [11:0] hold_length;
   logic        enable;
 
-  assign awake       = |ring_nonempty || |retry_busy || output_busy || wake_busy || wake_refresh || cfg_wake;
+  // The slice's reset wakes the region at the first edge, so gated registers
+  // see their reset while the local reset register still lags a cycle.
+  assign awake       = reset_active || |ring_nonempty || |retry_busy || output_busy || wake_busy || wake_refresh || cfg_wake;
   assign hold_length = (wake_hold == '0) ? 12'd1 : wake_hold;
 
   // ---------------------------------------------------------------------

@@ -142,6 +142,7 @@ module mcs_slice
     .mc_clk        (mc_clk),
     .rst_n         (gate_rst_n),
     .scan_en       (scan_en),
+    .reset_active  (!mc_rst_n),
     .ring_nonempty (ring_nonempty),
     .retry_busy    (retry_busy),
     .output_busy   (|cmd_row_valid || |cmd_col_valid),
