@@ -39,6 +39,9 @@ step function-chan_sched signoff run signoff/chan_sched.toml --only lock,design,
 step function-mcs_top signoff run signoff/mcs_top.toml --only lock,design,bench,mutants \
   --out "$build_dir/signoff/mcs_top.function"
 
+# Four-state runs: no command output unknown once the reset has acted
+step four-state make sim-four-state
+
 # Partition flow through global placement
 step flow make ci-flow
 step equivalence make ci-equiv
