@@ -64,3 +64,13 @@ The testbench passes all ten runs with col_cmd_rate 0.950.
 
 Not run: clock tree, routing, the partition's views from a routed layout,
 IR drop, DRC and LVS.
+
+5 Run P4
+========
+
+A four-state run of the testbench then showed the command registers
+unknown in the third reset cycle: with the gate control on its local reset
+register, a gated region opened its clock a cycle after the slice's reset.
+The direct reset now joins the wake terms. Run P4 (commit 9a82a4d) placed
+the top again with mc_clk at +57 ps, gclk at +110 ps and noc_clk at
++232 ps, and all ten testbench runs pass, as do the four-state runs.

@@ -29,6 +29,7 @@ DRC counts do not exist yet (shown as "--").
    S3   ab8027a         chan_sched  synthesis  -130            --        --            --        --   30,562 (depth 12)   4,314
    P3   ab8027a         chan_sched  placement  +72 (gclk)      0         -7 (scan_in)  --        --   35,930 synthesized  5,795
    P3   ab8027a         mcs_top     placement  +57 (mc_clk)    0         --            --        --   77,073 synthesized  12,799
+   P4   9a82a4d         mcs_top     placement  +57 (mc_clk)    0         --            --        --   77,015 synthesized  12,748
    ===  ==============  ==========  =========  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -38,4 +39,4 @@ placement repair buffers.
 Each run that decided something has a record of its own, titled by its
 run names: "Runs S1 and P1, first synthesis and placement", "Run P2,
 configuration paths and reserved credit", and "Run P3, reset distribution
-and partition core", and "Run S3, window depth".
+and partition core" (which also covers P4), and "Run S3, window depth".

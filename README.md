@@ -11,7 +11,7 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Placed top level](doc/images/mcs_top_place.png)
 
-*Placed top level, run P2 of runs/runs.rst (commit ab8027a): the eight
+*Placed top level, run P3 of the run table (commit ab8027a): the eight
 partitions along the north edge and the slice strip with its 32 SRAMs along
 the south edge.*
 
@@ -19,20 +19,22 @@ the south edge.*
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size on their floorplans; clock trees, routing, GDS and a whole sign-off
-run are not done yet. Figures below come from the runs named in
-runs/runs.rst, on commit ab8027a, and rest on the typical-only SRAM
+run are not done yet. Figures below come from the runs named in the
+run table under runs/: P3 on commit ab8027a for the partition and P4 on commit
+9a82a4d for the top (the partition's sources did not change between them).
+They rest on the typical-only SRAM
 views, so timing figures are estimates.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| mc_clk at SS, 5% OCV, placed, ideal clocks | 1.25 ns | top +57 ps, partition +72 ps (gclk) | run P3 |
-| noc_clk at SS, placed, ideal clocks | 1.0 ns | +257 ps | run P3 |
+| mc_clk at SS, 5% OCV, placed, ideal clocks | 1.25 ns | top +57 ps (gclk +110 ps), partition +72 ps (gclk) | runs P4, P3 |
+| noc_clk at SS, placed, ideal clocks | 1.0 ns | +232 ps | run P4 |
 | sustained column commands per cycle, lowest pseudo-channel | at least 0.95 | 0.950 | bench workload run |
 | descriptor to column command, row open | at most 12 cycles (14 from a gated region) | 8.5 (10.1) | bench latency run |
 | partition cells, window depth 16 | planned 24,000, ceiling 48,000 | 35,930 | run P3 |
-| top cells | planned 14,000, ceiling 28,000 (size check 42,000) | 77,073, **over** | run P3 |
+| top cells | planned 14,000, ceiling 28,000 (size check 42,000) | 77,015, **over** | run P4 |
 | partition utilization, routed | 50 +/- 3% | 45.4% placed, 50.0% with expected growth; not routed | run P3 |
-| SLVT share of cells | at most 35% | 6.7% partition, 1.3% top (synthesized) | run P3 |
+| SLVT share of cells | at most 35% | 6.7% partition, 0.8% top (synthesized) | runs P3, P4 |
 | mc_clk insertion, skew block-wide and per partition | 600 ps, 100 ps, 80 ps | not measured, no clock tree | |
 | noc_clk insertion and skew | 350 ps, 80 ps | not measured | |
 | gate enables closed at all corners | no exceptions | not measured | |
@@ -58,7 +60,7 @@ Closed:
 
 Open:
 
-- The top is 77,073 cells against a ceiling of 28,000 (the size check
+- The top is 77,015 cells against a ceiling of 28,000 (the size check
   allows 42,000). Most of it is the sixteen retry lists' slot state (128
   slots of allocated, issued and generation bits each, with their
   decoders), which the plan's 14,000-cell estimate does not hold.
