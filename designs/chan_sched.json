@@ -76,7 +76,9 @@
    "+test=order",
    "+test=latency",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=timing",
+   "+test=refresh"
   ],
   "timescale": "1ns/1ps"
  },
