@@ -19,7 +19,16 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
-# The chain's output buffer is new: it is placed and joined to the supply
+# scan_en is held at 0 by case analysis in the functional constraints, which
+# would leave its thousands of loads unbuffered. Without the timing-driven
+# pass of the full placement, its tree came out with 65 loads on one net, so
+# the fanout is bounded here below the floorplan check's 64.
+estimate_parasitics -placement
+set_max_fanout 48 [current_design]
+repair_design -case_ports
+
+# The chain's output buffer and the repair buffers are new: they are placed
+# and joined to the supply
 global_placement -incremental -density $place_density
 global_connect
 
