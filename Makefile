@@ -62,13 +62,17 @@ equiv-chan_sched: $(BUILD_DIR)/chan_sched/1_synth.equivalent
 # ----------------------------------------------------------------------
 
 .PHONY: floorplan-chan_sched floorplan-mcs_top place-chan_sched place-mcs_top \
-        abstract-chan_sched picture-chan_sched picture-mcs_top layout
+        cts-chan_sched route-global-chan_sched abstract-chan_sched picture-chan_sched \
+        picture-mcs_top layout
 
 floorplan-chan_sched: $(BUILD_DIR)/chan_sched/2_floorplan.odb
 floorplan-mcs_top:    $(BUILD_DIR)/mcs_top/2_floorplan.odb
 
 place-chan_sched: $(BUILD_DIR)/chan_sched/3_place.odb
 place-mcs_top:    $(BUILD_DIR)/mcs_top/3_place.odb
+
+cts-chan_sched:          $(BUILD_DIR)/chan_sched/4_cts.odb
+route-global-chan_sched: $(BUILD_DIR)/chan_sched/5_grt.odb
 
 abstract-chan_sched: $(PARTITION_VIEWS) $(addprefix $(BUILD_DIR)/chan_sched/abstract/chan_sched,_tt.lib _ff.lib)
 
