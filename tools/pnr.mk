@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pnr.mk
-# Floorplan, placement, abstract and picture rules
+# Layout stages, abstract and picture rules
 # ----------------------------------------------------------------------
 
 LAYPNR      ?= laypnr
@@ -36,6 +36,8 @@ floorplan_inputs = $(BUILD_DIR)/$(1)/1_synth.v flow/floorplan.tcl flow/floorplan
                    flow/pins.tcl flow/scan_swap.tcl $(call layout_inputs,$(1))
 place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl \
                    $(call layout_inputs,$(1))
+cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl $(call layout_inputs,$(1))
+grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
 abstract_inputs  = $(BUILD_DIR)/chan_sched/3_place.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
 picture_inputs   = $(BUILD_DIR)/$(1)/3_place.def flow/picture.tcl flow/$(1).cfg \
                    $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/chan_sched.lef)
@@ -48,6 +50,12 @@ $(BUILD_DIR)/mcs_top/2_floorplan.stamp: $(PARTITION_VIEWS)
 $(BUILD_DIR)/%/3_place.stamp: $(BUILD_DIR)/%/2_floorplan.odb .stamp-always
 	$(call stamp,$(call place_inputs,$*),$(pnr_version))
 
+$(BUILD_DIR)/%/4_cts.stamp: $(BUILD_DIR)/%/3_place.odb .stamp-always
+	$(call stamp,$(call cts_inputs,$*),$(pnr_version))
+
+$(BUILD_DIR)/%/5_grt.stamp: $(BUILD_DIR)/%/4_cts.odb .stamp-always
+	$(call stamp,$(call grt_inputs,$*),$(pnr_version))
+
 $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp: $(BUILD_DIR)/chan_sched/3_place.odb .stamp-always
 	$(call stamp,$(abstract_inputs),$(pnr_version))
 
@@ -55,6 +63,7 @@ $(BUILD_DIR)/%/pictures/3_place.stamp: $(BUILD_DIR)/%/3_place.odb .stamp-always
 	$(call stamp,$(call picture_inputs,$*),$(OPENROAD) -version)
 
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.stamp $(BUILD_DIR)/%/3_place.stamp \
+           $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/5_grt.stamp \
            $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp $(BUILD_DIR)/%/pictures/3_place.stamp
 
 # ----------------------------------------------------------------------
@@ -67,7 +76,18 @@ $(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/2_floorplan.stamp
 $(BUILD_DIR)/%/3_place.odb: $(BUILD_DIR)/%/3_place.stamp
 	$(call pnr_stage,$*,flow/place.tcl)
 
-.PRECIOUS: $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.odb
+# ----------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------
+
+$(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/4_cts.stamp
+	$(call pnr_stage,$*,flow/cts.tcl)
+
+$(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/5_grt.stamp
+	$(call pnr_stage,$*,flow/route_global.tcl)
+
+.PRECIOUS: $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.odb \
+           $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_grt.odb
 
 # ----------------------------------------------------------------------
 # Partition abstract
