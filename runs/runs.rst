@@ -10,27 +10,28 @@ Leticia-MCS run table
 
 Every run that decided something is listed below, the failed ones too.
 Timing is at the SS corner with 5% OCV, the specification's uncertainty,
-scan flip-flops and clock gates in, and ideal clocks, so the figures are
+scan flip-flops and clock gates in, and ideal clocks up to placement, so those figures are
 estimates until the clock tree is built. SRAM timing rests on typical-only
-views with a 10% derate. No run has reached global routing, so overflow and
-DRC counts do not exist yet (shown as "--").
+views with a 10% derate. Only the partition has reached global route (run
+P5), and no run has been routed in detail, so DRC counts do not exist yet (shown as "--").
 
 .. table:: Table 1. Runs
 
-   ===  ==============  ==========  =========  ==============  ========  ============  ========  ===  ==================  ==========
-   run  source          level       stage      setup WNS (ps)  TNS (ps)  hold (ps)     overflow  DRC  cells               area (um2)
-   ===  ==============  ==========  =========  ==============  ========  ============  ========  ===  ==================  ==========
-   S1   before 0ed0773  chan_sched  synthesis  -153            -4,499    --            --        --   38,945              5,606
-   S1   before 0ed0773  mcs_top     synthesis  -68 (noc_clk)   --        --            --        --   92,881              12,141
-   P1   before 0ed0773  chan_sched  placement  +104            0         --            --        --   38,945 synthesized  6,411
-   P1   before 0ed0773  mcs_top     placement  -554 (mc_clk)   -9,460    --            --        --   94,644 synthesized  12,180
-   P2   8da0bc8         chan_sched  placement  +79             0         --            --        --   35,930 synthesized  5,797
-   P2   8da0bc8         mcs_top     placement  -96 (mc_clk)    -152      --            --        --   77,026 synthesized  12,741
-   S3   ab8027a         chan_sched  synthesis  -130            --        --            --        --   30,562 (depth 12)   4,314
-   P3   ab8027a         chan_sched  placement  +72 (gclk)      0         -7 (scan_in)  --        --   35,930 synthesized  5,795
-   P3   ab8027a         mcs_top     placement  +57 (mc_clk)    0         --            --        --   77,073 synthesized  12,799
-   P4   9a82a4d         mcs_top     placement  +57 (mc_clk)    0         --            --        --   77,015 synthesized  12,748
-   ===  ==============  ==========  =========  ==============  ========  ============  ========  ===  ==================  ==========
+   ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
+   run  source          level       stage         setup WNS (ps)  TNS (ps)  hold (ps)     overflow  DRC  cells               area (um2)
+   ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
+   S1   before 0ed0773  chan_sched  synthesis     -153            -4,499    --            --        --   38,945              5,606
+   S1   before 0ed0773  mcs_top     synthesis     -68 (noc_clk)   --        --            --        --   92,881              12,141
+   P1   before 0ed0773  chan_sched  placement     +104            0         --            --        --   38,945 synthesized  6,411
+   P1   before 0ed0773  mcs_top     placement     -554 (mc_clk)   -9,460    --            --        --   94,644 synthesized  12,180
+   P2   8da0bc8         chan_sched  placement     +79             0         --            --        --   35,930 synthesized  5,797
+   P2   8da0bc8         mcs_top     placement     -96 (mc_clk)    -152      --            --        --   77,026 synthesized  12,741
+   S3   ab8027a         chan_sched  synthesis     -130            --        --            --        --   30,562 (depth 12)   4,314
+   P3   ab8027a         chan_sched  placement     +72 (gclk)      0         -7 (scan_in)  --        --   35,930 synthesized  5,795
+   P3   ab8027a         mcs_top     placement     +57 (mc_clk)    0         --            --        --   77,073 synthesized  12,799
+   P4   9a82a4d         mcs_top     placement     +57 (mc_clk)    0         --            --        --   77,015 synthesized  12,748
+   P5   ab8027a         chan_sched  global route  +24 (gclk)      0         +20           0         --   35,930 synthesized  5,961
+   ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
 synthesized cell area for S1). Placement cells include scan flip-flops and
@@ -39,4 +40,4 @@ placement repair buffers.
 Each run that decided something has a record of its own, titled by its
 run names: "Runs S1 and P1, first synthesis and placement", "Run P2,
 configuration paths and reserved credit", and "Run P3, reset distribution
-and partition core" (which also covers P4), and "Run S3, window depth".
+and partition core" (which also covers P4), "Run S3, window depth" and "Run P5, partition clock tree and global route".
