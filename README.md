@@ -18,8 +18,9 @@ the south edge.*
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on their floorplans; clock trees, routing, GDS and a whole sign-off
-run are not done yet. Figures below come from the runs named in the
+full size on their floorplans, and the partition has been taken through its
+clock tree and global route; the top's clock tree, detailed routing, GDS and
+a whole sign-off run are not done yet. Figures below come from the runs named in the
 run table under runs/: P3 on commit ab8027a for the partition and P4 on commit
 9a82a4d for the top (the partition's sources did not change between them).
 They rest on the typical-only SRAM
@@ -35,7 +36,9 @@ views, so timing figures are estimates.
 | top cells | planned 14,000, ceiling 28,000 (size check 42,000) | 77,015, **over** | run P4 |
 | partition utilization, routed | 50 +/- 3% | 45.4% placed, 50.0% with expected growth; not routed | run P3 |
 | SLVT share of cells | at most 35% | 6.7% partition, 0.8% top (synthesized) | runs P3, P4 |
-| mc_clk insertion, skew block-wide and per partition | 600 ps, 100 ps, 80 ps | not measured, no clock tree | |
+| partition pin to flip-flop, skew within a partition (budget) | 270 ps, 80 ps | gclk 179 to 241 ps, 62 ps; mc_clk 136 to 164 ps, 29 ps | run P5 |
+| partition slack after global route at SS | 0 ps | setup +24 ps, hold +20 ps | run P5 |
+| mc_clk insertion and skew block-wide | 600 ps, 100 ps | not measured, no tree at the top | |
 | noc_clk insertion and skew | 350 ps, 80 ps | not measured | |
 | gate enables closed at all corners | no exceptions | not measured | |
 | mc_clk flip-flops behind a regional gate | at least 80% | not measured (91% estimated in the specification) | |
@@ -52,7 +55,7 @@ Closed:
   the later cases R1 to R6 and the model findings M1 to M3.
 - Protocol model checking of the message protocol and the pick pipeline
   (`make model`), each fix shown to be needed by a failing model.
-- Full-size RTL of both levels, the self-checking testbench (ten runs, all
+- Full-size RTL of both levels, the self-checking testbench (twelve runs, all
   passing on the RTL) and the Python reference model.
 - Constraints of both levels in both modes, synthesis with an equivalence
   proof of the partition, floorplans, power grids, scan insertion and
@@ -70,9 +73,12 @@ Open:
 - The sign-off command reads the clock names gclk[0] to gclk[7] back
   unbraced and sees no uncertainty on them. This is listed as a tool fault
   in signoff/pending, and `make check-uncertainty` stands in (it passes).
-- Clock trees, routing, GDS, the partition's views from a routed layout,
-  power, IR drop, DRC, LVS and a whole sign-off run of either level are not
-  done. Coverage is not yet in CI. RTL freeze has not been declared.
+- The top's clock tree, detailed routing of either level, GDS, the
+  partition's views from a routed layout, power, IR drop, DRC, LVS and a
+  whole sign-off run of either level are not done. The partition's cells
+  grew only 3% through the tree and global route, against the 10% its core
+  allows for, so its routed utilization is likely to fall just under 47%;
+  the core is to be set again from the first routed partition. Coverage is not yet in CI. RTL freeze has not been declared.
 - Weaknesses found so far: the bench's cap fairness check passed with wrong
   caps before a reset of noc_clk; window entry is not visible at the ports,
   so the bench checks the replay hold only by its effect on same-address
