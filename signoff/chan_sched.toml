@@ -6,6 +6,10 @@
 include = "signoff/chan_sched.limits.toml"
 design  = "designs/chan_sched.json"
 
+# The timing of two modes over 36,000 cells ran past the default time-outs
+# on a loaded machine
+patience = 4
+
 [files]
 synth = "build/chan_sched/1_synth.v"
 def   = "build/chan_sched/6_final.def"
