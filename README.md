@@ -96,7 +96,8 @@ levels through the sign-off command, the partition's flow through global
 placement with its checks and an equivalence proof, the floorplan check,
 the checks' rejection of bad inputs, and the early constraint runs of both
 levels. It ends with a line `N passed, N failed`. `.ci/run` installs what it
-needs and calls it.
+needs and calls it. On a clean clone of commit 14dc9a1 all twelve steps
+passed in 31 minutes; the sign-off lines are kept in runs/.
 
 Other targets: `make all` (synthesis of both levels and the partition's
 equivalence proof), `make layout` (both levels through placement),
