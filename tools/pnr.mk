@@ -38,8 +38,9 @@ place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_st
                    $(call layout_inputs,$(1))
 cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl $(call layout_inputs,$(1))
 grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
-abstract_inputs  = $(BUILD_DIR)/chan_sched/3_place.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
-picture_inputs   = $(BUILD_DIR)/$(1)/3_place.def flow/picture.tcl flow/$(1).cfg \
+final_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
+abstract_inputs  = $(BUILD_DIR)/chan_sched/6_final.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
+picture_inputs   = $(BUILD_DIR)/$(1)/$(2).def flow/picture.tcl flow/$(1).cfg \
                    $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/chan_sched.lef)
 
 $(BUILD_DIR)/%/2_floorplan.stamp: $(BUILD_DIR)/%/1_synth.v .stamp-always
@@ -56,15 +57,22 @@ $(BUILD_DIR)/%/4_cts.stamp: $(BUILD_DIR)/%/3_place.odb .stamp-always
 $(BUILD_DIR)/%/5_grt.stamp: $(BUILD_DIR)/%/4_cts.odb .stamp-always
 	$(call stamp,$(call grt_inputs,$*),$(pnr_version))
 
-$(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp: $(BUILD_DIR)/chan_sched/3_place.odb .stamp-always
+$(BUILD_DIR)/%/6_final.stamp: $(BUILD_DIR)/%/5_grt.odb .stamp-always
+	$(call stamp,$(call final_inputs,$*),$(pnr_version))
+
+$(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp: $(BUILD_DIR)/chan_sched/6_final.odb .stamp-always
 	$(call stamp,$(abstract_inputs),$(pnr_version))
 
 $(BUILD_DIR)/%/pictures/3_place.stamp: $(BUILD_DIR)/%/3_place.odb .stamp-always
-	$(call stamp,$(call picture_inputs,$*),$(OPENROAD) -version)
+	$(call stamp,$(call picture_inputs,$*,3_place),$(OPENROAD) -version)
+
+$(BUILD_DIR)/%/pictures/6_final.stamp: $(BUILD_DIR)/%/6_final.odb .stamp-always
+	$(call stamp,$(call picture_inputs,$*,6_final),$(OPENROAD) -version)
 
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.stamp $(BUILD_DIR)/%/3_place.stamp \
-           $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/5_grt.stamp \
-           $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp $(BUILD_DIR)/%/pictures/3_place.stamp
+           $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/5_grt.stamp $(BUILD_DIR)/%/6_final.stamp \
+           $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp $(BUILD_DIR)/%/pictures/3_place.stamp \
+           $(BUILD_DIR)/%/pictures/6_final.stamp
 
 # ----------------------------------------------------------------------
 # Floorplan and placement
@@ -80,14 +88,27 @@ $(BUILD_DIR)/%/3_place.odb: $(BUILD_DIR)/%/3_place.stamp
 # Clock tree and global route
 # ----------------------------------------------------------------------
 
+# Repair stages time the slow and the fast corner together
+REPAIR_CORNERS = CORNERS="SS FF"
+
 $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/4_cts.stamp
-	$(call pnr_stage,$*,flow/cts.tcl)
+	$(call pnr_stage,$*,flow/cts.tcl,$(REPAIR_CORNERS))
 
 $(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/5_grt.stamp
-	$(call pnr_stage,$*,flow/route_global.tcl)
+	$(call pnr_stage,$*,flow/route_global.tcl,$(REPAIR_CORNERS))
+
+# ----------------------------------------------------------------------
+# Detailed route and final views
+# ----------------------------------------------------------------------
+
+$(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/6_final.stamp
+	$(call pnr_stage,$*,flow/route_detail.tcl,$(REPAIR_CORNERS))
+
+$(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/6_final.odb ;
 
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.odb \
-           $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_grt.odb
+           $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_grt.odb $(BUILD_DIR)/%/6_final.odb \
+           $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef
 
 # ----------------------------------------------------------------------
 # Partition abstract
@@ -96,7 +117,7 @@ $(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/5_grt.stamp
 # Each corner's view is written in a session of its own, and the slow
 # session also writes the LEF
 $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.lib: $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp
-	$(call pnr_stage,chan_sched,flow/abstract.tcl,CORNER=$$(tr a-z A-Z <<< $*))
+	$(call pnr_stage,chan_sched,flow/abstract.tcl,CORNER=$$(tr a-z A-Z <<< $*) CORNERS=$$(tr a-z A-Z <<< $*))
 
 $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef: $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
 
@@ -104,8 +125,16 @@ $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef: $(BUILD_DIR)/chan_sched/abstrac
 # Pictures
 # ----------------------------------------------------------------------
 
+# Picture of stage $(2) of level $(1)
+define picture
+@mkdir -p $(@D)
+$(call pnr_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/$(2).log 2>&1 \
+    || { tail -20 $(@D)/$(2).log; exit 1; }
+endef
+
 $(BUILD_DIR)/%/pictures/3_place.png: $(BUILD_DIR)/%/pictures/3_place.stamp
-	@mkdir -p $(@D)
-	$(call pnr_env,$*) STAGE=3_place QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/3_place.log 2>&1 \
-	    || { tail -20 $(@D)/3_place.log; exit 1; }
+	$(call picture,$*,3_place)
+
+$(BUILD_DIR)/%/pictures/6_final.png: $(BUILD_DIR)/%/pictures/6_final.stamp
+	$(call picture,$*,6_final)
