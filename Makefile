@@ -62,8 +62,9 @@ equiv-chan_sched: $(BUILD_DIR)/chan_sched/1_synth.equivalent
 # ----------------------------------------------------------------------
 
 .PHONY: floorplan-chan_sched floorplan-mcs_top place-chan_sched place-mcs_top \
-        cts-chan_sched route-global-chan_sched abstract-chan_sched picture-chan_sched \
-        picture-mcs_top layout
+        cts-chan_sched route-global-chan_sched cts-mcs_top route-global-mcs_top \
+        route-chan_sched route-mcs_top gds-chan_sched gds-mcs_top abstract-chan_sched \
+        picture-chan_sched picture-mcs_top layout
 
 floorplan-chan_sched: $(BUILD_DIR)/chan_sched/2_floorplan.odb
 floorplan-mcs_top:    $(BUILD_DIR)/mcs_top/2_floorplan.odb
@@ -76,14 +77,55 @@ route-global-chan_sched: $(BUILD_DIR)/chan_sched/5_grt.odb
 
 abstract-chan_sched: $(PARTITION_VIEWS) $(addprefix $(BUILD_DIR)/chan_sched/abstract/chan_sched,_tt.lib _ff.lib)
 
-picture-chan_sched: $(BUILD_DIR)/chan_sched/pictures/3_place.png
-picture-mcs_top:    $(BUILD_DIR)/mcs_top/pictures/3_place.png
+picture-chan_sched: $(BUILD_DIR)/chan_sched/pictures/3_place.png $(BUILD_DIR)/chan_sched/pictures/6_final.png
+picture-mcs_top:    $(BUILD_DIR)/mcs_top/pictures/3_place.png $(BUILD_DIR)/mcs_top/pictures/6_final.png
 
 # The top is synthesized against the partition's slow view once that
 # exists, so the partition's layout runs to its end in a make of its own
+cts-mcs_top:          $(BUILD_DIR)/mcs_top/4_cts.odb
+route-global-mcs_top: $(BUILD_DIR)/mcs_top/5_grt.odb
+
+route-chan_sched: $(BUILD_DIR)/chan_sched/6_final.odb
+route-mcs_top:    $(BUILD_DIR)/mcs_top/6_final.odb
+gds-chan_sched:   $(BUILD_DIR)/chan_sched/6_final.gds
+gds-mcs_top:      $(BUILD_DIR)/mcs_top/6_final.gds
+
 layout:
-	$(MAKE) place-chan_sched abstract-chan_sched
-	$(MAKE) place-mcs_top
+	$(MAKE) gds-chan_sched abstract-chan_sched
+	$(MAKE) gds-mcs_top
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The routed DEF is streamed with the cells' own layouts. The SRAMs have
+# no layout in the kit and stay black boxes; the partition's comes from
+# its own routed run.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS        = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+SRAM_MASTERS    = fakeregfile_64x64 fakeram7_128x64
+
+gds_lefs_chan_sched = $(CELL_LEFS)
+gds_lefs_mcs_top    = $(CELL_LEFS) $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                      $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef
+gds_cells_chan_sched = $(CELL_GDS)
+gds_cells_mcs_top    = $(CELL_GDS) $(BUILD_DIR)/chan_sched/6_final.gds
+gds_empty_mcs_top    = $(SRAM_MASTERS)
+
+$(BUILD_DIR)/%/6_final.gds.stamp: $(BUILD_DIR)/%/6_final.def .stamp-always
+	$(call stamp,$< scripts/gds_merge.py $(gds_lefs_$*) $(gds_cells_$*),$(KLAYOUT_PYTHON) -c "import klayout.db as db; print(db.__version__)")
+
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/$*/6_final.def --top $* --out $@ \
+	    $(addprefix --lef ,$(gds_lefs_$*)) $(addprefix --gds ,$(gds_cells_$*)) $(addprefix --empty ,$(gds_empty_$*)) \
+	    > $(BUILD_DIR)/$*/logs/6_final_gds.log 2>&1 || { cat $(BUILD_DIR)/$*/logs/6_final_gds.log; exit 1; }
+
+$(BUILD_DIR)/mcs_top/6_final.gds.stamp: $(BUILD_DIR)/chan_sched/6_final.gds
+
+.PRECIOUS: $(BUILD_DIR)/%/6_final.gds.stamp $(BUILD_DIR)/%/6_final.gds
 
 # ----------------------------------------------------------------------
 # Floorplan checks

@@ -7,7 +7,7 @@
 # loaded, every view takes the slow corner's clock-to-output.
 source flow/setup.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 set view_dir $build_dir/abstract
 file mkdir $view_dir
@@ -24,9 +24,10 @@ foreach line [split $text \n] {
   }
 }
 close $views_sdc
+set ::clock_tree_built 1
 read_sdc $view_dir/views.sdc
-
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_final.spef
 
 write_timing_model \
   -library_name ${level}_[string tolower $corner] \

@@ -170,6 +170,9 @@ set pin_pitch [expr {$pin_pitch_tracks * $track}]
 # Each channel's group is centered under its slice
 for {set channel 0} {$channel < 8} {incr channel} {
   set ports [ordered_ports $pin_order $channel $pin_slots]
+  foreach name $channel_bit_pins {
+    lappend ports "$name\[$channel\]"
+  }
   set center [expr {$core_x + ($channel + 0.5) * $slice_pitch}]
   place_south_row $ports [expr {$center - ([llength $ports] - 1) * $pin_pitch / 2.0}] $pin_pitch $pin_layer
 }
@@ -177,7 +180,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # Clocks at the middle, between groups 3 and 4
 place_south_row $clock_pins [expr {$middle - $clock_pin_gap_um / 2.0}] $clock_pin_gap_um $pin_layer
 
-# Resets and scan on the west edge
+# Resets, scan enable and the top's own chains on the west edge
 set y $side_start_um
 foreach port [ordered_ports [list [concat - $side_pins]] 0 1] {
   place_pin -pin_name $port -layer $side_layer -location [list 0 $y] -force_to_die_boundary

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # picture.tcl
-# Image of a placed level from its DEF
+# Image of a placed or routed level
 # ----------------------------------------------------------------------
 
 set level     $::env(LEVEL)

@@ -30,7 +30,6 @@ TOP_GROUP_RANKS = [
     ("cpl_", None), ("cmd_", 0), ("cmd_", 1), ("credit_", None),
     ("desc_", 0), ("desc_", 1),
 ]
-TOP_WEST_PINS = ("mc_rst_n", "noc_rst_n", "scan_en", "scan_in", "scan_out")
 TOP_CLOCK_PINS = ("mc_clk", "noc_clk")
 PARTITION_CLOCK_PINS = ("gclk", "mc_clk")
 
@@ -459,9 +458,11 @@ class Checker:
         if sorted(name for _, _, name in clocks) != sorted(TOP_CLOCK_PINS):
             raise CheckError("the clock ports are not on the south edge")
         wide = [entry for entry in south if entry[2] not in TOP_CLOCK_PINS]
+        channel_bits = tcl_words(setting(self.settings, "channel_bit_pins"))
         expected = []
         for channel in range(8):
             expected.extend(ordered_ports(pins, groups, channel, slots))
+            expected.extend(f"{name}[{channel}]" for name in channel_bits)
         self.compare_order("pins", [name for _, _, name in wide], expected)
 
         # The plan's order within each group, from the buses' own indexes
@@ -469,6 +470,9 @@ class Checker:
         for x, _, name in wide:
             match = re.fullmatch(r"(.*)\[(\d+)\]", name)
             base, index = (match.group(1), int(match.group(2))) if match else (name, 0)
+            if base in channel_bits:
+                ranks.append((index, len(TOP_GROUP_RANKS), x, name))
+                continue
             per_slot = len(bus_bits(pins, base)) // 16
             slot = index // per_slot
             channel, half = divmod(slot, 2)
@@ -506,7 +510,7 @@ class Checker:
                 raise CheckError(f"{name} at {x:.1f} um is not between groups 3 and 4")
 
         west = {name for _, _, name in self.edge_pins("left")}
-        stray = [name for name in pins if name.split("[")[0] in TOP_WEST_PINS and name not in west]
+        stray = [name for name in tcl_words(setting(self.settings, "side_pins")) if name not in west]
         if stray:
             raise CheckError(f"{len(stray)} reset and scan ports off the west edge, such as {stray[0]}")
         self.record("pins", True, f"{len(wide)} ports in eight channel groups in the plan's order, "

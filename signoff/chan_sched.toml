@@ -10,6 +10,10 @@ design  = "designs/chan_sched.json"
 # on a loaded machine
 patience = 4
 
+# gclk is mc_clk behind the top's regional clock gate, delivered to the
+# pins within 20 ps of mc_clk, so the two keep a fixed phase
+related_clocks = [["gclk", "mc_clk"]]
+
 [files]
 synth = "build/chan_sched/1_synth.v"
 def   = "build/chan_sched/6_final.def"
