@@ -19,6 +19,10 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
+# Every port that switches gets its own buffer, at the edge, for the
+# partition's timing views and the port drive the constraints assume
+buffer_ports
+
 # ----------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------

@@ -19,6 +19,10 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
+# Every port that switches gets its own buffer, at the edge, for the
+# partition's timing views and the port drive the constraints assume
+buffer_ports
+
 # scan_en is held at 0 by case analysis in the functional constraints, which
 # would leave its thousands of loads unbuffered. Without the timing-driven
 # pass of the full placement, its tree came out with 65 loads on one net, so
