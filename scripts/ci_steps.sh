@@ -33,10 +33,10 @@ step() {
 # Reference model
 step model-tests python3 -m pytest -q tests
 
-# Testbench and mutants of each level
-step function-chan_sched signoff run signoff/chan_sched.toml --only lock,design,bench,mutants \
+# Testbench, line and branch coverage, and mutants of each level
+step function-chan_sched signoff run signoff/chan_sched.toml --only lock,design,bench,coverage,mutants \
   --out "$build_dir/signoff/chan_sched.function"
-step function-mcs_top signoff run signoff/mcs_top.toml --only lock,design,bench,mutants \
+step function-mcs_top signoff run signoff/mcs_top.toml --only lock,design,bench,coverage,mutants \
   --out "$build_dir/signoff/mcs_top.function"
 
 # Four-state runs: no command output unknown once the reset has acted

@@ -43,6 +43,15 @@ gds  = "build/chan_sched/6_final.gds"
 lib  = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
 
 # ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "credit_arbiter"
+text   = ["end else if (cap_value > CAP_WIDTH'(MAX_CAP)) begin"]
+reason = "the configuration unit clamps every cap to 8..128 before it is sent and the cap crossing resets to 128, so no cap above 128 reaches the arbiter"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
