@@ -103,8 +103,8 @@ layout:
 # its own routed run.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
-CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+STD_CELL_LEFS   = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STD_CELL_LEFS)
 CELL_GDS        = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 SRAM_MASTERS    = fakeregfile_64x64 fakeram7_128x64
 
@@ -196,6 +196,18 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
 
 # ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every level from its sources to GDS, the whole sign-off run of each, and
+# the project's own checks, outside CI. A level whose run is OPEN passes
+# here: its misses are in signoff/pending.
+.PHONY: signoff
+
+signoff:
+	BUILD_DIR=$(BUILD_DIR) scripts/signoff_steps.sh
+
+# ----------------------------------------------------------------------
 # Clock uncertainty of the top
 # ----------------------------------------------------------------------
 
@@ -247,3 +259,135 @@ model:
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS) flow_checks floorplan_bad.log) \
 	    $(addprefix $(EARLY_DIR)/,chan_sched.early chan_sched.early.log mcs_top.early mcs_top.early.log)
+
+# ----------------------------------------------------------------------
+# Power, awake share, threshold voltages and layout figures
+# ----------------------------------------------------------------------
+
+.PHONY: power-report awake-share slvt-share layout-figures \
+        test-power-report test-awake-share test-slvt-share test-layout-figures
+
+VERILATOR    ?= verilator
+ACTIVITY_DIR  = $(BUILD_DIR)/activity
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS   = $(CELL_LEFS) \
+                $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef
+
+# The bench with a probe that writes the SAIF of one window of a run
+$(ACTIVITY_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json; d = json.load(open('$<')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
+	echo scripts/activity_window.sv >> $@
+
+$(ACTIVITY_DIR)/bench/activity_bench: $(ACTIVITY_DIR)/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
+	$(VERILATOR) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-MULTITOP -j 4 \
+	    --Mdir $(@D) -o activity_bench -f $< > $(ACTIVITY_DIR)/bench.log 2>&1 \
+	    || { tail -20 $(ACTIVITY_DIR)/bench.log; exit 1; }
+
+# The run ends at the window's end, so only the window's lines are judged
+$(ACTIVITY_DIR)/%.saif: $(ACTIVITY_DIR)/bench/activity_bench
+	$< +test=$* +activity=$@ > $(ACTIVITY_DIR)/$*.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/$*.log; rm -f $@; exit 1; }
+	@if grep -q 'BENCH FAIL\|BENCH ERROR\|ACTIVITY ERROR\|^%Error' $(ACTIVITY_DIR)/$*.log || ! grep -q '^ACTIVITY END' $(ACTIVITY_DIR)/$*.log; then \
+	  echo "the $* window did not complete cleanly, see $(ACTIVITY_DIR)/$*.log"; rm -f $@; exit 1; fi
+	@grep '^ACTIVITY' $(ACTIVITY_DIR)/$*.log
+
+.PRECIOUS: $(ACTIVITY_DIR)/%.saif
+
+# Register and clock gate activity on the netlists of the measured stage
+$(POWER_DIR)/%.activity.tcl: $(ACTIVITY_DIR)/%.saif scripts/saif_activity.py \
+    $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/saif_activity.py --saif $< --log $(ACTIVITY_DIR)/$*.log \
+	    --top $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v \
+	    --tcl $@ --summary $(POWER_DIR)/$*.activity.json
+
+POWER_JUDGE = $(PYTHON) scripts/power_report.py
+
+power-report: $(POWER_REPORTS) scripts/power_report.py
+	$(POWER_JUDGE) $(foreach report,$(POWER_REPORTS),$(basename $(notdir $(report)))=$(report)) \
+	    --activity $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).activity.json)
+
+AWAKE_JUDGE = $(PYTHON) scripts/awake_share.py
+
+awake-share: $(foreach test,$(POWER_TESTS),$(ACTIVITY_DIR)/$(test).saif) scripts/awake_share.py
+	$(AWAKE_JUDGE) $(foreach test,$(POWER_TESTS),$(test)=$(ACTIVITY_DIR)/$(test).saif,$(ACTIVITY_DIR)/$(test).log)
+
+SLVT_JUDGE = $(PYTHON) scripts/slvt_share.py --lef $(STD_CELL_LEFS)
+
+slvt-share: $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v scripts/slvt_share.py
+	$(SLVT_JUDGE) --top $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v
+
+LAYOUT_STAGE ?= 6_final
+LAYOUT_JUDGE  = $(PYTHON) scripts/layout_figures.py
+
+layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(BUILD_DIR)/mcs_top/$(LAYOUT_STAGE).def \
+    $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef scripts/layout_figures.py
+	$(LAYOUT_JUDGE) --partition-def $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def --top-def $(BUILD_DIR)/mcs_top/$(LAYOUT_STAGE).def \
+	    --lef $(LAYOUT_LEFS) $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef
+
+# ----------------------------------------------------------------------
+# Rejection tests of the four checks
+# ----------------------------------------------------------------------
+
+# $(1) check command, $(2) log, $(3) line that the check must print
+define must_reject
+@mkdir -p $(dir $(2))
+@if $(1) > $(2) 2>&1; then echo "the check passed a bad input, see $(2)"; exit 1; fi
+@grep -q '$(3)' $(2) || { echo "the check failed without '$(3)':"; cat $(2); exit 1; }
+@echo "rejected: $$(grep -m1 '$(3)' $(2))"
+endef
+
+BAD_DIR = $(BUILD_DIR)/bad_inputs
+comma  := ,
+
+# Idle cell power at 20% of full load, then a partition clock that runs
+# free while its gate was measured open for 10% of cycles
+power_bad_summary = {"test": "$(1)", "window_cycles": 100, "registers": 1, "registers_annotated": 1, \
+  "rtl_clock_gates_annotated": 1, "macro_pins_annotated": 0, "input_ports_annotated": 0, \
+  "rtl_clock_gates": {"u_slice_0.u_gate_ctrl.u_gate.u_icg/GCLK": [$(2), 0.5]}}
+
+test-power-report: scripts/power_report.py
+	@mkdir -p $(BAD_DIR)
+	@for run in idle_ss:0.020:0.030 workload_ss:0.100:0.110; do \
+	  IFS=: read name cell total <<< "$$run"; \
+	  { printf '{"Sequential": {"internal": %s, "switching": 0, "leakage": 0, "total": %s},\n' $$cell $$cell; \
+	    for group in Combinational Clock Pad; do \
+	      printf '"%s": {"internal": 0, "switching": 0, "leakage": 0, "total": 0},\n' $$group; done; \
+	    printf '"Macro": {"internal": 0.01, "switching": 0, "leakage": 0, "total": 0.01},\n'; \
+	    printf '"Total": {"internal": %s, "switching": 0, "leakage": 0, "total": %s}}\n' $$total $$total; \
+	  } > $(BAD_DIR)/$$name.groups.json; \
+	  echo '[{"name": "u_mem", "total": 0.01}]' > $(BAD_DIR)/$$name.macros.json; \
+	  printf 'input        10\nuser        100\nunannotated 1000\n' > $(BAD_DIR)/$$name.annotation; \
+	  printf 'u_chan_0/gclk 1.6e+09 0.5 propagated\n' > $(BAD_DIR)/$$name.regions; \
+	done
+	@echo '$(call power_bad_summary,idle,2.0)' > $(BAD_DIR)/idle.activity.json
+	@echo '$(call power_bad_summary,workload,2.0)' > $(BAD_DIR)/workload.activity.json
+	$(call must_reject,$(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
+	    --activity $(BAD_DIR)/idle.activity.json $(BAD_DIR)/workload.activity.json,$(BAD_DIR)/power.log,^FAIL power_ratio_ss)
+	@echo '$(call power_bad_summary,idle,0.2)' > $(BAD_DIR)/idle.activity.json
+	$(call must_reject,$(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
+	    --activity $(BAD_DIR)/idle.activity.json $(BAD_DIR)/workload.activity.json,$(BAD_DIR)/power_clocks.log,^FAIL power_clocks_idle_ss)
+
+# Region 3 open for 30% of an idle window
+test-awake-share: scripts/awake_share.py tests/cases/awake_high.saif
+	@mkdir -p $(BAD_DIR)
+	@printf 'ACTIVITY BEGIN 0.000 ns, test idle, 100 cycles\nACTIVITY END 125.000 ns\n' > $(BAD_DIR)/awake_high.log
+	$(call must_reject,$(AWAKE_JUDGE) --regions 4 idle=tests/cases/awake_high.saif$(comma)$(BAD_DIR)/awake_high.log,$(BAD_DIR)/awake.log,^FAIL awake_share_region_3)
+
+# Half the cells of the partition SLVT
+test-slvt-share: scripts/slvt_share.py
+	@mkdir -p $(BAD_DIR)
+	@{ echo 'module chan_sched(a, y);'; echo '  input a;'; echo '  output y;'; \
+	   for index in 0 1 2 3; do echo "  INVx1_ASAP7_75t_SL u_slow_$$index (.A(a), .Y(y));"; \
+	     echo "  INVx1_ASAP7_75t_R u_regular_$$index (.A(a), .Y(y));"; done; echo 'endmodule'; } > $(BAD_DIR)/slvt_partition.v
+	@{ echo 'module mcs_top(a, y);'; echo '  input a;'; echo '  output y;'; \
+	   echo '  chan_sched u_chan_0 (.a(a), .y(y));'; echo '  INVx1_ASAP7_75t_R u_top (.A(a), .Y(y));'; echo 'endmodule'; } > $(BAD_DIR)/slvt_top.v
+	$(call must_reject,$(SLVT_JUDGE) --top $(BAD_DIR)/slvt_top.v --partition $(BAD_DIR)/slvt_partition.v,$(BAD_DIR)/slvt.log,^FAIL slvt_share_chan_sched)
+
+# A partition at 80% and a 20 um channel
+test-layout-figures: scripts/layout_figures.py tests/cases/layout_partition_full.def tests/cases/layout_top_wide.def \
+    tests/cases/layout_block.lef
+	$(call must_reject,$(LAYOUT_JUDGE) --partition-def tests/cases/layout_partition_full.def \
+	    --lef $(LAYOUT_LEFS) tests/cases/layout_block.lef,$(BAD_DIR)/layout_partition.log,^FAIL utilization)
+	$(call must_reject,$(LAYOUT_JUDGE) --top-def tests/cases/layout_top_wide.def \
+	    --lef $(LAYOUT_LEFS) tests/cases/layout_block.lef,$(BAD_DIR)/layout_top.log,^FAIL channel u_chan_0 east to u_chan_1)
