@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# power.mk
+# Placed views and power runs of the block
+# ----------------------------------------------------------------------
+
+# Stage whose netlists and parasitics are measured: 6_final once the levels
+# are routed, 3_place_power (placed, estimated wires) before that
+POWER_STAGE    ?= 6_final
+POWER_DIR       = $(BUILD_DIR)/power/$(POWER_STAGE)
+POWER_THREADS  ?= 2
+POWER_TESTS     = idle workload
+POWER_CORNERS   = ss tt
+
+power_views = $(BUILD_DIR)/$(1)/$(POWER_STAGE).v $(BUILD_DIR)/$(1)/$(POWER_STAGE).spef
+
+# ----------------------------------------------------------------------
+# Placed netlist and estimated parasitics
+# ----------------------------------------------------------------------
+
+$(BUILD_DIR)/%/3_place_power.v: $(BUILD_DIR)/%/3_place.odb scripts/placed_views.tcl
+	@mkdir -p $(@D)/logs
+	$(call pnr_env,$*) $(LAYPNR) -exit -threads $(PNR_THREADS) -no_splash scripts/placed_views.tcl \
+	    > $(@D)/logs/3_place_power.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/3_place_power.log; exit 1; }
+
+$(BUILD_DIR)/%/3_place_power.spef: $(BUILD_DIR)/%/3_place_power.v
+	@test -s $@
+
+# ----------------------------------------------------------------------
+# Power at one corner for one activity
+# ----------------------------------------------------------------------
+
+# $(1) activity, $(2) corner
+define power_run
+$(POWER_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(1).activity.tcl scripts/power.tcl \
+    $(call power_views,chan_sched) $(call power_views,mcs_top) constraints/mcs_top.func.sdc
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	CORNER=$(subst ss,SS,$(subst tt,TT,$(2))) OUT=$$@ THREADS=$(POWER_THREADS) SDC=constraints/mcs_top.func.sdc \
+	    PARTITION_NETLIST=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).v PARTITION_SPEF=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).spef \
+	    TOP_NETLIST=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).v TOP_SPEF=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).spef \
+	    ACTIVITY=$(POWER_DIR)/$(1).activity.tcl \
+	    $(LAYPNR) -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1 \
+	    || { rm -f $$@; tail -20 $(POWER_DIR)/$(1)_$(2).log; exit 1; }; \
+	echo "power $(1) $(2): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(eval $(call power_run,$(test),$(corner)))))
+
+POWER_REPORTS = $(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(test)_$(corner).rpt))
