@@ -35,6 +35,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+if {[info exists cts_matched_clocks]} {
+  source flow/cts_match.tcl
+}
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------

@@ -81,6 +81,12 @@ def main():
         if not os.path.isfile(path):
             sys.exit("gds_merge: no file %s" % path)
 
+    # Without the technology LEF the DEF's vias have no layers, and the
+    # reader drops them with warnings alone
+    with open(lefs[0]) as first:
+        if "TYPE ROUTING" not in first.read():
+            sys.exit("gds_merge: the first LEF, %s, is not a technology LEF" % lefs[0])
+
     layout = db.Layout()
     layout.read(args.def_file, reader_options(lefs, layouts))
     top = layout.cell(args.top)
