@@ -36,7 +36,7 @@ floorplan_inputs = $(BUILD_DIR)/$(1)/1_synth.v flow/floorplan.tcl flow/floorplan
                    flow/pins.tcl flow/scan_swap.tcl $(call layout_inputs,$(1))
 place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl \
                    $(call layout_inputs,$(1))
-cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl $(call layout_inputs,$(1))
+cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl flow/cts_match.tcl $(call layout_inputs,$(1))
 grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
 final_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
 abstract_inputs  = $(BUILD_DIR)/chan_sched/6_final.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
