@@ -254,28 +254,29 @@ the slice logic.
 8.1 Partition
 -------------
 
-A first estimate takes 0.16 um2 per cell on average, with a third of the
-cells scan flip-flops of 0.36 um2 and the rest small gates of about 0.06 um2.
-Scan insertion, the clock tree and repair add 15 to 30% to the synthesized
-area. Table 7 derives the partition core at 50% utilization.
+The partition core is set from the routed partition at 50% utilization, as
+Table 7 derives. Utilization is the routed standard-cell area, with taps and
+without fill and decaps, over the core area, and it must stay within 50 +/-
+3%. The first estimate of 24,000 cells was exceeded by 50% at the first
+synthesis (35,930 cells), and clock tree, scan and repair added 5% to the
+placed area, not the 15 to 30% first assumed.
 
-.. table:: Table 7. Partition area (estimate)
+.. table:: Table 7. Partition core
 
-   ==========================================  ================  ================
-   quantity                                    low growth (15%)  high growth (30%)
-   ==========================================  ================  ================
-   cells                                       24,000            24,000
-   synthesized area at 0.16 um2 per cell       3,840 um2         3,840 um2
-   routed cell area                            4,420 um2         4,990 um2
-   core at 50% utilization                     8,840 um2         9,980 um2
-   ==========================================  ================  ================
+   ==========================================  ====================================  ===============
+   quantity                                    derivation                            value
+   ==========================================  ====================================  ===============
+   routed cell area, first routed partition    run R1                                6,083 um2
+   core at 50% utilization                     6,083 / 0.50                          12,166 um2
+   core width                                  1,444 sites of 0.054 um               77.98 um
+   core height                                 578 rows of 0.27 um                   156.06 um
+   core area                                   77.98 x 156.06                        12,169 um2
+   outline, 0.54 um core spacing               (77.98 + 1.08) x (156.06 + 1.08)      79.06 x 157.14 um
+   routed utilization with this core           run R3, 6,088 / 12,169                50.0%
+   ==========================================  ====================================  ===============
 
-The starting outline is 61 x 140 um (8,540 um2). It holds the low estimate at
-51.8%, and it stays inside the window of 50 +/- 3% for growth up to about
-18%. The partition core is therefore set from the first synthesis, at the
-routed cell area expected from it divided by 0.50, and the outline is frozen
-at RTL freeze from a routed partition. Utilization is the routed
-standard-cell area, without fill, decaps and taps, over the core area.
+The width of 78 um keeps the die near 3:1 with eight partitions in a row,
+and the height follows from the area.
 
 The partition has no macros. Its signals route up to M5, with power straps
 and supply pins on M5. All its pins are on the south edge.
@@ -291,11 +292,12 @@ logic and the port registers. The configuration unit, reset control and clock
 roots sit at the middle of the strip. Command wires from a partition cross the
 strip on M5 to M7 over the SRAMs, while descriptors stay within the strip.
 
-The 32 macros take 9,520 um2 (16 of 234 um2 and 16 of 361 um2). The 14,000
-cells of the top at 0.16 um2 grow to 2,580 to 2,910 um2 and need 4,300 to
-4,850 um2 at 60% utilization. The strip therefore needs about 15,000 um2 with
-halos. It is 36 um tall to hold the 28 um ring SRAMs, which gives 20,500 um2.
-Within a slice the four SRAMs take 50 um of the 71 um pitch.
+The 32 macros take 9,520 um2 (16 of 234 um2 and 16 of 361 um2). The top's
+own logic came to 77,000 synthesized cells, mostly the retry lists' slot
+state, against 14,000 planned, and to 105,000 placed cells with scan, the
+clock trees and repair. The strip is therefore 58 um tall, with a 3 um gap
+below the partitions, and its rows are about half full once routed. Within a
+slice the four SRAMs take 50 um of the 89 um pitch.
 
 The top routes up to M7. M6 and M7 straps cover the whole die and join the
 M5 straps of the partitions and the M4 pins of the SRAMs. Supply pins of the
@@ -304,20 +306,27 @@ top are on M7.
 8.3 Die
 -------
 
-Table 8 derives the die from the starting outline.
+Table 8 derives the die from the routed partition's outline.
 
-.. table:: Table 8. Die outline (estimate)
+.. table:: Table 8. Die outline
 
-   ===============================================  =======================  =======
-   dimension                                        sum                      size
-   ===============================================  =======================  =======
-   width, 8 partitions, 7 channels, 2 end margins   8 x 61 + 7 x 10 + 2 x 6  570 um
-   height, partition, channel and strip             140 + 10 + 36            186 um
-   aspect ratio                                     570 / 186                3.1:1
-   ===============================================  =======================  =======
+   =====================================================  ===================================  ==========
+   dimension                                              derivation                           size
+   =====================================================  ===================================  ==========
+   slice pitch, partition and one channel                 79.06 + 10.00                        89.06 um
+   core width, eight slices                               8 x 89.06, rounded up to a site      712.48 um
+   die width, core spacing of 1.08 um on each side        712.48 + 2 x 1.08                    714.64 um
+   strip, top cells and SRAMs, and its gap                226 rows of 0.27 um (58 + 3 um)      61.02 um
+   partition rows                                         582 rows of 0.27 um (157.14 um)      157.14 um
+   die height                                             61.02 + 157.14 + 2 x 1.08            220.32 um
+   die area                                               714.64 x 220.32                      157,449 um2
+   aspect ratio                                           714.64 / 220.32                      3.24:1
+   =====================================================  ===================================  ==========
 
-Channels between partitions are 10 um and must not exceed 12 um. The outline
-follows the partition core when that is set from the first synthesis.
+Channels between partitions are 9.98 um on the site grid and must not
+exceed 12 um. The strip height of 58 um holds the 28 um ring SRAMs, the
+21.6 um retry SRAMs and the top's own 105,000 placed cells, which fill about
+half of its rows.
 
 8.4 Pins
 --------

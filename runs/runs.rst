@@ -12,8 +12,9 @@ Every run that decided something is listed below, the failed ones too.
 Timing is at the SS corner with 5% OCV, the specification's uncertainty,
 scan flip-flops and clock gates in, and ideal clocks up to placement, so those figures are
 estimates until the clock tree is built. SRAM timing rests on typical-only
-views with a 10% derate. Only the partition has reached global route (run
-P5), and no run has been routed in detail, so DRC counts do not exist yet (shown as "--").
+views with a 10% derate. Runs R1 to R4 are routed in detail and timed on
+extracted parasitics, with hold the worse of SS and FF; the DRC column gives
+the router's markers after fill ("--" where nothing was routed).
 
 .. table:: Table 1. Runs
 
@@ -31,13 +32,23 @@ P5), and no run has been routed in detail, so DRC counts do not exist yet (shown
    P3   ab8027a         mcs_top     placement     +57 (mc_clk)    0         --            --        --   77,073 synthesized  12,799
    P4   9a82a4d         mcs_top     placement     +57 (mc_clk)    0         --            --        --   77,015 synthesized  12,748
    P5   ab8027a         chan_sched  global route  +24 (gclk)      0         +20           0         --   35,930 synthesized  5,961
+   R1   ab8027a         chan_sched  routed        +50.7           0         +12.5         0         0    40,589 placed       6,083
+   R2   b395959         chan_sched  routed        +50.0           0         +14.3         0         0    41,377 placed       6,131
+   R2   b395959         mcs_top     routed        +158.9          0         +11.2         0         0    104,144 placed      --
+   R3   a16c735         chan_sched  routed        +46.3           0         +10.4         0         0    40,711 placed       6,088
+   R3   a16c735         mcs_top     routed        +162.4          0         +7.3          0         0    105,112 placed      --
+   R4   b5b3830         chan_sched  routed        +42.8           0         +12.0         0         0    41,090 placed       6,106
+   R4   b5b3830         mcs_top     routed        +97.6           0         +8.1          0         0    104,296 placed      --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
-synthesized cell area for S1). Placement cells include scan flip-flops and
+synthesized cell area for S1, and the routed area with taps for R1 to R4).
+Routed cell counts leave out taps, fill and decaps. Placement cells include scan flip-flops and
 placement repair buffers.
 
 Each run that decided something has a record of its own, titled by its
 run names: "Runs S1 and P1, first synthesis and placement", "Run P2,
 configuration paths and reserved credit", and "Run P3, reset distribution
-and partition core" (which also covers P4), "Run S3, window depth" and "Run P5, partition clock tree and global route".
+and partition core" (which also covers P4), "Run S3, window depth", "Run P5,
+partition clock tree and global route" and "Runs R1 to R4, first routed
+layouts of both levels".

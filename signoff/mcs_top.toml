@@ -43,6 +43,41 @@ gds  = "build/chan_sched/6_final.gds"
 lib  = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
 
 # ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slice_*.g_pc[*].u_ingress.u_write.write_ptr_gray", "u_slice_*.g_pc[*].u_ingress.u_read.read_ptr_gray"]
+reason = "Gray-coded ring pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slice_*.g_pc[*].u_ingress.u_write.clear_step", "u_slice_*.g_pc[*].u_ingress.u_read.clear_echo"]
+reason = "step and echo levels of the ring clearing handshake after a one-sided reset, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chan_*.win_ready"]
+reason = "window-ready level of each pseudo-channel, which only opens the noc_clk side's descriptor ready after reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cap_crossing.request", "u_cap_crossing.acknowledge", "u_cap_crossing.caps_valid"]
+reason = "request and acknowledge levels of the cap handshake, and the noc_clk side's ask level that starts it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cap_crossing.send_caps"]
+reason = "cap words held on the mc_clk side from request until acknowledge, taken on the noc_clk side only on the synchronized request edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mc_rst_n", "noc_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each taken through a reset synchronizer of its own domain and one of the other domain for the reset status"
+
+# ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
 
