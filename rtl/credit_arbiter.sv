@@ -124,8 +124,10 @@ module credit_arbiter
 
   assign left_negative = shared_left[LEFT_WIDTH-1];
   assign left_positive = !left_negative && (shared_left != '0);
+  // The low bits are widened with an explicit zero: one RTL reader extends
+  // a part-select of this signed count with its top bit
   assign grant_all     = !left_negative
-                         && ((|shared_left[LEFT_WIDTH-2:3]) || (want_count <= count_t'(shared_left[2:0])));
+                         && ((|shared_left[LEFT_WIDTH-2:3]) || (want_count <= count_t'({1'b0, shared_left[2:0]})));
   assign grant_one     = !grant_all && left_positive;
 
   // Round-robin over the rings past the last single grant

@@ -78,6 +78,22 @@ modes  = ["func"]
 reason = "asynchronous resets, each taken through a reset synchronizer of its own domain and one of the other domain for the reset status"
 
 # ----------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------
+
+# Runs beyond the main bench's twelve: caps with bit 3 set across a noc_clk
+# reset, precharge ceilings with bit 8 set, a replay in the last window
+# entry ahead of a same-address read in every other entry, and a full
+# window of same-address traffic with parity errors
+[[extra_bench]]
+top       = "mcs_xtb"
+files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb/models/fakeregfile_64x64.v",
+             "tb/mcs_tb_pkg.sv", "tb/mcs_tb_mesh.sv", "tb/mcs_tb_datapath.sv", "tb/mcs_tb_scoreboard.sv",
+             "tb/mcs_tb_dram_check.sv", "tb/mcs_xtb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=caps", "+test=ceiling", "+test=replay", "+test=window"]
+
+# ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
 
