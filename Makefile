@@ -316,7 +316,8 @@ model:
 .PHONY: clean
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS) flow_checks floorplan_bad.log) \
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS) flow_checks floorplan_bad.log flat scan power activity \
+	    bad_inputs signoff_steps uncertainty sim) \
 	    $(addprefix $(EARLY_DIR)/,chan_sched.early chan_sched.early.log mcs_top.early mcs_top.early.log)
 
 # ----------------------------------------------------------------------
