@@ -12,7 +12,7 @@ Every run that decided something is listed below, the failed ones too.
 Timing is at the SS corner with 5% OCV, the specification's uncertainty,
 scan flip-flops and clock gates in, and ideal clocks up to placement, so those figures are
 estimates until the clock tree is built. SRAM timing rests on typical-only
-views with a 10% derate. Runs R1 to R4 are routed in detail and timed on
+views with a 10% derate. Runs R1 to R5 are routed in detail and timed on
 extracted parasitics, with hold the worse of SS and FF; the DRC column gives
 the router's markers after fill ("--" where nothing was routed).
 
@@ -39,10 +39,11 @@ the router's markers after fill ("--" where nothing was routed).
    R3   a16c735         mcs_top     routed        +162.4          0         +7.3          0         0    105,112 placed      --
    R4   b5b3830         chan_sched  routed        +42.8           0         +12.0         0         0    41,090 placed       6,106
    R4   b5b3830         mcs_top     routed        +97.6           0         +8.1          0         0    104,296 placed      --
+   R5   627d0c8         mcs_top     routed        +92.1           0         +10.6         0         0    104,962 placed      --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
-synthesized cell area for S1, and the routed area with taps for R1 to R4).
+synthesized cell area for S1, and the routed area with taps for R1 to R5).
 Routed cell counts leave out taps, fill and decaps. Placement cells include scan flip-flops and
 placement repair buffers.
 
@@ -50,5 +51,6 @@ Each run that decided something has a record of its own, titled by its
 run names: "Runs S1 and P1, first synthesis and placement", "Run P2,
 configuration paths and reserved credit", and "Run P3, reset distribution
 and partition core" (which also covers P4), "Run S3, window depth", "Run P5,
-partition clock tree and global route" and "Runs R1 to R4, first routed
-layouts of both levels".
+partition clock tree and global route", "Runs R1 to R4, first routed
+layouts of both levels" and "Runs R4 and R5, whole sign-off runs". R5 is the
+top of R4 with denser supply straps over the SRAMs; its partition is R4's.
