@@ -95,3 +95,39 @@ of 30, so the pending row for mutants had nothing under it, which fails
 the check. The run was stopped, the row removed, and the SRAM straps set
 to a 1.152 um pitch (run R5, setup +92.1 ps and hold +10.6 ps at the
 router's own extraction).
+
+4 Top, run R5
+=============
+
+On R5 the top passed every check that finished, but the static drop::
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.7881 % (at most 2), 19.5 mV at u_slice_6.g_pc[0].u_ingress.u_ring.u_mem (561.316, 45.024)
+           fail drop/VSS: 2.7687 % (at most 2), 19.4 mV at u_slice_6.g_pc[0].u_ingress.u_ring.u_mem (561.316, 45.024)
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+
+The denser straps took the worst drop from 3.6% to 2.8%, still over the
+top's 2.0%, and again only at the ring SRAMs' supply pins. It stands in the
+pending list with its figure. The checks exceptions, constrained, clocks,
+sdc, drc and mutants were still running 90 minutes into the run when this
+record was written, the timing audits of both modes at SS for an hour of
+that. In the R4 run the same audits had not ended after 75 minutes either.

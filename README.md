@@ -27,7 +27,13 @@ runs/.
 The partition `chan_sched` is **signed off**: `signoff run
 signoff/chan_sched.toml` ends on SIGNOFF PASS on the routed layout of run
 R4, with all 26 checks that apply passing in both modes at every corner.
-The top `mcs_top` is **not signed off**: its first whole run, on run R4, passed every check it reached but the static drop (3.6% at the ring SRAMs against 2.0%) and its size, and the whole run on R5, with denser straps over the SRAMs, is the one recorded in runs/ when done. Both levels reach GDS at full size,
+The top `mcs_top` is **not signed off**. Its whole run on run R5 passed
+every check that finished (20 of 21, both modes at every corner for slack,
+LVS, crossings, equivalence, gate-level simulation, coverage, power) but
+the static drop, 2.8% at the ring SRAMs against 2.0%, which stands in
+signoff/pending with the top's cell count. Its timing audits, DRC and
+mutant checks were still running when this was written (runs/, "Runs R4
+and R5, whole sign-off runs"). Both levels reach GDS at full size,
 and `make signoff` rebuilds them and runs the sign-off command and the
 project's own checks.
 
@@ -39,7 +45,7 @@ extracted parasitics, with typical-only SRAM views derated by 10%.
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | **PASS**, 26 checks | sign-off run, R4 |
-| top sign-off | SIGNOFF PASS | not signed off; see runs R4 and R5 | sign-off runs |
+| top sign-off | SIGNOFF PASS | **not signed off**: IR drop over, size over; audits, DRC and mutants of the R5 run unfinished | sign-off run, R5 |
 | partition setup / hold, func | 0 ps | +53.9 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
 | partition setup / hold, shift | 0 ps | +5,119 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
 | top slack, both modes, every corner | 0 ps | met (42 of 42 items) | sign-off runs, R4 and R5 |
@@ -56,7 +62,7 @@ extracted parasitics, with typical-only SRAM views derated by 10%.
 | SLVT share of cells | at most 35% | 1.4% flat (1.6% partition, 0.9% top) | `make slvt-share`, R5 |
 | partition utilization, routed | 50 +/- 3% | 50.2% | `make layout-figures`, R4 |
 | channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R5 |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.50% / 3.6% on R4, mended in R5 | sign-off runs |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.50% / **2.8%, over** (3.6% on R4) | sign-off runs, R4 and R5 |
 | sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run |
 | descriptor to column command, row open | at most 12 cycles (14 gated) | 8.5 (10.1) | bench latency run |
 | line / branch coverage | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded) | sign-off runs |
@@ -91,7 +97,13 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-- The top's whole sign-off run on R5 (runs/r4_r5_signoff.rst).
+- The top's static drop is 2.8% (19.5 mV) at the ring SRAMs' supply pins
+  against 2.0%, while standard cells around them see about 0.4%. Denser M5
+  straps over the SRAMs took it down from 3.6%; the rest is most likely in
+  the SRAMs' own M4 bars and the vias above them, which is not analysed yet.
+- The top's whole run on R5 had not finished its timing audits
+  (exceptions, constrained, clocks, sdc), DRC and mutants when this was
+  written. The mutant check passed 26 of 30 in CI's function run.
 - Idle power with refresh running is 21.5% of full-load cell power at SS
   and 19.7% at TT, against 15%. By a per-cell breakdown of run R3, sixty
   percent of it is on free-running clocks: the partitions' refresh busy
