@@ -27,11 +27,12 @@ runs/.
 The partition `chan_sched` is **signed off**: `signoff run
 signoff/chan_sched.toml` ends on SIGNOFF PASS on the routed layout of run
 R4, with all 26 checks that apply passing in both modes at every corner.
-The top `mcs_top` is **not signed off**. Its whole run on run R5 passed
-every check that finished (20 of 21, both modes at every corner for slack,
-LVS, crossings, equivalence, gate-level simulation, coverage, power) but
-the static drop, 2.8% at the ring SRAMs against 2.0%, which stands in
-signoff/pending with the top's cell count. Its timing audits, DRC and
+The top `mcs_top` is **not signed off**. Of the 21 checks that its whole
+run on run R5 finished, 19 passed (slack in both modes at every corner,
+LVS, crossings, equivalence, gate-level simulation, coverage and power
+among them), the size check is open on the top's cell count, and the
+static drop failed at 2.8% at the ring SRAMs against 2.0%. Both misses
+stand in signoff/pending. Its timing audits, DRC and
 mutant checks were still running when this was written (runs/, "Runs R4
 and R5, whole sign-off runs"). Both levels reach GDS at full size,
 and `make signoff` rebuilds them and runs the sign-off command and the
