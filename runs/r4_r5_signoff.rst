@@ -124,10 +124,16 @@ On R5 the top passed every check that finished, but the static drop::
            fail drop/VSS: 2.7687 % (at most 2), 19.4 mV at u_slice_6.g_pc[0].u_ingress.u_ring.u_mem (561.316, 45.024)
    PASS  routing      6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       58 of 58 items passed
+   OPEN  sdc          19 of 21 items passed
+   PASS  mutants      2 of 2 items passed
 
 The denser straps took the worst drop from 3.6% to 2.8%, still over the
 top's 2.0%, and again only at the ring SRAMs' supply pins. It stands in the
-pending list with its figure. The checks exceptions, constrained, clocks,
-sdc, drc and mutants were still running 90 minutes into the run when this
-record was written, the timing audits of both modes at SS for an hour of
-that. In the R4 run the same audits had not ended after 75 minutes either.
+pending list with its figure. The sdc check is open on the two rows whose
+reason starts with ``tool:``: the command still reads gclk[0] to gclk[7]
+back unbraced. The timing audits took 100 minutes. The drc check, which
+runs the deck on 332 windows of the top, had not finished two hours and
+fifteen minutes into the run when this record was written.

@@ -27,14 +27,14 @@ runs/.
 The partition `chan_sched` is **signed off**: `signoff run
 signoff/chan_sched.toml` ends on SIGNOFF PASS on the routed layout of run
 R4, with all 26 checks that apply passing in both modes at every corner.
-The top `mcs_top` is **not signed off**. Of the 21 checks that its whole
-run on run R5 finished, 19 passed (slack in both modes at every corner,
-LVS, crossings, equivalence, gate-level simulation, coverage and power
-among them), the size check is open on the top's cell count, and the
-static drop failed at 2.8% at the ring SRAMs against 2.0%. Both misses
-stand in signoff/pending. Its timing audits, DRC and
-mutant checks were still running when this was written (runs/, "Runs R4
-and R5, whole sign-off runs"). Both levels reach GDS at full size,
+The top `mcs_top` is **not signed off**. Of the 26 checks that its whole
+run on run R5 finished, 23 passed (slack in both modes at every corner,
+clocks, LVS, crossings, equivalence, gate-level simulation, coverage,
+mutants and power among them). The size check is open on the top's cell
+count, the sdc check on two faults of the command itself, and the static
+drop failed at 2.8% at the ring SRAMs against 2.0%. Each stands in
+signoff/pending. The DRC check was still running when this was written
+(runs/, "Runs R4 and R5, whole sign-off runs"). Both levels reach GDS at full size,
 and `make signoff` rebuilds them and runs the sign-off command and the
 project's own checks.
 
@@ -46,7 +46,7 @@ extracted parasitics, with typical-only SRAM views derated by 10%.
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | **PASS**, 26 checks | sign-off run, R4 |
-| top sign-off | SIGNOFF PASS | **not signed off**: IR drop over, size over; audits, DRC and mutants of the R5 run unfinished | sign-off run, R5 |
+| top sign-off | SIGNOFF PASS | **not signed off**: IR drop over, size over; DRC of the R5 run unfinished | sign-off run, R5 |
 | partition setup / hold, func | 0 ps | +53.9 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
 | partition setup / hold, shift | 0 ps | +5,119 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
 | top slack, both modes, every corner | 0 ps | met (42 of 42 items) | sign-off runs, R4 and R5 |
@@ -102,9 +102,8 @@ Open (each with its figure in signoff/pending):
   against 2.0%, while standard cells around them see about 0.4%. Denser M5
   straps over the SRAMs took it down from 3.6%; the rest is most likely in
   the SRAMs' own M4 bars and the vias above them, which is not analysed yet.
-- The top's whole run on R5 had not finished its timing audits
-  (exceptions, constrained, clocks, sdc), DRC and mutants when this was
-  written. The mutant check passed 26 of 30 in CI's function run.
+- The top's whole run on R5 had not finished its DRC check when this was
+  written.
 - Idle power with refresh running is 21.5% of full-load cell power at SS
   and 19.7% at TT, against 15%. By a per-cell breakdown of run R3, sixty
   percent of it is on free-running clocks: the partitions' refresh busy
