@@ -69,7 +69,7 @@ extracted parasitics, with typical-only SRAM views derated by 10%.
 | line / branch coverage | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded) | sign-off runs |
 | mutants caught, all / control | 85% / 70% | partition 90% / 90%; top 86.7% / 80% with the extra bench (76.7% / 80% by the main bench alone) | sign-off runs |
 | partition cells | planned 24,000, ceiling 48,000 | 35,930 synthesized, 41,090 placed | R4 |
-| top cells | planned 14,000, ceiling 28,000 (check 42,000) | **77,114 synthesized, over**; 104,962 placed | R5 |
+| top cells | planned 14,000, ceiling 28,000 (check 42,000) | **77,033 by the size check, over** (77,114 with buffers and ties); 104,962 placed | R5 |
 | die | about 3:1 | 714.64 x 220.32 um, 157,449 um2, 3.24:1 | specification, Section 8.3 |
 
 ## What is closed and what is open
