@@ -112,7 +112,7 @@ Open (each with its figure in signoff/pending):
   count every cycle once done, so synthesis cannot gate them; holding the
   count when done is the first candidate change after freeze, estimated to
   bring the ratio to about 17% at SS.
-- The top is 77,114 cells against the size check's 42,000. Most of it is
+- The top is 77,033 cells by the size check, against its 42,000. Most of it is
   the sixteen retry lists' slot state (128 slots of allocated, issued and
   generation bits each, with their decoders).
 - The partition is 35,930 cells against the planned 24,000. At a window
