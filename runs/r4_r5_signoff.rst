@@ -99,7 +99,7 @@ router's own extraction).
 4 Top, run R5
 =============
 
-On R5 the top passed every check that finished, but the static drop::
+On R5 the whole run ended on FAIL, on the static drop alone::
 
    PASS  lock         2 of 2 items passed
    OPEN  size         1 of 2 items passed
@@ -129,11 +129,35 @@ On R5 the top passed every check that finished, but the static drop::
    PASS  clocks       58 of 58 items passed
    OPEN  sdc          19 of 21 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF FAIL mcs_top (not signed off): 26 passed; failed: ir; open: size, sdc; not applicable: frozen, antenna, rebuilt, faults, record
 
 The denser straps took the worst drop from 3.6% to 2.8%, still over the
 top's 2.0%, and again only at the ring SRAMs' supply pins. It stands in the
-pending list with its figure. The sdc check is open on the two rows whose
+pending list with its figure, added after the run had started, so the run
+still counts it as a failure. The sdc check is open on the two rows whose
 reason starts with ``tool:``: the command still reads gclk[0] to gclk[7]
-back unbraced. The timing audits took 100 minutes. The drc check, which
-runs the deck on 332 windows of the top, had not finished two hours and
-fifteen minutes into the run when this record was written.
+back unbraced. The run took 2 hours 53 minutes on four cores, most of it in
+the timing audits (100 minutes) and the DRC deck on 332 windows.
+
+.. table:: Table 2. Top figures, run R5
+
+   ==================================  ===========  ===========  ===========
+   figure                              SS           TT           FF
+   ==================================  ===========  ===========  ===========
+   setup slack, func                   +103.6 ps    +368.3 ps    +411.5 ps
+   hold slack, func                    +35.7 ps     +22.2 ps     +11.2 ps
+   setup slack, shift                  +256.6 ps    +462.0 ps    +569.5 ps
+   hold slack, shift                   +35.7 ps     +22.2 ps     +11.2 ps
+   mc_clk arrival at registers         372 ps       279 ps       227 ps
+   noc_clk arrival at registers        274 ps       206 ps       168 ps
+   ==================================  ===========  ===========  ===========
+
+The top's own registers see 33 ps of skew and 31 ps of clock slew. The
+workload draws 240.5 mW, 210.7 mW of it in the SRAMs at the configured
+macro powers. DRC found no marker outside the rules that stock blocks also
+break (94,717 such markers, not judged). The levels check accepted the
+partition's passing run on the same GDS and RTL. Mutants caught are 86.7%
+of 30 (76.7% by the main bench alone) and 80% of 20 in control logic.

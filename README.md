@@ -27,14 +27,14 @@ runs/.
 The partition `chan_sched` is **signed off**: `signoff run
 signoff/chan_sched.toml` ends on SIGNOFF PASS on the routed layout of run
 R4, with all 26 checks that apply passing in both modes at every corner.
-The top `mcs_top` is **not signed off**. Of the 26 checks that its whole
-run on run R5 finished, 23 passed (slack in both modes at every corner,
-clocks, LVS, crossings, equivalence, gate-level simulation, coverage,
-mutants and power among them). The size check is open on the top's cell
-count, the sdc check on two faults of the command itself, and the static
-drop failed at 2.8% at the ring SRAMs against 2.0%. Each stands in
-signoff/pending. The DRC check was still running when this was written
-(runs/, "Runs R4 and R5, whole sign-off runs"). Both levels reach GDS at full size,
+The top `mcs_top` is **not signed off**: its whole run on run R5 ends on
+SIGNOFF FAIL, with 26 checks passed (slack in both modes at every corner,
+clocks, DRC, LVS, crossings, equivalence, gate-level simulation, coverage,
+mutants, power and the levels check on the partition's passing run among
+them), the static drop failed at 2.8% at the ring SRAMs against 2.0%, and
+the size check open on the top's cell count and the sdc check on two faults
+of the command itself. The drop was listed in signoff/pending after that
+run had started; with it the misses all stand there. Both levels reach GDS at full size,
 and `make signoff` rebuilds them and runs the sign-off command and the
 project's own checks.
 
@@ -46,10 +46,11 @@ extracted parasitics, with typical-only SRAM views derated by 10%.
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | **PASS**, 26 checks | sign-off run, R4 |
-| top sign-off | SIGNOFF PASS | **not signed off**: IR drop over, size over; DRC of the R5 run unfinished | sign-off run, R5 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed, IR drop failed, size and sdc open | sign-off run, R5 |
 | partition setup / hold, func | 0 ps | +53.9 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
 | partition setup / hold, shift | 0 ps | +5,119 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
-| top slack, both modes, every corner | 0 ps | met (42 of 42 items) | sign-off runs, R4 and R5 |
+| top setup / hold, func | 0 ps | +103.6 ps (SS) / +11.2 ps (FF) | sign-off run, R5 |
+| top setup / hold, shift | 0 ps | +256.6 ps (SS) / +11.2 ps (FF) | sign-off run, R5 |
 | flat setup / hold, func (top and eight partitions) | 0 ps | +43.7 ps (SS) / +10.6 ps (FF) | `make flat-timing`, R5 |
 | flat setup / hold, shift | 0 ps | +260.6 ps (SS) / +10.6 ps (FF) | `make flat-timing`, R5 |
 | mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 384 to 444 ps | `make clock-report`, R5 |
@@ -102,8 +103,9 @@ Open (each with its figure in signoff/pending):
   against 2.0%, while standard cells around them see about 0.4%. Denser M5
   straps over the SRAMs took it down from 3.6%; the rest is most likely in
   the SRAMs' own M4 bars and the vias above them, which is not analysed yet.
-- The top's whole run on R5 had not finished its DRC check when this was
-  written.
+- `make signoff` has not been run as one command from a clean checkout
+  (about three hours); each of its steps was run on its own on the layouts
+  of runs R4 and R5.
 - Idle power with refresh running is 21.5% of full-load cell power at SS
   and 19.7% at TT, against 15%. By a per-cell breakdown of run R3, sixty
   percent of it is on free-running clocks: the partitions' refresh busy
