@@ -40,12 +40,23 @@ used by the sign-off configurations and must not change.
 
 .. table:: Table 1. Levels
 
-   =========  ==============  ===============================  ================  ================================================
-   level      module          instances                        cells (estimate)  macros
-   =========  ==============  ===============================  ================  ================================================
-   top        ``mcs_top``     1                                14,000            16 ``fakeregfile_64x64``, 16 ``fakeram7_128x64``
-   partition  ``chan_sched``  8, ``u_chan_0`` to ``u_chan_7``  24,000 each       none
-   =========  ==============  ===============================  ================  ================================================
+   =========  ==============  ===============================  ===============  ================================================
+   level      module          instances                        cells (planned)  macros
+   =========  ==============  ===============================  ===============  ================================================
+   top        ``mcs_top``     1                                77,000           16 ``fakeregfile_64x64``, 16 ``fakeram7_128x64``
+   partition  ``chan_sched``  8, ``u_chan_0`` to ``u_chan_7``  24,000 each      none
+   =========  ==============  ===============================  ===============  ================================================
+
+The planned counts are synthesized cells without buffers and ties, and the
+sign-off ceilings are twice these. The top was first estimated at 14,000
+cells, on the assumption that the retry lists' slot state would live in the
+retry SRAMs. The sixteen retry lists of 128 slots each keep their allocated,
+issued and generation bits and the replay queue in flip-flops instead,
+because the completion match and the free-slot search read every slot's
+state in one cycle, which an SRAM read one word at a time cannot give. These
+bits, their slot decoders and the free-slot search bring the top to 77,000
+cells. The partition came to 35,930 cells against its planned 24,000
+(Section 8.1).
 
 The units are listed in Table 2. Counts of top units are for the whole block
 and counts of partition units are per partition. Each top unit except the
@@ -172,13 +183,15 @@ in the first column.
    =============  ===================================  ===========  ============  ==============  ===================================================
    ``mc_clk``     port ``mc_clk``                      1.25 ns      10 ns         40/10 ps        gate controls, configuration, ring synchronizers,
                                                                                                   refresh units
-   ``gclk[7:0]``  clock gate of slice i at the top     1.25 ns      10 ns         40/10 ps        partition i, ingress read side, retry lists and
-                                                                                                  port registers of slice i
+   ``gclk_0`` to  clock gate of slice i at the top,    1.25 ns      10 ns         40/10 ps        partition i, ingress read side, retry lists and
+   ``gclk_7``     net ``gclk[i]``                                                                 port registers of slice i
    ``noc_clk``    port ``noc_clk``                     1.00 ns      10 ns         30/10 ps        ingress write side, credit arbiters
    =============  ===================================  ===========  ============  ==============  ===================================================
 
-``mc_clk`` and ``gclk`` form one synchronous clock, and paths between them are
-timed as ordinary paths. The top delivers a partition's ``gclk`` and
+``mc_clk`` and the regional clocks form one synchronous clock, and paths between
+them are timed as ordinary paths. Clock ``gclk_i`` is defined on the output of
+slice i's clock gate, whose net is ``gclk[i]``; the clock names carry no
+brackets, so that constraints written back by a timer read the same. The top delivers a partition's ``gclk`` and
 ``mc_clk`` pins within 20 ps of each other. ``noc_clk`` is asynchronous to
 both, and each crossing goes through a synchronizer, a Gray-coded pointer or a
 request/acknowledge handshake. Refresh counters stay on the ungated
@@ -293,9 +306,9 @@ roots sit at the middle of the strip. Command wires from a partition cross the
 strip on M5 to M7 over the SRAMs, while descriptors stay within the strip.
 
 The 32 macros take 9,520 um2 (16 of 234 um2 and 16 of 361 um2). The top's
-own logic came to 77,000 synthesized cells, mostly the retry lists' slot
-state, against 14,000 planned, and to 105,000 placed cells with scan, the
-clock trees and repair. The strip is therefore 58 um tall, with a 3 um gap
+own logic is 77,000 synthesized cells, mostly the retry lists' slot state
+(Section 2), and 105,000 placed cells with scan, the clock trees and
+repair, measured on the routed top of run R5. The strip is therefore 58 um tall, with a 3 um gap
 below the partitions, and its rows are about half full once routed. Within a
 slice the four SRAMs take 50 um of the 89 um pitch.
 
