@@ -208,6 +208,14 @@ signoff:
 	BUILD_DIR=$(BUILD_DIR) scripts/signoff_steps.sh
 
 # ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# Views of both levels for chip integration, after make signoff. The rules
+# are in tools/handoff.mk.
+.PHONY: handoff test-handoff
+
+# ----------------------------------------------------------------------
 # Scan shift checks
 # ----------------------------------------------------------------------
 
