@@ -8,6 +8,7 @@ module config_unit
 (
   input  logic                              mc_clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // Descriptors from the retry lists
   input  logic [NUM_PCS-1:0]                request,
@@ -56,13 +57,32 @@ module config_unit
     end
   end
 
-  always_ff @(posedge mc_clk) begin
-    for (int i = 0; i < NUM_PCS; i++) begin
-      if (request[i]) begin
-        index_q[i] <= request_addr[i*CFG_ADDR_WIDTH +: INDEX_WIDTH];
-        data_q[i]  <= request_data[i*CFG_DATA_WIDTH +: CFG_DATA_WIDTH];
-      end
+  // Each descriptor register runs on a gate of its own, opened by the
+  // registered request, so it takes the descriptor one edge later than the
+  // request. That is early enough, because the retry list holds its
+  // descriptor until it sees the take, and the take and the pick's use of
+  // the descriptor both come a cycle after the registered request.
+  for (genvar i = 0; i < NUM_PCS; i++) begin : g_request
+
+    logic                      request_clk;
+    logic [INDEX_WIDTH-1:0]    index_held;
+    logic [CFG_DATA_WIDTH-1:0] data_held;
+
+    clock_gate u_request_gate (
+      .clk         (mc_clk),
+      .enable      (request_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      index_held <= request_addr[i*CFG_ADDR_WIDTH +: INDEX_WIDTH];
+      data_held  <= request_data[i*CFG_DATA_WIDTH +: CFG_DATA_WIDTH];
     end
+
+    assign index_q[i] = index_held;
+    assign data_q[i]  = data_held;
+
   end
 
   // ---------------------------------------------------------------------

@@ -113,16 +113,31 @@ module mcs_slice
   // Wake copy
   // ---------------------------------------------------------------------
   // The wake and the hold length also cross the die, so they are taken
-  // here before the hold counter.
+  // here before the hold counter. The hold length changes only on a
+  // register write, so its copy is clocked only while it differs.
   logic                      cfg_wake_q;
   logic [CFG_DATA_WIDTH-1:0] wake_hold_q;
+  logic                      wake_hold_clk;
 
   always_ff @(posedge mc_clk) begin
     if (!mc_rst_n) begin
-      cfg_wake_q  <= 1'b0;
+      cfg_wake_q <= 1'b0;
+    end else begin
+      cfg_wake_q <= cfg_wake;
+    end
+  end
+
+  clock_gate u_wake_hold_gate (
+    .clk         (mc_clk),
+    .enable      (!mc_rst_n || wake_hold != wake_hold_q),
+    .test_enable (scan_en),
+    .gated_clk   (wake_hold_clk)
+  );
+
+  always_ff @(posedge wake_hold_clk) begin
+    if (!mc_rst_n) begin
       wake_hold_q <= DEF_WAKE_HOLD;
     end else begin
-      cfg_wake_q  <= cfg_wake;
       wake_hold_q <= wake_hold;
     end
   end

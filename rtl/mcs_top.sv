@@ -90,6 +90,7 @@ module mcs_top
   config_unit u_config (
     .mc_clk       (mc_clk),
     .rst_n        (mc_rst_sync_n),
+    .scan_en      (scan_en),
     .request      (cfg_request),
     .request_addr (cfg_request_addr),
     .request_data (cfg_request_data),
