@@ -38,7 +38,9 @@ place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_st
                    $(call layout_inputs,$(1))
 cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl flow/cts_match.tcl $(call layout_inputs,$(1))
 grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
-final_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
+route_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
+eco_inputs       = $(BUILD_DIR)/$(1)/6_route.odb flow/eco.tcl $(call layout_inputs,$(1)) \
+                   $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/chan_sched_ff.lib)
 abstract_inputs  = $(BUILD_DIR)/chan_sched/6_final.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
 picture_inputs   = $(BUILD_DIR)/$(1)/$(2).def flow/picture.tcl flow/$(1).cfg \
                    $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/chan_sched.lef)
@@ -57,8 +59,14 @@ $(BUILD_DIR)/%/4_cts.stamp: $(BUILD_DIR)/%/3_place.odb .stamp-always
 $(BUILD_DIR)/%/5_grt.stamp: $(BUILD_DIR)/%/4_cts.odb .stamp-always
 	$(call stamp,$(call grt_inputs,$*),$(pnr_version))
 
-$(BUILD_DIR)/%/6_final.stamp: $(BUILD_DIR)/%/5_grt.odb .stamp-always
-	$(call stamp,$(call final_inputs,$*),$(pnr_version))
+$(BUILD_DIR)/%/6_route.stamp: $(BUILD_DIR)/%/5_grt.odb .stamp-always
+	$(call stamp,$(call route_inputs,$*),$(pnr_version))
+
+$(BUILD_DIR)/%/6_eco.stamp: $(BUILD_DIR)/%/6_route.odb .stamp-always
+	$(call stamp,$(call eco_inputs,$*),$(pnr_version))
+
+# The top's repair times hold at FF through the partition's fast view
+$(BUILD_DIR)/mcs_top/6_eco.stamp: $(BUILD_DIR)/chan_sched/abstract/chan_sched_ff.lib
 
 $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp: $(BUILD_DIR)/chan_sched/6_final.odb .stamp-always
 	$(call stamp,$(abstract_inputs),$(pnr_version))
@@ -70,7 +78,8 @@ $(BUILD_DIR)/%/pictures/6_final.stamp: $(BUILD_DIR)/%/6_final.odb .stamp-always
 	$(call stamp,$(call picture_inputs,$*,6_final),$(OPENROAD) -version)
 
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.stamp $(BUILD_DIR)/%/3_place.stamp \
-           $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/5_grt.stamp $(BUILD_DIR)/%/6_final.stamp \
+           $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/5_grt.stamp $(BUILD_DIR)/%/6_route.stamp \
+           $(BUILD_DIR)/%/6_eco.stamp \
            $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.stamp $(BUILD_DIR)/%/pictures/3_place.stamp \
            $(BUILD_DIR)/%/pictures/6_final.stamp
 
@@ -98,16 +107,22 @@ $(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/5_grt.stamp
 	$(call pnr_stage,$*,flow/route_global.tcl,$(REPAIR_CORNERS))
 
 # ----------------------------------------------------------------------
-# Detailed route and final views
+# Detailed route, routed repair and final views
 # ----------------------------------------------------------------------
 
-$(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/6_final.stamp
+$(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.stamp
 	$(call pnr_stage,$*,flow/route_detail.tcl,$(REPAIR_CORNERS))
 
-$(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/6_final.odb ;
+# The repair stage writes its own checkpoint and the final views
+$(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/6_eco.stamp
+	$(call pnr_stage,$*,flow/eco.tcl,$(REPAIR_CORNERS))
+
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v \
+$(BUILD_DIR)/%/6_final.spef: $(BUILD_DIR)/%/6_eco.odb ;
 
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.odb \
-           $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_grt.odb $(BUILD_DIR)/%/6_final.odb \
+           $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_grt.odb $(BUILD_DIR)/%/6_route.odb \
+           $(BUILD_DIR)/%/6_eco.odb $(BUILD_DIR)/%/6_final.odb \
            $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.spef
 
 # ----------------------------------------------------------------------
