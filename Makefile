@@ -63,6 +63,7 @@ equiv-chan_sched: $(BUILD_DIR)/chan_sched/1_synth.equivalent
 
 .PHONY: floorplan-chan_sched floorplan-mcs_top place-chan_sched place-mcs_top \
         cts-chan_sched route-global-chan_sched cts-mcs_top route-global-mcs_top \
+        route-detail-chan_sched route-detail-mcs_top eco-chan_sched eco-mcs_top \
         route-chan_sched route-mcs_top gds-chan_sched gds-mcs_top abstract-chan_sched \
         picture-chan_sched picture-mcs_top layout
 
@@ -85,8 +86,14 @@ picture-mcs_top:    $(BUILD_DIR)/mcs_top/pictures/3_place.png $(BUILD_DIR)/mcs_t
 cts-mcs_top:          $(BUILD_DIR)/mcs_top/4_cts.odb
 route-global-mcs_top: $(BUILD_DIR)/mcs_top/5_grt.odb
 
-route-chan_sched: $(BUILD_DIR)/chan_sched/6_final.odb
-route-mcs_top:    $(BUILD_DIR)/mcs_top/6_final.odb
+route-detail-chan_sched: $(BUILD_DIR)/chan_sched/6_route.odb
+route-detail-mcs_top:    $(BUILD_DIR)/mcs_top/6_route.odb
+
+# The routed design is final once the repair on its extracted wires is done
+eco-chan_sched:   $(BUILD_DIR)/chan_sched/6_final.odb
+eco-mcs_top:      $(BUILD_DIR)/mcs_top/6_final.odb
+route-chan_sched: eco-chan_sched
+route-mcs_top:    eco-mcs_top
 gds-chan_sched:   $(BUILD_DIR)/chan_sched/6_final.gds
 gds-mcs_top:      $(BUILD_DIR)/mcs_top/6_final.gds
 
