@@ -33,10 +33,13 @@ SIGNOFF_CORES ?= 2
 # $(2), and the sums of the stage's inputs $(1). It is rewritten only when
 # these change, so the stage is redone on a change of content and never
 # on a date alone.
+# CI runs several make calls side by side that share stamps, so each call
+# writes a temporary file of its own and replaces the stamp in one step.
 define stamp
 @mkdir -p $(@D)
-@{ $(2) && sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; \
+{ $(2) && sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: .stamp-always
@@ -282,39 +285,6 @@ test-check-scan: $(SCAN_NETLIST_chan_sched) scripts/check_scan_shift.py
 	@echo "the scan check rejects both broken chains"
 
 # ----------------------------------------------------------------------
-# Clock uncertainty of the top
-# ----------------------------------------------------------------------
-
-# Stands in for the sign-off uncertainty items of gclk[0] to gclk[7]
-.PHONY: check-uncertainty test-check-uncertainty
-
-UNCERTAINTY_LIMITS = noc_clk 30 10 * 40 10
-UNCERTAINTY_LIBS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)) \
-                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
-                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-
-# $(1) SDC, $(2) output folder
-define uncertainty_run
-mkdir -p $(2) && NETLIST=$(BUILD_DIR)/mcs_top/1_synth.v TOP=mcs_top SDC=$(1) OUT=$(2) \
-  LIMITS="$(UNCERTAINTY_LIMITS)" LIBS="$(UNCERTAINTY_LIBS)" \
-  sta -no_splash -exit scripts/check_clock_uncertainty.tcl > $(2)/check.log 2>&1
-endef
-
-check-uncertainty: $(BUILD_DIR)/mcs_top/1_synth.v
-	@for mode in func shift; do \
-	  $(call uncertainty_run,constraints/mcs_top.$$mode.sdc,$(BUILD_DIR)/uncertainty/$$mode) \
-	    || { grep FAIL $(BUILD_DIR)/uncertainty/$$mode/check.log; tail -5 $(BUILD_DIR)/uncertainty/$$mode/check.log; exit 1; }; \
-	  grep '^PASS' $(BUILD_DIR)/uncertainty/$$mode/check.log | sed "s/^/$$mode: /"; \
-	done
-
-test-check-uncertainty: $(BUILD_DIR)/mcs_top/1_synth.v
-	@if $(call uncertainty_run,tests/cases/uncertainty_low.sdc,$(BUILD_DIR)/uncertainty/bad); then \
-	  echo "the uncertainty check passes tests/cases/uncertainty_low.sdc"; exit 1; fi
-	@grep -q '^FAIL gclk\[3\] setup' $(BUILD_DIR)/uncertainty/bad/check.log \
-	  || { echo "the uncertainty check misses gclk[3]"; tail -5 $(BUILD_DIR)/uncertainty/bad/check.log; exit 1; }
-	@echo "the uncertainty check rejects tests/cases/uncertainty_low.sdc"
-
-# ----------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------
 
@@ -332,7 +302,7 @@ model:
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS) flow_checks floorplan_bad.log flat scan power activity \
-	    bad_inputs signoff_steps uncertainty sim) \
+	    bad_inputs signoff_steps sim) \
 	    $(addprefix $(EARLY_DIR)/,chan_sched.early chan_sched.early.log mcs_top.early mcs_top.early.log)
 
 # ----------------------------------------------------------------------

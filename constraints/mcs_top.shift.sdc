@@ -29,7 +29,7 @@ proc region_gate_output {region} {
 # gate whose test enable is held at 1 passes no edge in the timer, so without
 # these clocks the gated registers would go untimed in shift mode.
 for {set region 0} {$region < 8} {incr region} {
-    create_generated_clock -name "gclk\[$region\]" -source [get_ports mc_clk] -divide_by 1 [region_gate_output $region]
+    create_generated_clock -name "gclk_$region" -source [get_ports mc_clk] -divide_by 1 [region_gate_output $region]
 }
 
 set_clock_uncertainty -setup 40 [get_clocks {mc_clk gclk*}]

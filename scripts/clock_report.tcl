@@ -232,7 +232,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {"noc_clk" in $clocks} {
     set tree noc_clk
-  } elseif {[llength [lsearch -all -inline -regexp $clocks {^(mc_clk|gclk\[[0-7]\])$}]]} {
+  } elseif {[llength [lsearch -all -inline -regexp $clocks {^(mc_clk|gclk_[0-7])$}]]} {
     set tree mc_clk
   } else {
     incr unclocked
