@@ -209,13 +209,20 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every level from its sources to GDS, the whole sign-off run of each, and
-# the project's own checks, outside CI. A level whose run is OPEN passes
-# here: its misses are in signoff/pending.
-.PHONY: signoff
+# Every level from its sources to GDS, the whole sign-off run of each, the
+# project's own checks and the hand-off views, outside CI. A level whose run
+# is OPEN passes here: its misses are in signoff/pending. The release run
+# applies the release bars, at which an open item fails.
+SIGNOFF_JOBS  ?= 10
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff release
 
 signoff:
-	BUILD_DIR=$(BUILD_DIR) scripts/signoff_steps.sh
+	BUILD_DIR=$(BUILD_DIR) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_steps.sh
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ----------------------------------------------------------------------
 # Hand-off
