@@ -146,10 +146,10 @@ handoff: $(HANDOFF_DIR)/MANIFEST.csv
 # differs from the one that the sign-off run judged, and a missing top GDS
 HANDOFF_BAD = $(BUILD_DIR)/bad_inputs/handoff
 
-test-handoff: scripts/handoff_manifest.py tests/cases/handoff_no_supply.lef
+test-handoff: scripts/handoff_manifest.py tests/cases/handoff_no_supply.lef tests/cases/handoff_unjudged.lib
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/chan_sched $(HANDOFF_BAD)/build/chan_sched
 	@cp tests/cases/handoff_no_supply.lef $(HANDOFF_BAD)/views/chan_sched/chan_sched.lef
-	@printf 'library (chan_sched_ss) {\n  cell (chan_sched) {\n  }\n}\n' > $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.lib
+	@cp tests/cases/handoff_unjudged.lib $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.lib
 	@echo 'DESIGN chan_sched ;' > $(HANDOFF_BAD)/build/chan_sched/6_final.def
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_BAD)/signoff/$$level; \
