@@ -17,7 +17,8 @@ module cap_crossing
   input  logic                              noc_clk,
   input  logic                              noc_rst_n,
   output logic [NUM_CHANNELS*CAP_WIDTH-1:0] cap_value,
-  output logic                              caps_valid
+  output logic                              caps_valid,
+  output logic                              caps_acknowledge
 );
 
   logic [NUM_CHANNELS*CAP_WIDTH-1:0] send_caps;
@@ -102,5 +103,9 @@ module cap_crossing
   end
 
   assign ask = !caps_valid;
+
+  // The slices' gated copies take the caps while this is high, which lasts
+  // from the load until the request has fallen on both sides.
+  assign caps_acknowledge = acknowledge;
 
 endmodule

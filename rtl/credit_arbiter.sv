@@ -12,7 +12,8 @@ module credit_arbiter
   input  logic [7:0]           ring_release,    // one slot freed, bit 4*pc+g
   input  logic [CAP_WIDTH-1:0] cap_value,       // channel cap as written
   input  logic                 cap_valid,       // cap has arrived since reset
-  output logic [7:0]           credit_return    // credit pulse, bit 4*pc+g
+  output logic [7:0]           credit_return,   // credit pulse, bit 4*pc+g
+  output logic                 busy             // noc_clk must run at the next edge
 );
 
   localparam int RINGS        = PCS_PER_CHANNEL * NUM_BANK_GROUPS;
@@ -192,5 +193,13 @@ module credit_arbiter
       end
     end
   end
+
+  // ---------------------------------------------------------------------
+  // Branch clock request
+  // ---------------------------------------------------------------------
+  // A grant changes the charges and a freed unit comes back a cycle late, so
+  // both keep the clock for one more edge. Any other change follows a
+  // release or a new cap, which the slice counts already.
+  assign busy = (|credit_return) || (shared_return != '0);
 
 endmodule

@@ -7,7 +7,8 @@ module ingress
   import mcs_pkg::*;
 (
   // noc_clk side
-  input  logic                       noc_clk,
+  input  logic                       noc_clk,            // free-running: synchronizers, input register
+  input  logic                       noc_gclk,           // slice's gated branch: ring state, pointers, release
   input  logic                       noc_rst_n,          // synchronous, from reset_ctrl
   input  logic                       mc_reset_seen_n,    // 0 while mc_rst_n is seen asserted
   input  logic                       desc_valid,
@@ -16,6 +17,7 @@ module ingress
   input  logic                       caps_valid,         // the channel's cap has arrived since reset
   output logic [NUM_BANK_GROUPS-1:0] ring_release,       // one slot freed per ring, to credit_arbiter
   input  logic                       scan_en,            // opens the write clock gates in shift
+  output logic                       noc_busy,           // noc_gclk must run at the next edge
 
   // mc_clk side
   input  logic                       mc_clk,             // free-running: synchronizers, wake
@@ -46,6 +48,7 @@ module ingress
   // ---------------------------------------------------------------------
   ingress_write u_write (
     .noc_clk         (noc_clk),
+    .noc_gclk        (noc_gclk),
     .noc_rst_n       (noc_rst_n),
     .scan_en         (scan_en),
     .mc_reset_seen_n (mc_reset_seen_n),
@@ -62,7 +65,8 @@ module ingress
     .read_ptr_gray   (read_ptr_gray),
     .clear_echo      (clear_echo),
     .write_ptr_gray  (write_ptr_gray),
-    .clear_step      (clear_step)
+    .clear_step      (clear_step),
+    .busy            (noc_busy)
   );
 
   // ---------------------------------------------------------------------

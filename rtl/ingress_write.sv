@@ -7,6 +7,7 @@ module ingress_write
   import mcs_pkg::*;
 (
   input  logic                                          noc_clk,
+  input  logic                                          noc_gclk,
   input  logic                                          noc_rst_n,
   input  logic                                          scan_en,
   input  logic                                          mc_reset_seen_n,
@@ -29,7 +30,10 @@ module ingress_write
   input  logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] read_ptr_gray,
   input  logic [1:0]                                    clear_echo,
   output logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] write_ptr_gray,
-  output logic [1:0]                                    clear_step
+  output logic [1:0]                                    clear_step,
+
+  // branch clock request
+  output logic                                          busy
 );
 
   localparam int RINGS = NUM_BANK_GROUPS;
@@ -113,7 +117,7 @@ module ingress_write
   assign clear_echo_match = (clear_step_seen == clear_step);
   assign ring_clear       = (state == REQUEST) && clear_echo_match;
 
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n || !mc_up) begin
       state <= DRAIN;
       dwell <= '0;
@@ -135,7 +139,7 @@ module ingress_write
   end
 
   // An odd step left by an interrupted round is asked again, not skipped
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (power_up) begin
       clear_step <= '0;
     end else if ((state == DRAIN) && (dwell == 4'(DWELL_CYCLES)) && !write_pending && drained
@@ -194,7 +198,7 @@ module ingress_write
   assign write_addr     = {write_ring, write_ptr[write_ring][3:0]};
   assign write_data     = desc_hold;
 
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n || ring_clear) begin
       write_ptr <= '0;
     end else if (write_pending) begin
@@ -204,7 +208,7 @@ module ingress_write
 
   // Held through noc_rst_n and cleared only by the handshake, so that the
   // read side never sees a ring jump while it may still act on it.
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (power_up || ring_clear) begin
       write_ptr_gray <= '0;
     end else if (write_pending) begin
@@ -235,7 +239,7 @@ module ingress_write
 
   assign drained = &ring_drained;
 
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n) begin
       release_ptr  <= '0;
       ring_release <= '0;
@@ -254,12 +258,32 @@ module ingress_write
   // ---------------------------------------------------------------------
   // Descriptor ready
   // ---------------------------------------------------------------------
+  logic desc_ready_next;
+
+  assign desc_ready_next = (state == OPEN) && mc_up && caps_valid && mc_ready_seen;
+
+  // Kept on noc_clk, so that it falls at the first edge of a noc reset. The
+  // branch takes the reset through a register and sees it an edge later.
   always_ff @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= (state == OPEN) && mc_up && caps_valid && mc_ready_seen;
+      desc_ready <= desc_ready_next;
     end
   end
+
+  // ---------------------------------------------------------------------
+  // Branch clock request
+  // ---------------------------------------------------------------------
+  // Every register on noc_gclk changes only under one of these terms, or
+  // in the cycle after one, which the slice's registered copy covers. The
+  // mc reset status opens the branch for the edge that moves to DRAIN, a
+  // moved read pointer for the release of its slot, and a change of the
+  // ready for the credit arbiter, which grants only to open rings.
+  assign busy = !mc_up
+                || (state != OPEN)
+                || write_pending
+                || (|release_step)
+                || (desc_ready != desc_ready_next);
 
 endmodule

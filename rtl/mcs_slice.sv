@@ -16,6 +16,7 @@ module mcs_slice
   output logic [2*NUM_BANK_GROUPS-1:0]              credit_return,
   input  logic [CAP_WIDTH-1:0]                      cap_value,
   input  logic                                      caps_valid,
+  input  logic                                      caps_acknowledge,
 
   // mc_clk side
   input  logic                                      mc_clk,
@@ -95,11 +96,43 @@ module mcs_slice
   logic                                  caps_valid_q;
 
   // ---------------------------------------------------------------------
+  // noc_clk branch
+  // ---------------------------------------------------------------------
+  // The ring state, the credit return and the cap copy run on a branch that
+  // stops while the ports and rings are idle. The synchronizers, the valid
+  // and ready registers and the descriptor capture stay on noc_clk, so a
+  // descriptor is taken at the first edge of its valid, ready falls at the
+  // first edge of a reset, and a moving read pointer is seen.
+  //
+  // The registered term carries the reset, so no asynchronously asserted
+  // reset reaches the gate enable, and keeps the branch running one edge
+  // past every busy cycle, for the effects that show a cycle after the edge
+  // that caused them.
+  logic [PCS_PER_CHANNEL-1:0] ingress_busy;
+  logic                       credit_busy;
+  logic                       noc_busy;
+  logic                       noc_busy_q;
+  logic                       noc_gclk;
+
+  assign noc_busy = |ingress_busy || credit_busy || caps_acknowledge;
+
+  always_ff @(posedge noc_clk) begin
+    noc_busy_q <= noc_busy || !noc_rst_n;
+  end
+
+  clock_gate u_noc_gate (
+    .clk         (noc_clk),
+    .enable      (noc_busy || noc_busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (noc_gclk)
+  );
+
+  // ---------------------------------------------------------------------
   // Cap copy
   // ---------------------------------------------------------------------
   // The caps cross the die from the middle of the strip, so each slice
   // takes its own copy before the deep logic of the credit return.
-  always_ff @(posedge noc_clk) begin
+  always_ff @(posedge noc_gclk) begin
     if (!noc_rst_n) begin
       caps_valid_q <= 1'b0;
       cap_value_q  <= DEF_CAP;
@@ -175,6 +208,7 @@ module mcs_slice
 
     ingress u_ingress (
       .noc_clk          (noc_clk),
+      .noc_gclk         (noc_gclk),
       .noc_rst_n        (noc_rst_n),
       .mc_reset_seen_n  (mc_reset_seen_n),
       .desc_valid       (desc_valid[pc]),
@@ -183,6 +217,7 @@ module mcs_slice
       .caps_valid       (caps_valid_q),
       .ring_release     (ring_release[pc*4 +: 4]),
       .scan_en          (scan_en),
+      .noc_busy         (ingress_busy[pc]),
       .mc_clk           (mc_clk),
       .gclk             (gclk),
       .mc_rst_n         (mc_rst_n),
@@ -229,14 +264,59 @@ module mcs_slice
   // Credit return
   // ---------------------------------------------------------------------
   credit_arbiter u_credit (
-    .noc_clk       (noc_clk),
+    .noc_clk       (noc_gclk),
     .noc_rst_n     (noc_rst_n),
     .ring_open     (desc_ready),
     .ring_release  (ring_release),
     .cap_value     (cap_value_q),
     .cap_valid     (caps_valid_q),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .busy          (credit_busy)
   );
+
+  // ---------------------------------------------------------------------
+  // noc_clk branch checks
+  // ---------------------------------------------------------------------
+  // Every register on the branch is still when its next value equals its
+  // present one. The branch may be closed only while it is still, and must
+  // close once it has been still for two cycles with no cap on its way.
+  property branch_still_when_closed(logic still);
+    @(posedge noc_clk) disable iff (!noc_rst_n || scan_en)
+      !u_noc_gate.enable |-> still;
+  endproperty
+
+  property branch_closed_when_still(logic still);
+    @(posedge noc_clk) disable iff (!noc_rst_n || scan_en)
+      (still && $past(still)) |-> !u_noc_gate.enable;
+  endproperty
+
+  noc_branch_still: assert property (branch_still_when_closed(
+    g_pc[0].u_ingress.u_write.state == 3'd4 && g_pc[0].u_ingress.u_write.mc_up
+    && !g_pc[0].u_ingress.u_write.write_pending && g_pc[0].u_ingress.u_write.release_step == '0
+    && g_pc[0].u_ingress.u_write.ring_release == '0
+    && g_pc[0].u_ingress.u_write.desc_ready == g_pc[0].u_ingress.u_write.desc_ready_next
+    && g_pc[1].u_ingress.u_write.state == 3'd4 && g_pc[1].u_ingress.u_write.mc_up
+    && !g_pc[1].u_ingress.u_write.write_pending && g_pc[1].u_ingress.u_write.release_step == '0
+    && g_pc[1].u_ingress.u_write.ring_release == '0
+    && g_pc[1].u_ingress.u_write.desc_ready == g_pc[1].u_ingress.u_write.desc_ready_next
+    && u_credit.grant == '0 && u_credit.credit_return == '0 && u_credit.shared_return == '0
+    && !u_credit.cap_change && !u_credit.cap_update
+    && u_credit.grant_allowed == (caps_valid_q && !u_credit.cap_change)
+    && caps_valid_q == caps_valid && cap_value_q == cap_value));
+
+  noc_branch_closes: assert property (branch_closed_when_still(
+    g_pc[0].u_ingress.u_write.state == 3'd4 && g_pc[0].u_ingress.u_write.mc_up
+    && !g_pc[0].u_ingress.u_write.write_pending && g_pc[0].u_ingress.u_write.release_step == '0
+    && g_pc[0].u_ingress.u_write.ring_release == '0
+    && g_pc[0].u_ingress.u_write.desc_ready == g_pc[0].u_ingress.u_write.desc_ready_next
+    && g_pc[1].u_ingress.u_write.state == 3'd4 && g_pc[1].u_ingress.u_write.mc_up
+    && !g_pc[1].u_ingress.u_write.write_pending && g_pc[1].u_ingress.u_write.release_step == '0
+    && g_pc[1].u_ingress.u_write.ring_release == '0
+    && g_pc[1].u_ingress.u_write.desc_ready == g_pc[1].u_ingress.u_write.desc_ready_next
+    && u_credit.grant == '0 && u_credit.credit_return == '0 && u_credit.shared_return == '0
+    && !u_credit.cap_change && !u_credit.cap_update
+    && u_credit.grant_allowed == (caps_valid_q && !u_credit.cap_change)
+    && caps_valid_q == caps_valid && cap_value_q == cap_value && !caps_acknowledge));
 
   // ---------------------------------------------------------------------
   // Completion registers

@@ -86,6 +86,7 @@ module mcs_top
   logic                              caps_write;
   logic [NUM_CHANNELS*CAP_WIDTH-1:0] cap_value;
   logic                              caps_valid;
+  logic                              caps_acknowledge;
 
   config_unit u_config (
     .mc_clk       (mc_clk),
@@ -113,7 +114,8 @@ module mcs_top
     .noc_clk          (noc_clk),
     .noc_rst_n        (noc_rst_sync_n),
     .cap_value        (cap_value),
-    .caps_valid       (caps_valid)
+    .caps_valid       (caps_valid),
+    .caps_acknowledge (caps_acknowledge)
   );
 
   // ---------------------------------------------------------------------
@@ -159,6 +161,7 @@ module mcs_top
     .credit_return      (credit_return[7:0]),
     .cap_value          (cap_value[7:0]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -223,6 +226,7 @@ module mcs_top
     .credit_return      (credit_return[15:8]),
     .cap_value          (cap_value[15:8]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -287,6 +291,7 @@ module mcs_top
     .credit_return      (credit_return[23:16]),
     .cap_value          (cap_value[23:16]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -351,6 +356,7 @@ module mcs_top
     .credit_return      (credit_return[31:24]),
     .cap_value          (cap_value[31:24]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -415,6 +421,7 @@ module mcs_top
     .credit_return      (credit_return[39:32]),
     .cap_value          (cap_value[39:32]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -479,6 +486,7 @@ module mcs_top
     .credit_return      (credit_return[47:40]),
     .cap_value          (cap_value[47:40]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -543,6 +551,7 @@ module mcs_top
     .credit_return      (credit_return[55:48]),
     .cap_value          (cap_value[55:48]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
@@ -607,6 +616,7 @@ module mcs_top
     .credit_return      (credit_return[63:56]),
     .cap_value          (cap_value[63:56]),
     .caps_valid         (caps_valid),
+    .caps_acknowledge   (caps_acknowledge),
     .mc_clk             (mc_clk),
     .mc_rst_n           (mc_rst_sync_n),
     .noc_reset_seen_n   (noc_reset_seen_n),
