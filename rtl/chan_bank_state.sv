@@ -124,6 +124,10 @@ module chan_bank_state
   // A column command reaches it one cycle late, with a load one shorter,
   // to keep the bank timers out of the column pick loop. In that cycle the
   // registered command itself holds PRE back.
+  //
+  // Timers started by the row pick count on when finished. Their start
+  // depends on refresh state from the free clock, and an enable from the
+  // other clock would leave a multiplexer on every bit without a gate.
   logic [NUM_BANKS-1:0] row_done;
   logic [NUM_BANKS-1:0] pre_done;
   logic [NUM_BANKS-1:0] col_bank_late;
@@ -143,7 +147,8 @@ module chan_bank_state
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     chan_timer #(
       .WIDTH   (W),
-      .SOURCES (2)
+      .SOURCES (2),
+      .HOLD    (1'b0)
     ) u_row (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -157,7 +162,8 @@ module chan_bank_state
 
     chan_timer #(
       .WIDTH   (W),
-      .SOURCES (3)
+      .SOURCES (3),
+      .HOLD    (1'b0)
     ) u_pre (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -216,7 +222,8 @@ module chan_bank_state
 
     chan_timer #(
       .WIDTH   (W),
-      .SOURCES (2)
+      .SOURCES (2),
+      .HOLD    (1'b0)
     ) u_act (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -240,7 +247,8 @@ module chan_bank_state
   // longer refresh busy time
   chan_timer #(
     .WIDTH   (W),
-    .SOURCES (1)
+    .SOURCES (1),
+    .HOLD    (1'b0)
   ) u_rrefd (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -256,7 +264,8 @@ module chan_bank_state
   for (genvar s = 0; s < FAW_SLOTS; s++) begin : g_faw
     chan_timer #(
       .WIDTH   (W),
-      .SOURCES (1)
+      .SOURCES (1),
+      .HOLD    (1'b0)
     ) u_faw (
       .clk     (clk),
       .rst_n   (rst_n),

@@ -5,7 +5,8 @@
 
 module chan_timer #(
   parameter int WIDTH   = 12,
-  parameter int SOURCES = 1
+  parameter int SOURCES = 1,
+  parameter bit HOLD    = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,6 +23,7 @@ module chan_timer #(
   logic [WIDTH-1:0]   count_next;
   logic [SOURCES-1:0] longer;
   logic               done_next;
+  logic               hold;
 
   // ---------------------------------------------------------------------
   // Remaining wait after this cycle
@@ -54,8 +56,13 @@ module chan_timer #(
     end
   end
 
+  // A finished timer holds its count, which nothing reads until a start
+  // loads it again, so the count can sit behind a clock gate.
+  assign hold = HOLD & done & ~|start;
+
   always_ff @(posedge clk) begin
-    count <= count_next;
+    if (!hold)
+      count <= count_next;
     if (!rst_n)
       done <= 1'b1;
     else
