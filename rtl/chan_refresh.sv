@@ -48,19 +48,28 @@ module chan_refresh
   // ---------------------------------------------------------------------
   // Refresh events from the gated side
   // ---------------------------------------------------------------------
-  logic                 toggle_seen;
-  logic [NUM_BANKS-1:0] refreshed;
+  // The event is registered once on this clock, so that the debts and busy
+  // timers load only on enables of their own clock and can sit behind
+  // clock gates. It reaches them two cycles after the pick.
+  logic                  toggle_seen;
+  logic                  refresh_seen;
+  logic [BANK_WIDTH-1:0] refresh_bank;
+  logic [NUM_BANKS-1:0]  refreshed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      toggle_seen <= 1'b0;
-    else
-      toggle_seen <= ref_toggle;
+    if (!rst_n) begin
+      toggle_seen  <= 1'b0;
+      refresh_seen <= 1'b0;
+    end else begin
+      toggle_seen  <= ref_toggle;
+      refresh_seen <= (ref_toggle != toggle_seen);
+    end
+    refresh_bank <= ref_index;
   end
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++)
-      refreshed[b] = (ref_toggle != toggle_seen) && (ref_index == BANK_WIDTH'(b));
+      refreshed[b] = refresh_seen && (refresh_bank == BANK_WIDTH'(b));
   end
 
   // ---------------------------------------------------------------------
@@ -114,6 +123,12 @@ module chan_refresh
     end
   end
 
+  // Debts move only on an interval step or a refresh. The levels are
+  // compared in every cycle, since a new level can arrive at any time.
+  logic debt_event;
+
+  assign debt_event = step_due | refresh_seen;
+
   // Every bank owes one refresh to the reset sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,37 +136,55 @@ module chan_refresh
         debt[b] <= '0;
       initial_pending <= '1;
       refresh_due     <= '1;
-      urgent          <= '0;
-      wake_reached    <= 1'b0;
       debt_clear      <= 1'b1;
-      sequence_done   <= 1'b0;
-    end else begin
+    end else if (debt_event) begin
       for (int b = 0; b < NUM_BANKS; b++)
         debt[b] <= debt_next[b];
       initial_pending <= initial_next;
       refresh_due     <= initial_next | ~clear_next;
-      urgent          <= urgent_next;
-      wake_reached    <= |wake_next;
       debt_clear      <= &clear_next;
-      sequence_done   <= quiet_done & ~|initial_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent       <= '0;
+      wake_reached <= 1'b0;
+    end else begin
+      urgent       <= urgent_next;
+      wake_reached <= |wake_next;
+    end
+  end
+
+  // Once done, the sequence stays done until the next reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sequence_done <= 1'b0;
+    else if (!sequence_done)
+      sequence_done <= quiet_done & ~|initial_next;
   end
 
   // ---------------------------------------------------------------------
   // Busy time after REFpb
   // ---------------------------------------------------------------------
-  // The event arrives one cycle after the pick, so the count starts at
-  // t_rfcpb - 2. The pseudo-channel's next row cycle is two cycles after
-  // the REFpb and already sees the count.
+  // The pseudo-channel's next row cycle is two cycles after the REFpb and
+  // sees the bank busy through the event itself. The timer starts one cycle
+  // later with t_rfcpb - 3, or with the full t_rfcpb - 2 when a new value
+  // arrives in that cycle, as a running timer would take it, so the busy
+  // time still ends t_rfcpb cycles after the REFpb.
   logic [CFG_DATA_WIDTH-1:0] busy_start;
+  logic [CFG_DATA_WIDTH-1:0] busy_late;
   logic [CFG_DATA_WIDTH-1:0] busy_loads [1];
   logic [CFG_DATA_WIDTH-1:0] busy_start_seen;
   logic                      busy_update;
+  logic                      busy_any;
   logic [NUM_BANKS-1:0]      busy_done;
 
   assign busy_start  = (busy_reload == '0) ? '0 : busy_reload - 1'b1;
-  assign busy_loads  = '{busy_start};
   assign busy_update = (busy_start != busy_start_seen);
+  assign busy_late   = (busy_update || busy_start == '0) ? busy_start : busy_start - 1'b1;
+  assign busy_loads  = '{busy_late};
+  assign busy_any    = (busy_start != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -176,6 +209,6 @@ module chan_refresh
     );
   end
 
-  assign refresh_busy = ~busy_done;
+  assign refresh_busy = ~busy_done | (refreshed & {NUM_BANKS{busy_any}});
 
 endmodule
