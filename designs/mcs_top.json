@@ -75,15 +75,15 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=noc_reset",
+   "+test=noc_reset,pairs",
    "+test=mc_reset",
-   "+test=parity",
-   "+test=config",
-   "+test=order",
-   "+test=latency",
+   "+test=parity,replay",
+   "+test=config,caps",
+   "+test=order,window",
+   "+test=latency,slots",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=timing",
+   "+test=timing,ceiling",
    "+test=refresh"
   ],
   "timescale": "1ns/1ps"
