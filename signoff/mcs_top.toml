@@ -81,17 +81,16 @@ reason = "asynchronous resets, each taken through a reset synchronizer of its ow
 # Extra bench
 # ----------------------------------------------------------------------
 
-# Runs beyond the main bench's twelve: caps with bit 3 set across a noc_clk
-# reset, precharge ceilings with bit 8 set, a replay in the last window
-# entry ahead of a same-address read in every other entry, and a full
-# window of same-address traffic with parity errors
+# The main bench with a checker bound into every chan_sched, which the
+# main bench may not do since it must not reach inside the design. It
+# judges the replay hold and the row cycles at the partition ports.
 [[extra_bench]]
-top       = "mcs_xtb"
+top       = "mcs_tb"
 files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb/models/fakeregfile_64x64.v",
              "tb/mcs_tb_pkg.sv", "tb/mcs_tb_mesh.sv", "tb/mcs_tb_datapath.sv", "tb/mcs_tb_scoreboard.sv",
-             "tb/mcs_tb_dram_check.sv", "tb/mcs_xtb.sv"]
+             "tb/mcs_tb_dram_check.sv", "tb/mcs_tb_window_check.sv", "tb/mcs_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=caps", "+test=ceiling", "+test=replay", "+test=window"]
+plusargs  = ["+test=parity,replay", "+test=order,window", "+test=refresh"]
 
 # ----------------------------------------------------------------------
 # Coverage
