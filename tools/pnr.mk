@@ -153,3 +153,24 @@ $(BUILD_DIR)/%/pictures/3_place.png: $(BUILD_DIR)/%/pictures/3_place.stamp
 
 $(BUILD_DIR)/%/pictures/6_final.png: $(BUILD_DIR)/%/pictures/6_final.stamp
 	$(call picture,$*,6_final)
+
+# ----------------------------------------------------------------------
+# Check of the routed repair
+# ----------------------------------------------------------------------
+
+ECO_BAD_DIR = $(BUILD_DIR)/eco_bad
+
+# A supply strap across the partition's routed wires must stop the repair
+# stage before it writes any final view
+.PHONY: test-eco
+test-eco: $(BUILD_DIR)/chan_sched/6_route.odb
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)/chan_sched && cp $< $(ECO_BAD_DIR)/chan_sched/
+	@$(call pnr_env,chan_sched) BUILD_DIR=$(ECO_BAD_DIR) $(LAYPNR) -exit -threads $(PNR_THREADS) -no_splash \
+	    tests/cases/eco_power_short.tcl > $(ECO_BAD_DIR)/short.log 2>&1 || { tail -20 $(ECO_BAD_DIR)/short.log; exit 1; }
+	@if $(call pnr_env,chan_sched) BUILD_DIR=$(ECO_BAD_DIR) $(REPAIR_CORNERS) $(LAYPNR) -exit -threads $(PNR_THREADS) \
+	    -no_splash flow/eco.tcl > $(ECO_BAD_DIR)/eco.log 2>&1; then \
+	  echo "the repair stage passes a shorted route"; exit 1; fi
+	@grep -q 'routing is not clean' $(ECO_BAD_DIR)/eco.log \
+	  || { echo "the repair stage fails for another reason"; tail -20 $(ECO_BAD_DIR)/eco.log; exit 1; }
+	@[ ! -e $(ECO_BAD_DIR)/chan_sched/6_final.odb ] || { echo "the repair stage wrote final views of a shorted route"; exit 1; }
+	@echo "the repair stage rejects a shorted route"
