@@ -157,5 +157,14 @@ The top's repair rerouted 2,606 nets in detail in 12 s, against 764 nets in
 
 The extraction has one model of the rules, so SS and FF are timed on the
 same parasitics, as in the earlier routing stage. Sign-off extracts each
-corner on its own and agreed within 0.5 ps of hold here. The stage's check
-of a clean route has not yet been seen to fail on a bad layout.
+corner on its own and agreed within 0.5 ps of hold here.
+
+``make test-eco`` draws a VSS strap on M3 across the partition's routed
+wires and runs the stage on it. The repair still ends, but the router's
+check lists the shorts, and the stage stops without final views. The
+router's own marker count after fill read 0 on that layout, so the stage
+judges the route by the check's report, which must be empty.
+
+The top's stages up to global route were not redone against the
+partition's new views, and the other sign-off checks were not run on these
+layouts.
