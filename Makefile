@@ -345,19 +345,53 @@ $(ACTIVITY_DIR)/%.saif: $(ACTIVITY_DIR)/bench/activity_bench
 
 .PRECIOUS: $(ACTIVITY_DIR)/%.saif
 
-# Register and clock gate activity on the netlists of the measured stage
-$(POWER_DIR)/%.activity.tcl: $(ACTIVITY_DIR)/%.saif scripts/saif_activity.py \
-    $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
+# ----------------------------------------------------------------------
+# Gate-level activity of the measured netlists
+# ----------------------------------------------------------------------
+
+GATE_NETLISTS = $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
+CELL_MODELS   = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+                  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                  SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+
+$(GATE_DIR)/cells.v: scripts/gate_models.py $(GATE_NETLISTS)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/saif_activity.py --saif $< --log $(ACTIVITY_DIR)/$*.log \
-	    --top $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v \
-	    --tcl $@ --summary $(POWER_DIR)/$*.activity.json
+	$(PYTHON) scripts/gate_models.py --models $(CELL_MODELS) --netlists $(GATE_NETLISTS) --out $@
+
+# The bench with the netlists in place of the RTL. The package stays for
+# the bench's types, and the kit's clock gate model replaces the bench's own.
+$(GATE_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv $(GATE_DIR)/cells.v
+	$(PYTHON) -c "import json; d = json.load(open('$<')); \
+	  print('\n'.join([f for f in d['files'] if f.endswith('_pkg.sv')] + ['$(GATE_DIR)/cells.v'] \
+	    + [f for f in d['bench']['files'] if f.startswith('tb/models/fake')] + '$(GATE_NETLISTS)'.split() \
+	    + [f for f in d['bench']['files'] if not f.startswith('tb/models/')] + ['scripts/activity_window.sv']))" > $@
+
+# A zero-delay netlist can race in its clock trees, so the bench must pass on it
+$(GATE_DIR)/bench/gate_bench: $(GATE_DIR)/files.f $(GATE_NETLISTS) $(wildcard tb/*.sv tb/models/*.v)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+	    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --top-module mcs_tb -j $(POWER_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --Mdir $(@D) -o gate_bench -f $< > $(GATE_DIR)/bench.log 2>&1 \
+	    || { tail -20 $(GATE_DIR)/bench.log; exit 1; }
+
+$(GATE_DIR)/%.full.saif: $(GATE_DIR)/bench/gate_bench
+	$< +test=$* +activity=$@ +verilator+rand+reset+2 +verilator+seed+1 > $(GATE_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(GATE_DIR)/$*.log; rm -f $@; exit 1; }
+	@if grep -q 'BENCH FAIL\|BENCH ERROR\|ACTIVITY ERROR\|^%Error' $(GATE_DIR)/$*.log || ! grep -q '^ACTIVITY END' $(GATE_DIR)/$*.log; then \
+	  echo "the $* window did not complete cleanly, see $(GATE_DIR)/$*.log"; rm -f $@; exit 1; fi
+	@grep '^ACTIVITY' $(GATE_DIR)/$*.log
+
+# Every pin's activity over the window alone
+$(GATE_DIR)/%.saif: $(GATE_DIR)/%.full.saif scripts/saif_activity.py
+	$(PYTHON) scripts/saif_activity.py --saif $< --log $(GATE_DIR)/$*.log --out $@ --summary $(GATE_DIR)/$*.window.json
+
+.PRECIOUS: $(GATE_DIR)/%.full.saif $(GATE_DIR)/%.saif
 
 POWER_JUDGE = $(PYTHON) scripts/power_report.py
 
 power-report: $(POWER_REPORTS) scripts/power_report.py
 	$(POWER_JUDGE) $(foreach report,$(POWER_REPORTS),$(basename $(notdir $(report)))=$(report)) \
-	    --activity $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).activity.json)
+	    --window $(foreach test,$(POWER_TESTS),$(test)=$(GATE_DIR)/$(test).log)
 
 AWAKE_JUDGE = $(PYTHON) scripts/awake_share.py
 
@@ -392,13 +426,12 @@ endef
 BAD_DIR = $(BUILD_DIR)/bad_inputs
 comma  := ,
 
-# Idle cell power at 20% of full load, then a partition clock that runs
-# free while its gate was measured open for 10% of cycles
-power_bad_summary = {"test": "$(1)", "window_cycles": 100, "registers": 1, "registers_annotated": 1, \
-  "rtl_clock_gates_annotated": 1, "macro_pins_annotated": 0, "input_ports_annotated": 0, \
-  "rtl_clock_gates": {"u_slice_0.u_gate_ctrl.u_gate.u_icg/GCLK": [$(2), 0.5]}}
+# Idle cell power at 20% of full load, then pins left to the timer's
+# estimate, a partition clock that is not simulated and a window cut short
+power_bad_call = $(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
+  --window idle=$(1) workload=tests/cases/power_window_workload.log
 
-test-power-report: scripts/power_report.py
+test-power-report: scripts/power_report.py $(wildcard tests/cases/power_*)
 	@mkdir -p $(BAD_DIR)
 	@for run in idle_ss:0.020:0.030 workload_ss:0.100:0.110; do \
 	  IFS=: read name cell total <<< "$$run"; \
@@ -409,16 +442,17 @@ test-power-report: scripts/power_report.py
 	    printf '"Total": {"internal": %s, "switching": 0, "leakage": 0, "total": %s}}\n' $$total $$total; \
 	  } > $(BAD_DIR)/$$name.groups.json; \
 	  echo '[{"name": "u_mem", "total": 0.01}]' > $(BAD_DIR)/$$name.macros.json; \
-	  printf 'input        10\nuser        100\nunannotated 1000\n' > $(BAD_DIR)/$$name.annotation; \
-	  printf 'u_chan_0/gclk 1.6e+09 0.5 propagated\n' > $(BAD_DIR)/$$name.regions; \
+	  cp tests/cases/power_full.annotation $(BAD_DIR)/$$name.annotation; \
+	  cp tests/cases/power_simulated.regions $(BAD_DIR)/$$name.regions; \
 	done
-	@echo '$(call power_bad_summary,idle,2.0)' > $(BAD_DIR)/idle.activity.json
-	@echo '$(call power_bad_summary,workload,2.0)' > $(BAD_DIR)/workload.activity.json
-	$(call must_reject,$(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
-	    --activity $(BAD_DIR)/idle.activity.json $(BAD_DIR)/workload.activity.json,$(BAD_DIR)/power.log,^FAIL power_ratio_ss)
-	@echo '$(call power_bad_summary,idle,0.2)' > $(BAD_DIR)/idle.activity.json
-	$(call must_reject,$(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
-	    --activity $(BAD_DIR)/idle.activity.json $(BAD_DIR)/workload.activity.json,$(BAD_DIR)/power_clocks.log,^FAIL power_clocks_idle_ss)
+	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power.log,^FAIL power_ratio_ss)
+	@cp tests/cases/power_partial.annotation $(BAD_DIR)/idle_ss.annotation
+	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power_annotation.log,^FAIL power_annotation_idle_ss)
+	@cp tests/cases/power_full.annotation $(BAD_DIR)/idle_ss.annotation
+	@cp tests/cases/power_estimated.regions $(BAD_DIR)/idle_ss.regions
+	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power_clocks.log,^FAIL power_clocks_idle_ss)
+	@cp tests/cases/power_simulated.regions $(BAD_DIR)/idle_ss.regions
+	$(call must_reject,$(call power_bad_call,tests/cases/power_window_cut.log),$(BAD_DIR)/power_window.log,^FAIL power: .* has no complete activity window)
 
 # Region 3 open for 30% of an idle window
 test-awake-share: scripts/awake_share.py tests/cases/awake_high.saif

@@ -35,8 +35,8 @@ read_verilog $::env(TOP_NETLIST)
 link_design mcs_top
 
 # A generated clock on a gate output would hold that pin at the full clock
-# rate, so the regional clocks are removed and the gate outputs take the
-# activity measured in simulation.
+# rate, so the regional clocks are removed and the gate outputs keep the
+# activity of the simulation.
 read_sdc $::env(SDC)
 foreach clock [get_clocks -quiet gclk*] {
   delete_generated_clock $clock
@@ -52,61 +52,8 @@ foreach partition $partitions {
 # Activity
 # ----------------------------------------------------------------------
 
-# Register outputs, input ports and the clock gates of the RTL
-source $::env(ACTIVITY)
-
-# Clock gates added by synthesis have no RTL signal. Each passes its input
-# clock while its enable is high. The timer's estimate of such an output is
-# far from that, and it reads the clock pin of a gate apart from the other
-# loads of the same net, so both pins are set here from the net's driver or
-# a plain load. Two passes cover a gate that is fed by another.
-proc input_clock_activity {pin} {
-  set net [get_nets -of_objects $pin]
-  set fallback ""
-  foreach other [get_pins -of_objects $net] {
-    if {[get_property $other is_hierarchical]} {
-      continue
-    }
-    set cell [get_cells -of_objects $other]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    if {[get_property $other direction] eq "output"} {
-      return [get_property $other activity]
-    }
-    if {$fallback eq ""} {
-      set fallback [get_property $other activity]
-    }
-  }
-  if {$fallback eq ""} {
-    error "no driver or plain load beside [get_full_name $pin]"
-  }
-  return $fallback
-}
-
-set added_gates {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
-  if {[lindex [get_property $output activity] 2] ne "user"} {
-    lappend added_gates $gate
-  }
-}
-
-for {set pass 0} {$pass < 2} {incr pass} {
-  set settings {}
-  foreach gate $added_gates {
-    set input  [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    set clock  [input_clock_activity $input]
-    set enable [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] activity]
-    set open   [lindex $enable 1]
-    lappend settings $input [expr {[lindex $clock 0] * 1e-12}] [lindex $clock 1]
-    lappend settings [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] \
-        [expr {[lindex $clock 0] * $open * 1e-12}] [expr {[lindex $clock 1] * $open}]
-  }
-  foreach {pin density duty} $settings {
-    set_power_activity -pins $pin -density $density -duty $duty
-  }
-}
+# Every cell pin of the gate-level run, over the window alone
+read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
 
 # ----------------------------------------------------------------------
 # Reports
@@ -120,11 +67,15 @@ report_power -format json -digits 6 > $out_file.groups.json
 report_power -instances $macros -format json -digits 6 > $out_file.macros.json
 report_power -digits 4 > $out_file
 
-# Regional clocks as the timer sees them
+# Regional clocks, at the cell that drives each partition's clock pin
 set region_file [open $out_file.regions w]
 foreach partition $partitions {
   set pin [get_pins [get_full_name $partition]/gclk]
-  puts $region_file "[get_full_name $pin] [get_property $pin activity]"
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output && is_hierarchical == false"]
+  if {[llength $driver] != 1} {
+    error "[get_full_name $pin] has [llength $driver] drivers"
+  }
+  puts $region_file "[get_full_name $pin] [get_full_name $driver] [get_property $driver activity]"
 }
-puts $region_file "added_clock_gates [llength $added_gates]"
 close $region_file

@@ -7,11 +7,12 @@
 
 Each run is given as NAME=PREFIX, where PREFIX.groups.json and
 PREFIX.macros.json are the timer's power by group and of the macros,
-PREFIX.annotation is its activity annotation count, PREFIX.regions the
-activity of each partition's clock pin, and NAME is ACTIVITY_CORNER
-(idle_ss, workload_tt). Cell power is the total less the macro and pad
-groups. The summaries of the activity files give the measured activity of
-each regional gate, which the partitions' clock pins must carry.
+PREFIX.annotation its count of pins by the origin of their activity,
+PREFIX.regions the cell driving each partition's clock pin with its
+activity, and NAME is ACTIVITY_CORNER (idle_ss, workload_tt). Cell power
+is the total less the macro and pad groups. A figure counts only where the
+simulation sets the activity of enough of the pins, and only from a bench
+log whose window ran to its end without a failure.
 """
 
 import argparse
@@ -20,6 +21,13 @@ import re
 import sys
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+# Origins of an activity that the simulation or the clocks fix
+MEASURED = ("saif", "vcd", "clock", "constant")
+
+BEGIN = re.compile(r"^ACTIVITY BEGIN ([0-9.]+) ns, test (\S+), (\d+) cycles")
+END = re.compile(r"^ACTIVITY END ([0-9.]+) ns")
+BROKEN = re.compile(r"BENCH FAIL|BENCH ERROR|ACTIVITY ERROR|^%Error")
 
 
 def read_run(prefix):
@@ -38,12 +46,18 @@ def read_run(prefix):
                 counts[match.group(1)] = int(match.group(2))
     if "unannotated" not in counts:
         raise ValueError(f"{prefix}.annotation has no count of unannotated pins")
+    total = sum(counts.values())
+    if total == 0:
+        raise ValueError(f"{prefix}.annotation counts no pin")
     regions = []
     with open(f"{prefix}.regions") as regions_file:
         for line in regions_file:
             words = line.split()
-            if len(words) == 4 and words[0].endswith("/gclk"):
-                regions.append((words[0], float(words[1]), words[3]))
+            if len(words) != 5 or not words[0].endswith("/gclk"):
+                raise ValueError(f"{prefix}.regions has an unparsed line: {line.strip()}")
+            regions.append((words[0], words[1], float(words[2]), words[4]))
+    if not regions:
+        raise ValueError(f"{prefix}.regions lists no partition clock")
     macro_total = sum(instance["total"] for instance in macros)
     cell = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
     return {
@@ -55,8 +69,28 @@ def read_run(prefix):
         "macro_instances": len(macros),
         "macro_instance_sum": macro_total,
         "annotation": counts,
+        "pins": total,
+        "measured": sum(counts.get(origin, 0) for origin in MEASURED),
         "regions": regions,
     }
+
+
+def read_window(path):
+    """Returns (test, cycles) of a bench log whose window ran to its end."""
+    test = cycles = None
+    ended = False
+    with open(path) as log:
+        for line in log:
+            if BROKEN.search(line):
+                raise ValueError(f"{path}: {line.strip()}")
+            match = BEGIN.match(line)
+            if match:
+                test, cycles = match.group(2), int(match.group(3))
+            if END.match(line):
+                ended = True
+    if test is None or not ended:
+        raise ValueError(f"{path} has no complete activity window")
+    return test, cycles
 
 
 def main():
@@ -65,15 +99,23 @@ def main():
     parser.add_argument("--idle", default="idle")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--period-ps", type=float, default=1250.0, help="period of mc_clk")
-    parser.add_argument("--activity", nargs="+", required=True, help="summaries of the activity files")
+    parser.add_argument("--window", nargs="+", required=True, help="TEST=LOG, the bench log of each window")
     args = parser.parse_args()
 
     runs = {}
+    windows = {}
     try:
         for item in args.runs:
             name, prefix = item.split("=", 1)
             runs[name] = read_run(prefix)
+        for item in args.window:
+            name, path = item.split("=", 1)
+            test, cycles = read_window(path)
+            if test != name:
+                raise ValueError(f"{path} holds the {test} window, not {name}")
+            windows[name] = cycles
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL power: {error}")
         return 1
@@ -89,48 +131,38 @@ def main():
         print(f"{name:<14}{run['cell'] * 1e3:>10.3f}{run['internal'] * 1e3:>10.3f}{run['switching'] * 1e3:>11.3f}"
               f"{run['leakage'] * 1e3:>10.3f}{run['macro'] * 1e3:>10.3f}")
 
-    # Pins with an activity of their own; the others take a propagated one
-    for name in sorted(runs):
-        counts = runs[name]["annotation"]
-        total = sum(counts.values())
-        own = total - counts["unannotated"]
-        print(f"annotation {name}: {own} of {total} pins set ({100.0 * own / total:.1f}%), "
-              f"{counts['unannotated']} propagated")
+    for test in sorted(windows):
+        print(f"window {test}: {windows[test]} cycles of mc_clk, complete")
 
-    # Each partition's clock pin must carry the activity measured at its
-    # region's gate, not the timer's own estimate
-    summaries = {}
-    for path in args.activity:
-        with open(path) as summary_file:
-            summary = json.load(summary_file)
-        summaries[summary["test"]] = summary
+    # Pins whose activity the simulation sets; the others take a propagated one
     failed = False
+    shares = {}
+    for name in sorted(runs):
+        run = runs[name]
+        shares[name] = 100.0 * run["measured"] / run["pins"]
+        verdict = "PASS" if shares[name] >= args.min_annotated_pct else "FAIL"
+        failed |= verdict == "FAIL"
+        others = ", ".join(f"{origin} {count}" for origin, count in sorted(run["annotation"].items())
+                           if origin not in MEASURED)
+        print(f"{verdict} power_annotation_{name}: {run['measured']} of {run['pins']} pins from the simulation "
+              f"({shares[name]:.1f}%, limit {args.min_annotated_pct:g}%), {others}")
+
+    # Each partition's clock must come from the simulation, not the timer
     for name in sorted(runs):
         test = name.rsplit("_", 1)[0]
-        measured = {}
-        for pin, (activity, duty) in summaries.get(test, {}).get("rtl_clock_gates", {}).items():
-            match = re.match(r"^u_slice_(\d+)\.u_gate_ctrl\.", pin)
-            if match:
-                measured[int(match.group(1))] = activity / (args.period_ps * 1e-12)
-        shares = []
-        for pin, density, origin in runs[name]["regions"]:
-            region = int(re.search(r"(\d+)/gclk$", pin).group(1))
-            expected = measured.get(region)
-            if expected is None or abs(density - expected) > 0.02 * max(expected, 1e6):
-                shares = None
-                break
-            shares.append(density * args.period_ps * 1e-12 / 2.0)
-        if not shares:
-            print(f"FAIL power_clocks_{name}: the partitions' clocks do not carry the activity of their gates")
+        if test not in windows:
+            print(f"FAIL power_window_{name}: no bench log of the {test} window")
+            failed = True
+        regions = runs[name]["regions"]
+        estimated = [pin for pin, driver, density, origin in regions if origin not in MEASURED]
+        if estimated:
+            print(f"FAIL power_clocks_{name}: {len(estimated)} partition clocks carry an estimated activity, "
+                  f"{estimated[0]} first")
             failed = True
             continue
-        print(f"regional clocks {name}: open {100.0 * min(shares):.1f}% to {100.0 * max(shares):.1f}% "
-              f"of cycles over {len(shares)} regions, as measured")
-
-    for summary in summaries.values():
-        print(f"activity {summary['test']}: {summary['registers_annotated']} of {summary['registers']} register "
-              f"outputs, {summary['rtl_clock_gates_annotated']} RTL clock gates, {summary['macro_pins_annotated']} macro pins, "
-              f"{summary['input_ports_annotated']} input ports, {summary['window_cycles']} cycles")
+        open_shares = [density * args.period_ps * 1e-12 / 2.0 for pin, driver, density, origin in regions]
+        print(f"regional clocks {name}: open {100.0 * min(open_shares):.1f}% to {100.0 * max(open_shares):.1f}% "
+              f"of cycles over {len(open_shares)} regions")
 
     for corner in corners:
         idle = runs.get(f"{args.idle}_{corner}")
@@ -146,8 +178,9 @@ def main():
         ratio = 100.0 * idle["cell"] / full["cell"]
         verdict = "PASS" if ratio <= args.limit_pct else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} power_ratio_{corner}: idle {idle['cell'] * 1e3:.3f} mW over full "
-              f"{full['cell'] * 1e3:.3f} mW is {ratio:.1f}% (limit {args.limit_pct:g}%), "
+        print(f"{verdict} power_ratio_{corner}: idle {idle['cell'] * 1e3:.3f} mW "
+              f"({shares[f'{args.idle}_{corner}']:.1f}% of pins annotated) over full {full['cell'] * 1e3:.3f} mW "
+              f"({shares[f'{args.full}_{corner}']:.1f}%) is {ratio:.1f}% (limit {args.limit_pct:g}%), "
               f"macros {idle['macro'] * 1e3:.3f} and {full['macro'] * 1e3:.3f} mW beside")
     return 1 if failed else 0
 

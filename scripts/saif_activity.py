@@ -1,17 +1,16 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # saif_activity.py
-# Register activity of a bench window for the power run
+# Window of a bench SAIF for the power run
 # ----------------------------------------------------------------------
-"""Maps the toggle counts of an RTL SAIF onto the registers of the netlists.
+"""Cuts the SAIF of a gate-level run down to its activity window.
 
-Synthesis keeps the RTL name of every register in its instance name, so the
-output pin of each flip-flop takes the density and duty of the RTL signal it
-holds. Top-level inputs take the activity of the ports, the clock gates of
-the RTL that of their outputs, and the SRAM macros that of the pins of their
-simulation models. Everything else is
-left to the timer's propagation. The result is a Tcl file of
-set_power_activity commands and a JSON summary of what was matched.
+The simulator counts toggles and high time from the window start, but its
+DURATION and low times run from time zero, so a power tool would spread the
+window's toggles over the whole run. DURATION becomes the window length and
+each low time the window less the high time. The mc_clk port must toggle
+twice a cycle of the window, or the window is taken as broken. A JSON
+summary gives the window for the report.
 """
 
 import argparse
@@ -32,8 +31,6 @@ PIN = re.compile(r"\.(\w+)\(")
 MODULE = re.compile(r"^\s*module\s+(\w+)")
 
 ARRAY = re.compile(r"^(.*?[^\]]+)((?:\[\d+\]){2,})$")
-
-MACRO = re.compile(r"^fake")
 
 UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 
@@ -160,180 +157,100 @@ def read_netlist(path):
     return modules
 
 
-def register_output(pins):
-    for pin in ("QN", "Q"):
-        if pin in pins:
-            return pin
-    return None
-
-
-def rtl_name(instance):
-    # Synthesis appends the register kind after a dollar sign
-    return instance.split("$", 1)[0]
-
 
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
+STATES = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--saif", required=True)
+    parser.add_argument("--saif", required=True, help="SAIF of the whole run")
     parser.add_argument("--log", required=True, help="bench log with the ACTIVITY lines")
     parser.add_argument("--scope", default="mcs_tb/dut")
-    parser.add_argument("--top", required=True, help="netlist of the top")
-    parser.add_argument("--partition", required=True, help="netlist of the partition")
-    parser.add_argument("--top-module", default="mcs_top")
-    parser.add_argument("--partition-module", default="chan_sched")
     parser.add_argument("--clock", default="mc_clk")
     parser.add_argument("--period-ps", type=float, default=1250.0)
-    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--out", required=True, help="SAIF of the window")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
     test, begin_ps, end_ps, cycles = read_window(args.log)
-    signals, duration_ps, unit_ps = read_saif(args.saif, args.scope)
-    if not signals:
-        fail(f"no signal below {args.scope} in {args.saif}")
-
-    # The file's state times run from time zero, its toggle counts from the
-    # window start, so both are taken over the window alone.
     window_ps = end_ps - begin_ps
-    if abs(duration_ps - end_ps) > args.period_ps:
-        fail(f"SAIF duration {duration_ps:.0f} ps does not end the window at {end_ps:.0f} ps")
-    clock = signals.get(args.clock)
-    if clock is None:
-        fail(f"no {args.clock} in the SAIF")
-    expected = 2 * cycles
-    if abs(clock[1] - expected) > 2:
-        fail(f"{args.clock} toggles {clock[1]} times in a window of {cycles} cycles")
 
-    def activity(name, inverted):
-        high_ps, toggles = signals[name]
-        duty = min(max(high_ps * unit_ps / window_ps, 0.0), 1.0)
-        if inverted:
-            duty = 1.0 - duty
-        return toggles * args.period_ps / window_ps, duty
-
-    top_cells = read_netlist(args.top)
-    partition_cells = read_netlist(args.partition)
-    if args.top_module not in top_cells:
-        fail(f"no module {args.top_module} in {args.top}")
-    if args.partition_module not in partition_cells:
-        fail(f"no module {args.partition_module} in {args.partition}")
-
-    partitions = [name for master, name, pins in top_cells[args.top_module] if master == args.partition_module]
-    if not partitions:
-        fail(f"no instance of {args.partition_module} in {args.top}")
-
-    # Registers of each level, as (pin path, RTL name, inverted)
-    registers = []
-    for master, name, pins in top_cells[args.top_module]:
-        output = register_output(pins)
-        if output and "CLK" in pins:
-            registers.append((f"{name}/{output}", rtl_name(name), output == "QN"))
-    for instance in partitions:
-        for master, name, pins in partition_cells[args.partition_module]:
-            output = register_output(pins)
-            if output and "CLK" in pins:
-                registers.append((f"{instance}/{name}/{output}", f"{instance}.{rtl_name(name)}", output == "QN"))
-
-    # Clock gates of the RTL, by the output port of their wrapper
-    gates = []
-    for master, name, pins in top_cells[args.top_module]:
-        if "GCLK" in pins and name.endswith(".u_icg"):
-            gates.append((f"{name}/GCLK", name[:-len(".u_icg")] + ".gated_clk"))
-    for instance in partitions:
-        for master, name, pins in partition_cells[args.partition_module]:
-            if "GCLK" in pins and name.endswith(".u_icg"):
-                gates.append((f"{instance}/{name}/GCLK", f"{instance}.{name[:-len('.u_icg')]}.gated_clk"))
-
-    # Macro pins, from the simulation model that stands in for each macro
-    macro_commands = []
-    for master, name, pins in top_cells[args.top_module]:
-        if not MACRO.match(master):
-            continue
-        prefix = f"{name}."
-        found = 0
-        for signal in signals:
-            if signal.startswith(prefix) and signal[len(prefix):].split("[", 1)[0] in pins:
-                density, duty = activity(signal, False)
-                macro_commands.append((f"{name}/{signal[len(prefix):]}", density, duty))
-                found += 1
-        if found == 0:
-            fail(f"no pin of macro {name} is in the SAIF")
-
-    matched = 0
-    unmatched = []
-    commands = []
-    gate_commands = []
-    for pin, name in gates:
-        if name not in signals:
-            fail(f"clock gate output {name} is not in the SAIF")
-        density, duty = activity(name, False)
-        gate_commands.append((pin, density, duty))
-    for pin, name, inverted in registers:
-        if name in signals:
-            density, duty = activity(name, inverted)
-            commands.append((pin, density, duty))
-            matched += 1
-        else:
-            unmatched.append(pin)
-
-    # Input ports, less the clocks that the constraints define
-    ports = []
-    port_pattern = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
-    in_top = False
-    with open(args.top) as netlist:
-        for line in netlist:
-            match = MODULE.match(line)
+    # Header first, for the time unit
+    unit_ps = None
+    with open(args.saif) as saif:
+        for line in saif:
+            match = TIMESCALE.match(line)
             if match:
-                in_top = match.group(1) == args.top_module
-            match = port_pattern.match(line)
-            if in_top and match:
-                high, low, name = match.groups()
-                if high is None:
-                    ports.append(name)
-                else:
-                    step = 1 if int(high) >= int(low) else -1
-                    ports.extend(f"{name}[{bit}]" for bit in range(int(low), int(high) + step, step))
-    port_commands = []
-    for port in ports:
-        if port in ("mc_clk", "noc_clk"):
-            continue
-        if port in signals:
-            density, duty = activity(port, False)
-            port_commands.append((port, density, duty))
+                number, unit = match.groups()
+                unit_ps = int(number) * UNITS_PS[unit]
+                break
+    if unit_ps is None:
+        fail(f"{args.saif} has no TIMESCALE")
+    window = round(window_ps / unit_ps)
 
-    with open(args.tcl, "w") as tcl:
-        tcl.write(f"# {test}: {cycles} cycles of {args.clock} from {begin_ps / 1000.0:.3f} ns\n")
-        for port, density, duty in port_commands:
-            tcl.write(f"set_power_activity -input_ports [get_ports {{{port}}}] "
-                      f"-activity {density:.6g} -duty {duty:.6g} -clock {args.clock}\n")
-        for pin, density, duty in commands + gate_commands + macro_commands:
-            tcl.write(f"set_power_activity -pins [get_pins {{{pin}}}] "
-                      f"-activity {density:.6g} -duty {duty:.6g} -clock {args.clock}\n")
+    scope_parts = args.scope.split("/")
+    stack = []
+    in_net = False
+    duration = None
+    nets = 0
+    clock_toggles = None
+    with open(args.saif) as saif, open(args.out, "w") as out:
+        for line in saif:
+            match = ENTRY.match(line)
+            if match and in_net:
+                states = STATES.search(line)
+                if states is None:
+                    fail(f"unparsed SAIF line: {line.strip()}")
+                high, floating, unknown = (int(states.group(index)) for index in (2, 3, 4))
+                low = max(window - high - floating - unknown, 0)
+                line = line[:states.start(1)] + str(low) + line[states.end(1):]
+                nets += 1
+                if stack == scope_parts and match.group(1) == args.clock:
+                    clock_toggles = int(match.group(4))
+                out.write(line)
+                continue
+            match = DURATION.match(line)
+            if match and duration is None:
+                duration = int(match.group(1))
+                line = line.replace(match.group(1), str(window), 1)
+            match = INSTANCE.match(line)
+            if match:
+                stack.append(unescape(match.group(1)))
+            else:
+                stripped = line.strip()
+                if stripped == "(NET":
+                    in_net = True
+                elif stripped == ")":
+                    if in_net:
+                        in_net = False
+                    elif stack:
+                        stack.pop()
+            out.write(line)
+
+    if duration is None:
+        fail(f"{args.saif} has no DURATION")
+    if abs(duration * unit_ps - end_ps) > args.period_ps:
+        fail(f"SAIF duration {duration * unit_ps:.0f} ps does not end the window at {end_ps:.0f} ps")
+    if clock_toggles is None:
+        fail(f"no {args.clock} in {args.scope} of the SAIF")
+    if abs(clock_toggles - 2 * cycles) > 2:
+        fail(f"{args.clock} toggles {clock_toggles} times in a window of {cycles} cycles")
 
     summary = {
         "test": test,
         "window_cycles": cycles,
+        "window_begin_ps": begin_ps,
         "window_ps": window_ps,
-        "registers": len(registers),
-        "registers_annotated": matched,
-        "registers_unmatched": len(unmatched),
-        "unmatched_examples": unmatched[:20],
-        "input_ports_annotated": len(port_commands),
-        "rtl_clock_gates_annotated": len(gate_commands),
-        "macro_pins_annotated": len(macro_commands),
-        "rtl_clock_gates": {pin: [density, duty] for pin, density, duty in gate_commands},
-        "partitions": partitions,
+        "nets": nets,
+        "clock_toggles": clock_toggles,
     }
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
-    print(f"{test}: {matched} of {len(registers)} register outputs, {len(gate_commands)} clock gates, "
-          f"{len(macro_commands)} macro pins and {len(port_commands)} input ports annotated")
-    if matched == 0:
-        fail("no register of the netlists is named in the SAIF")
+    print(f"{test}: window of {cycles} cycles from {begin_ps / 1000.0:.3f} ns, {nets} nets")
 
 
 if __name__ == "__main__":
