@@ -7,6 +7,7 @@
 # are routed, 3_place_power (placed, estimated wires) before that
 POWER_STAGE    ?= 6_final
 POWER_DIR       = $(BUILD_DIR)/power/$(POWER_STAGE)
+GATE_DIR        = $(POWER_DIR)/gate
 POWER_THREADS  ?= 2
 POWER_TESTS     = idle workload
 POWER_CORNERS   = ss tt
@@ -31,14 +32,14 @@ $(BUILD_DIR)/%/3_place_power.spef: $(BUILD_DIR)/%/3_place_power.v
 
 # $(1) activity, $(2) corner
 define power_run
-$(POWER_DIR)/$(1)_$(2).rpt: $(POWER_DIR)/$(1).activity.tcl scripts/power.tcl \
+$(POWER_DIR)/$(1)_$(2).rpt: $(GATE_DIR)/$(1).saif scripts/power.tcl \
     $(call power_views,chan_sched) $(call power_views,mcs_top) constraints/mcs_top.func.sdc
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	CORNER=$(subst ss,SS,$(subst tt,TT,$(2))) OUT=$$@ THREADS=$(POWER_THREADS) SDC=constraints/mcs_top.func.sdc \
 	    PARTITION_NETLIST=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).v PARTITION_SPEF=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).spef \
 	    TOP_NETLIST=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).v TOP_SPEF=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).spef \
-	    ACTIVITY=$(POWER_DIR)/$(1).activity.tcl \
+	    SAIF=$(GATE_DIR)/$(1).saif SAIF_SCOPE=mcs_tb/dut \
 	    $(LAYPNR) -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1 \
 	    || { rm -f $$@; tail -20 $(POWER_DIR)/$(1)_$(2).log; exit 1; }; \
 	echo "power $(1) $(2): $$$$(( $$$$(date +%s) - start )) s"
