@@ -48,13 +48,14 @@ module chan_refresh
   // ---------------------------------------------------------------------
   // Refresh events from the gated side
   // ---------------------------------------------------------------------
-  // The event is registered once on this clock, so that the debts and busy
-  // timers load only on enables of their own clock and can sit behind
-  // clock gates. It reaches them two cycles after the pick.
+  // The debts take the event in the cycle after the pick. The busy timers
+  // take it one cycle later, registered on this clock, so that they load
+  // only on an enable of their own clock and can sit behind clock gates.
   logic                  toggle_seen;
   logic                  refresh_seen;
   logic [BANK_WIDTH-1:0] refresh_bank;
   logic [NUM_BANKS-1:0]  refreshed;
+  logic [NUM_BANKS-1:0]  refreshed_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,8 +69,10 @@ module chan_refresh
   end
 
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++)
-      refreshed[b] = refresh_seen && (refresh_bank == BANK_WIDTH'(b));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      refreshed[b]      = (ref_toggle != toggle_seen) && (ref_index == BANK_WIDTH'(b));
+      refreshed_late[b] = refresh_seen && (refresh_bank == BANK_WIDTH'(b));
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -123,12 +126,6 @@ module chan_refresh
     end
   end
 
-  // Debts move only on an interval step or a refresh. The levels are
-  // compared in every cycle, since a new level can arrive at any time.
-  logic debt_event;
-
-  assign debt_event = step_due | refresh_seen;
-
   // Every bank owes one refresh to the reset sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,32 +133,20 @@ module chan_refresh
         debt[b] <= '0;
       initial_pending <= '1;
       refresh_due     <= '1;
+      urgent          <= '0;
+      wake_reached    <= 1'b0;
       debt_clear      <= 1'b1;
-    end else if (debt_event) begin
+      sequence_done   <= 1'b0;
+    end else begin
       for (int b = 0; b < NUM_BANKS; b++)
         debt[b] <= debt_next[b];
       initial_pending <= initial_next;
       refresh_due     <= initial_next | ~clear_next;
+      urgent          <= urgent_next;
+      wake_reached    <= |wake_next;
       debt_clear      <= &clear_next;
+      sequence_done   <= quiet_done & ~|initial_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      urgent       <= '0;
-      wake_reached <= 1'b0;
-    end else begin
-      urgent       <= urgent_next;
-      wake_reached <= |wake_next;
-    end
-  end
-
-  // Once done, the sequence stays done until the next reset
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sequence_done <= 1'b0;
-    else if (!sequence_done)
-      sequence_done <= quiet_done & ~|initial_next;
   end
 
   // ---------------------------------------------------------------------
@@ -200,7 +185,7 @@ module chan_refresh
     ) u_rfcpb (
       .clk     (clk),
       .rst_n   (rst_n),
-      .start   (refreshed[b]),
+      .start   (refreshed_late[b]),
       .reload  (busy_loads),
       .update  (busy_update),
       .ceiling (busy_start),
@@ -209,6 +194,6 @@ module chan_refresh
     );
   end
 
-  assign refresh_busy = ~busy_done | (refreshed & {NUM_BANKS{busy_any}});
+  assign refresh_busy = ~busy_done | (refreshed_late & {NUM_BANKS{busy_any}});
 
 endmodule
