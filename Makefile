@@ -349,7 +349,6 @@ $(ACTIVITY_DIR)/%.saif: $(ACTIVITY_DIR)/bench/activity_bench
 # Gate-level activity of the measured netlists
 # ----------------------------------------------------------------------
 
-GATE_NETLISTS = $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
 CELL_MODELS   = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
                   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
                   SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
@@ -366,26 +365,11 @@ $(GATE_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv $(GATE_DIR)
 	    + [f for f in d['bench']['files'] if f.startswith('tb/models/fake')] + '$(GATE_NETLISTS)'.split() \
 	    + [f for f in d['bench']['files'] if not f.startswith('tb/models/')] + ['scripts/activity_window.sv']))" > $@
 
-# A zero-delay netlist can race in its clock trees, so the bench must pass on it
-$(GATE_DIR)/bench/gate_bench: $(GATE_DIR)/files.f $(GATE_NETLISTS) $(wildcard tb/*.sv tb/models/*.v)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
-	    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	    --top-module mcs_tb -j $(POWER_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	    --Mdir $(@D) -o gate_bench -f $< > $(GATE_DIR)/bench.log 2>&1 \
-	    || { tail -20 $(GATE_DIR)/bench.log; exit 1; }
-
-$(GATE_DIR)/%.full.saif: $(GATE_DIR)/bench/gate_bench
-	$< +test=$* +activity=$@ +verilator+rand+reset+2 +verilator+seed+1 > $(GATE_DIR)/$*.log 2>&1 \
-	    || { tail -20 $(GATE_DIR)/$*.log; rm -f $@; exit 1; }
-	@if grep -q 'BENCH FAIL\|BENCH ERROR\|ACTIVITY ERROR\|^%Error' $(GATE_DIR)/$*.log || ! grep -q '^ACTIVITY END' $(GATE_DIR)/$*.log; then \
-	  echo "the $* window did not complete cleanly, see $(GATE_DIR)/$*.log"; rm -f $@; exit 1; fi
-	@grep '^ACTIVITY' $(GATE_DIR)/$*.log
-
-# Every pin's activity over the window alone
+# Every pin's activity over the window alone. The runs are in tools/power.mk.
 $(GATE_DIR)/%.saif: $(GATE_DIR)/%.full.saif scripts/saif_activity.py
 	$(PYTHON) scripts/saif_activity.py --saif $< --log $(GATE_DIR)/$*.log --out $@ --summary $(GATE_DIR)/$*.window.json
 
-.PRECIOUS: $(GATE_DIR)/%.full.saif $(GATE_DIR)/%.saif
+.PRECIOUS: $(GATE_DIR)/%.marks.log $(GATE_DIR)/%.full.saif $(GATE_DIR)/%.saif
 
 POWER_JUDGE = $(PYTHON) scripts/power_report.py
 

@@ -11,8 +11,8 @@ get an empty module. Each model keeps its function and loses its timing
 part, whose condition gates only feed the timing checks and cost the
 simulator time and memory at half a million cells. The timing checks also
 drive the delayed copies of the inputs, so those become plain assignments.
-Tracing is switched off inside each model, so a SAIF holds the cell pins
-and not the model's own wires.
+The models are not marked as cells, so the simulator's activity file
+descends into them and lists every cell pin.
 """
 
 import argparse
@@ -21,7 +21,6 @@ import sys
 
 BLOCK = re.compile(r"^\s*(module|primitive)\s+(\w+)")
 END = re.compile(r"^\s*end(module|primitive)\b")
-PORT = re.compile(r"^\s*(input|output|inout)\b")
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|\w+)\s*\((.*)$")
 FLAVOR = re.compile(r"_ASAP7_75t_(?:R|L|SL)$")
 DELAYED = re.compile(r"\bdelayed_(\w+)")
@@ -74,9 +73,6 @@ def renamed(lines, name):
                 delayed.extend(signal for signal in DELAYED.findall(line)
                                if not signal.endswith("__bar") and signal not in delayed)
         text = text[:timing] + [f"\tassign delayed_{signal} = {signal};\n" for signal in delayed] + [text[-1]]
-    last_port = max((index for index, line in enumerate(text) if PORT.match(line)), default=0)
-    text.insert(last_port + 1, "\t/* verilator tracing_off */\n")
-    text.insert(len(text) - 1, "\t/* verilator tracing_on */\n")
     return text
 
 
@@ -100,9 +96,7 @@ def main():
     for cell in sorted(cells):
         rvt = FLAVOR.sub("_ASAP7_75t_R", cell)
         if rvt in modules:
-            out_lines.append("`celldefine\n")
             out_lines.extend(renamed(modules[rvt], cell))
-            out_lines.append("`endcelldefine\n")
         elif not cells[cell]:
             out_lines.append(f"module {cell};\nendmodule\n")
         else:

@@ -3,14 +3,15 @@
 # saif_activity.py
 # Window of a bench SAIF for the power run
 # ----------------------------------------------------------------------
-"""Cuts the SAIF of a gate-level run down to its activity window.
+"""Checks the SAIF of a gate-level run against its activity window.
 
-The simulator counts toggles and high time from the window start, but its
-DURATION and low times run from time zero, so a power tool would spread the
-window's toggles over the whole run. DURATION becomes the window length and
-each low time the window less the high time. The mc_clk port must toggle
-twice a cycle of the window, or the window is taken as broken. A JSON
-summary gives the window for the report.
+A SAIF recorded from the window start is copied as it is. Where toggles and
+high times count from the window start but DURATION and low times run from
+time zero, a power tool would spread the window's toggles over the whole
+run, so DURATION becomes the window length and each low time the window
+less the high and unknown times. The mc_clk port must toggle twice a cycle
+of the window, or the window is taken as broken. A JSON summary gives the
+window for the report.
 """
 
 import argparse
@@ -162,7 +163,8 @@ def read_netlist(path):
 # Main
 # ----------------------------------------------------------------------
 
-STATES = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
+LOW = re.compile(r"\(T0 (\d+)\)")
+STATE = re.compile(r"\((T1|TZ|TX) (\d+)\)")
 
 
 def main():
@@ -179,43 +181,52 @@ def main():
     test, begin_ps, end_ps, cycles = read_window(args.log)
     window_ps = end_ps - begin_ps
 
-    # Header first, for the time unit
-    unit_ps = None
+    # Header first, for the time unit and the start of the counts
+    unit_ps = duration = None
     with open(args.saif) as saif:
         for line in saif:
             match = TIMESCALE.match(line)
             if match:
                 number, unit = match.groups()
                 unit_ps = int(number) * UNITS_PS[unit]
+            match = DURATION.match(line)
+            if match:
+                duration = int(match.group(1))
+            if unit_ps is not None and duration is not None:
                 break
-    if unit_ps is None:
-        fail(f"{args.saif} has no TIMESCALE")
+    if unit_ps is None or duration is None:
+        fail(f"{args.saif} has no TIMESCALE or DURATION")
     window = round(window_ps / unit_ps)
+    if abs(duration - window) * unit_ps <= args.period_ps:
+        from_zero = False
+    elif abs(duration * unit_ps - end_ps) <= args.period_ps:
+        from_zero = True
+    else:
+        fail(f"SAIF duration {duration * unit_ps:.0f} ps is neither the window of {window_ps:.0f} ps "
+             f"nor its end at {end_ps:.0f} ps")
 
     scope_parts = args.scope.split("/")
     stack = []
     in_net = False
-    duration = None
     nets = 0
     clock_toggles = None
     with open(args.saif) as saif, open(args.out, "w") as out:
         for line in saif:
             match = ENTRY.match(line)
             if match and in_net:
-                states = STATES.search(line)
-                if states is None:
-                    fail(f"unparsed SAIF line: {line.strip()}")
-                high, floating, unknown = (int(states.group(index)) for index in (2, 3, 4))
-                low = max(window - high - floating - unknown, 0)
-                line = line[:states.start(1)] + str(low) + line[states.end(1):]
+                if from_zero:
+                    low = LOW.search(line)
+                    if low is None:
+                        fail(f"unparsed SAIF line: {line.strip()}")
+                    other = sum(int(value) for state, value in STATE.findall(line))
+                    line = line[:low.start(1)] + str(max(window - other, 0)) + line[low.end(1):]
                 nets += 1
                 if stack == scope_parts and match.group(1) == args.clock:
                     clock_toggles = int(match.group(4))
                 out.write(line)
                 continue
             match = DURATION.match(line)
-            if match and duration is None:
-                duration = int(match.group(1))
+            if match:
                 line = line.replace(match.group(1), str(window), 1)
             match = INSTANCE.match(line)
             if match:
@@ -231,10 +242,6 @@ def main():
                         stack.pop()
             out.write(line)
 
-    if duration is None:
-        fail(f"{args.saif} has no DURATION")
-    if abs(duration * unit_ps - end_ps) > args.period_ps:
-        fail(f"SAIF duration {duration * unit_ps:.0f} ps does not end the window at {end_ps:.0f} ps")
     if clock_toggles is None:
         fail(f"no {args.clock} in {args.scope} of the SAIF")
     if abs(clock_toggles - 2 * cycles) > 2:
