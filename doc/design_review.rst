@@ -183,3 +183,87 @@ fixes and the runs that cover them are listed in Table 1.
      - A ring with no charge receives its reserved credit above a lowered
        cap, and shared credits wait until the charge has fallen
      - config (T11), message model
+
+2 noc_clk branch gates
+======================
+
+The ``noc_clk`` logic of each slice was put behind a gate at the root of its
+branch after RTL freeze, and the change was reviewed before its RTL in the
+same way as the plan. The branch holds the ring state, write pointers and
+slot release of both pseudo-channels, the credit arbiter and the slice's cap
+copy. The synchronizers, the valid and ready registers and the descriptor
+capture stay on ``noc_clk``. The findings and their coverage are listed in
+Table 2, where assertions are those of the slice.
+
+.. list-table:: Table 2. Review findings of the branch gates
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An enable term stuck at 1 keeps the branch running in idle, and
+       every run still passes
+     - serious
+     - The branch must close once all its registers have been still for
+       two cycles and no cap is on its way
+     - assertion ``noc_branch_closes`` in every run, mutants
+   * - G2
+     - A dropped enable term loses a credit only under one order of
+       events, such as a release at cap 128 from a closed branch
+     - serious
+     - While the branch is closed every register on it must be due to keep
+       its value, grant included
+     - assertion ``noc_branch_still`` in every run, which fails every run
+       when the read pointer term is removed
+   * - G3
+     - The reset, asserted asynchronously, reaches the gate enable and can
+       cut a clock pulse
+     - serious
+     - The reset reaches the enable through a register on ``noc_clk``, and
+       ``desc_ready`` stays on ``noc_clk`` so that it still falls at the
+       first edge of the reset
+     - noc_reset, config (ready while ``noc_rst_n`` is asserted)
+   * - G4
+     - Enable terms that always follow another term a cycle later leave
+       mutants that no test can catch
+     - minor
+     - Only the terms that a case needs are kept, and the registered copy
+       covers the cycle after each
+     - mutants
+   * - G5
+     - Clocks created on the branch gates would be judged by the wrong
+       period and uncertainty
+     - minor
+     - No clock is created, and the branch is timed as ``noc_clk`` through
+       the gate as the other ``noc_clk`` gates are
+     - sign-off sdc and constrained checks
+   * - G6
+     - A gate level more on the ``noc_clk`` path eats into the 350 ps
+       insertion, and the port registers split over two subtrees
+     - minor
+     - ``desc_ready`` stays with the valid registers on the root, and only
+       ``credit_return`` moves behind the gate
+     - clock report and port skew after the clock tree
+   * - G7
+     - The saving is smaller than the count of gated registers suggests,
+       because most of them were behind synthesis gates already
+     - minor
+     - None. The idle power is measured again on the new layout
+     - idle power
+   * - G8
+     - One gate serves two pseudo-channels, so a term of one missing from
+       the enable loses its releases
+     - serious
+     - The enable is the OR of both pseudo-channels' terms
+     - assertion ``noc_branch_still``, which names both
+   * - G9
+     - The runs may not reach a cap change or a first descriptor while the
+       branch is closed
+     - minor
+     - None in the design. The runs that should reach them are config and
+       latency
+     - config, latency, not shown to reach the closed case
