@@ -55,12 +55,26 @@ gate-level activity.
    gate level           not measured      not measured      not measured
    ===================  ================  ================  ==========
 
-The gate-level windows did not finish within this session. On the routed
-netlists the whole idle test, without activity recording, passes in under a
-minute when the cell models are marked as cells. Unmarked, so that the
-activity file lists their pins, the same run had covered only its first
-microseconds after three minutes, and each window with activity recording
-held 9 to 11 GB of memory.
+The gate-level windows did not finish. Table 2 lists the runs on the routed
+netlists, all stopped by hand except the first.
+
+.. table:: Table 2. Gate-level runs of the bench
+
+   =====================  ==============  =========  =======  =====================================
+   cell models            window module   recording  threads  progress
+   =====================  ==============  =========  =======  =====================================
+   marked as cells        no              no         4        idle test passed in under a minute
+   unmarked               yes             no         4        first idle line after 3.5 minutes
+   unmarked               yes             pins       2        first idle line after 15 minutes,
+                                                              9 to 11 GB for each window
+   marked as cells        yes             nets       4        workload window unfinished after
+                                                              3 minutes, 12.5 GB
+   =====================  ==============  =========  =======  =====================================
+
+The recording runs took their start from the RTL windows (10,114.375 ns for
+idle, 1,096.875 ns for workload). Which of the three changes costs the most
+was not isolated. At the pace of the third row the idle window alone takes
+well over an hour, which is too long for a step of the sign-off.
 
 3 Unchecked
 ===========
