@@ -80,7 +80,7 @@
    "+test=parity,replay",
    "+test=config,caps",
    "+test=order,window",
-   "+test=latency,slots",
+   "+test=latency,slots,senders",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=timing,ceiling",
