@@ -37,8 +37,8 @@ step layout-mcs_top make BUILD_DIR="$build_dir" gds-mcs_top picture-mcs_top
 # ----------------------------------------------------------------------
 
 # The whole sign-off runs go one at a time for memory, and the top's levels
-# check reads the partition's run. The own checks only read the layouts, so
-# they run beside the partition's sign-off.
+# check reads the partition's run. The lighter own checks only read the
+# layouts, so they run beside the sign-off runs.
 signoff_lane() {
   step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags
   step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
@@ -50,7 +50,6 @@ own_lane() {
   step scan-chan_sched make BUILD_DIR="$build_dir" check-scan-chan_sched
   step scan-mcs_top make BUILD_DIR="$build_dir" check-scan-mcs_top
   step four-state make BUILD_DIR="$build_dir" sim-four-state
-  step power make BUILD_DIR="$build_dir" power-report
   step awake-share make BUILD_DIR="$build_dir" awake-share
   step slvt-share make BUILD_DIR="$build_dir" slvt-share
   step layout-figures make BUILD_DIR="$build_dir" layout-figures
@@ -60,7 +59,10 @@ signoff_lane &
 own_lane &
 wait
 
-# The hand-off takes the sign-off runs' parasitics and the own reports
+# The gate-level power windows need much memory, so they wait for the
+# sign-off runs. The hand-off takes the sign-off runs' parasitics and the
+# own reports.
+step power make BUILD_DIR="$build_dir" power-report
 step handoff make BUILD_DIR="$build_dir" handoff
 
 # ----------------------------------------------------------------------
