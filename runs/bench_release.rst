@@ -37,28 +37,34 @@ of the last draw:
   pairs per round. Every WR waits for ``t_rtw`` while its RD is ready. Over
   13 rounds every two entries are paired once, the older in the lower one.
 
+A third new test followed the top's sign-off run of Section 4:
+
+* senders raises ``t_rcd`` and restores it through every pseudo-channel in
+  turn, idle itself while half of the others run row misses. Before it,
+  configuration writes came through four pseudo-channels only.
+
 The twelve runs are given in Table 1, with their time in Verilator on the
-newest RTL (commit 42b017c), three at a time on a loaded machine.
+newest RTL (commit 5fbff2a), three at a time on a loaded machine.
 
 .. table:: Table 1. Runs of the main bench
 
-   ====================  ==========  ==============
-   run                   simulated   wall time (s)
-   ====================  ==========  ==============
-   workload              6 us        1.74
-   idle                  19 us       2.18
-   noc_reset,pairs       9 us        2.37
-   mc_reset              6 us        1.70
-   parity,replay         18 us       4.25
-   config,caps           17 us       2.76
-   order,window          16 us       3.53
-   latency,slots         6 us        1.15
-   random, seed 1        2 us        0.44
-   random, seed 2        2 us        0.51
-   timing,ceiling        10 us       2.19
-   refresh               15 us       1.84
-   total                             24.6
-   ====================  ==========  ==============
+   ======================  ==========  ==============
+   run                     simulated   wall time (s)
+   ======================  ==========  ==============
+   workload                6 us        1.35
+   idle                    19 us       1.40
+   noc_reset,pairs         9 us        1.61
+   mc_reset                6 us        1.37
+   parity,replay           18 us       3.42
+   config,caps             17 us       1.96
+   order,window            16 us       2.79
+   latency,slots,senders   15 us       2.34
+   random, seed 1          2 us        0.43
+   random, seed 2          2 us        0.53
+   timing,ceiling          10 us       1.82
+   refresh                 15 us       1.33
+   total                               20.4
+   ======================  ==========  ==============
 
 The total is within the budget of 40 seconds for all runs together. The
 extra bench's own file is removed, and its entry now runs the main bench
@@ -130,55 +136,65 @@ the partition's sign-off does not run it.
 4 Results
 =========
 
-Table 2 gives the mutants that the main bench alone catches on the draw of
-run R5. The after column comes from a mutant build of that draw (RTL of
-commit 001846f) with the new main bench, every mutant of the draw that it
-missed before run against all twelve runs.
+Table 2 gives the mutants that the main bench alone catches. The first
+draw is that of run R5 (commit 001846f), tried in a mutant build of that
+draw. The second is the sign-off run on commit 42b017c, whose new clock
+gating RTL moved the draw, and its after column adds the senders test,
+tried in a mutant build of that draw.
 
-.. table:: Table 2. Mutants caught by the main bench alone, draw of run R5
+.. table:: Table 2. Mutants caught by the main bench alone
 
-   ==============  ======  =====  ===
-   draw            before  after  bar
-   ==============  ======  =====  ===
-   top, all        23      26     26
-   top, control    16      18     14
-   ==============  ======  =====  ===
+   ==========================  ======  =====  ===
+   draw                        before  after  bar
+   ==========================  ======  =====  ===
+   run R5, all                 23      26     26
+   run R5, control             16      18     14
+   42b017c, all                25      26     26
+   42b017c, control            17      17     14
+   ==========================  ======  =====  ===
 
-Mutants 0, 11 and 15 fall to the runs taken in from the extra bench
-(parity,replay, timing,ceiling and config,caps), and control mutants 93 and
-106 to the slots test.
+On the first draw mutants 0, 11 and 15 fall to the runs taken in from the
+extra bench, and control mutants 93 and 106 to the slots test. On the
+second, the sign-off run gave 25 of 30, which fails the bar, and the
+senders test catches mutant 11 (a register index bit of pseudo-channel
+13's configuration request held at 1), first as::
+
+   BENCH ERROR at 13000.625 ns: PC 4 RD bank 8, cycle 10400: ACT to RD or WR (t_rcd) is 24 cycles, needs 30
 
 The sign-off command was run with lock, design, bench, coverage and
-mutants on commit 42b017c, which carries new refresh and clock gating RTL.
-A release run cannot be limited to some checks, so the main bench's own
-share is read from the report's notes. Table 3 gives the figures.
+mutants. A release run cannot be limited to some checks, so the main
+bench's own share is read from the report's notes. Table 3 gives the
+figures.
 
-.. table:: Table 3. Sign-off checks on commit 42b017c
+.. table:: Table 3. Sign-off checks
 
-   ==========================  ================  =====================
+   ==========================  ================  ================
    figure                      chan_sched        mcs_top
-   ==========================  ================  =====================
+   ==========================  ================  ================
+   commit                      df8d1ee           42b017c
    bench                       PASS, 12 runs     PASS, 12 runs
-   run time of all runs        22.2 s            see Table 1
-   lines                       100%, 359 of 359  100%
-   branches                    100%, 106 of 106  100%
-   mutants, all (bar 26)       26 of 30          not finished
-   mutants, control (bar 14)   18 of 20          not finished
-   ==========================  ================  =====================
+   run time of all runs        23.0 s            see Table 1
+   lines                       100%, 354 of 354  100%
+   branches                    100%, 100 of 100  100%
+   mutants, all (bar 26)       26 of 30          25 of 30, FAIL
+   mutants, control (bar 14)   18 of 20          17 of 20
+   ==========================  ================  ================
 
-The extra bench's three runs, with the checker bound, passed in the top's
-coverage check. The partition's draw moved with the new RTL. Its survivors
-are a refresh wake term (7), two constants (13, 17) and a bit of one refresh
-busy timer's count (19), and in control a ceiling bit (90) and a timer
-comparison (106). The top's mutant check was still running when this record
-was written.
+Both runs predate the senders test. The extra bench's three runs, with
+the checker bound, passed in the top's coverage check. The partition's
+survivors are a refresh wake term (7), two constants (12, 16) and a bit
+of one refresh busy timer's count (18), and in control a ceiling bit (90)
+and a timer comparison (105). Its workload rate fell to 0.950 on commit
+df8d1ee, from 0.971 on 42b017c.
 
 5 Not met and not checked
 =========================
 
 Neither level has a margin on all mutants. The partition catches 26 of 30
-on the newest RTL, and the top 26 of 30 on the draw of run R5, each
-against a bar of 26. The top's four survivors on that draw are these:
+on the newest RTL, and the top 26 of 30 on both draws with the senders
+test, each against a bar of 26. The top's sign-off was not repeated with
+that test. Its four survivors on the draw of 42b017c are the four below
+(numbered 24, 15, 17 and 19 there):
 
 * mutant 23, a bit of the window's dependency matrix of one partition.
   The pairs test places the older request of every pair in the lower
@@ -194,10 +210,12 @@ against a bar of 26. The top's four survivors on that draw are these:
 * mutant 19, the chip enable of one retry copy memory held on, which only
   adds reads that no output uses.
 
-Control mutants 102 (the broadcast data register also loading outside a
-launch) and 103 (a completion with an error taken while 16 replays wait,
-which the data path must never send) also survive. Neither shows at an
-output under legal inputs.
+Control mutants 102 and 103 of run R5 (103 and 105 on 42b017c) also
+survive: the broadcast data register loading outside a launch, and a
+completion with an error taken while 16 replays wait, which the data path
+must never send. Neither shows at an output under legal inputs. Control
+mutant 91 on 42b017c, bit 7 of a bank group's write timer held at 0, was
+not examined.
 
 The checker of Sections 3.2 and 3.3 binds into the partition, so it runs
 only in the top's extra bench, which the sign-off command runs in its
@@ -206,14 +224,14 @@ the partition's own sign-off, and at the top's mutant runs the design is
 flattened, so it binds nowhere.
 
 The row cycles are judged exactly at the partition ports only. At the pins
-the bench still checks two cycles between the row commands of one
-pseudo-channel, because the exact rule fails there on the present RTL. In
-run order a REFpb of pseudo-channel 0 of channel 0 appears at the pins in
-cycle 2002, a row cycle of pseudo-channel 1. The partition launched it in
-its own row cycle, and the region's gate closed at that edge, so the top's
-output register took it one cycle late. The DRAM sees the REFpb once, one
-cycle late and in the other pseudo-channel's row cycle. This is open in
-the design, not in the bench.
+the bench still checks two cycles between the row commands of one pseudo-
+channel, because the exact rule fails there on the present RTL. In run
+order, on commits 001846f and 42b017c, a REFpb of pseudo-channel 0 of
+channel 0 appears at the pins in cycle 2002, a row cycle of pseudo-channel
+1. The partition launched it in its own row cycle, and the region's gate
+closed at that edge, so the top's output register took it one cycle late.
+The DRAM sees the REFpb once, one cycle late and in the other pseudo-
+channel's row cycle. This is open in the design, not in the bench.
 
 In the simulator's four-state runs, latency,slots and parity,replay pass,
 and parity,replay with the checker bound passes and fails on the planted
