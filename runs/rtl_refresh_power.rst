@@ -118,18 +118,20 @@ sign-off checks.
    design      14 of 14              14 of 14
    bench       16 of 16              16 of 16
    coverage    3 of 3                4 of 4
-   mutants     not finished          not finished
+   mutants     26 of 30, control     not finished
+               18 of 20
    ==========  ====================  ====================
 
 The top's coverage is 100% of lines and branches.
 
-The mutant checks of both levels were still running when this record was
-written, so the bars of 26 of 30 and 14 of 20 control mutants are not yet
-shown to hold on the change. On the first version, with the debts on the
-registered event, the partition's draw caught 26 of 30 and 18 of 20
-control. Its one new survivor inverted bit 5 of a refresh busy count in the
+The top's mutant check was still running when this record was written,
+so its bars are not yet shown to hold on the change. The partition's draw
+meets both bars. Three of its four survivors also survived on the
+signed-off build. The new one inverts bit 5 of a refresh busy count in its
 decrement, which changes that bank's busy time by 32 cycles, and no bench
-measures the time from a REFpb to the next ACT of the same bank.
+measures the time from a REFpb to the next ACT of the same bank. A control
+survivor inverts the comparison of a busy timer's load with its count, as
+on the signed-off build.
 
 5 Not changed
 =============
