@@ -155,9 +155,10 @@ and the timer carries ``noc_clk`` through them in both modes: in shift the
 hold report times ``u_credit`` to ``ring_release`` paths through
 ``u_noc_gate``. The crossing list is unchanged as well, since the enable's
 inputs are all on ``noc_clk``. The sign-off sdc, constrained and clocks
-checks were started on the same layout, but their corner runs had not
-finished for this record, so port skew and the gating checks at FF are not
-judged here.
+checks were started on the same layout. Their timing reports at SS and FF
+in both modes hold no violated path (worst hold +14.6 ps at FF), but the
+SS audit had not finished for this record, so their verdict, port skew
+included, is not judged here.
 
 ``col_cmd_rate`` stays at 0.95, the bar. Coverage of lines and branches is
 100%. The control mutants are caught 16 of 20 as before. Of all mutants 25
