@@ -9,7 +9,7 @@ POWER_STAGE    ?= 6_final
 POWER_DIR       = $(BUILD_DIR)/power/$(POWER_STAGE)
 GATE_DIR        = $(POWER_DIR)/gate
 GATE_NETLISTS   = $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
-POWER_THREADS  ?= 2
+POWER_THREADS  ?= 4
 POWER_TESTS     = idle workload
 POWER_CORNERS   = ss tt
 
@@ -31,26 +31,21 @@ $(BUILD_DIR)/%/3_place_power.spef: $(BUILD_DIR)/%/3_place_power.v
 # Gate-level windows
 # ----------------------------------------------------------------------
 
-GATE_RUN = $(POPPY) sim -f $(GATE_DIR)/files.f --top mcs_tb --top activity_window --seed 1 -nospecify --threads $(POWER_THREADS) \
-           +period_ns=1.25 +activity=none +activity_marks
+GATE_RUN     = $(POPPY) sim -f $(GATE_DIR)/files.f --top mcs_tb --top activity_window --seed 1 -nospecify \
+               --threads $(POWER_THREADS) +period_ns=1.25
+GATE_TIMEOUT = 30m
+GATE_BROKEN  = BENCH FAIL\|BENCH ERROR\|ACTIVITY ERROR\|^%Error
 
-# A first run finds the window's start, from which the second records the
-# activity of every pin below the block's instance. Both must end with the
-# window, on the same start.
-$(GATE_DIR)/%.marks.log: $(GATE_DIR)/files.f $(GATE_NETLISTS) scripts/activity_window.sv $(wildcard tb/*.sv tb/models/*.v)
-	$(GATE_RUN) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
-	@grep -q '^ACTIVITY END' $@.new || { echo "the $* window did not complete, see $@.new"; exit 1; }
-	@mv $@.new $@
-
-$(GATE_DIR)/%.full.saif: $(GATE_DIR)/%.marks.log
-	@start=$$(sed -n 's/^ACTIVITY BEGIN \([0-9.]*\) ns.*/\1/p' $< | awk '{ printf "%d", $$1 * 1000 }'); \
-	test -n "$$start" || { echo "no window start in $<"; exit 1; }; \
-	begin=$$(date +%s); \
-	$(GATE_RUN) +test=$* --activity $@ --activity-scope mcs_tb.dut --activity-from $$start \
-	    > $(GATE_DIR)/$*.log 2>&1 || { tail -20 $(GATE_DIR)/$*.log; rm -f $@; exit 1; }; \
-	if grep -q 'BENCH FAIL\|BENCH ERROR\|ACTIVITY ERROR\|^%Error' $(GATE_DIR)/$*.log || ! grep -q '^ACTIVITY END' $(GATE_DIR)/$*.log \
-	    || [ "$$(grep '^ACTIVITY BEGIN' $(GATE_DIR)/$*.log)" != "$$(grep '^ACTIVITY BEGIN' $<)" ]; then \
-	  echo "the $* window did not repeat cleanly, see $(GATE_DIR)/$*.log"; rm -f $@; exit 1; fi; \
+# The bench dumps the block from the window's start to its end. At 4 threads
+# idle took 6 minutes and the workload window 7.5, so a run still going after
+# 30 minutes is stopped and fails the step.
+$(GATE_DIR)/%.vcd: $(GATE_DIR)/files.f $(GATE_NETLISTS) scripts/activity_window.sv $(wildcard tb/*.sv tb/models/*.v)
+	@begin=$$(date +%s); \
+	timeout -k 60 $(GATE_TIMEOUT) $(GATE_RUN) +test=$* +activity=$@ > $(GATE_DIR)/$*.log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	  echo "the gate-level $* window did not finish within $(GATE_TIMEOUT), see $(GATE_DIR)/$*.log"; rm -f $@; exit 1; fi; \
+	if [ $$status -ne 0 ] || grep -q '$(GATE_BROKEN)' $(GATE_DIR)/$*.log || ! grep -q '^ACTIVITY END' $(GATE_DIR)/$*.log; then \
+	  tail -20 $(GATE_DIR)/$*.log; echo "the gate-level $* window did not complete cleanly, see $(GATE_DIR)/$*.log"; rm -f $@; exit 1; fi; \
 	echo "gate-level $* window: $$(( $$(date +%s) - begin )) s"; grep '^ACTIVITY' $(GATE_DIR)/$*.log
 
 # ----------------------------------------------------------------------
