@@ -192,8 +192,9 @@ df8d1ee, from 0.971 on 42b017c.
 
 Neither level has a margin on all mutants. The partition catches 26 of 30
 on the newest RTL, and the top 26 of 30 on both draws with the senders
-test, each against a bar of 26. The top's sign-off was not repeated with
-that test. Its four survivors on the draw of 42b017c are the four below
+test, each against a bar of 26. The top's sign-off repeated with that
+test on commit 080269d passed bench, coverage (100% lines and branches)
+and mutants, 26 of 30 and 17 of 20 by the main bench alone. Its four survivors on the draw of 42b017c are the four below
 (numbered 24, 15, 17 and 19 there):
 
 * mutant 23, a bit of the window's dependency matrix of one partition.
