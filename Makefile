@@ -365,11 +365,17 @@ $(GATE_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv $(GATE_DIR)
 	    + [f for f in d['bench']['files'] if f.startswith('tb/models/fake')] + '$(GATE_NETLISTS)'.split() \
 	    + [f for f in d['bench']['files'] if not f.startswith('tb/models/')] + ['scripts/activity_window.sv']))" > $@
 
-# Every pin's activity over the window alone. The runs are in tools/power.mk.
-$(GATE_DIR)/%.saif: $(GATE_DIR)/%.full.saif scripts/saif_activity.py
-	$(PYTHON) scripts/saif_activity.py --saif $< --log $(GATE_DIR)/$*.log --out $@ --summary $(GATE_DIR)/$*.window.json
+$(GATE_DIR)/vcd_counts: scripts/vcd_counts.c
+	@mkdir -p $(@D)
+	$(CC) -O2 -o $@ $<
 
-.PRECIOUS: $(GATE_DIR)/%.marks.log $(GATE_DIR)/%.full.saif $(GATE_DIR)/%.saif
+# Every pin's activity over the window alone, from the dump of the run in
+# tools/power.mk. The dump takes gigabytes, so it is deleted once counted.
+$(GATE_DIR)/%.saif: $(GATE_DIR)/%.vcd $(GATE_DIR)/vcd_counts scripts/saif_activity.py
+	$(PYTHON) scripts/saif_activity.py --vcd $< --counter $(GATE_DIR)/vcd_counts --log $(GATE_DIR)/$*.log \
+	    --netlists $(GATE_NETLISTS) --out $@ --summary $(GATE_DIR)/$*.window.json
+
+.PRECIOUS: $(GATE_DIR)/%.saif
 
 POWER_JUDGE = $(PYTHON) scripts/power_report.py
 
@@ -415,7 +421,7 @@ comma  := ,
 power_bad_call = $(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
   --window idle=$(1) workload=tests/cases/power_window_workload.log
 
-test-power-report: scripts/power_report.py $(wildcard tests/cases/power_*)
+test-power-report: scripts/power_report.py scripts/saif_activity.py scripts/vcd_counts.c $(wildcard tests/cases/power_*)
 	@mkdir -p $(BAD_DIR)
 	@for run in idle_ss:0.020:0.030 workload_ss:0.100:0.110; do \
 	  IFS=: read name cell total <<< "$$run"; \
@@ -437,6 +443,10 @@ test-power-report: scripts/power_report.py $(wildcard tests/cases/power_*)
 	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power_clocks.log,^FAIL power_clocks_idle_ss)
 	@cp tests/cases/power_simulated.regions $(BAD_DIR)/idle_ss.regions
 	$(call must_reject,$(call power_bad_call,tests/cases/power_window_cut.log),$(BAD_DIR)/power_window.log,^FAIL power: .* has no complete activity window)
+	$(CC) -O2 -o $(BAD_DIR)/vcd_counts scripts/vcd_counts.c
+	$(call must_reject,$(PYTHON) scripts/saif_activity.py --vcd tests/cases/power_dump_unknown.vcd \
+	  --counter $(BAD_DIR)/vcd_counts --log tests/cases/power_dump.log --out $(BAD_DIR)/dump.saif \
+	  --summary $(BAD_DIR)/dump.json,$(BAD_DIR)/power_dump.log,^FAIL activity: .* unknown id code)
 
 # Region 3 open for 30% of an idle window
 test-awake-share: scripts/awake_share.py tests/cases/awake_high.saif

@@ -11,8 +11,8 @@ get an empty module. Each model keeps its function and loses its timing
 part, whose condition gates only feed the timing checks and cost the
 simulator time and memory at half a million cells. The timing checks also
 drive the delayed copies of the inputs, so those become plain assignments.
-The models are not marked as cells, so the simulator's activity file
-descends into them and lists every cell pin.
+The models are marked as cells, which keeps the simulator at the pace of a
+run without a dump. The dump still lists the ports of every cell.
 """
 
 import argparse
@@ -96,9 +96,9 @@ def main():
     for cell in sorted(cells):
         rvt = FLAVOR.sub("_ASAP7_75t_R", cell)
         if rvt in modules:
-            out_lines.extend(renamed(modules[rvt], cell))
+            out_lines.extend(["`celldefine\n"] + renamed(modules[rvt], cell) + ["`endcelldefine\n"])
         elif not cells[cell]:
-            out_lines.append(f"module {cell};\nendmodule\n")
+            out_lines.append(f"`celldefine\nmodule {cell};\nendmodule\n`endcelldefine\n")
         else:
             missing.append(cell)
     if missing:
