@@ -27,13 +27,22 @@ RVT model under its own name. The models keep their function without their
 timing part, whose checks otherwise drive the delayed copies of the inputs.
 Scan enable stays low and scan inputs are held at zero during the windows.
 
-The window markers are those of the RTL runs. A first run prints the
-window's start, and a second records the activity of every pin below the
-bench's instance of the block from that start to the window's end. The
-power script reads that SAIF with ``read_saif``. The report gives, beside
-each figure, the share of pins whose activity comes from the simulation or
-from a clock definition. It fails below 95%, on a partition clock left to
-the timer's estimate, and when a window did not run to its end.
+The bench dumps the block from the window's start, which the window module
+finds with the markers of the RTL runs, to the window's end, so a single run
+covers each window. The cell models are marked as cells, and the dump lists
+the ports of every cell under the cell's own scope, each with the value of
+its net. A small C program counts each bit's transitions and its time at 1
+and at X over the window, and ``saif_activity.py`` writes the counts as SAIF
+with the scopes of the dump. A cell without a scope of its own would take
+the activity of the nets at its pins from the netlists, but on run R5 every
+cell has one. The dump takes several gigabytes, so it is deleted once
+counted. The power script reads the SAIF with ``read_saif``, which sets a
+cell pin from the port entry under the cell's scope. The report gives,
+beside each figure, the share of pins whose activity comes from the
+simulation or from a clock definition. It fails below 95%, on a partition
+clock left to the timer's estimate, and when a window did not run to its
+end. A simulation still running after 30 minutes is stopped and fails the
+step.
 
 Verilator was tried first. It had not finished translating the bench with
 both netlists after 25 minutes at 13 GB, and its C++ for the partition alone
@@ -43,44 +52,75 @@ came to 234 MB, so it was dropped for these runs.
 =========
 
 Table 1 compares the figures of run R5 with the RTL activity and with the
-gate-level activity.
+gate-level activity. Cell power excludes the SRAM macros, whose typical view
+gives 8.0 mW idle and 106.7 mW under load at both corners.
 
 .. table:: Table 1. Idle against full-load cell power, run R5
 
-   ===================  ================  ================  ==========
+   ===================  ================  ================  ================
    activity             annotated pins    idle / full, SS   TT
-   ===================  ================  ================  ==========
+   ===================  ================  ================  ================
    RTL, mapped          4.4%              21.5%             19.7%
                                           (20.1/93.5 mW)    (22.8/115.9 mW)
-   gate level           not measured      not measured      not measured
-   ===================  ================  ================  ==========
+   gate level           100.0%            22.8%             20.8%
+                        (1,878,814)       (19.4/85.1 mW)    (21.9/105.3 mW)
+   ===================  ================  ================  ================
 
-The gate-level windows did not finish. Table 2 lists the runs on the routed
-netlists, all stopped by hand except the first.
+Both windows are complete (6,630 cycles idle from 10,114.375 ns, 3,000
+cycles of workload from 1,096.875 ns), and the regional clocks are open for
+5.7% of the idle window and all of the workload window. With every pin
+simulated the ratio is 1.3 points (SS) and 1.1 points (TT) above the RTL
+estimate, and it still misses the 15% target:
+
+.. code-block:: text
+
+   PASS power_annotation_idle_ss: 1878814 of 1878814 pins from the simulation (100.0%, limit 95%), unannotated 0
+   FAIL power_ratio_ss: idle 19.375 mW (100.0% of pins annotated) over full 85.070 mW (100.0%) is 22.8% (limit 15%)
+   FAIL power_ratio_tt: idle 21.936 mW (100.0% of pins annotated) over full 105.318 mW (100.0%) is 20.8% (limit 15%)
+
+Table 2 lists the gate-level runs on the routed netlists. The first four
+are those of the first attempt, all stopped by hand except the first, and
+the third ran at 2 threads. The others ran one at a time or two side by side
+at 4 threads on a shared machine, and the short ones end 200 cycles into the workload window
+(``+activity_cycles=200``).
 
 .. table:: Table 2. Gate-level runs of the bench
 
-   =====================  ==============  =========  =======  =====================================
-   cell models            window module   recording  threads  progress
-   =====================  ==============  =========  =======  =====================================
-   marked as cells        no              no         4        idle test passed in under a minute
-   unmarked               yes             no         4        first idle line after 3.5 minutes
-   unmarked               yes             pins       2        first idle line after 15 minutes,
-                                                              9 to 11 GB for each window
-   marked as cells        yes             nets       4        workload window unfinished after
-                                                              3 minutes, 12.5 GB
-   =====================  ==============  =========  =======  =====================================
+   ===============  =======  ==========  =========  =============  ========  =========================================
+   cell models      window   recording   window     cycles         memory    time
+                    module                                         (GB)
+   ===============  =======  ==========  =========  =============  ========  =========================================
+   marked as cells  no       none        idle       whole test               under a minute, test passed
+   unmarked         yes      none        idle       whole test               first idle line after 3.5 minutes
+   unmarked         yes      pins        idle       6,630          9 to 11   first idle line after 15 minutes, stopped
+   marked as cells  yes      nets        workload   3,000          12.5      unfinished after 3 minutes, stopped
+   unmarked         yes      none        workload   200            0.8       88 s
+   marked as cells  yes      none        workload   200            0.8       91 s
+   unmarked         yes      pins        workload   200            14.2      406 s
+   marked as cells  yes      nets        workload   200            12.2      245 s
+   marked as cells  yes      dump        workload   200            1.4       123 s, counted in 35 s
+   marked as cells  yes      dump        idle       6,630          1.4       367 s, 1.6 GB dump counted in 150 s
+   marked as cells  yes      dump        workload   3,000          1.4       443 s, 3.9 GB dump counted in 6 minutes
+   ===============  =======  ==========  =========  =============  ========  =========================================
 
-The recording runs took their start from the RTL windows (10,114.375 ns for
-idle, 1,096.875 ns for workload). Which of the three changes costs the most
-was not isolated. At the pace of the third row the idle window alone takes
-well over an hour, which is too long for a step of the sign-off.
+The simulator's own recording is what costs. Its memory grew through the
+run to 12 to 14 GB within 200 cycles, whether it recorded the nets or every
+pin, while the dump kept the run at the size of a run without one. Marking
+the cells changed neither the pace nor the memory without recording. The
+recording of nets alone gives the nets of the top and of each partition,
+which also annotate every pin once copied to the cell pins from the
+netlists (1,878,814 of 1,878,814 on the 200-cycle SAIF), but it is too slow
+and too large for the whole windows. Writing the SAIF adds about 70 s to
+the count of each window, and each power run takes about 50 s and 2.7 GB.
 
 3 Unchecked
 ===========
 
-The 95% share, the partition clocks and the window checks were seen to
-fail on the cases in ``tests/cases`` (``make test-power-report``), and the
-window cut and the pin-level SAIF were checked on small netlists only. The
-whole ``make power-report`` has not yet run to its end on the routed
-netlists, so its time as a step of the sign-off is not known.
+The 95% share, the partition clocks, the window checks and a dump with an
+unknown signal were seen to fail on the cases in ``tests/cases`` (``make
+test-power-report``). The counts of a dump were checked against a
+count written in Python on the 200-cycle dump, which gave the same SAIF,
+and by hand on a small dump. The figures of Table 1 come from the same commands
+as ``make power-report``, run step by step. The time bound covers the
+simulations only, and the counting and writing of the SAIF, about 4 and 9
+minutes for the two windows, have no bound of their own.
