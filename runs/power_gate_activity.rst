@@ -81,8 +81,8 @@ estimate, and it still misses the 15% target:
 Table 2 lists the gate-level runs on the routed netlists. The first four
 are those of the first attempt, all stopped by hand except the first, and
 the third ran at 2 threads. The others ran one at a time or two side by side
-at 4 threads on a shared machine, and the short ones end 200 cycles into the workload window
-(``+activity_cycles=200``).
+at 4 threads on a shared machine, and the short ones end 200 cycles into
+the workload window (``+activity_cycles=200``).
 
 .. table:: Table 2. Gate-level runs of the bench
 
@@ -98,9 +98,9 @@ at 4 threads on a shared machine, and the short ones end 200 cycles into the wor
    marked as cells  yes      none        workload   200            0.8       91 s
    unmarked         yes      pins        workload   200            14.2      406 s
    marked as cells  yes      nets        workload   200            12.2      245 s
-   marked as cells  yes      dump        workload   200            1.4       123 s, counted in 35 s
-   marked as cells  yes      dump        idle       6,630          1.4       367 s, 1.6 GB dump counted in 150 s
-   marked as cells  yes      dump        workload   3,000          1.4       443 s, 3.9 GB dump counted in 6 minutes
+   marked as cells  yes      dump        workload   200            1.4       123 s, SAIF in 110 s
+   marked as cells  yes      dump        idle       6,630          1.4       367 s, 1.6 GB dump, SAIF in 221 s
+   marked as cells  yes      dump        workload   3,000          1.4       443 s, 3.9 GB dump, SAIF in 468 s
    ===============  =======  ==========  =========  =============  ========  =========================================
 
 The simulator's own recording is what costs. Its memory grew through the
@@ -110,8 +110,9 @@ the cells changed neither the pace nor the memory without recording. The
 recording of nets alone gives the nets of the top and of each partition,
 which also annotate every pin once copied to the cell pins from the
 netlists (1,878,814 of 1,878,814 on the 200-cycle SAIF), but it is too slow
-and too large for the whole windows. Writing the SAIF adds about 70 s to
-the count of each window, and each power run takes about 50 s and 2.7 GB.
+and too large for the whole windows. Of the time to write the SAIF, the
+count of the dump takes about two thirds, and each power run then takes
+about 50 s and 2.7 GB.
 
 3 Unchecked
 ===========
@@ -122,5 +123,5 @@ test-power-report``). The counts of a dump were checked against a
 count written in Python on the 200-cycle dump, which gave the same SAIF,
 and by hand on a small dump. The figures of Table 1 come from the same commands
 as ``make power-report``, run step by step. The time bound covers the
-simulations only, and the counting and writing of the SAIF, about 4 and 9
-minutes for the two windows, have no bound of their own.
+simulations only, and the writing of the SAIF (221 s and 468 s for the two
+windows) has no bound of its own.
