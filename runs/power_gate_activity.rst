@@ -110,9 +110,9 @@ the cells changed neither the pace nor the memory without recording. The
 recording of nets alone gives the nets of the top and of each partition,
 which also annotate every pin once copied to the cell pins from the
 netlists (1,878,814 of 1,878,814 on the 200-cycle SAIF), but it is too slow
-and too large for the whole windows. Of the time to write the SAIF, the
-count of the dump takes about two thirds, and each power run then takes
-about 50 s and 2.7 GB.
+and too large for the whole windows. For the idle window the count of the
+dump took 157 s of the 221 s spent on its SAIF, and each power run then
+takes about 50 s and 2.7 GB.
 
 3 Unchecked
 ===========
