@@ -122,10 +122,10 @@ unknown signal were seen to fail on the cases in ``tests/cases`` (``make
 test-power-report``). The counts of a dump were checked against a
 count written in Python on the 200-cycle dump, which gave the same SAIF,
 and by hand on a small dump. The figures of Table 1 come from the same commands
-as ``make power-report``, run step by step. Under ``make power-report`` the
-idle simulation then took 457 s on a more loaded machine, and its power runs
-54 s (SS) and 46 s (TT). A bound of 20 s was seen to stop the idle
-simulation with its message and fail the step. The workload steps of that
-run, and so the time of the whole target, are not recorded here. The time bound covers the
+as ``make power-report``, run step by step. The whole ``make power-report``
+then ran to its end in 31 minutes on a more loaded machine (simulations of
+457 s and 511 s, power runs of 44 s to 54 s) and gave the same figures,
+failing on the ratio alone. A bound of 20 s was seen to stop the idle
+simulation with its message and fail the step. The time bound covers the
 simulations only, and the writing of the SAIF (221 s and 468 s for the two
 windows) has no bound of its own.
