@@ -18,10 +18,12 @@ clocks are on the south edge, which faces the HBM3 data path. The ports and
 their protocols are defined in the Interface specification. The tools that
 run each step of the flow are listed in tools/.
 
-Figures in this document marked R5 come from the routed top of run R5 with
-the partition of run R4, the layouts of the last whole sign-off runs. They
-will be replaced by the figures of the release run, from the reports that
-``make handoff`` places beside the views.
+Figures in this document marked R6 come from run R6, the release run
+(``make release``) at commit 3553d78, in which both levels were placed,
+routed and signed off from one checkout. They were read from the run's
+sign-off reports, its clock and scan reports, the partition's Liberty views
+and the power report of its routed netlists. The hand-off views of the top
+were not written from R6.
 
 2 Hand-off views
 ================
@@ -115,25 +117,27 @@ shows. The top's LEF and Liberty views are written by the same commands as
 the partition's, but no check has read them back. Timing the top's netlist
 with its SPEF at the chip level does not rest on them.
 
-.. table:: Table 3. Views and the sign-off runs
+.. table:: Table 3. Views and the sign-off runs, R6
 
-   ===================================  ==================================================  =========
+   ===================================  ==================================================  ===========
    view                                 judged by                                           verdict
-   ===================================  ==================================================  =========
-   partition GDS                        partition run, and top run as merged into the top   R4 PASS,
-                                                                                            R5 FAIL
-   partition LEF and Liberty, 3 views   top run, which reads them for the partitions        R5 FAIL
-   partition SDC, both modes            partition run                                       R4 PASS
-   top GDS and SDC, both modes          top run                                             R5 FAIL
+   ===================================  ==================================================  ===========
+   partition GDS                        partition run, and top run as merged into the top   PASS,
+                                                                                            pending
+   partition LEF and Liberty, 3 views   top run, which reads them for the partitions        pending
+   partition SDC, both modes            partition run                                       PASS
+   top GDS and SDC, both modes          top run                                             pending
    SPEF of both levels                  extracted by the runs themselves                    --
    top LEF and Liberty, 3 views         not judged                                          --
    netlists of both levels              not judged as files. Both runs write their own      --
                                         netlists from the same layouts
-   ===================================  ==================================================  =========
+   ===================================  ==================================================  ===========
 
-The top's run on R5 failed on static IR drop (Section 5.1), with its size
-and sdc checks open. Its timing, DRC, LVS, equivalence and clock checks
-passed.
+The partition's run on R6 passed with the release bars, 28 checks passed
+and none failed. The top's run on R6 had not finished when these notes were
+written, so its verdict and every figure taken from it are pending. By
+then 20 of its checks had passed and none had failed, among them slack,
+routing, LVS and static IR drop.
 
 3 Clocks
 ========
@@ -168,20 +172,21 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 The 600 ps insertion of ``mc_clk`` is the figure that the neighboring data
 path balances to, so that ports between the two blocks are timed without
 further balancing. The measured insertion lies below it. The Liberty views
-carry each clock pin's insertion as clock tree paths, and Table 5 gives them
-at each corner for a 0 ps input slope, with the clock report's figure at SS
-with OCV beside them.
+carry each clock pin's insertion as clock tree paths. Table 5 gives the
+partition's at each corner for a 0 ps input slope, from the views that the
+top's sign-off run reads. The top's Liberty views were not written on R6,
+so its insertion was measured at SS with OCV only, by the clock report.
 
-.. table:: Table 5. Clock pins and insertion, R5
+.. table:: Table 5. Clock pins and insertion, R6
 
    ===========  ==========  ===================  ================  ================  ================  ==================
    pin          level       position on south    SS, Liberty       TT, Liberty       FF, Liberty       SS with OCV,
                             edge (M5)                                                                  clock report
    ===========  ==========  ===================  ================  ================  ================  ==================
-   ``mc_clk``   mcs_top     x = 356.78 um        334.7 to 408.9    248.9 to 308.5    200.1 to 256.9    383.9 to 444.1
-   ``noc_clk``  mcs_top     x = 357.79 um        236.4 to 273.8    180.7 to 205.1    147.9 to 168.4    280.3 to 301.9
-   ``gclk``     chan_sched  x = 38.50 um         176.6 to 213.3    130.2 to 156.1    104.0 to 126.2
-   ``mc_clk``   chan_sched  x = 38.78 um         203.2 to 217.5    152.5 to 164.2    122.2 to 133.8
+   ``mc_clk``   mcs_top     x = 356.78 um        not written       not written       not written       416.7 to 473.6
+   ``noc_clk``  mcs_top     x = 357.79 um        not written       not written       not written       302.7 to 338.7
+   ``gclk``     chan_sched  x = 38.50 um         191.2 to 236.3    142.2 to 173.2    114.8 to 139.7
+   ``mc_clk``   chan_sched  x = 38.78 um         198.3 to 222.2    149.2 to 166.8    121.0 to 138.5
    ===========  ==========  ===================  ================  ================  ================  ==================
 
 All values are in ps. The Liberty figures are the minimum and maximum clock
@@ -195,28 +200,29 @@ Section 5).
 ----------------
 
 ``make clock-report`` times both routed levels flat at SS with OCV. Table 6
-gives its groups on R5, with the limits of the Specification, Section 9.
+gives its groups on R6, with the limits of the Specification, Section 9.
 
-.. table:: Table 6. Clock report, SS with OCV, R5
+.. table:: Table 6. Clock report, SS with OCV, R6
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
    =======================  ===========  =========  ==========  =========  =========  ==========
-   ``mc_clk``, block-wide   61,978       383.9      416.5       444.1      60.2       100 ps
-   ``mc_clk``, u_chan_0     6,161        405.0      419.0       432.7      27.7       80 ps
-   ``mc_clk``, u_chan_1     6,161        407.6      421.7       435.4      27.7       80 ps
-   ``mc_clk``, u_chan_2     6,161        394.4      408.7       422.1      27.7       80 ps
-   ``mc_clk``, u_chan_3     6,161        404.6      418.6       432.3      27.7       80 ps
-   ``mc_clk``, u_chan_4     6,161        403.6      417.6       431.4      27.7       80 ps
-   ``mc_clk``, u_chan_5     6,161        412.5      426.6       440.2      27.7       80 ps
-   ``mc_clk``, u_chan_6     6,161        408.2      422.4       436.0      27.7       80 ps
-   ``mc_clk``, u_chan_7     6,161        416.4      430.3       444.1      27.7       80 ps
-   ``mc_clk``, top          12,690       383.9      400.6       421.9      38.0       100 ps
-   ``noc_clk``              3,792        280.3      290.4       301.9      21.6       80 ps
+   ``mc_clk``, block-wide   62,058       416.7      444.0       473.6      57.0       100 ps
+   ``mc_clk``, u_chan_0     6,171        431.7      448.5       467.8      36.1       80 ps
+   ``mc_clk``, u_chan_1     6,171        429.0      443.5       459.9      30.9       80 ps
+   ``mc_clk``, u_chan_2     6,171        436.4      450.7       467.3      30.9       80 ps
+   ``mc_clk``, u_chan_3     6,171        442.7      456.0       473.6      30.9       80 ps
+   ``mc_clk``, u_chan_4     6,171        425.7      440.2       456.6      30.9       80 ps
+   ``mc_clk``, u_chan_5     6,171        428.7      445.7       464.9      36.2       80 ps
+   ``mc_clk``, u_chan_6     6,171        428.4      445.6       464.9      36.5       80 ps
+   ``mc_clk``, u_chan_7     6,171        434.9      447.8       465.7      30.9       80 ps
+   ``mc_clk``, top          12,690       416.7      431.4       450.9      34.3       100 ps
+   ``noc_clk``              3,800        302.7      317.8       338.7      36.0       80 ps
    =======================  ===========  =========  ==========  =========  =========  ==========
 
-Of the 61,978 ``mc_clk`` flip-flops, 54,712 (88.3%) are behind a regional
-clock gate, against at least 80%. No flip-flop is unclocked.
+Of the 62,058 ``mc_clk`` flip-flops, 54,712 (88.2%) are behind a regional
+clock gate, against at least 80%. No flip-flop is unclocked, and every
+insertion and skew of the table is within its limit.
 
 4 Ports
 =======
@@ -302,18 +308,18 @@ of each level (Specification, Section 10.4). The drop of the chip grid up to
 the block's pins is outside this budget. Table 9 gives the pins, the grid and
 the drop of each level.
 
-.. table:: Table 9. Supply pins, grid and drop
+.. table:: Table 9. Supply pins, grid and drop, R6
 
    ==========  ================================  ==============================================  ======  ===================
    level       supply pins                       grid                                            drop    measured
                                                                                                  share
    ==========  ================================  ==============================================  ======  ===================
-   mcs_top     ``VDD``, ``VSS`` on M7, 99        M1 and M2 rails 0.018 um wide. Straps on M5     2.0%    2.8% at the ring
-               shapes each                       0.12 um at 10.8 um pitch (1.152 um over the                     SRAMs, R5, over
-                                                 SRAMs), M6 0.288 um at 10.8 um, M7 0.544 um at
-                                                 21.6 um
-   chan_sched  ``VDD``, ``VSS`` on M5, 17        M1 and M2 rails 0.018 um wide. Straps on M5     1.0%    0.50%, R4
-               shapes each                       0.12 um at 10.8 um pitch
+   mcs_top     ``VDD``, ``VSS`` on M7, 198       M1 and M2 rails 0.018 um wide. Straps on M5     2.0%    passed, figure
+               shapes each                       0.12 um at 10.8 um pitch (1.152 um over the                     pending
+                                                 SRAMs), M6 0.288 um at 5.4 um, M7 0.544 um at
+                                                 10.8 um
+   chan_sched  ``VDD``, ``VSS`` on M5, 17        M1 and M2 rails 0.018 um wide. Straps on M5     1.0%    0.375% on VDD,
+               shapes each                       0.12 um at 10.8 um pitch                                0.397% on VSS
    ==========  ================================  ==============================================  ======  ===================
 
 The chip connects to the top's M7 straps. The top's M6 and M7 straps cover
@@ -322,30 +328,32 @@ the whole die and join the partitions' M5 straps and the SRAMs' M4 pins.
 5.2 Idle and full-load power
 ----------------------------
 
-``make power-report`` measures power on both routed levels with register,
-clock gate, SRAM and port activity from an idle window with refresh running
-and a full-load window of the testbench. Table 10 gives the R5 figures. Cell
-power counts standard cells only, and macro power is given beside it.
+``make power-report`` simulates the routed netlists of both levels through
+an idle window with refresh running (6,630 cycles of ``mc_clk``) and a
+full-load window of the testbench (3,000 cycles), and measures power with
+the activity of every cell pin from these runs. Table 10 gives the R6
+figures. Cell power counts standard cells only, and macro power is given
+beside it.
 
-.. table:: Table 10. Idle and full-load power, R5
+.. table:: Table 10. Idle and full-load power, R6
 
    ==========================  ==============  ==============  ===========
    figure                      SS              TT              limit
    ==========================  ==============  ==============  ===========
-   cell power, idle            20.110 mW       22.839 mW
-   cell power, full load       93.541 mW       115.946 mW
-   idle over full load         21.5%, over     19.7%, over     15%
+   cell power, idle            15.571 mW       16.958 mW
+   cell power, full load       85.910 mW       106.217 mW
+   idle over full load         18.1%, over     16.0%, over     15%
    macro power, idle           8.030 mW        8.030 mW        reported
-   macro power, full load      106.698 mW      106.700 mW      reported
+   macro power, full load      106.574 mW      106.576 mW      reported
    awake share per region,     5.7% in each    5.7% in each    10%
    idle                        of 8 regions    of 8 regions
-   annotated pins              83,289 of       83,289 of
-                               1,878,814       1,878,814
-                               (4.4%)          (4.4%)
+   annotated pins              1,906,581 of    1,906,581 of    95%
+                               1,906,581       1,906,581
+                               (100.0%)        (100.0%)
    ==========================  ==============  ==============  ===========
 
 The idle ratio is over its limit in both corners and is an open item. The
-pins that are not annotated take propagated activity.
+power runs found 710 drivers without parasitics in the SPEF.
 
 6 Resets
 ========
@@ -386,20 +394,20 @@ timing registers and caps again before traffic (Section 9).
 
 The block has ten scan chains with a shared ``scan_en``. Each chain stays in
 one clock domain and has no lockup latches. Table 12 lists them with the
-lengths counted on the routed netlists of R4 and R5.
+lengths counted on the routed netlists of R6.
 
 .. table:: Table 12. Scan chains
 
    ========  ===================================  =========================  ====================  ===========  ===========  =========
    chain     ports                                pin edge                   domain                flip-flops   load time    output
    ========  ===================================  =========================  ====================  ===========  ===========  =========
-   0 to 7    ``scan_in[i]``, ``scan_out[i]``      south, end of group i      ``gclk_i`` and        6,161 each   61.6 us      inverted
+   0 to 7    ``scan_in[i]``, ``scan_out[i]``      south, end of group i      ``gclk_i`` and        6,171 each   61.7 us      inverted
                                                                              ``mc_clk`` of
                                                                              ``u_chan_i``
    8         ``scan_in[8]``, ``scan_out[8]``      west                       ``mc_clk`` and        11,946       119.5 us     true
                                                                              ``gclk_0`` to
                                                                              ``gclk_7``, top
-   9         ``scan_in[9]``, ``scan_out[9]``      west                       ``noc_clk``           3,018        30.2 us      true
+   9         ``scan_in[9]``, ``scan_out[9]``      west                       ``noc_clk``           3,026        30.3 us      true
    ========  ===================================  =========================  ====================  ===========  ===========  =========
 
 The output column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -432,7 +440,8 @@ level, as written in the LEF views.
 
 The chip may route over the block above M7 only. The obstruction covers the
 pins as well, and the top's router reached the partition's pins through
-such a view without DRC markers on R5.
+such a view. The top's routing check passed on R6, and its DRC verdict is
+pending the top's run.
 Inside the top, the partitions stand 10 um apart along the north edge, above
 a 3 um gap and the 58 um strip that holds the SRAMs, whose rows keep a
 2.0 um halo.
@@ -451,10 +460,13 @@ Table 14 lists the figures that rest on estimates.
    slack through an SRAM                                corner (Specification, Section 7). The files say so in
                                                         their first line.
    macro power in Table 10                              the SRAM models' own power figures
-   IR drop of the top                                   1.5 mW per ``fakeregfile_64x64`` and 2 mW per
-                                                        ``fakeram7_128x64``, as stated in the Specification,
-                                                        Section 10.4
-   cell power in Table 10                               4.4% of pins annotated, the rest propagated
+   IR drop of the top                                   the SRAM models' own power, which the drop analysis
+                                                        of R6 took as 5.17 to 5.23 mW per
+                                                        ``fakeregfile_64x64`` and 4.06 to 4.11 mW per
+                                                        ``fakeram7_128x64``, above the 1.5 mW and 2 mW of
+                                                        the Specification, Section 10.4
+   cell power in Table 10                               activity of a simulation without cell delays, so
+                                                        glitch power is left out
    SPEF at TT and FF                                    one extraction for every corner. The three files of a level
                                                         are the same.
    ===================================================  ===========================================================
