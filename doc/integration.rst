@@ -19,11 +19,11 @@ their protocols are defined in the Interface specification. The tools that
 run each step of the flow are listed in tools/.
 
 Figures in this document marked R6 come from run R6, the release run
-(``make release``) at commit 3553d78, in which both levels were placed,
-routed and signed off from one checkout. They were read from the run's
-sign-off reports, its clock and scan reports, the partition's Liberty views
-and the power report of its routed netlists. The hand-off views of the top
-were not written from R6.
+(``make release``) at commit 3553d78, in which both levels were placed and
+routed from one checkout and judged with the release bars. They were read
+from the run's sign-off reports, its clock and scan reports, the
+partition's Liberty views and the power report of its routed netlists. The
+hand-off views of the top were not written from R6.
 
 2 Hand-off views
 ================
@@ -119,25 +119,30 @@ with its SPEF at the chip level does not rest on them.
 
 .. table:: Table 3. Views and the sign-off runs, R6
 
-   ===================================  ==================================================  ===========
+   ===================================  ==================================================  ==================
    view                                 judged by                                           verdict
-   ===================================  ==================================================  ===========
-   partition GDS                        partition run, and top run as merged into the top   PASS,
-                                                                                            pending
-   partition LEF and Liberty, 3 views   top run, which reads them for the partitions        pending
+   ===================================  ==================================================  ==================
+   partition GDS                        partition run, and top run as merged into the top   PASS, and FAIL on
+                                                                                            the record only
+   partition LEF and Liberty, 3 views   top run, which reads them for the partitions        FAIL on the record
+                                                                                            only
    partition SDC, both modes            partition run                                       PASS
-   top GDS and SDC, both modes          top run                                             pending
+   top GDS and SDC, both modes          top run                                             FAIL on the record
+                                                                                            only
    SPEF of both levels                  extracted by the runs themselves                    --
    top LEF and Liberty, 3 views         not judged                                          --
    netlists of both levels              not judged as files. Both runs write their own      --
                                         netlists from the same layouts
-   ===================================  ==================================================  ===========
+   ===================================  ==================================================  ==================
 
-The partition's run on R6 passed with the release bars, 28 checks passed
-and none failed. The top's run on R6 had not finished when these notes were
-written, so its verdict and every figure taken from it are pending. By
-then 20 of its checks had passed and none had failed, among them slack,
-routing, LVS and static IR drop.
+The partition's run on R6 passed with the release bars, with 28 checks
+passed and none failed. The top's run failed on its record check alone,
+because three of its figures lie outside the tolerance of the values
+recorded for the top: cell area 14,360 um2 against 13,877 um2, worst setup
+slack 136.8 ps against 103.6 ps and wire length 602,354 um against
+584,845 um. Its other 29 checks passed, among them timing, DRC, LVS,
+equivalence, the clock checks and static IR drop (Section 5.1), but the top
+is not signed off on R6.
 
 3 Clocks
 ========
@@ -314,8 +319,8 @@ the drop of each level.
    level       supply pins                       grid                                            drop    measured
                                                                                                  share
    ==========  ================================  ==============================================  ======  ===================
-   mcs_top     ``VDD``, ``VSS`` on M7, 198       M1 and M2 rails 0.018 um wide. Straps on M5     2.0%    passed, figure
-               shapes each                       0.12 um at 10.8 um pitch (1.152 um over the                     pending
+   mcs_top     ``VDD``, ``VSS`` on M7, 198       M1 and M2 rails 0.018 um wide. Straps on M5     2.0%    1.124% on VDD,
+               shapes each                       0.12 um at 10.8 um pitch (1.152 um over the                     1.030% on VSS
                                                  SRAMs), M6 0.288 um at 5.4 um, M7 0.544 um at
                                                  10.8 um
    chan_sched  ``VDD``, ``VSS`` on M5, 17        M1 and M2 rails 0.018 um wide. Straps on M5     1.0%    0.375% on VDD,
@@ -440,8 +445,11 @@ level, as written in the LEF views.
 
 The chip may route over the block above M7 only. The obstruction covers the
 pins as well, and the top's router reached the partition's pins through
-such a view. The top's routing check passed on R6, and its DRC verdict is
-pending the top's run.
+such a view. On R6 the top's routing check found no rule violations, opens
+or shorts, and its DRC check passed on the 332 of 1,656 windows that the
+deck ran on. The 101,227 markers in 15 rules that the kit's own blocks
+break as well were not judged.
+
 Inside the top, the partitions stand 10 um apart along the north edge, above
 a 3 um gap and the 58 um strip that holds the SRAMs, whose rows keep a
 2.0 um halo.
