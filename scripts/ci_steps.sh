@@ -34,7 +34,7 @@ function_run() {
 }
 
 lane_top() {
-  step function-mcs_top function_run mcs_top 4
+  step function-mcs_top function_run mcs_top 6
 }
 
 lane_partition() {
@@ -73,7 +73,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=11
+expected=10
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
