@@ -13,16 +13,16 @@ chan_sched,synth_cells,35934
 chan_sched,timed_endpoints,25950
 chan_sched,wire_length_um,262633
 mcs_top,bench_col_cmd_rate,0.95
-mcs_top,cell_area_um2,13877.4
+mcs_top,cell_area_um2,14360.4
 mcs_top,core_area_um2,41936.3
 mcs_top,die_area_um2,157449
 mcs_top,excepted_endpoints,3260
 mcs_top,exceptions,18
-mcs_top,hold_slack_ns,0.011171
+mcs_top,hold_slack_ns,0.014488
 mcs_top,max_delays_ns,1
 mcs_top,period_ns,1.25
 mcs_top,power_mw,240.48
-mcs_top,setup_slack_ns,0.103613
+mcs_top,setup_slack_ns,0.136758
 mcs_top,synth_cells,77074
 mcs_top,timed_endpoints,72610
-mcs_top,wire_length_um,584845
+mcs_top,wire_length_um,602354
