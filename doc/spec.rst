@@ -312,9 +312,10 @@ repair, measured on the routed top of run R5. The strip is therefore 58 um tall,
 below the partitions, and its rows are about half full once routed. Within a
 slice the four SRAMs take 50 um of the 89 um pitch.
 
-The top routes up to M7. M6 and M7 straps cover the whole die and join the
-M5 straps of the partitions and the M4 pins of the SRAMs. Supply pins of the
-top are on M7.
+The top routes up to M7. M6 straps every 5.4 um and M7 pairs every 10.8 um
+cover the whole die and join the M5 straps of the partitions and the M4 pins
+of the SRAMs. Supply pins of the top are on M7. Most of the drop at an SRAM
+lies in the M6 run from the nearest M7 strap, which sets these pitches.
 
 8.3 Die
 -------
@@ -507,9 +508,10 @@ is kept far below that limit to protect the idle ratio.
 
 Static IR drop must stay within 3% of the supply per rail. Because the drops of
 the two levels add, the budget is shared as 1.0% in a partition and 2.0% in
-the top. The analysis takes 1.5 mW per ``fakeregfile_64x64`` and 2 mW per
-``fakeram7_128x64``, which is 7 mW per slice and 56 mW for the block
-(estimate).
+the top. The analysis adds 1.5 mW per ``fakeregfile_64x64`` and 2 mW per
+``fakeram7_128x64`` to the power of their timing views, which comes to about
+5.2 mW and 4.1 mW per SRAM at full load, 37 mW per slice and 148 mW for the
+block (estimate).
 
 11 Test
 =======
