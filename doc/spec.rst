@@ -510,7 +510,7 @@ Static IR drop must stay within 3% of the supply per rail. Because the drops of
 the two levels add, the budget is shared as 1.0% in a partition and 2.0% in
 the top. The analysis adds 1.5 mW per ``fakeregfile_64x64`` and 2 mW per
 ``fakeram7_128x64`` to the power of their timing views, which comes to about
-5.2 mW and 4.1 mW per SRAM at full load, 37 mW per slice and 148 mW for the
+5.2 mW and 4.1 mW per SRAM at full load, 18.6 mW per slice and 149 mW for the
 block (estimate).
 
 11 Test
