@@ -40,6 +40,8 @@ the router's markers after fill ("--" where nothing was routed).
    R4   b5b3830         chan_sched  routed        +42.8           0         +12.0         0         0    41,090 placed       6,106
    R4   b5b3830         mcs_top     routed        +97.6           0         +8.1          0         0    104,296 placed      --
    R5   627d0c8         mcs_top     routed        +92.1           0         +10.6         0         0    104,962 placed      --
+   R6   3553d78         chan_sched  routed        +17.7           0         +18.4         22        0    41,432 placed       6,207
+   R6   3553d78         mcs_top     routed        +131.4          0         +14.6         2         0    109,016 placed      --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -52,5 +54,16 @@ run names: "Runs S1 and P1, first synthesis and placement", "Run P2,
 configuration paths and reserved credit", and "Run P3, reset distribution
 and partition core" (which also covers P4), "Run S3, window depth", "Run P5,
 partition clock tree and global route", "Runs R1 to R4, first routed
-layouts of both levels" and "Runs R4 and R5, whole sign-off runs". R5 is the
-top of R4 with denser supply straps over the SRAMs; its partition is R4's.
+layouts of both levels", "Runs R4 and R5, whole sign-off runs" and "Run R6,
+release run". R5 is the top of R4 with denser supply straps over the SRAMs;
+its partition is R4's. R6 is one ``make release`` from a clean clone, after
+the RTL changes for idle power, the regional clock names, the top's M6 and M7
+grid and the routed ECO stage. From R6 on, the setup and hold columns are the
+ECO stage's own figures at SS and FF, and the overflow column is that of the
+global route before detailed routing.
+
+Records without run names cover work between the runs: "Regional clock
+names without brackets", "Top supply grid over the ring SRAMs", "Routed ECO
+stage", "Refresh activity after RTL freeze", "Top clock gating after RTL
+freeze", "Main bench at the release bars" and "Power from gate-level
+activity".
