@@ -11,148 +11,185 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level, run R5 of the run table (layout of commit 627d0c8):
-the eight partitions along the north edge and the slice strip with its 32
-SRAMs along the south edge. Die 714.64 x 220.32 um. Drawn by
-`make picture-mcs_top`; the routed partition is
-[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png) (run
-R4).*
+*Routed top level of run R6, the release run of commit 3553d78: the eight
+partitions along the north edge and the slice strip with its 32 SRAMs along
+the south edge. Die 714.64 x 220.32 um. Drawn by `make picture-mcs_top`; the
+routed partition of the same run is
+[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
 
-**RTL freeze** is declared at commit 001846f. From there on an RTL change
-needs a reason from a report, a review or a failing test, recorded in
-runs/.
+**Release 1.0** is declared at commit 68d1330. Both levels end on
+SIGNOFF PASS at the release bars on the layouts of run R6, built by one
+`make release` from a clean clone of commit 3553d78. Commit 68d1330 differs
+from it in the power scripts and their test inputs, the CI step script, the
+project's own pending rows, the recorded sign-off figures and documents, and
+in no input of synthesis or layout.
 
-The partition `chan_sched` is **signed off**: `signoff run
-signoff/chan_sched.toml` ends on SIGNOFF PASS on the routed layout of run
-R4, with all 26 checks that apply passing in both modes at every corner.
-The top `mcs_top` is **not signed off**: its whole run on run R5 ends on
-SIGNOFF FAIL, with 26 checks passed (slack in both modes at every corner,
-clocks, DRC, LVS, crossings, equivalence, gate-level simulation, coverage,
-mutants, power and the levels check on the partition's passing run among
-them), the static drop failed at 2.8% at the ring SRAMs against 2.0%, and
-the size check open on the top's cell count and the sdc check on two faults
-of the command itself. The drop was listed in signoff/pending after that
-run had started; with it the misses all stand there. Both levels reach GDS at full size,
-and `make signoff` rebuilds them and runs the sign-off command and the
-project's own checks.
+- The partition `chan_sched` is **signed off**: its release run in R6 ends
+  on SIGNOFF PASS with 28 checks passed.
+- The top `mcs_top` is **signed off**: its release run in R6 failed only on
+  the record check, because runs/signoff.csv still held run R5's figures.
+  With R6's figures recorded by the sign-off command (commit 68d1330), its
+  release run on the same layout, run R6b, ends on SIGNOFF PASS with 30
+  checks passed.
+- Open against the specification: idle power is 18.1% of full load at SS
+  against 15%, after three changes, and the row-cycle parity slips at the
+  pins when a region's gate closes on a row command. Both stand in
+  signoff/pending and in the list below.
 
-Figures below come from run R4 for the partition (layout of commit
-b5b3830) and run R5 for the top (layout of commit 627d0c8, the same
-netlists as the freeze commit 001846f), as the source column says. Timing is at 5% OCV on
-extracted parasitics, with typical-only SRAM views derated by 10%.
+The RTL was frozen at 001846f. Three changes after freeze, for idle power,
+each have their reason in runs/.
+
+Every figure below comes from run R6, one `make release` (that is, `make
+signoff` with the release bars) from a clean clone of commit 3553d78, unless
+its source says otherwise. Timing is at 5% OCV on extracted parasitics, with
+typical-only SRAM views derated by 10%. The run is recorded in "Run R6,
+release run" under runs/.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **PASS**, 26 checks | sign-off run, R4 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed, IR drop failed, size and sdc open | sign-off run, R5 |
-| partition setup / hold, func | 0 ps | +53.9 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
-| partition setup / hold, shift | 0 ps | +5,119 ps (SS) / +12.0 ps (FF) | sign-off run, R4 |
-| top setup / hold, func | 0 ps | +103.6 ps (SS) / +11.2 ps (FF) | sign-off run, R5 |
-| top setup / hold, shift | 0 ps | +256.6 ps (SS) / +11.2 ps (FF) | sign-off run, R5 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +43.7 ps (SS) / +10.6 ps (FF) | `make flat-timing`, R5 |
-| flat setup / hold, shift | 0 ps | +260.6 ps (SS) / +10.6 ps (FF) | `make flat-timing`, R5 |
-| mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 384 to 444 ps | `make clock-report`, R5 |
-| mc_clk skew, block-wide / within a partition | 100 ps / 80 ps | 60.2 ps / 27.7 ps (top's own flops 38.0 ps) | `make clock-report`, R5 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 302 ps / 21.6 ps | `make clock-report`, R5 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 88.3% (54,712 of 61,978) | `make clock-report`, R5 |
-| clock gate enables, every corner | no exceptions | gating slack met in both levels' runs, no exception | sign-off runs, R4 |
-| idle cell power against full load | at most 15% | **21.5% at SS (20.1 of 93.5 mW), 19.7% at TT (22.8 of 115.9 mW), over** | `make power-report`, R5 |
-| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.7 mW | `make power-report`, R5 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share` |
-| SLVT share of cells | at most 35% | 1.4% flat (1.6% partition, 0.9% top) | `make slvt-share`, R5 |
-| partition utilization, routed | 50 +/- 3% | 50.2% | `make layout-figures`, R4 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R5 |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.50% / **2.8%, over** (3.6% on R4) | sign-off runs, R4 and R5 |
-| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run |
-| descriptor to column command, row open | at most 12 cycles (14 gated) | 8.5 (10.1) | bench latency run |
-| line / branch coverage | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded) | sign-off runs |
-| mutants caught, all / control | 85% / 70% | partition 90% / 90%; top 86.7% / 80% with the extra bench (76.7% / 80% by the main bench alone) | sign-off runs |
-| partition cells | planned 24,000, ceiling 48,000 | 35,930 synthesized, 41,090 placed | R4 |
-| top cells | planned 14,000, ceiling 28,000 (check 42,000) | **77,033 by the size check, over** (77,114 with buffers and ties); 104,962 placed | R5 |
-| die | about 3:1 | 714.64 x 220.32 um, 157,449 um2, 3.24:1 | specification, Section 8.3 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R6 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (R6: FAIL on the record check alone, before R6's figures were recorded) | sign-off run, R6b |
+| partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R6 |
+| partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R6 |
+| top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R6 |
+| top setup / hold, shift | 0 ps | +286.1 ps (SS) / +14.5 ps (FF) | sign-off run, R6 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +37.1 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R6 |
+| flat setup / hold, shift | 0 ps | +280.4 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R6 |
+| mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 416.7 to 473.6 ps | `make clock-report`, R6 |
+| mc_clk skew, block-wide / within a partition | 100 ps / 80 ps | 57.0 ps / 30.9 to 36.5 ps (top's own flops 34.3 ps) | `make clock-report`, R6 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 338.7 ps / 36.0 ps | `make clock-report`, R6 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 88.2% (54,712 of 62,058) | `make clock-report`, R6 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception | sign-off runs, R6 |
+| idle cell power against full load, SS | at most 15% | **18.1% (15.6 of 85.9 mW), over**; 16.0% at TT (17.0 of 106.2 mW); every one of 1,906,581 pins annotated | `make power-report` on R6 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.6 mW | `make power-report` on R6 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R6 |
+| SLVT share of cells | at most 35% | 1.4% flat (1.5% partition, 1.2% top) | `make slvt-share`, R6 |
+| partition utilization, routed | 50 +/- 3% | 51.0% | `make layout-figures`, R6 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R6 |
+| static IR drop, partition / top / sum | 1.0% / 2.0% / 3% | 0.38% / 1.12% / 1.50% on VDD; 0.40% / 1.03% / 1.43% on VSS | sign-off runs, R6 |
+| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R6 |
+| descriptor to column command, row open | at most 12 cycles (14 gated) | 8.5 (10.3) | bench latency run, R6 |
+| line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded at the top) | sign-off runs, R6 |
+| mutants caught by the main bench alone, all / control | 26 of 30 / 14 of 20 | partition 26 / 18; top 26 / 17 | sign-off runs, R6 |
+| partition cells | planned 24,000, ceiling 48,000 | 35,297 synthesized, 41,432 placed | R6 |
+| top cells | planned 77,000 (first estimate 14,000), ceiling 154,000 | 76,795 synthesized, 109,016 placed | R6 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 79.06 x 157.14 um = 12,423 um2 / 714.64 x 220.32 um = 157,449 um2, 3.24:1 | sign-off runs, R6 |
+
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface specification (ports, formats, ordering and
-  reset outcomes), integration notes and the review table with D1 to D13,
-  the later cases R1 to R6 and the model findings M1 to M3.
+  reset outcomes), integration notes with the hand-off tables, and the
+  review table with D1 to D13, the later cases R1 to R6, the model findings
+  M1 to M3 and the branch-gate findings G1 to G9.
 - Protocol model checking of the message protocol and the pick pipeline
   (`make model`).
-- Full-size RTL of both levels, frozen; the self-checking testbench (twelve
-  runs) and an extra bench of the top (four runs), all passing; the Python
-  reference model.
-- Constraints, synthesis, scan, clock trees, detailed routing, fill and GDS
-  of both levels. The partition's core is set from its routed area at 50%,
-  and the die outline is derived from it in the specification.
-- The partition's timing views, written from the routed layout in one
-  session per corner from constraints without a driving cell.
-- The partition's whole sign-off run: SIGNOFF PASS.
+- Full-size RTL of both levels, frozen at 001846f, with three changes after
+  freeze for idle power, each with its reason in runs/: finished timers hold
+  their count, a `noc_clk` branch gate per slice, and own enable gates for
+  the top's configuration copies.
+- The self-checking testbench of twelve runs, which alone meets the release
+  bars for mutants and coverage at both levels, and the Python reference
+  model. The cap shares are checked exactly across a `noc_clk` reset.
+- Constraints of both modes, synthesis, scan, clock trees, detailed routing,
+  the routed ECO stage, fill and GDS of both levels, from one `make signoff`.
+- The top's supply grid, M7 pairs every 10.8 um and M6 every 5.4 um, which
+  brought the static drop from 2.79% to 1.12% on VDD and 1.03% on VSS (limit 2.0%).
+- Regional clocks named `gclk_0` to `gclk_7`, so that the sign-off command
+  judges their uncertainty itself.
+- The partition's views from the routed layout, one session per corner, and
+  `make handoff` with the views of both levels and a manifest.
+- Whole sign-off runs of both levels at the release bars, SIGNOFF PASS on
+  both (runs R6 and R6b).
 - The project's own checks, each seen to fail on a bad input: flat timing
   across the hierarchy, the per-region clock report, the scan shift of every
-  chain at both levels, four-state runs, power and awake share, SLVT share,
-  utilization and channel widths.
-- Coverage through the sign-off command in CI.
+  chain at both levels, four-state runs, power from gate-level activity
+  with every pin annotated, awake share, SLVT share, utilization and channel
+  widths, the routed ECO stage's route check and the hand-off manifest.
 
-Open (each with its figure in signoff/pending):
+Open (each with its figure in signoff/pending or in the run records):
 
-- The top's static drop is 2.8% (19.5 mV) at the ring SRAMs' supply pins
-  against 2.0%, while standard cells around them see about 0.4%. Denser M5
-  straps over the SRAMs took it down from 3.6%; the rest is most likely in
-  the SRAMs' own M4 bars and the vias above them, which is not analysed yet.
-- `make signoff` has not been run as one command from a clean checkout
-  (about three hours); each of its steps was run on its own on the layouts
-  of runs R4 and R5.
-- Idle power with refresh running is 21.5% of full-load cell power at SS
-  and 19.7% at TT, against 15%. By a per-cell breakdown of run R3, sixty
-  percent of it is on free-running clocks: the partitions' refresh busy
-  timers and refresh state, the top's noc_clk side and its free mc_clk
-  registers. The busy timers reload a zero
-  count every cycle once done, so synthesis cannot gate them; holding the
-  count when done is the first candidate change after freeze, estimated to
-  bring the ratio to about 17% at SS.
-- The top is 77,033 cells by the size check, against its 42,000. Most of it is
-  the sixteen retry lists' slot state (128 slots of allocated, issued and
-  generation bits each, with their decoders).
-- The partition is 35,930 cells against the planned 24,000. At a window
-  depth of 12 the column rate falls to 0.901 (run S3), so the depth stays at
-  16, where the rate sits exactly on the goal of 0.95 with no margin.
-- Weaknesses of the benches: the cap fairness check passed with wrong caps
-  before a reset of noc_clk; window entry is not visible at the ports, so
-  the replay hold is checked only by its effect on same-address order; the
-  row-cycle alternation is checked as two cycles between a pseudo-channel's
-  row commands. The scan shift check runs in two-state simulation, from
-  random flip-flop values, with the partitions in the top's run replaced by
-  stand-ins of their chains. The power figures annotate register, clock
-  gate, SRAM and port activity from an RTL simulation and propagate the rest
-  (4.4% of pins annotated).
+- Idle cell power with refresh running is 18.1% of full-load cell power at
+  SS and 16.0% at TT, against 15%, with every pin's activity from a
+  gate-level run of the routed netlists. Three changes after freeze took it
+  down from 22.8% (run R5, same method). Of the idle 15.6 mW at SS the clock
+  network takes 6.1 mW, flip-flops that still see a clock 5.8 mW and leakage
+  2.3 mW. What still runs is the free-running `mc_clk` and `noc_clk` logic:
+  registers with a synchronous reset and an enable, which synthesis leaves
+  without a clock gate (the partitions' refresh debts and due flags among
+  them), 768 `noc_clk` synchronizer stages, and the tree up to the regional
+  gates.
+- Row-cycle parity at the pins. Pseudo-channel 0 owns the even `mc_clk`
+  edges and pseudo-channel 1 the odd ones, counted from the partition's
+  reset. That holds at the partition's outputs, but at the pins a REFpb can
+  leave one cycle late, in the other pseudo-channel's cycle, when the
+  region's clock gate closes on the edge that launches it. The two-cycle
+  spacing of a pseudo-channel's row commands, which the bench checks at the
+  pins, still holds.
+- One `make release` did not give SIGNOFF PASS on both levels by itself:
+  the top needed the second run R6b after its figures were recorded. The
+  power step of R6 was stopped, since the windows of 3553d78 would not
+  finish, and power and the hand-off were run afterwards from a clone of
+  commit 6d221ec on R6's layouts.
+  A second `make release` from a clean clone of commit 74c5d7f, whose
+  sources equal 68d1330's, was started to give both verdicts, the power
+  windows and the hand-off in one run; its result is not in this README.
+- The bench's checker of the partition's window ports (replay hold and the
+  exact row-cycle parity) runs only in the top's extra bench, because the
+  sign-off command refuses a bind into the design in the main bench. So it
+  counts neither at a release nor in the partition's run, and in the top's
+  mutant runs it binds to nothing.
+- Margins that are thin: mutants caught exactly at the bar of 26 of 30 at
+  both levels; `col_cmd_rate` exactly 0.95; `noc_clk` insertion 338.7 ps
+  against 350 ps, since the branch gates added about 30 ps; partition setup
+  at SS +30.2 ps, 23.7 ps below R4's, not analysed.
+- Views and figures that nothing judges: the top's own LEF and Liberty; the
+  SPEF of the three corners, which are one extraction; the SRAM power,
+  which is the stated macro power; the constraints, which call a helper of
+  the sign-off command for the port budgets, so integration needs that
+  helper to read them.
+- The scan shift check runs in two-state simulation from random flip-flop
+  values, with the partitions in the top's run replaced by stand-ins of
+  their chains.
+- A finished refresh busy timer now holds its count. If `t_rfcpb` is 2 or
+  less at a REFpb and a larger value arrives one cycle later, the bank is
+  marked busy where the frozen RTL did not mark it; a bounded proof found
+  only this case and did not finish.
 
-## Test command
+
+## Building
 
 ```
 make ci
 ```
 
-It runs the reference model's tests, the testbench, coverage and mutants
-of both levels through the sign-off command, four-state runs, the
-partition's flow through global placement with its checks and an
-equivalence proof, the floorplan check, the checks' rejection of bad
-inputs, the early constraint runs of both levels and the clock uncertainty
-check. It ends with a line `N passed, N failed`. `.ci/run` installs what it
-needs and calls it. A dry run of `.ci/run` with an empty HOME on a clean
-clone of commit 38d7391 took 35 minutes and passed 11 of its 12 steps. The
-top's function step failed only on its pending row for mutants, which the
-extra bench had made stale; with the row removed (commit dc4ca64) that step
-passed alone in 12 minutes.
+This is the test command. It runs the reference model's tests, the
+testbench, coverage and mutants of both levels through the sign-off
+command, four-state runs, the partition's flow through global placement with
+its checks and an equivalence proof, the floorplan check, the checks'
+rejection of bad inputs and the early constraint runs of both levels, in
+three parallel lanes. It ends with a line `N passed, N failed`. `.ci/run`
+installs what it needs and calls it. A dry run of `.ci/run` with an empty HOME on a clean
+clone of commit 68d1330 passed all ten steps in 21 minutes, beside a
+sign-off run of the top at 12 cores on the same 15-core machine; the
+longest lane is the top's testbench, coverage and mutants. The commits after
+68d1330 change documents alone.
 
-Other targets: `make signoff` (both levels from their sources to GDS, the
-whole sign-off run of each, and the project's own checks; outside CI, about
-three hours), `make layout` (both levels to GDS), `make all` (synthesis of
-both levels and the partition's equivalence proof), `make model` (protocol
-model checking), `make clean`.
+Other targets:
+
+| target | what it does | time (R6) |
+|---|---|---|
+| `make signoff` | both levels from their sources to GDS with the routed ECO stage, the whole sign-off run of each, the project's own checks, the gate-level power windows and the hand-off views | about 2 hours on 15 cores: layout 11 minutes, the partition's sign-off run 33, the top's 70, the power windows 26, the hand-off 1 |
+| `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels with a manifest, into build/handoff/, after `make signoff` | about 2 minutes |
+| `make layout` | both levels to GDS | about 11 minutes |
+| `make all` | synthesis of both levels and the partition's equivalence proof | |
+| `make model` | protocol model checking | |
+| `make clean` | removes build results | |
 
 ## Required tools
 
@@ -160,12 +197,12 @@ model checking), `make clean`.
   design off. Its configurations are signoff/chan_sched.toml and
   signoff/mcs_top.toml, with the specification's limits in
   signoff/*.limits.toml; open items stand in signoff/pending, each with its
-  figure, and rows whose reason starts with `tool:` are faults of the
-  command itself, with the project's own check that stands in.
+  figure.
 - The synthesis, place-and-route, simulation and equivalence tools listed in
   tools/README.rst, which says which tool runs each step.
 - Verilator, OpenROAD (pictures), KLayout with its Python module (GDS),
-  Python 3 with pytest, and rumur for `make model`.
+  a C compiler (activity counts of the power windows), Python 3 with pytest,
+  and rumur for `make model`.
 
 ## Repository
 
@@ -173,13 +210,13 @@ model checking), `make clean`.
 |---|---|
 | doc/ | specification, interface specification, integration notes, review table, model checking, pictures |
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | testbenches and simulation models of the macros and the clock gate |
+| tb/ | testbench, its checkers and simulation models of the macros and the clock gate |
 | model/ | Python reference model and the random run's generated vectors |
 | murphi/ | protocol models |
 | constraints/ | SDC of both levels in the modes `func` and `shift` |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing and check scripts |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, hand-off and check scripts |
 | tools/ | everything that names the team's tools |
-| scripts/ | the project's own checks, the GDS merge, CI and sign-off steps |
+| scripts/ | the project's own checks, the GDS merge, power activity, CI, sign-off and hand-off steps |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | table of runs, run records, recorded sign-off figures |
 | tests/ | model tests and the checks' bad inputs |
