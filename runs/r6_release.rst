@@ -253,3 +253,42 @@ off with its two FAIL lines of the idle ratio.
   analysed.
 * The bench's checker of the partition's window ports ran only in the
   top's extra bench, which a release does not count.
+
+8 Run R7, the release run again
+===============================
+
+Run R7 is a second ``make release`` from a clean clone of commit 74c5d7f,
+whose sources equal those of 68d1330, run after R6b to give both verdicts,
+the power windows and the hand-off from one command. Its layouts are
+bit-identical to R6's, so every figure of the sections above holds for it.
+Table 6 lists its steps.
+
+.. table:: Table 6. Steps of run R7
+
+   ==================  =======  ========
+   step                result   time (s)
+   ==================  =======  ========
+   layout-chan_sched   pass     327
+   layout-mcs_top      pass     420
+   signoff-chan_sched  pass     2,223
+   signoff-mcs_top     pass     4,417
+   flat-timing         pass     276
+   clock-report        pass     42
+   scan-chan_sched     pass     85
+   scan-mcs_top        pass     250
+   four-state          pass     10
+   awake-share         pass     390
+   slvt-share          pass     11
+   layout-figures      pass     10
+   power               running    --
+   handoff             waiting    --
+   ==================  =======  ========
+
+The two sign-off runs ended on::
+
+    SIGNOFF PASS chan_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So one ``make release`` from a clean clone gives SIGNOFF PASS on both
+levels at the release bars. The power windows and the hand-off were still running
+when this record was written.

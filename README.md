@@ -130,14 +130,14 @@ Open (each with its figure in signoff/pending or in the run records):
   region's clock gate closes on the edge that launches it. The two-cycle
   spacing of a pseudo-channel's row commands, which the bench checks at the
   pins, still holds.
-- One `make release` did not give SIGNOFF PASS on both levels by itself:
-  the top needed the second run R6b after its figures were recorded. The
+- The first `make release` (R6) did not give SIGNOFF PASS on both levels by
+  itself: the top needed the second run R6b after its figures were recorded. The
   power step of R6 was stopped, since the windows of 3553d78 would not
   finish, and power and the hand-off were run afterwards from a clone of
   commit 6d221ec on R6's layouts.
-  A second `make release` from a clean clone of commit 74c5d7f, whose
-  sources equal 68d1330's, was started to give both verdicts, the power
-  windows and the hand-off in one run; its result is not in this README.
+  A second `make release` (run R7) from a clean clone of commit 74c5d7f,
+  whose sources equal 68d1330's, then gave SIGNOFF PASS on both levels in
+  one run, on layouts bit-identical to R6's.
 - The bench's checker of the partition's window ports (replay hold and the
   exact row-cycle parity) runs only in the top's extra bench, because the
   sign-off command refuses a bind into the design in the main bench. So it
