@@ -33,6 +33,9 @@ in no input of synthesis or layout.
   With R6's figures recorded by the sign-off command (commit 68d1330), its
   release run on the same layout, run R6b, ends on SIGNOFF PASS with 30
   checks passed.
+- Run R7, a second `make release` from a clean clone of commit 74c5d7f,
+  whose sources equal 68d1330's, gave SIGNOFF PASS on both levels in one
+  run, on layouts bit-identical to R6's.
 - Open against the specification: idle power is 18.1% of full load at SS
   against 15%, after three changes, and the row-cycle parity slips at the
   pins when a region's gate closes on a row command. Both stand in
