@@ -290,5 +290,13 @@ The two sign-off runs ended on::
     SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 So one ``make release`` from a clean clone gives SIGNOFF PASS on both
-levels at the release bars. The power windows and the hand-off were still running
-when this record was written.
+levels at the release bars. The power step ran the gate-level windows of this commit to
+their end, with every one of 1,906,581 pins annotated, and failed only on
+the idle ratio, with the figures of Section 5 to the last digit::
+
+    FAIL power_ratio_ss: idle 15.571 mW (100.0% of pins annotated) over full 85.910 mW (100.0%) is 18.1% (limit 15%), macros 8.030 and 106.574 mW beside
+    FAIL power_ratio_tt: idle 16.958 mW (100.0% of pins annotated) over full 106.217 mW (100.0%) is 16.0% (limit 15%), macros 8.030 and 106.576 mW beside
+
+The hand-off then wrote and checked its 26 views (``PASS 26 views,
+manifest build/handoff/MANIFEST.csv``). The whole run took 9,188 s and
+ended with 13 of its 14 steps passed, the idle power being the miss.

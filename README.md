@@ -35,7 +35,9 @@ in no input of synthesis or layout.
   checks passed.
 - Run R7, a second `make release` from a clean clone of commit 74c5d7f,
   whose sources equal 68d1330's, gave SIGNOFF PASS on both levels in one
-  run, on layouts bit-identical to R6's.
+  run, on layouts bit-identical to R6's, and its power windows and hand-off
+  with the same figures. It took 2 hours 33 minutes, and 13 of its 14 steps
+  passed: the power step fails on the idle ratio.
 - Open against the specification: idle power is 18.1% of full load at SS
   against 15%, after three changes, and the row-cycle parity slips at the
   pins when a region's gate closes on a row command. Both stand in
@@ -139,8 +141,8 @@ Open (each with its figure in signoff/pending or in the run records):
   finish, and power and the hand-off were run afterwards from a clone of
   commit 6d221ec on R6's layouts.
   A second `make release` (run R7) from a clean clone of commit 74c5d7f,
-  whose sources equal 68d1330's, then gave SIGNOFF PASS on both levels in
-  one run, on layouts bit-identical to R6's.
+  whose sources equal 68d1330's, then gave SIGNOFF PASS on both levels,
+  the power windows and the hand-off in one run.
 - The bench's checker of the partition's window ports (replay hold and the
   exact row-cycle parity) runs only in the top's extra bench, because the
   sign-off command refuses a bind into the design in the main bench. So it
@@ -186,7 +188,7 @@ Other targets:
 
 | target | what it does | time (R6) |
 |---|---|---|
-| `make signoff` | both levels from their sources to GDS with the routed ECO stage, the whole sign-off run of each, the project's own checks, the gate-level power windows and the hand-off views | about 2 hours on 15 cores: layout 11 minutes, the partition's sign-off run 33, the top's 70, the power windows 26, the hand-off 1 |
+| `make signoff` | both levels from their sources to GDS with the routed ECO stage, the whole sign-off run of each, the project's own checks, the gate-level power windows and the hand-off views | 2 hours 33 minutes on 15 cores in R7: layout 12 minutes, the partition's sign-off run 37, the top's 74, the power windows 29, the hand-off 1 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels with a manifest, into build/handoff/, after `make signoff` | about 2 minutes |
 | `make layout` | both levels to GDS | about 11 minutes |
