@@ -18,6 +18,13 @@ PACKAGE       = rtl/mcs_pkg.sv
 RTL_FILES     = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 PARTITION_LIB = $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
 
+# Release 1.1 is release 1.0 with the patches under eco/ applied to copies
+# of rtl/ and tb/, so that rtl/ and tb/ still build release 1.0 exactly.
+V11_DIR       = $(BUILD_DIR)/v1_1
+RTL_PATCHES   = $(sort $(wildcard eco/rtl*.patch))
+TB_PATCHES    = $(sort $(wildcard eco/tb*.patch))
+TB_FILES      = $(sort $(wildcard tb/*.sv tb/models/*.v))
+
 PYTHON        ?= python3
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 2
@@ -136,6 +143,27 @@ $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.gds.stamp
 $(BUILD_DIR)/mcs_top/6_final.gds.stamp: $(BUILD_DIR)/chan_sched/6_final.gds
 
 .PRECIOUS: $(BUILD_DIR)/%/6_final.gds.stamp $(BUILD_DIR)/%/6_final.gds
+
+# ----------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------
+
+.PHONY: v1_1-sources
+
+v1_1-sources: $(V11_DIR)/sources.done
+
+$(V11_DIR)/sources.stamp: .stamp-always
+	$(call stamp,$(RTL_FILES) $(TB_FILES) $(RTL_PATCHES) $(TB_PATCHES),patch --version | head -1)
+
+$(V11_DIR)/sources.done: $(V11_DIR)/sources.stamp
+	rm -rf $(V11_DIR)/rtl $(V11_DIR)/tb
+	cp -r rtl tb $(V11_DIR)/
+	for patch in $(RTL_PATCHES) $(TB_PATCHES); do \
+	  patch --no-backup-if-mismatch -s -p1 -d $(V11_DIR) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PRECIOUS: $(V11_DIR)/sources.stamp
 
 # ----------------------------------------------------------------------
 # Floorplan checks
