@@ -6,14 +6,14 @@
 # Stage whose netlists and parasitics are measured: 6_final once the levels
 # are routed, 3_place_power (placed, estimated wires) before that
 POWER_STAGE    ?= 6_final
-POWER_DIR       = $(BUILD_DIR)/power/$(POWER_STAGE)
+POWER_DIR       = $(OWN_DIR)/power/$(POWER_STAGE)
 GATE_DIR        = $(POWER_DIR)/gate
-GATE_NETLISTS   = $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v
+GATE_NETLISTS   = $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(TOP_DIR)/$(POWER_STAGE).v
 POWER_THREADS  ?= 4
 POWER_TESTS     = idle workload
 POWER_CORNERS   = ss tt
 
-power_views = $(BUILD_DIR)/$(1)/$(POWER_STAGE).v $(BUILD_DIR)/$(1)/$(POWER_STAGE).spef
+power_views = $(call level_dir,$(1))/$(POWER_STAGE).v $(call level_dir,$(1))/$(POWER_STAGE).spef
 
 # ----------------------------------------------------------------------
 # Placed netlist and estimated parasitics
@@ -60,7 +60,7 @@ $(POWER_DIR)/$(1)_$(2).rpt: $(GATE_DIR)/$(1).saif scripts/power.tcl \
 	@start=$$$$(date +%s); \
 	CORNER=$(subst ss,SS,$(subst tt,TT,$(2))) OUT=$$@ THREADS=$(POWER_THREADS) SDC=constraints/mcs_top.func.sdc \
 	    PARTITION_NETLIST=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).v PARTITION_SPEF=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).spef \
-	    TOP_NETLIST=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).v TOP_SPEF=$(BUILD_DIR)/mcs_top/$(POWER_STAGE).spef \
+	    TOP_NETLIST=$(TOP_DIR)/$(POWER_STAGE).v TOP_SPEF=$(TOP_DIR)/$(POWER_STAGE).spef \
 	    SAIF=$(GATE_DIR)/$(1).saif SAIF_SCOPE=mcs_tb/dut \
 	    $(LAYPNR) -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1 \
 	    || { rm -f $$@; tail -20 $(POWER_DIR)/$(1)_$(2).log; exit 1; }; \

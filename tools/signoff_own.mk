@@ -8,13 +8,13 @@
 # ideal clocks unless FLAT_CLOCK_TREE=built.
 FLAT_STAGE      ?= 6_final
 FLAT_CLOCK_TREE ?=
-FLAT_DIR         = $(BUILD_DIR)/flat
+FLAT_DIR         = $(OWN_DIR)/flat
 FLAT_MODES       = func shift
 FLAT_CORNERS     = SS FF
 
-FLAT_FILES = $(foreach level,mcs_top chan_sched,$(addprefix $(BUILD_DIR)/$(level)/$(FLAT_STAGE),.v .spef))
+FLAT_FILES = $(foreach level,mcs_top chan_sched,$(addprefix $(call level_dir,$(level))/$(FLAT_STAGE),.v .spef))
 
-flat_env = TOP_NETLIST=$(BUILD_DIR)/mcs_top/$(FLAT_STAGE).v TOP_SPEF=$(BUILD_DIR)/mcs_top/$(FLAT_STAGE).spef \
+flat_env = TOP_NETLIST=$(TOP_DIR)/$(FLAT_STAGE).v TOP_SPEF=$(TOP_DIR)/$(FLAT_STAGE).spef \
            PARTITION_NETLIST=$(BUILD_DIR)/chan_sched/$(FLAT_STAGE).v \
            PARTITION_SPEF=$(BUILD_DIR)/chan_sched/$(FLAT_STAGE).spef \
            CLOCK_TREE=$(FLAT_CLOCK_TREE) THREADS=$(PNR_THREADS)
@@ -89,7 +89,7 @@ test-flat-timing: $(FLAT_FILES)
 	  echo "flat timing passes a 300 ps mc_clk period"; exit 1; fi
 	@grep '^FAIL func SS setup' $(FLAT_BAD)/short_period/session.log \
 	  || { echo "flat timing misses the setup failure"; tail -20 $(FLAT_BAD)/short_period/session.log; exit 1; }
-	@ln -sf $(abspath $(BUILD_DIR)/mcs_top/$(FLAT_STAGE).v) $(FLAT_BAD)/netlist/6_final.v
+	@ln -sf $(abspath $(TOP_DIR)/$(FLAT_STAGE).v) $(FLAT_BAD)/netlist/6_final.v
 	@for spef in "" $(FLAT_BAD)/netlist/6_final.spef; do \
 	  if $(call flat_session,scripts/flat_timing.tcl,MODE=func CORNER=SS SDC=constraints/mcs_top.func.sdc \
 	       TOP_NETLIST=$(FLAT_BAD)/netlist/6_final.v TOP_SPEF=$$spef,$(FLAT_BAD)/routed); then \

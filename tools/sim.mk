@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------
 
 POPPY      ?= poppy
-SIM_DIR     = $(BUILD_DIR)/sim
+SIM_DIR     = $(OWN_DIR)/sim
 SIM_TESTS  ?= latency mc_reset
 
 # Sources in the order of the top's design description
-$(SIM_DIR)/files.f: designs/mcs_top.json
+$(SIM_DIR)/files.f: $(TOP_JSON) $(SOURCES_DONE)
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json; d = json.load(open('$<')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 
