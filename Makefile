@@ -25,6 +25,23 @@ RTL_PATCHES   = $(sort $(wildcard eco/rtl*.patch))
 TB_PATCHES    = $(sort $(wildcard eco/tb*.patch))
 TB_FILES      = $(sort $(wildcard tb/*.sv tb/models/*.v))
 
+# Release whose layouts the project's own checks, the power runs and the
+# hand-off read. Release 1.1 is release 1.0's partition with the top after
+# the functional ECO.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+TOP_DIR       = $(V11_DIR)/mcs_top
+OWN_DIR       = $(V11_DIR)
+TOP_JSON      = designs/mcs_top_v1_1.json
+SOURCES_DONE  = $(V11_DIR)/sources.done
+else
+TOP_DIR       = $(BUILD_DIR)/mcs_top
+OWN_DIR       = $(BUILD_DIR)
+TOP_JSON      = designs/mcs_top.json
+SOURCES_DONE  =
+endif
+level_dir     = $(if $(filter mcs_top,$(1)),$(TOP_DIR),$(BUILD_DIR)/$(1))
+
 PYTHON        ?= python3
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 2
@@ -165,6 +182,15 @@ $(V11_DIR)/sources.done: $(V11_DIR)/sources.stamp
 
 .PRECIOUS: $(V11_DIR)/sources.stamp
 
+# The patch finder must refuse release 1.0's own synthesized netlist, which
+# changes nothing
+.PHONY: test-eco-patch
+
+test-eco-patch: $(BUILD_DIR)/mcs_top/1_synth.v $(BUILD_DIR)/mcs_top/6_final.odb scripts/eco_patch.py
+	$(call must_reject,$(PYTHON) scripts/eco_patch.py --routed $(BUILD_DIR)/mcs_top/6_final.v \
+	    --def $(BUILD_DIR)/mcs_top/6_final.def --new $(BUILD_DIR)/mcs_top/1_synth.v --liberty $(ECO_LIBS) \
+	    --hold scan_en=0 --ignore 'scan_out*' --out $(BAD_DIR)/eco_patch.txt --report $(BAD_DIR)/eco_patch.rpt,$(BAD_DIR)/eco_patch.log,^FAIL eco_patch: no changed point)
+
 # ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------
@@ -241,7 +267,7 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 # project's own checks and the hand-off views, outside CI. A level whose run
 # is OPEN passes here: its misses are in signoff/pending. The release run
 # applies the release bars, at which an open item fails.
-SIGNOFF_JOBS  ?= 10
+SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
@@ -267,10 +293,10 @@ release:
 VERILATOR    ?= verilator
 SCAN_THREADS ?= 4
 SCAN_STAGE   ?= 6_final
-SCAN_DIR      = $(BUILD_DIR)/scan
+SCAN_DIR      = $(OWN_DIR)/scan
 
 SCAN_NETLIST_chan_sched ?= $(BUILD_DIR)/chan_sched/$(SCAN_STAGE).v
-SCAN_NETLIST_mcs_top    ?= $(BUILD_DIR)/mcs_top/$(SCAN_STAGE).v
+SCAN_NETLIST_mcs_top    ?= $(TOP_DIR)/$(SCAN_STAGE).v
 
 # A placed netlist (SCAN_STAGE=3_place) comes from the flat-timing rules in
 # tools/, which write it from the placed database
@@ -348,18 +374,18 @@ clean:
         test-power-report test-awake-share test-slvt-share test-layout-figures
 
 VERILATOR    ?= verilator
-ACTIVITY_DIR  = $(BUILD_DIR)/activity
+ACTIVITY_DIR  = $(OWN_DIR)/activity
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS   = $(CELL_LEFS) \
                 $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef
 
 # The bench with a probe that writes the SAIF of one window of a run
-$(ACTIVITY_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv
+$(ACTIVITY_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv $(SOURCES_DONE)
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json; d = json.load(open('$<')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 	echo scripts/activity_window.sv >> $@
 
-$(ACTIVITY_DIR)/bench/activity_bench: $(ACTIVITY_DIR)/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
+$(ACTIVITY_DIR)/bench/activity_bench: $(ACTIVITY_DIR)/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(SOURCES_DONE)
 	$(VERILATOR) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-MULTITOP -j 4 \
 	    --Mdir $(@D) -o activity_bench -f $< > $(ACTIVITY_DIR)/bench.log 2>&1 \
 	    || { tail -20 $(ACTIVITY_DIR)/bench.log; exit 1; }
@@ -387,7 +413,7 @@ $(GATE_DIR)/cells.v: scripts/gate_models.py $(GATE_NETLISTS)
 
 # The bench with the netlists in place of the RTL. The package stays for
 # the bench's types, and the kit's clock gate model replaces the bench's own.
-$(GATE_DIR)/files.f: designs/mcs_top.json scripts/activity_window.sv $(GATE_DIR)/cells.v
+$(GATE_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv $(GATE_DIR)/cells.v $(SOURCES_DONE)
 	$(PYTHON) -c "import json; d = json.load(open('$<')); \
 	  print('\n'.join([f for f in d['files'] if f.endswith('_pkg.sv')] + ['$(GATE_DIR)/cells.v'] \
 	    + [f for f in d['bench']['files'] if f.startswith('tb/models/fake')] + '$(GATE_NETLISTS)'.split() \
@@ -418,15 +444,15 @@ awake-share: $(foreach test,$(POWER_TESTS),$(ACTIVITY_DIR)/$(test).saif) scripts
 
 SLVT_JUDGE = $(PYTHON) scripts/slvt_share.py --lef $(STD_CELL_LEFS)
 
-slvt-share: $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v scripts/slvt_share.py
-	$(SLVT_JUDGE) --top $(BUILD_DIR)/mcs_top/$(POWER_STAGE).v --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v
+slvt-share: $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v $(TOP_DIR)/$(POWER_STAGE).v scripts/slvt_share.py
+	$(SLVT_JUDGE) --top $(TOP_DIR)/$(POWER_STAGE).v --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v
 
 LAYOUT_STAGE ?= 6_final
 LAYOUT_JUDGE  = $(PYTHON) scripts/layout_figures.py
 
-layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(BUILD_DIR)/mcs_top/$(LAYOUT_STAGE).def \
+layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(TOP_DIR)/$(LAYOUT_STAGE).def \
     $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef scripts/layout_figures.py
-	$(LAYOUT_JUDGE) --partition-def $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def --top-def $(BUILD_DIR)/mcs_top/$(LAYOUT_STAGE).def \
+	$(LAYOUT_JUDGE) --partition-def $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def --top-def $(TOP_DIR)/$(LAYOUT_STAGE).def \
 	    --lef $(LAYOUT_LEFS) $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef
 
 # ----------------------------------------------------------------------

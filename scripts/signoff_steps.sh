@@ -7,7 +7,7 @@ set -uo pipefail
 
 build_dir="${BUILD_DIR:-build}"
 log_dir="$build_dir/signoff_steps"
-jobs="${SIGNOFF_JOBS:-10}"
+jobs="${SIGNOFF_JOBS:-6}"
 flags="${SIGNOFF_FLAGS:-}"
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -28,48 +28,57 @@ step() {
 # Layout
 # ----------------------------------------------------------------------
 
-# The partition goes first, since the top takes its views
+# Release 1.0 from its sources, the partition first, since the top takes its
+# views. Release 1.1 is the functional ECO on release 1.0's routed top.
 step layout-chan_sched make BUILD_DIR="$build_dir" gds-chan_sched abstract-chan_sched picture-chan_sched
 step layout-mcs_top make BUILD_DIR="$build_dir" gds-mcs_top picture-mcs_top
+step eco-mcs_top make BUILD_DIR="$build_dir" eco-mcs_top
 
 # ----------------------------------------------------------------------
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------
 
-# The whole sign-off runs go one at a time for memory, and the top's levels
-# check reads the partition's run. The lighter own checks only read the
-# layouts, so they run beside the sign-off runs.
-signoff_lane() {
+# Each release's runs go one at a time, and the two releases side by side.
+# The top's levels check reads the partition's run. The project's own checks
+# read release 1.1's layouts beside them.
+lane_release_1_0() {
   step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags
   step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
 }
 
-own_lane() {
-  step flat-timing make BUILD_DIR="$build_dir" flat-timing
-  step clock-report make BUILD_DIR="$build_dir" clock-report
-  step scan-chan_sched make BUILD_DIR="$build_dir" check-scan-chan_sched
-  step scan-mcs_top make BUILD_DIR="$build_dir" check-scan-mcs_top
-  step four-state make BUILD_DIR="$build_dir" sim-four-state
-  step awake-share make BUILD_DIR="$build_dir" awake-share
-  step slvt-share make BUILD_DIR="$build_dir" slvt-share
-  step layout-figures make BUILD_DIR="$build_dir" layout-figures
+lane_release_1_1() {
+  step signoff-chan_sched_v1_1 signoff run signoff/chan_sched_v1_1.toml -j "$jobs" $flags
+  step signoff-mcs_top_v1_1 signoff run signoff/mcs_top_v1_1.toml -j "$jobs" $flags
 }
 
-signoff_lane &
+own_lane() {
+  local own=(make BUILD_DIR="$build_dir" RELEASE=1.1)
+  step flat-timing "${own[@]}" flat-timing
+  step clock-report "${own[@]}" clock-report
+  step scan-chan_sched "${own[@]}" check-scan-chan_sched
+  step scan-mcs_top "${own[@]}" check-scan-mcs_top
+  step four-state "${own[@]}" sim-four-state
+  step awake-share "${own[@]}" awake-share
+  step slvt-share "${own[@]}" slvt-share
+  step layout-figures "${own[@]}" layout-figures
+}
+
+lane_release_1_0 &
+lane_release_1_1 &
 own_lane &
 wait
 
 # The gate-level power windows need much memory, so they wait for the
 # sign-off runs. The hand-off takes the sign-off runs' parasitics and the
 # own reports.
-step power make BUILD_DIR="$build_dir" power-report
-step handoff make BUILD_DIR="$build_dir" handoff
+step power make BUILD_DIR="$build_dir" RELEASE=1.1 power-report
+step handoff make BUILD_DIR="$build_dir" RELEASE=1.1 handoff
 
 # ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 
-expected=14
+expected=17
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
