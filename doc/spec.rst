@@ -437,9 +437,18 @@ The gate enable register is clocked from the balanced tree like any other
 flip-flop, and only the clock gate sits early. The enable launches at about
 550 ps and must reach the gate before its next edge at about 1,450 ps.
 Clock-to-Q, the setup of the gate, uncertainty and OCV take about 300 ps of
-these 900 ps, which leaves about 600 ps for the enable path. The enable is
-taken straight from its register, and the path must close without an exception
-at all corners.
+these 900 ps, which leaves about 600 ps for the enable path.
+
+From release 1.1 the gate takes the OR of the enable register and the
+partition's busy flag (``wake_busy``), which rises at the edge at which the
+partition launches a command. The flag keeps the gate open for the next edge,
+at which the slice's output registers take the command, also where the
+enable register falls at the launch edge. The flag launches from the gated
+branch inside the partition, at about 610 ps at SS, and passes one OR gate
+to the gate. Both paths to the gate must close without an exception at all
+corners. In release 1.0 the enable was taken straight from its register, and
+a command that the partition launched at the edge at which the register fell
+reached the pins one cycle late.
 
 10 Power
 ========

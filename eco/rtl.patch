@@ -1,5 +1,16 @@
 --- a/rtl/gate_ctrl.sv
 +++ b/rtl/gate_ctrl.sv
+@@ -34,8 +34,8 @@
+   // ---------------------------------------------------------------------
+   // Enable register
+   // ---------------------------------------------------------------------
+-  // Clocked from the balanced tree like every other register, and wired
+-  // straight to the gate, so the early gate has the whole cycle for it.
++  // Clocked from the balanced tree like every other register, and wired to
++  // the gate through one OR gate, so the early gate has the cycle for it.
+   always_ff @(posedge mc_clk) begin
+     if (!rst_n) begin
+       enable     <= 1'b1;
 @@ -54,9 +54,13 @@
    // ---------------------------------------------------------------------
    // Clock gate
