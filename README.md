@@ -11,13 +11,39 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of run R6, the release run of commit 3553d78: the eight
-partitions along the north edge and the slice strip with its 32 SRAMs along
-the south edge. Die 714.64 x 220.32 um. Drawn by `make picture-mcs_top`; the
-routed partition of the same run is
-[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
+*Routed top level of release 1.0, rebuilt from commit 8a277a6 with the
+synthesis and layout inputs of run R6: the eight partitions along the north
+edge, drawn with their placed cells, and the slice strip with its 32 SRAMs
+along the south edge, with the signal routing from M4 up. Die 714.64 x
+220.32 um. Drawn by `make picture-mcs_top`; the routed partition of run R6
+is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
+
+**The design is not signed off.** Both levels of release 1.0 end on
+SIGNOFF PASS at the release bars, but the project's own power check fails:
+idle cell power is 18.1% of full-load cell power at SS against the
+specification's 15% (signoff/pending, idle_power). The design is signed
+off only when both levels pass and every own check passes.
+
+**Release 1.1 is not declared.** It is a functional ECO of the top for the
+row-cycle slip at the pins (signoff/pending, row_cycle_parity). In place
+and run: the RTL fix as a patch (eco/rtl.patch, the region gate's enable
+ORed with the partition's busy flag), the scripted ECO stage (flow/eco_*.tcl,
+`make eco-mcs_top`) on release 1.0's routed top, which adds 9 cells, removes
+1, moves none and routes 27 nets again with the worst slack unchanged
+(SS setup +131.4 ps, FF hold +14.6 ps, flow extraction), and the sign-off
+configurations with their [frozen] tables and goals. The sign-off
+command's frozen check, run alone on the ECO layout, counted 9 cells
+added, 1 removed, 0 resized, 0 moved and 27 nets rerouted, with no change
+to ports, pins, pin order, outline, clock tree or the placement of any
+other cell. `make signoff` is written to build release 1.0, run the ECO
+and sign off both releases, but has not yet run whole. Not yet done: the test patches under eco/ (the exact
+row-cycle rule at the pins, the directed gate-closing tests, the better
+tests for surviving mutants and the refresh busy-timer case), a sign-off
+run of either 1.1 configuration, the hand-off SDC with resolved budgets
+and per-corner SPEF, the DRC seed runs and the partition setup record.
+Release 1.1 has no sign-off figure yet.
 
 **Release 1.0** is declared at commit 68d1330. Both levels end on
 SIGNOFF PASS at the release bars on the layouts of run R6, built by one
