@@ -76,7 +76,7 @@
    "+test=workload",
    "+test=idle",
    "+test=noc_reset,pairs",
-   "+test=mc_reset",
+   "+test=mc_reset,gate_precharge",
    "+test=parity,replay",
    "+test=config,caps",
    "+test=order,window",
@@ -84,7 +84,7 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=timing,ceiling",
-   "+test=refresh"
+   "+test=refresh,gate_refresh"
   ],
   "timescale": "1ns/1ps"
  },
