@@ -51,13 +51,13 @@ Table 1 gives the settings.
 
 .. table:: Table 1. Directed tests
 
-   ==============  ===================================  ==========  ==============================  ===============================
-   test            registers                            hold swept  command on the closing edge     follow-up
-   ==============  ===================================  ==========  ==============================  ===============================
-   gate_refresh    t_refi 256, ref_wake 1, t_rfcpb 48   11 to 14    REFpb of pseudo-channel 0       ACT at ``t_rfcpb``
-   gate_precharge  t_refi 1024, t_rp 24                 36 and 37   refresh-driven PRE of           ACT at ``t_rp``, ahead of the
-                                                                    pseudo-channel 1                REFpb
-   ==============  ===================================  ==========  ==============================  ===============================
+   ==============  ===================================  ==========  ===========================  ===============================
+   test            registers                            hold swept  command on the closing edge  follow-up
+   ==============  ===================================  ==========  ===========================  ===============================
+   gate_refresh    t_refi 256, ref_wake 1, t_rfcpb 48   11 to 14    REFpb                        ACT at ``t_rfcpb``
+   gate_precharge  t_refi 1024, t_rp 24                 36 and 37   refresh-driven PRE           ACT at ``t_rp``, ahead of the
+                                                                                                 REFpb
+   ==============  ===================================  ==========  ===========================  ===============================
 
 In gate_precharge the debts stay below ``ref_wake``, so the hold alone
 bridges one bank's refresh to the next. A hold of twice the step starts
@@ -147,5 +147,9 @@ repeated with other seeds. The gate-level check of the sign-off command
 could not run here, because the clone had no synthesized 1.1 top or
 partition views. The hold values are set to the design's cycle timing, so
 a change in wake or refresh latency can move the closing edge out of the
-sweep, and the tests would then pass without meeting it. The REFpb test
-makes only pseudo-channel 0 slip and the PRE test only pseudo-channel 1.
+sweep, and the tests would then pass without meeting it. Each test
+makes one pseudo-channel slip. Run alone, these are pseudo-channel 0 in
+the REFpb test and pseudo-channel 1 in the PRE test. In the sign-off runs,
+where the tests follow another one, both make pseudo-channel 0 slip, so no
+sign-off run shows a late command of pseudo-channel 1 on release 1.0
+except run config,caps.
