@@ -135,17 +135,36 @@ config,caps a refresh-driven PRE of pseudo-channel 1::
    BENCH ERROR at 2503.125 ns: PC 0 REFpb bank 11, cycle 2002: issued at edge 1991 after the release of mc_rst_n, a row cycle of PC 1
    BENCH ERROR at 12973.125 ns: PC 7 PRE bank 3, cycle 10378: issued at edge 3712 after the release of mc_rst_n, a row cycle of PC 6
 
-The sign-off command's function checks on release 1.1 passed design (14 of
-14), bench (16 of 16, the twelve runs and the extra bench) and coverage
-(100% of lines and branches by the main bench alone).
+The sign-off command's function checks on release 1.1, run with four
+jobs, passed design (14 of 14), bench (16 of 16, the twelve runs and the
+extra bench), coverage (100% of lines and branches by the main bench alone)
+and mutants. Table 4 gives the mutant figures, which are those of the main
+bench alone, as at a release.
+
+.. table:: Table 4. Mutants of the top, release 1.1
+
+   =========  ========  ===  ==========================
+   draw       caught    bar  survivors
+   =========  ========  ===  ==========================
+   all        26 of 30  26   15, 17, 19, 24
+   control    17 of 20  14   91, 103, 105
+   =========  ========  ===  ==========================
+
+The survivors are those of the earlier bench record (a dependency bit of
+one window, the power-up term of a ring read side, a ring write gate's
+inverted clock, a retry copy's chip enable held on, a write timer bit, the
+broadcast data load, and an error taken with 16 replays waiting). The new
+tests catch none of them. The function run failed on its gate-level check
+alone, which could not start without the synthesized 1.1 top and the
+partition's views in this build.
 
 4 Not run
 =========
 
 The ten other runs were not repeated on the netlists, and no run was
-repeated with other seeds. The gate-level check of the sign-off command
-could not run here, because the clone had no synthesized 1.1 top or
-partition views. The hold values are set to the design's cycle timing, so
+repeated with other seeds. The sign-off command's gate-level check and the
+partition's own function checks (with the same bench and runs) were not
+run. The hold values are set to the design's cycle timing, so
 a change in wake or refresh latency can move the closing edge out of the
 sweep, and the tests would then pass without meeting it. Each test
 makes one pseudo-channel slip. Run alone, these are pseudo-channel 0 in
