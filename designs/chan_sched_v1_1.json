@@ -69,8 +69,8 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=noc_reset,pairs",
-   "+test=mc_reset,gate_precharge",
+   "+test=noc_reset,pairs,refill",
+   "+test=mc_reset,gate_precharge,turnaround",
    "+test=parity,replay",
    "+test=config,caps",
    "+test=order,window",
@@ -78,7 +78,7 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=timing,ceiling",
-   "+test=refresh,gate_refresh"
+   "+test=refresh,gate_refresh,refbusy"
   ],
   "timescale": "1ns/1ps"
  },
