@@ -70,7 +70,7 @@
    "+test=workload",
    "+test=idle",
    "+test=noc_reset,pairs,refill",
-   "+test=mc_reset,gate_precharge,turnaround",
+   "+test=mc_reset,gate_precharge,turnaround,rfclow",
    "+test=parity,replay",
    "+test=config,caps",
    "+test=order,window",
