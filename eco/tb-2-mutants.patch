@@ -1,6 +1,6 @@
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -1369,6 +1369,226 @@
+@@ -1369,6 +1369,267 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -224,16 +224,58 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
++  // wakehold: a refresh burst that one pseudo-channel ends late
++  // ---------------------------------------------------------------------
++  // As a burst begins, WR to every bank of the odd pseudo-channels hold
++  // those banks open for t_wrpre, so the even ones clear their debts first.
++  // The odd ones then precharge and refresh their open banks with no other
++  // work to keep the region awake. Every bank owes a refresh when a burst
++  // begins, and the region must stay awake until both pseudo-channels have
++  // cleared their debts, so every bank must see a REFpb within HOLD_WINDOW
++  // cycles. A long t_refi keeps the next wake far from a burst that ends
++  // early.
++  localparam int HOLD_REFI   = 3200;
++  localparam int HOLD_WRPRE  = 120;
++  localparam int HOLD_WINDOW = 800;
++  localparam int HOLD_ROUNDS = 2;
++
++  task automatic test_wakehold();
++    int from;
++    deadline_ns = 16000.0;
++    send_config(0, 2, REG_T_REFI, HOLD_REFI);
++    send_config(0, 2, REG_T_RFCPB, 16);
++    send_config(0, 2, REG_T_RREFD, 2);
++    send_config(0, 2, REG_WAKE_HOLD, 2);
++    send_config(0, 2, REG_T_WRPRE, HOLD_WRPRE);
++    wait_config(400);
++
++    for (int round = 0; round < HOLD_ROUNDS; round++) begin
++      wait_burst_start(HOLD_REFI / 2, 2 * HOLD_REFI);
++      from = int'(mc_cycle) - 2;
++      for (int pc = 1; pc < NUM_PCS; pc += 2)
++        for (int bank = 0; bank < NUM_BANKS; bank++)
++          send_request(pc, 1'b1, bank, row_of(pc, bank, round), 2);
++      wait_cycles(HOLD_WINDOW);
++      for (int pc = 0; pc < NUM_PCS; pc++)
++        for (int bank = 0; bank < NUM_BANKS; bank++)
++          if (last_refresh[pc][bank] < from)
++            bench::fail($sformatf("PC %0d bank %0d: no REFpb in the %0d cycles after a burst began at cycle %0d", pc,
++                                  bank, HOLD_WINDOW, from));
++    end
++  endtask
++
++  // ---------------------------------------------------------------------
    // window: same-address order with the window full
    // ---------------------------------------------------------------------
    // Four addresses in one bank group take random RD and WR, so the ring
-@@ -1670,6 +1890,9 @@
+@@ -1670,6 +1931,10 @@
        "config":    test_config();
        "order":     test_order();
        "latency":   test_latency();
 +      "turnaround": test_turnaround();
 +      "refill":    test_refill();
 +      "refbusy":   test_refbusy();
++      "wakehold":  test_wakehold();
        "random":    test_random();
        "timing":    test_timing();
        "refresh":   test_refresh();

@@ -83,14 +83,14 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
-   // window: same-address order with the window full
+   // wakehold: a refresh burst that one pseudo-channel ends late
    // ---------------------------------------------------------------------
-   // Four addresses in one bank group take random RD and WR, so the ring
-@@ -1893,6 +1951,7 @@
+   // As a burst begins, WR to every bank of the odd pseudo-channels hold
+@@ -1934,6 +1992,7 @@
        "turnaround": test_turnaround();
        "refill":    test_refill();
        "refbusy":   test_refbusy();
 +      "rfclow":    test_rfclow();
+       "wakehold":  test_wakehold();
        "random":    test_random();
        "timing":    test_timing();
-       "refresh":   test_refresh();
