@@ -616,6 +616,22 @@ Interface specification defines them at the ports.
    ring would hang until other rings drain (Interface specification,
    Section 4.2).
 
+10. ``t_rfcpb`` is specified from 3 to 256 cycles, and within this range a
+    REFpb closes its bank for exactly ``t_rfcpb`` cycles, counted on
+    ``mc_clk``. A value of 2 or less (a written 0 is taken as 1) is outside
+    the range and is kept as written. A REFpb then closes its bank only
+    until the next row cycle of its pseudo-channel, two cycles later, which
+    meets such a value at the pins. Like every timing register,
+    ``t_rfcpb`` may be written while traffic and refresh run. Where a write
+    falls between a REFpb and the next command to its bank, the two are at
+    least the smaller of the old and the new value apart, and a REFpb
+    issued after the write has been broadcast takes the new value alone
+    (Interface specification, Sections 3.2 and 5.2). Where one of the two
+    values lies below the range, a REFpb issued two cycles before the new
+    value reaches the refresh unit already takes the new value, and a
+    value raised in this way closes the bank for one cycle more. This
+    meets the rule above, so the write needs no quiet period.
+
 Decisions 7 to 9 came from the protocol models, which are described with
 their properties and counterexamples in "Leticia-MCS protocol model
 checks", Sections 4 and 5.
