@@ -267,3 +267,112 @@ Table 2, where assertions are those of the slice.
      - None in the design. The runs that should reach them are config and
        latency
      - config, latency, not shown to reach the closed case
+
+3 Release 1.1 region gate enable
+================================
+
+Release 1.1 changes when a region's clock may stop: the gate takes the OR of
+the enable register and the partition's busy flag (``wake_busy``). The patch
+was reviewed against the specification and the patch alone, before the
+release 1.1 tests were written. The flag is the register at the end of the
+partition's command path, set on the edge that launches any row or column
+command and while an entry is occupied, and it is already a wake term of the
+enable register. The findings and their coverage are listed in Table 3.
+
+.. list-table:: Table 3. Review findings of the release 1.1 gate enable
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flag opens the gate only for the edge after the launch. The
+       slice's output registers need the edge after that as well to clear
+       the command, or it stays on the pins until the next wake
+     - serious
+     - None needed. The flag is a wake term, so the enable register rises
+       at the edge after the launch and opens the gate for the next one
+     - gate_refresh and gate_precharge runs, where a command held on the
+       pins would break the row cycle or ``t_rfcpb``
+   * - E2
+     - A flag that covers refresh alone leaves a PRE, ACT or column
+       command launched at the enable's falling edge one cycle late
+     - serious
+     - None needed. The flag is set by any row or column command of either
+       pseudo-channel and by every occupied window entry
+     - gate_refresh (REFpb) and gate_precharge (refresh PRE). ACT and
+       column commands need an occupied entry and were not run
+   * - E3
+     - A flag held high for ``t_rfcpb`` after a REFpb would raise the idle
+       awake share from 8.3% to 11.2% in the worse refresh order, against
+       10%
+     - serious
+     - None needed. The flag falls at the first edge without a command or
+       an occupied entry, so it adds at most one edge a command
+     - awake share of the release 1.1 routed top
+   * - E4
+     - The flag's path to the gate has less of the cycle than the enable
+       register's, and an exception on the wake pins would leave it
+       untimed
+     - serious
+     - Section 9 of the specification gives the path's budget. No
+       exception names the path
+     - sign-off timing at every corner, and the ECO record (649.8 ps setup
+       at SS, 232.2 ps hold at FF)
+   * - E5
+     - A low pulse of the OR between the enable's fall and the flag's rise
+       would cut the gated clock if the gate were not a latch-based cell
+     - minor
+     - The gate is the kit's latch-based clock gate cell, kept through
+       synthesis and the ECO
+     - sign-off clock-gate check of the routed netlist
+   * - E6
+     - An undriven or unreset flag would send the gate and every register
+       behind it to X once the enable falls
+     - serious
+     - The flag is reset to 1 and connected in every slice
+     - four-state runs on the release 1.1 RTL
+   * - E7
+     - In capture, the gate depends on a partition register clocked
+       through that same gate, so a top-level ATPG with abstract
+       partitions sees the enable as X
+     - minor
+     - None. Shift is unaffected because ``scan_en`` opens every gate
+     - not run: no ATPG is run on the block
+   * - E8
+     - A low enable register no longer means that the region is stopped,
+       so a reader of the register taken as stopped can be wrong
+     - minor
+     - The configuration broadcast waits for the enable register, which
+       the flag only keeps higher for longer
+     - assertion ``broadcast_gate_open`` in every run
+   * - E9
+     - Requests sent into the region from the free-running clock at the
+       enable's falling edge are not covered by the flag
+     - minor
+     - None. The patch changes none of these paths, which stay as
+       release 1.0 has them
+     - release 1.0 benches on release 1.1, mutants
+   * - E10
+     - The specification did not state the exact row cycle at the pins
+       nor the flag's role in the gate
+     - minor
+     - The Interface specification, Section 5.1, and the specification,
+       Section 9, state both for release 1.1
+     - row-cycle check at the pins in every run of the main bench
+   * - E11
+     - A command still reaches the pins one cycle after launch, so the
+       latency budget must not change
+     - minor
+     - None needed
+     - latency test of release 1.1
+   * - E12
+     - The patch brings no test and no assertion that shows the defect
+     - serious
+     - The release 1.1 test patch adds the directed cases and the exact
+       row-cycle check, each seen to fail on release 1.0
+     - gate_refresh and gate_precharge, which fail on the release 1.0 RTL
+       and routed netlist and pass on release 1.1

@@ -217,6 +217,11 @@ that of phase 1 only pseudo-channel 1's, so each pseudo-channel can issue one
 column command in every cycle. The row slots are shared. Row cycles
 alternate between the two pseudo-channels, so a pseudo-channel issues at most
 one row command every two cycles, and never in the same cycle as the other.
+Edge 0 is the first ``mc_clk`` edge that samples ``mc_rst_n`` high. From
+release 1.1 a row command of pseudo-channel 0 is driven onto the pins by an
+even edge and one of pseudo-channel 1 by an odd edge, whether or not the
+region's clock gate closes around it. In release 1.0 a refresh-driven PRE or
+REFpb could appear one edge late, in the other pseudo-channel's cycle.
 An ACT takes both phases of its cycle: both row slots are valid with the same
 op, pseudo-channel, bank and row. A PRE or REFpb uses the phase 0 row slot
 only. Fields of a slot whose valid is 0 carry no meaning.

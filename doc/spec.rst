@@ -448,7 +448,13 @@ branch inside the partition, at about 610 ps at SS, and passes one OR gate
 to the gate. Both paths to the gate must close without an exception at all
 corners. In release 1.0 the enable was taken straight from its register, and
 a command that the partition launched at the edge at which the register fell
-reached the pins one cycle late.
+reached the pins one cycle late. From release 1.1 the row cycle holds at the pins. The reset reaches
+the partition's parity register through the two synchronizer stages and the
+partition's reset register, and a command passes the slice's output register,
+so four registers in all. The pins therefore keep the partition's parity: a
+row command of pseudo-channel 0 appears at an even ``mc_clk`` edge, counted
+from the first edge that samples ``mc_rst_n`` high, and one of
+pseudo-channel 1 at an odd edge.
 
 10 Power
 ========
