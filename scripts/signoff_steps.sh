@@ -38,17 +38,14 @@ step eco-mcs_top make BUILD_DIR="$build_dir" eco-mcs_top
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------
 
-# Each release's runs go one at a time, and the two releases side by side.
-# The top's levels check reads the partition's run. The project's own checks
-# read release 1.1's layouts beside them.
-lane_release_1_0() {
-  step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags
-  step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
-}
-
-lane_release_1_1() {
-  step signoff-chan_sched_v1_1 signoff run signoff/chan_sched_v1_1.toml -j "$jobs" $flags
-  step signoff-mcs_top_v1_1 signoff run signoff/mcs_top_v1_1.toml -j "$jobs" $flags
+# The two partitions' runs go side by side with the project's own checks.
+# The tops' runs go one at a time after them, release 1.1 first: two at once
+# ran out of the machine's 47 GB. The top's levels check reads the
+# partition's run.
+partition_lane() {
+  step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags &
+  step signoff-chan_sched_v1_1 signoff run signoff/chan_sched_v1_1.toml -j "$jobs" $flags &
+  wait
 }
 
 own_lane() {
@@ -63,10 +60,12 @@ own_lane() {
   step layout-figures "${own[@]}" layout-figures
 }
 
-lane_release_1_0 &
-lane_release_1_1 &
+partition_lane &
 own_lane &
 wait
+
+step signoff-mcs_top_v1_1 signoff run signoff/mcs_top_v1_1.toml -j "$jobs" $flags
+step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
 
 # The gate-level power windows need much memory, so they wait for the
 # sign-off runs. The hand-off takes the sign-off runs' parasitics and the
