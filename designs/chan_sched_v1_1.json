@@ -77,7 +77,7 @@
    "+test=latency,slots,senders",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=timing,ceiling,wakehold",
+   "+test=wakehold,timing,ceiling",
    "+test=refresh,gate_refresh,refbusy"
   ],
   "timescale": "1ns/1ps"
