@@ -67,11 +67,13 @@ model = ["build/v1_1/tb/models/fakeregfile_64x64.v"]
 name  = "fakeram7_128x64"
 model = ["build/v1_1/tb/models/fakeram7_128x64.v"]
 
+# The top of release 1.1 takes the partition's release 1.1 run
 [[macro]]
-name = "chan_sched"
-lef  = "build/chan_sched/abstract/chan_sched.lef"
-gds  = "build/chan_sched/6_final.gds"
-lib  = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
+name   = "chan_sched"
+report = "build/signoff/chan_sched_v1_1/report.json"
+lef    = "build/chan_sched/abstract/chan_sched.lef"
+gds    = "build/chan_sched/6_final.gds"
+lib    = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings
