@@ -460,6 +460,35 @@ layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(TOP_DIR)/$(LAYOUT_
 # ----------------------------------------------------------------------
 
 # $(1) check command, $(2) log, $(3) line that the check must print
+# ----------------------------------------------------------------------
+# DRC window share
+# ----------------------------------------------------------------------
+
+# Sign-off's deck reads a sample of windows, drawn anew by each --seed. The
+# runs are those of make drc-seeds, with the whole runs' own draw.
+DRC_SEEDS      ?= 2 3 4 5
+DRC_SEED_DIR    = $(BUILD_DIR)/drc_seeds
+DRC_SEED_LEVELS = chan_sched_v1_1 mcs_top_v1_1
+SIGNOFF_OUT     = $(BUILD_DIR)/signoff
+
+.PHONY: drc-seeds drc-window-share test-drc-window-share
+
+drc-seeds:
+	@for level in $(DRC_SEED_LEVELS); do for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out $(DRC_SEED_DIR)/$${level}_$$seed > $(DRC_SEED_DIR)/$${level}_$$seed.log 2>&1 || exit 1; \
+	done; done
+
+drc-window-share:
+	@for level in $(DRC_SEED_LEVELS); do \
+	  $(PYTHON) scripts/drc_window_share.py $(SIGNOFF_OUT)/$$level \
+	    $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/$${level}_$(seed)) || exit 1; \
+	done
+
+# A run whose window layouts are missing must be refused
+test-drc-window-share: scripts/drc_window_share.py tests/cases/drc_share_missing_windows/report.json
+	$(call must_reject,$(PYTHON) scripts/drc_window_share.py tests/cases/drc_share_missing_windows,$(BAD_DIR)/drc_share.log,^FAIL .*0 window layouts for 36)
+
 define must_reject
 @mkdir -p $(dir $(2))
 @if $(1) > $(2) 2>&1; then echo "the check passed a bad input, see $(2)"; exit 1; fi
