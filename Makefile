@@ -282,8 +282,9 @@ release:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# Views of both levels for chip integration, after make signoff. The rules
-# are in tools/handoff.mk.
+# Views of both levels for chip integration, after make signoff, from the
+# layouts of the release that RELEASE names. make handoff-1.0 writes release
+# 1.0's. The rules are in tools/handoff.mk.
 .PHONY: handoff test-handoff
 
 # ----------------------------------------------------------------------

@@ -8,7 +8,9 @@
 # session of its own, as for the partition's views.
 source flow/setup.tcl
 
-read_db $build_dir/6_final.odb
+# Release 1.1's top lies in a folder of its own
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : $build_dir}]
+read_db $layout_dir/6_final.odb
 
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
@@ -48,7 +50,8 @@ set corner_name [string tolower $corner]
 set source [open $::env(SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set views_sdc_name $build_dir/logs/handoff_$corner_name.sdc
+file mkdir $::env(HANDOFF_LOGS)
+set views_sdc_name $::env(HANDOFF_LOGS)/handoff_$corner_name.sdc
 set views_sdc [open $views_sdc_name w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -60,7 +63,7 @@ close $views_sdc
 set ::clock_tree_built 1
 read_sdc $views_sdc_name
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $layout_dir/6_final.spef
 
 # ----------------------------------------------------------------------
 # Liberty view

@@ -41,6 +41,7 @@ lane_top() {
 
 lane_partition() {
   step model-tests python3 -m pytest -q tests
+  step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step function-chan_sched function_run chan_sched 3
   step function-chan_sched_v1_1 function_run chan_sched_v1_1 3
   step four-state make BUILD_DIR="$build_dir" sim-four-state
@@ -78,7 +79,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=13
+expected=14
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"

@@ -14,6 +14,7 @@ import sys
 from pathlib import Path
 
 LEVELS = ("chan_sched", "mcs_top")
+SDC_GENERATOR = "scripts/handoff_sdc.tcl"
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
@@ -39,24 +40,38 @@ def text(path):
 # Expected files
 # ----------------------------------------------------------------------
 
-def expected_views():
-    """(file, level, view, corner or mode, source that a sign-off run may list)"""
+def expected_views(layouts, run_dirs):
+    """(file, level, view, corner or mode, source that a sign-off run may list, made from, made by)"""
+    router = "flow/handoff_views.tcl in the router"
     views = []
     for level in LEVELS:
-        views.append((f"{level}/{level}.gds", level, "gds", "all", f"build/{level}/6_final.gds"))
-        views.append((f"{level}/{level}.lef", level, "lef", "all",
-                      f"build/{level}/abstract/{level}.lef" if level == "chan_sched" else None))
+        routed = layouts[level].rsplit("/", 1)[0]
+        run = run_dirs[level]
+        partition = level == "chan_sched"
+        abstract = f"build/{level}/abstract/{level}"
+        views.append((f"{level}/{level}.gds", level, "gds", "all", f"{routed}/6_final.gds",
+                      f"{routed}/6_final.gds", "copy"))
+        views.append((f"{level}/{level}.lef", level, "lef", "all", f"{abstract}.lef" if partition else None,
+                      f"{abstract}.lef" if partition else f"{routed}/6_final.odb", "copy" if partition else router))
         for corner in CORNERS:
             views.append((f"{level}/{level}_{corner}.lib", level, "liberty", corner.upper(),
-                          f"build/{level}/abstract/{level}_{corner}.lib" if level == "chan_sched" else None))
-        views.append((f"{level}/{level}.v", level, "netlist", "all", None))
-        views.append((f"{level}/{level}.pg.v", level, "netlist_pg", "all", None))
+                          f"{abstract}_{corner}.lib" if partition else None,
+                          f"{abstract}_{corner}.lib" if partition else f"{routed}/6_final.odb, 6_final.spef",
+                          "copy" if partition else router))
+        views.append((f"{level}/{level}.v", level, "netlist", "all", None, f"{routed}/6_final.odb", router))
+        views.append((f"{level}/{level}.pg.v", level, "netlist_pg", "all", None, f"{routed}/6_final.odb", router))
         for corner in CORNERS:
-            views.append((f"{level}/{level}_{corner}.spef", level, "spef", corner.upper(), None))
-        for mode in MODES:
-            views.append((f"{level}/{level}.{mode}.sdc", level, "sdc", mode, f"constraints/{level}.{mode}.sdc"))
-    views.append(("clock_report.txt", "mcs_top", "clock_report", "SS func", None))
-    views.append(("power_report.txt", "mcs_top", "power_report", "SS TT func", None))
+            views.append((f"{level}/{level}_{corner}.spef", level, "spef", corner.upper(), None,
+                          f"{run}/parasitics/{corner.upper()}.spef", "copy of the sign-off run's extraction"))
+        for corner in CORNERS:
+            for mode in MODES:
+                views.append((f"{level}/{level}_{corner}.{mode}.sdc", level, "sdc", f"{corner.upper()} {mode}", None,
+                              f"constraints/{level}.{mode}.sdc on {routed}/6_final.def with "
+                              f"{run}/parasitics/{corner.upper()}.spef", SDC_GENERATOR))
+    views.append(("clock_report.txt", "mcs_top", "clock_report", "SS func", None,
+                  "routed netlists and SPEF of both levels", "make clock-report, scripts/clock_report.tcl"))
+    views.append(("power_report.txt", "mcs_top", "power_report", "SS TT func", None,
+                  "gate-level activity of both routed netlists", "make power-report, scripts/power_report.py"))
     return views
 
 
@@ -130,13 +145,55 @@ def check_liberty(path, level, corner):
     return "; ".join(notes)
 
 
-def check_spef(path, level):
+def check_spef(path, level, corner, context):
     start = head(path, 4096)
     if not start.startswith("*SPEF"):
         raise ValueError("no *SPEF header")
     if not re.search(rf'^\*DESIGN "?{level}"?\s*$', start, re.M):
         raise ValueError(f"*DESIGN is not {level}")
+    read = Path(context["runs_dir"][level]) / "parasitics" / f"{corner}.spef"
+    if not read.is_file():
+        raise ValueError(f"the {level} run left no {read.name} to compare with")
+    if sha256(read) != sha256(path):
+        raise ValueError(f"differs from the parasitics that the {level} run read at {corner}")
     return ""
+
+
+def extraction(run_dir, corner):
+    """(rules, model) of the run's extraction at the corner, or None"""
+    script = Path(run_dir) / "parasitics" / f"{corner}.tcl"
+    if not script.is_file():
+        return None
+    commands = text(script)
+    rules = re.search(r'"([^"]+\.rules)"', commands)
+    model = re.search(r"-ext_model_index\s+(\d+)", commands)
+    if not rules or not model:
+        raise ValueError(f"{script} names no RC rules and model")
+    return Path(rules.group(1)).name, int(model.group(1))
+
+
+def rc_notes(level, rows, run_dir):
+    """Which extraction, and so which RC, each SPEF row carries"""
+    spefs = {row["corner_mode"]: row for row in rows if row["level"] == level and row["view"] == "spef"}
+    extracted = {corner: extraction(run_dir, corner) for corner in spefs}
+    own = {corner: found for corner, found in extracted.items() if found}
+    if not own:
+        raise ValueError(f"the {level} run left no extraction script that names its RC")
+    failures = []
+    for corner, row in spefs.items():
+        same = [other for other in own if other != corner and spefs[other]["sha256"] == row["sha256"]]
+        if corner in own:
+            rules, model = own[corner]
+            if same:
+                failures.append(f"spef {row['file']}: the same extraction as {same[0]}, though the run extracted {corner} apart")
+                continue
+            row["note"] = f"extracted at {corner} with {rules}, RC model {model}"
+        elif same:
+            rules, model = own[same[0]]
+            row["note"] = f"the {same[0]} extraction ({rules}, RC model {model}), which sign-off also times at {corner}"
+        else:
+            failures.append(f"spef {row['file']}: no extraction script of the run at {corner}, and equal to none that has one")
+    return failures
 
 
 def check_netlist(path, level, supplies):
@@ -151,10 +208,56 @@ def check_netlist(path, level, supplies):
     return f"{physical} fill, decap and tap cells" if supplies else ""
 
 
-def check_sdc(path, level):
-    if "create_clock" not in text(path):
+def check_sdc(path, level, corner_mode, context):
+    corner, mode = corner_mode.split()
+    sdc = text(path)
+    code = "\n".join(line.split("#", 1)[0] for line in sdc.splitlines())
+
+    # A plain timer has none of the sign-off command's files
+    sourced = re.search(r"^\s*source\s+(\S+)", code, re.M)
+    if sourced:
+        raise ValueError(f"sources {sourced.group(1)}")
+    helper = re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", code)
+    if helper:
+        raise ValueError(f"calls {helper.group(1)}, which only the sign-off command defines")
+    if "create_clock" not in code:
         raise ValueError("no create_clock")
-    return ""
+
+    # Header of the generator, and the check of its timing
+    generator = re.search(r"^# Generated by (\S+)", sdc, re.M)
+    if not generator or generator.group(1) != SDC_GENERATOR:
+        raise ValueError(f"no header naming {SDC_GENERATOR} as its generator")
+    agrees = Path(context["checks"]) / f"{level}_{corner.lower()}.{mode}.agrees"
+    verdict = agrees.read_text().strip() if agrees.is_file() else ""
+    timed = re.match(r"PASS \S+: worst setup (\S+) hold (\S+) endpoints (\d+)", verdict)
+    if not timed:
+        raise ValueError(f"no timing check passed in {agrees}")
+    made_from = dict(re.findall(r"^#\s+(source|layout|parasitics)\s+\S+ sha256 ([0-9a-f]{64})$", sdc, re.M))
+    for kind in ("source", "layout", "parasitics"):
+        if kind not in made_from:
+            raise ValueError(f"the header names no {kind} with its sum")
+    stated = re.search(r"^#\s+corner\s+(\S+)$", sdc, re.M)
+    if not stated or stated.group(1) != corner:
+        raise ValueError(f"the header names no corner {corner}")
+
+    # Made from the constraints and layout that sign-off judged, with the
+    # parasitics handed off beside it
+    source = f"constraints/{level}.{mode}.sdc"
+    judged_by = context["judged"](source, made_from["source"])
+    judged_layout = context["runs"].get(level, (None, {}))[1].get(context["layouts"][level])
+    if made_from["layout"] != judged_layout:
+        raise ValueError(f"made from another layout than the {level} run judged")
+    spef = Path(context["handoff_dir"]) / level / f"{level}_{corner.lower()}.spef"
+    if not spef.is_file() or made_from["parasitics"] != sha256(spef):
+        raise ValueError(f"made with other parasitics than {spef.name}")
+
+    references = sorted(set(re.findall(
+        r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", code)))
+    if not references:
+        raise ValueError("no port delay with a reference pin")
+    pins = "; ".join(f"{clock} at {pin}" for clock, pin in references)
+    return (f"from {source} ({judged_by}); {pins}; {timed.group(3)} endpoints timed as the source "
+            f"and sign-off, worst setup {timed.group(1)} ns, hold {timed.group(2)} ns")
 
 
 def check_clock_report(path):
@@ -183,7 +286,7 @@ def check_power_report(path):
     return f"holds FAIL lines: {', '.join(failed)}" if failed else "PASS lines only"
 
 
-def check_view(path, level, view, corner):
+def check_view(path, level, view, corner, context):
     if view == "gds":
         return check_gds(path, level)
     if view == "lef":
@@ -191,11 +294,11 @@ def check_view(path, level, view, corner):
     if view == "liberty":
         return check_liberty(path, level, corner)
     if view == "spef":
-        return check_spef(path, level)
+        return check_spef(path, level, corner, context)
     if view in ("netlist", "netlist_pg"):
         return check_netlist(path, level, view == "netlist_pg")
     if view == "sdc":
-        return check_sdc(path, level)
+        return check_sdc(path, level, corner, context)
     if view == "clock_report":
         return check_clock_report(path)
     if view == "power_report":
@@ -222,14 +325,27 @@ def commit_of(repo):
 # Main
 # ----------------------------------------------------------------------
 
+def pairs(values, name):
+    """LEVEL=VALUE options, one for every level"""
+    found = dict(value.split("=", 1) for value in values or [] if "=" in value)
+    missing = [level for level in LEVELS if level not in found]
+    if missing:
+        raise SystemExit(f"FAIL {name}: no value for {', '.join(missing)}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff-dir", required=True)
     parser.add_argument("--build-dir", required=True)
-    parser.add_argument("--signoff-dir", required=True, help="folder holding NAME/report.json")
+    parser.add_argument("--run", action="append", help="LEVEL=FOLDER of the level's sign-off run")
+    parser.add_argument("--layout", action="append", help="LEVEL=build/.../6_final.def as the run lists it")
+    parser.add_argument("--checks", required=True, help="folder of the SDC timing checks")
     parser.add_argument("--repo", default=".")
     parser.add_argument("--manifest", required=True)
     args = parser.parse_args()
+    run_dirs = pairs(args.run, "--run")
+    layouts = pairs(args.layout, "--layout")
 
     failures = []
     handoff = Path(args.handoff_dir)
@@ -244,7 +360,7 @@ def main():
     # Inputs and verdict of each level's sign-off run
     runs = {}
     for level in LEVELS:
-        report = Path(args.signoff_dir) / level / "report.json"
+        report = Path(run_dirs[level]) / "report.json"
         try:
             data = json.loads(report.read_text())
             runs[level] = (data["verdict"], data["inputs"])
@@ -265,8 +381,8 @@ def main():
     for level in LEVELS:
         if level not in runs:
             continue
-        source = f"build/{level}/6_final.def"
-        layout = build / level / "6_final.def"
+        source = layouts[level]
+        layout = build / Path(source).relative_to("build")
         if source not in runs[level][1]:
             failures.append(f"layout {level}: the {level} run lists no {source}")
         elif not layout.is_file():
@@ -274,25 +390,35 @@ def main():
         elif sha256(layout) != runs[level][1][source]:
             failures.append(f"layout {level}: {layout} differs from the layout that the {level} run judged")
 
+    context = {"runs_dir": run_dirs, "handoff_dir": args.handoff_dir, "runs": runs, "judged": judged,
+               "layouts": layouts, "checks": args.checks}
+    views = expected_views(layouts, run_dirs)
     rows = []
-    for name, level, view, corner, source in expected_views():
+    for name, level, view, corner, judged_source, source, generator in views:
         path = handoff / name
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"{view} {name}: missing or empty")
             continue
         try:
-            note = check_view(path, level, view, corner)
+            note = check_view(path, level, view, corner, context)
             digest = sha256(path)
-            judged_by = judged(source, digest) if source else "no"
+            judged_by = judged(judged_source, digest) if judged_source else "no"
         except ValueError as error:
             failures.append(f"{view} {name}: {error}")
             continue
-        rows.append({"file": name, "level": level, "view": view, "corner_mode": corner, "commit": commit,
-                     "sha256": digest, "bytes": path.stat().st_size, "judged_by_signoff": judged_by,
-                     "note": note})
+        rows.append({"file": name, "level": level, "view": view, "corner_mode": corner, "source": source,
+                     "generator": generator, "commit": commit, "sha256": digest, "bytes": path.stat().st_size,
+                     "judged_by_signoff": judged_by, "note": note})
+
+    # The RC that each SPEF carries, from the run's own extraction scripts
+    for level in LEVELS:
+        try:
+            failures += rc_notes(level, rows, run_dirs[level])
+        except ValueError as error:
+            failures.append(f"spef {level}: {error}")
 
     # Nothing stray beside the listed views
-    listed = {name for name, *_ in expected_views()} | {Path(args.manifest).name}
+    listed = {name for name, *_ in views} | {Path(args.manifest).name}
     for path in sorted(handoff.rglob("*")):
         if path.is_file() and str(path.relative_to(handoff)) not in listed:
             failures.append(f"stray {path.relative_to(handoff)}: not a hand-off view")
