@@ -68,10 +68,11 @@ step signoff-mcs_top_v1_1 signoff run signoff/mcs_top_v1_1.toml -j "$jobs" $flag
 step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
 
 # The gate-level power windows need much memory, so they wait for the
-# sign-off runs. The hand-off takes the sign-off runs' parasitics and the
-# own reports.
+# sign-off runs. The hand-off takes the sign-off runs' parasitics, timing
+# tables and the own reports. Its 24 constraint sessions time on one core
+# each, four at a time.
 step power make BUILD_DIR="$build_dir" RELEASE=1.1 power-report
-step handoff make BUILD_DIR="$build_dir" RELEASE=1.1 handoff
+step handoff make -j 4 BUILD_DIR="$build_dir" RELEASE=1.1 PNR_THREADS=1 handoff
 
 # ----------------------------------------------------------------------
 # Results
