@@ -33,9 +33,14 @@ the run's figures had been recorded: SIGNOFF PASS.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of Table 1 from the final routed databases
-into build/handoff/, after ``make signoff``. It stops when a routed database,
-a sign-off report or a sign-off parasitics file is missing. Each level has a
+``make handoff`` builds the views of Table 1 for release 1.1 into
+build/handoff/1.1/, after ``make signoff``. Release 1.1 is release 1.0's
+partition with the top after its functional ECO, and its views come from the
+sign-off runs of ``signoff/chan_sched_v1_1.toml`` and
+``signoff/mcs_top_v1_1.toml``. ``make handoff-1.0`` builds release 1.0's
+views into build/handoff/1.0/ from the layouts and sign-off runs of release
+1.0. The target stops when a routed database, a sign-off report, a
+parasitics file or a sign-off timing table is missing. Each level has a
 folder of its own, and the reports lie beside them.
 
 .. table:: Table 1. Hand-off views
@@ -56,9 +61,11 @@ folder of its own, and the reports lie beside them.
    timing netlist  ``LEVEL.v``                                           routed database, without fill, decap and tap cells
    LVS netlist     ``LEVEL.pg.v``                                        routed database with supply connections and all
                                                                          cells, since the decaps hold devices
-   SPEF            ``LEVEL_ss.spef``, ``LEVEL_tt.spef``,     SS, TT, FF  copies of the sign-off run's extraction
-                   ``LEVEL_ff.spef``
-   SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   modes       copies of the constraints of both modes
+   SPEF            ``LEVEL_ss.spef``, ``LEVEL_tt.spef``,     SS, TT, FF  the parasitics that the sign-off run timed at each
+                   ``LEVEL_ff.spef``                                     corner (Section 2.2)
+   SDC             ``LEVEL_CORNER.MODE.sdc``, 12 files       SS, TT, FF  ``scripts/handoff_sdc.tcl``, from the constraints
+                                                             for func    of the mode on the routed layout at the corner,
+                                                             and shift   with every port budget resolved (Section 2.3)
    clock report    ``clock_report.txt``                      SS          ``make clock-report`` on both routed levels
    power report    ``power_report.txt``                      SS, TT      ``make power-report``
    manifest        ``MANIFEST.csv``                                      ``make handoff``
@@ -71,10 +78,11 @@ model would count it into every arc from a clock port. The timer reports
 that path exceptions with ``-through`` or ``-to`` are left out of the models,
 so the models can be tighter than the block is.
 
-The constraint files call ``at_mean_arrival``, a helper of the sign-off
-command that takes port delays from the register clock pin nearest the mean
-clock arrival. Where that helper is absent, these calls must be replaced
-by a reference pin of the chip team's choice.
+The sign-off run extracts each level once, at SS, with the kit's one set of
+RC rules (``rcx_patterns.rules``, model 0) and its via resistances, and
+times SS, TT and FF on that one file. The three SPEF files of a level are
+therefore the same extraction, and the manifest says so in each row. ASAP7
+has no minimum or maximum RC corner.
 
 2.2 Manifest
 ------------
@@ -86,18 +94,21 @@ by a reference pin of the chip team's choice.
    =====================  ==============================================================
    column                 contents
    =====================  ==============================================================
-   ``file``               path below build/handoff/
+   ``file``               path below build/handoff/RELEASE/
    ``level``              ``chan_sched`` or ``mcs_top``
    ``view``               gds, lef, liberty, netlist, netlist_pg, spef, sdc,
                           clock_report or power_report
-   ``corner_mode``        SS, TT, FF, func, shift, or all
+   ``corner_mode``        SS, TT, FF, a corner and a mode, or all
+   ``source``             the file or files that the view was made from
+   ``generator``          copy, the script that wrote the view, or the make target
    ``commit``             commit of the checkout, followed by ``dirty`` when tracked
                           files differ from it
    ``sha256``             sum of the file
    ``judged_by_signoff``  the sign-off runs that judged this very file, with their
                           verdicts, or ``no``
    ``note``               pins and layers of a LEF, clock tree paths of a Liberty view,
-                          estimate marks, FAIL lines of a report
+                          the extraction and RC model of a SPEF, reference pins and
+                          the timing check of an SDC, FAIL lines of a report
    =====================  ==============================================================
 
 Before the manifest is written, every view is checked for its content: the
@@ -105,29 +116,123 @@ design name in netlists and SPEF, signal pins, both supply pins and
 obstructions in a LEF, the library name and clock tree paths in a Liberty
 view, and the rows of both reports. A file that a sign-off run lists among
 its inputs must match the sum recorded by that run, and each level's routed
-DEF must be the one its run judged. A view that differs from what was signed
-off therefore fails the hand-off. ``make test-handoff`` shows the check
-rejecting a LEF without supply pins, a Liberty view that the run did not
-judge and a missing GDS.
+DEF must be the one its run judged. Each SPEF must equal the file that the
+run timed at its corner, and the RC it carries is read from the run's own
+extraction script. Each SDC must name its generator, be made from the
+layout that the run judged and the SPEF handed off beside it, and have
+passed the timing check of Section 2.3. ``make test-handoff``, which CI
+runs, shows the check rejecting a LEF without supply pins, a Liberty view
+that the run did not judge, a missing GDS, an SDC that sources the sign-off
+command's file, one that calls ``at_mean_arrival``, one resolved on another
+layout, one without a timing check, a SPEF that the run did not read and one
+extraction handed off for corners that the run extracted apart.
 
-2.3 Views judged by sign-off
+2.3 Resolved constraints
+------------------------
+
+The source constraints take each port budget from ``at_mean_arrival``, which
+the sign-off command defines and which picks the register clock pin nearest
+the mean clock arrival. A chip-level timer has no such command, so the
+hand-off constraints call none. ``scripts/handoff_sdc.tcl`` reads the
+source constraints in OpenROAD as the sign-off run does, on the routed DEF
+with the run's parasitics and Liberty files of one corner, and writes what
+the timer then holds with ``write_sdc``. Every port delay names its
+reference pin, the top's regional clocks name their clock gate outputs, and
+the file holds plain SDC commands, led by ``set_units -time ps -capacitance
+fF``. The head of each file names the generator, the source constraints,
+layout and parasitics with their SHA-256 sums, and the corner. The reasons
+for the exceptions stay in the source files.
+
+The sign-off run times with its own copies of the kit's sequential Liberty
+files, in which the clock gates' clock arc has no ``when`` condition. The
+hand-off constraints are resolved with the same copies. With the kit's own
+files the partition's shift mode picks other registers at SS
+(``open_row[20]`` and ``refresh_due[6]`` of pseudo-channel 1), which the
+sign-off run does not.
+
+The register that ``at_mean_arrival`` picks differs between corners, so
+each mode has a file per corner. In release 1.1 both modes pick the same
+registers at a corner, those of Table 3, which are the ones that the sign-off
+runs picked.
+
+.. table:: Table 3. Reference registers of the port budgets, release 1.1
+
+   ==========  ======  =======  ==============================================================
+   level       corner  clock    register (pin ``CLK``)
+   ==========  ======  =======  ==============================================================
+   chan_sched  SS      gclk     ``g_pc[1].u_bank_state.g_group[1].u_read.count[5]$_DFFE_PP_``
+   chan_sched  SS      mc_clk   ``g_pc[1].u_refresh.initial_pending[8]$_SDFF_PP1_``
+   chan_sched  TT      gclk     ``g_pc[0].u_bank_state.g_bank[15].u_pre.count[11]$_DFF_P_``
+   chan_sched  TT      mc_clk   ``g_pc[0].u_refresh.urgent[13]$_SDFF_PP0_``
+   chan_sched  FF      gclk     ``g_pc[0].u_window.tag[120]$_DFFE_PP_``
+   chan_sched  FF      mc_clk   ``g_pc[0].u_refresh.busy_start_seen[1]$_SDFF_PP1_``
+   mcs_top     SS      mc_clk   ``u_config.grant_q[11]$_DFFE_PP_``
+   mcs_top     SS      noc_clk  ``u_slice_1.g_pc[0].u_ingress.u_write.write_ptr[18]$_DFFE_PP_``
+   mcs_top     TT      mc_clk   ``u_slice_0.g_pc[1].u_ingress.u_read.u_step_sync.g_bit[0]``
+                                ``.u_sync.stage_2$_DFF_P_``
+   mcs_top     TT      noc_clk  ``u_slice_3.g_pc[0].u_ingress.u_write.write_ptr[12]$_DFFE_PP_``
+   mcs_top     FF      mc_clk   ``u_cap_crossing.send_caps[26]$_DFFE_PP_``
+   mcs_top     FF      noc_clk  ``u_slice_3.g_pc[0].u_ingress.u_write.write_ptr[11]$_DFFE_PP_``
+   ==========  ======  =======  ==============================================================
+
+Each file is read in OpenSTA (``sta``) with the hand-off netlist, SPEF and
+Liberty views of its corner and nothing else. It must read without a
+warning, source no file and define no procedure. The setup and hold slack
+at every timing endpoint must then equal, within 10 fs, that of the
+OpenROAD session on the source constraints and that of the sign-off run's
+own timing at the same mode and corner. Both sessions time with on-chip
+variation and with recovery, removal and clock gating checks on, as
+sign-off does. Table 4 gives the result for release 1.1, and release 1.0's
+twelve files passed the same check. ``make check-handoff-sdc`` runs the
+twelve checks of a release. ``make test-handoff-sdc`` shows the check
+rejecting a partition file whose reference pin is not in the layout and one
+whose gclk input budgets count from the reference pin of mc_clk.
+
+.. table:: Table 4. Timing check of the hand-off constraints, release 1.1
+
+   ==========  ======  =====  =========  =============  ============  =============
+   level       corner  mode   endpoints  worst setup    worst hold    largest gap
+   ==========  ======  =====  =========  =============  ============  =============
+   chan_sched  SS      func   26,190       30.232 ps      40.097 ps   0
+   chan_sched  SS      shift  26,190     5080.233 ps      40.097 ps   0
+   chan_sched  TT      func   26,190      313.283 ps      26.723 ps   0
+   chan_sched  TT      shift  26,190     5363.283 ps      26.723 ps   4 fs
+   chan_sched  FF      func   26,190      453.245 ps      17.573 ps   0
+   chan_sched  FF      shift  26,190     5503.244 ps      17.573 ps   0
+   mcs_top     SS      func   71,849      136.758 ps      37.830 ps   0
+   mcs_top     SS      shift  71,849      286.051 ps      37.830 ps   0
+   mcs_top     TT      func   71,849      356.132 ps      25.115 ps   0
+   mcs_top     TT      shift  71,849      472.859 ps      25.115 ps   0
+   mcs_top     FF      func   71,849      413.597 ps      14.488 ps   0
+   mcs_top     FF      shift  71,849      572.116 ps      14.488 ps   0
+   ==========  ======  =====  =========  =============  ============  =============
+
+An endpoint counts once for setup and once for hold, and the largest gap is
+the largest difference from the source session or the sign-off run. The two
+endpoints with a gap are the enables of ``clockgate$_597`` and
+``clockgate$_598``, whose cause was not traced. The sign-off runs behind
+the table checked parasitics alone (``signoff run --only parasitics``), which
+extracts and times every mode and corner but judges no slack, so their
+verdict is PARTIAL. A whole run leaves the same files.
+
+2.4 Views judged by sign-off
 ----------------------------
 
 The sign-off command judges the partition's views where the top uses them,
-and the top's own abstract views are not judged by anything, as Table 3
+and the top's own abstract views are not judged by anything, as Table 5
 shows. The top's LEF and Liberty views are written by the same commands as
 the partition's, but no check has read them back. Timing the top's netlist
 with its SPEF at the chip level does not rest on them.
 
-.. table:: Table 3. Views and the sign-off runs, R6 and R6b
+.. table:: Table 5. Views and the sign-off runs, R6 and R6b
 
    ===================================  ==================================================  ==========
    view                                 judged by                                           verdict
    ===================================  ==================================================  ==========
    partition GDS                        partition run, and top run as merged into the top   PASS
    partition LEF and Liberty, 3 views   top run, which reads them for the partitions        PASS
-   partition SDC, both modes            partition run                                       PASS
-   top GDS and SDC, both modes          top run                                             PASS
+   partition constraints, both modes    partition run                                       PASS
+   top GDS and constraints, both modes  top run                                             PASS
    SPEF of both levels                  extracted by the runs themselves                    --
    top LEF and Liberty, 3 views         not judged                                          --
    netlists of both levels              not judged as files. Both runs write their own      --
@@ -149,11 +254,11 @@ passed all 30 checks.
 3.1 Clocks to provide
 ---------------------
 
-The chip provides the two clocks of Table 4. Limits are given at the SS
+The chip provides the two clocks of Table 6. Limits are given at the SS
 corner with OCV, and skew includes OCV on the unshared tree (Specification,
 Section 9).
 
-.. table:: Table 4. Clocks to provide
+.. table:: Table 6. Clocks to provide
 
    ===========  =========  ====================================  ===============  =========
    clock        frequency  source                                insertion limit  skew limit
@@ -176,12 +281,12 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 The 600 ps insertion of ``mc_clk`` is the figure that the neighboring data
 path balances to, so that ports between the two blocks are timed without
 further balancing. The measured insertion lies below it. The Liberty views
-carry each clock pin's insertion as clock tree paths. Table 5 gives them at each
+carry each clock pin's insertion as clock tree paths. Table 7 gives them at each
 corner for a 0 ps input slope: the partition's from the views that the
 top's sign-off run reads, and the top's from its hand-off views, with the
 clock report's figure at SS with OCV beside them.
 
-.. table:: Table 5. Clock pins and insertion, R6
+.. table:: Table 7. Clock pins and insertion, R6
 
    ===========  ==========  ===================  ================  ================  ================  ==================
    pin          level       position on south    SS, Liberty       TT, Liberty       FF, Liberty       SS with OCV,
@@ -203,10 +308,10 @@ Section 5).
 3.3 Clock report
 ----------------
 
-``make clock-report`` times both routed levels flat at SS with OCV. Table 6
+``make clock-report`` times both routed levels flat at SS with OCV. Table 8
 gives its groups on R6, with the limits of the Specification, Section 9.
 
-.. table:: Table 6. Clock report, SS with OCV, R6
+.. table:: Table 8. Clock report, SS with OCV, R6
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
@@ -238,9 +343,9 @@ The south edge carries one group of 248 pins per channel on M5, from
 channel 0 in the west to channel 7 in the east, at a pitch of 0.24 um (five
 M5 tracks). Groups start at x = 15.94 um and repeat every 89.04 um, and each
 spans 59.28 um. Within a group the pins follow the order of the neighboring
-data path (Specification, Section 8.4), as Table 7 lists from west to east.
+data path (Specification, Section 8.4), as Table 9 lists from west to east.
 
-.. table:: Table 7. Pins of channel group i, west to east
+.. table:: Table 9. Pins of channel group i, west to east
 
    =====  ======================================================  ====  ==================================
    order  ports                                                   pins  order of the data path it follows
@@ -272,13 +377,14 @@ pseudo-channel 0 and 1.
 4.2 Port budgets
 ----------------
 
-Table 8 gives the delay that the chip may spend outside the block on each
+Table 10 gives the delay that the chip may spend outside the block on each
 interface, by mode. Delays are counted from the mean arrival of the clock at
-the block's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load
+the block's registers, which the hand-off constraints name as the clock pin
+of the register of Table 3 at each corner, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load
 on each port, and the minimum delay is 0 on every port. No output depends
 combinationally on an input (Interface specification, Section 2).
 
-.. table:: Table 8. Port budgets
+.. table:: Table 10. Port budgets
 
    =================  ===============================================  =========  ===========================  ==============
    interface          ports                                            clock      ``func``                     ``shift``
@@ -309,10 +415,10 @@ The block has one supply, ``VDD`` and ``VSS``, and no power switches. Static
 IR drop within the block is held to 3% of the supply per rail, shared as
 2.0% in the top and 1.0% in each partition and measured from the supply pins
 of each level (Specification, Section 10.4). The drop of the chip grid up to
-the block's pins is outside this budget. Table 9 gives the pins, the grid and
+the block's pins is outside this budget. Table 11 gives the pins, the grid and
 the drop of each level.
 
-.. table:: Table 9. Supply pins, grid and drop, R6
+.. table:: Table 11. Supply pins, grid and drop, R6
 
    ==========  ================================  ==============================================  ======  ===================
    level       supply pins                       grid                                            drop    measured
@@ -335,11 +441,11 @@ the whole die and join the partitions' M5 straps and the SRAMs' M4 pins.
 ``make power-report`` simulates the routed netlists of both levels through
 an idle window with refresh running (6,630 cycles of ``mc_clk``) and a
 full-load window of the testbench (3,000 cycles), and measures power with
-the activity of every cell pin from these runs. Table 10 gives the R6
+the activity of every cell pin from these runs. Table 12 gives the R6
 figures. Cell power counts standard cells only, and macro power is given
 beside it.
 
-.. table:: Table 10. Idle and full-load power, R6
+.. table:: Table 12. Idle and full-load power, R6
 
    ==========================  ==============  ==============  ===========
    figure                      SS              TT              limit
@@ -371,9 +477,9 @@ released in either order, and ``desc_ready`` rises once both domains have
 finished their sequences.
 
 Either reset may later be asserted alone, with the outcome at the ports
-given in Table 11 after the Interface specification, Table 6.
+given in Table 13 after the Interface specification, Table 6.
 
-.. table:: Table 11. Reset of one domain at the ports
+.. table:: Table 13. Reset of one domain at the ports
 
    =============  ===============================================================  ===============================
    reset alone    while asserted                                                   after release
@@ -397,10 +503,10 @@ timing registers and caps again before traffic (Section 9).
 ======
 
 The block has ten scan chains with a shared ``scan_en``. Each chain stays in
-one clock domain and has no lockup latches. Table 12 lists them with the
+one clock domain and has no lockup latches. Table 14 lists them with the
 lengths counted on the routed netlists of R6.
 
-.. table:: Table 12. Scan chains
+.. table:: Table 14. Scan chains
 
    ========  ===================================  =========================  ====================  ===========  ===========  =========
    chain     ports                                pin edge                   domain                flip-flops   load time    output
@@ -428,10 +534,10 @@ test.
 8 Outline and layers
 ====================
 
-Table 13 gives the outline, the layers used and the obstructions of each
+Table 15 gives the outline, the layers used and the obstructions of each
 level, as written in the LEF views.
 
-.. table:: Table 13. Outline, layers and obstructions
+.. table:: Table 15. Outline, layers and obstructions
 
    ==========  ==================  ==============  =============  ====================================================
    level       outline (um)        routing         clock routing  obstructions in the LEF view
@@ -456,9 +562,9 @@ a 3 um gap and the 58 um strip that holds the SRAMs, whose rows keep a
 9 Estimates
 ===========
 
-Table 14 lists the figures that rest on estimates.
+Table 16 lists the figures that rest on estimates.
 
-.. table:: Table 14. Estimates
+.. table:: Table 16. Estimates
 
    ===================================================  ===========================================================
    figure                                               rests on
@@ -466,13 +572,13 @@ Table 14 lists the figures that rest on estimates.
    top Liberty views at SS, TT and FF, and every top    typical-only SRAM timing views with a 10% derate at every
    slack through an SRAM                                corner (Specification, Section 7). The files say so in
                                                         their first line.
-   macro power in Table 10                              the SRAM models' own power figures
+   macro power in Table 12                              the SRAM models' own power figures
    IR drop of the top                                   the SRAM models' own power, which the drop analysis
                                                         of R6 took as 5.17 to 5.23 mW per
                                                         ``fakeregfile_64x64`` and 4.06 to 4.11 mW per
                                                         ``fakeram7_128x64``, above the 1.5 mW and 2 mW of
                                                         the Specification, Section 10.4
-   cell power in Table 10                               activity of a simulation without cell delays, so
+   cell power in Table 12                               activity of a simulation without cell delays, so
                                                         glitch power is left out
    SPEF at TT and FF                                    one extraction for every corner. The three files of a level
                                                         are the same.

@@ -41,8 +41,8 @@ other cell. `make signoff` is written to build release 1.0, run the ECO
 and sign off both releases, but has not yet run whole. Not yet done: the test patches under eco/ (the exact
 row-cycle rule at the pins, the directed gate-closing tests, the better
 tests for surviving mutants and the refresh busy-timer case), a sign-off
-run of either 1.1 configuration, the hand-off SDC with resolved budgets
-and per-corner SPEF, the DRC seed runs and the partition setup record.
+run of either 1.1 configuration, the DRC seed runs and the partition
+setup record.
 Release 1.1 has no sign-off figure yet.
 
 **Release 1.0** is declared at commit 68d1330. Both levels end on
@@ -216,7 +216,7 @@ Other targets:
 |---|---|---|
 | `make signoff` | both levels from their sources to GDS with the routed ECO stage, the whole sign-off run of each, the project's own checks, the gate-level power windows and the hand-off views | 2 hours 33 minutes on 15 cores in R7: layout 12 minutes, the partition's sign-off run 37, the top's 74, the power windows 29, the hand-off 1 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels with a manifest, into build/handoff/, after `make signoff` | about 2 minutes |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/1.1/ (`make handoff-1.0`: build/handoff/1.0/), after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
 | `make layout` | both levels to GDS | about 11 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
