@@ -217,9 +217,9 @@ def check_sdc(path, level, corner_mode, context):
     sourced = re.search(r"^\s*source\s+(\S+)", code, re.M)
     if sourced:
         raise ValueError(f"sources {sourced.group(1)}")
-    helper = re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", code)
-    if helper:
-        raise ValueError(f"calls {helper.group(1)}, which only the sign-off command defines")
+    called = re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", code)
+    if called:
+        raise ValueError(f"calls {called.group(1)}, which only the sign-off command defines")
     if "create_clock" not in code:
         raise ValueError("no create_clock")
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
-# handoff_helper.sdc
-# Hand-off constraints that still load the port budget helper
+# handoff_sourced.sdc
+# Hand-off constraints that still source the port budget procedures
 # ----------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
