@@ -258,13 +258,13 @@ handoff-1.0 handoff-1.1:
 HANDOFF_BAD = $(BUILD_DIR)/bad_inputs/handoff
 
 test-handoff: scripts/handoff_manifest.py tests/cases/handoff_no_supply.lef tests/cases/handoff_unjudged.lib \
-    tests/cases/handoff_helper.sdc tests/cases/handoff_other_layout.sdc tests/cases/handoff_two_corners.tcl
+    tests/cases/handoff_sourced.sdc tests/cases/handoff_other_layout.sdc tests/cases/handoff_two_corners.tcl
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/chan_sched $(HANDOFF_BAD)/views/mcs_top \
 	    $(HANDOFF_BAD)/build/chan_sched $(HANDOFF_BAD)/checks
 	@cp tests/cases/handoff_no_supply.lef $(HANDOFF_BAD)/views/chan_sched/chan_sched.lef
 	@cp tests/cases/handoff_unjudged.lib $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.lib
-	@cp tests/cases/handoff_helper.sdc $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.func.sdc
-	@sed '/^source /d' tests/cases/handoff_helper.sdc > $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.shift.sdc
+	@cp tests/cases/handoff_sourced.sdc $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.func.sdc
+	@sed '/^source /d' tests/cases/handoff_sourced.sdc > $(HANDOFF_BAD)/views/chan_sched/chan_sched_ss.shift.sdc
 	@cp tests/cases/handoff_other_layout.sdc $(HANDOFF_BAD)/views/chan_sched/chan_sched_tt.func.sdc
 	@cp tests/cases/handoff_other_layout.sdc $(HANDOFF_BAD)/views/chan_sched/chan_sched_tt.shift.sdc
 	@echo 'PASS chan_sched_tt.func.sdc: worst setup 0.1 hold 0.1 endpoints 10' > $(HANDOFF_BAD)/checks/chan_sched_tt.func.agrees
