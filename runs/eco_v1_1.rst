@@ -20,9 +20,10 @@ gate's enable is ORed with the partition's busy flag, which rises on the
 launching edge (eco/rtl.patch, ``gate_ctrl``). The partition, its layout
 and its views stay those of release 1.0.
 
-The full cause record, with the waveform lines and the reach of the slip
-over every command kind, is not yet written. It is open, together with the
-tests of the pin rule.
+The waveform lines and the reach of the slip over every command kind are in
+"Cause and reach of the row command slip at the pins". The tests of the pin
+rule, each seen to fail on release 1.0, are in "Row-cycle checks at the
+pins, release 1.1".
 
 2 Stage
 =======
@@ -89,7 +90,5 @@ in the flow's timing after the stage.
 4 Not run
 =========
 
-Neither 1.1 configuration has had a whole sign-off run. The test patches
-(the exact row-cycle rule at the pins and the directed gate-closing tests)
-are not written, so the fix has not been shown to remove the slip at the
-pins, and the pending row row_cycle_parity stays.
+The sign-off runs of both release 1.1 configurations are recorded in the
+README and in runs/signoff.csv, not here.
