@@ -42,6 +42,7 @@ lane_top() {
 lane_partition() {
   step model-tests python3 -m pytest -q tests
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
+  step drc-share-rejects make BUILD_DIR="$build_dir" PYTHON="${PYTHON_EXE:-python3}" test-drc-window-share
   step function-chan_sched function_run chan_sched 3
   step function-chan_sched_v1_1 function_run chan_sched_v1_1 3
   step four-state make BUILD_DIR="$build_dir" sim-four-state
@@ -79,7 +80,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=14
+expected=15
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
