@@ -247,6 +247,27 @@ slack 136.8 ps against 103.6 ps and wire length 602,354 um against
 584,845 um. Its other 29 checks passed. Once the sign-off command had
 recorded R6's figures, the top's release run on the same layout (R6b)
 passed all 30 checks.
+2.5 DRC sample
+--------------
+
+The sign-off command's DRC deck reads a sample of windows of each layout,
+36 of the partition's 128 and 332 of the top's 1,656, and each ``--seed``
+value draws another sample. Every run that is listed in Table 6 found no
+violation outside the rules that the kit's stock blocks also break. The
+share of windows drawn at least once is counted by ``make
+drc-window-share`` from the runs' window layouts. A window never drawn has
+not been checked by the deck. At the top, the further seeds were not run
+for release 1.1, so four fifths of its windows are unread.
+
+.. table:: Table 6. DRC runs on the release 1.1 layouts
+
+   ==========  ==================================  ==================  ==========================
+   level       runs                                windows per run     drawn at least once
+   ==========  ==================================  ==================  ==========================
+   partition   whole run R8, seeds 2, 3, 4 and 5   36 of 128           95 of 128 (74.2%)
+   top         whole runs R8 and R8b, one draw     332 of 1,656        332 of 1,656 (20.0%)
+   ==========  ==================================  ==================  ==========================
+
 
 3 Clocks
 ========
@@ -254,11 +275,11 @@ passed all 30 checks.
 3.1 Clocks to provide
 ---------------------
 
-The chip provides the two clocks of Table 6. Limits are given at the SS
+The chip provides the two clocks of Table 7. Limits are given at the SS
 corner with OCV, and skew includes OCV on the unshared tree (Specification,
 Section 9).
 
-.. table:: Table 6. Clocks to provide
+.. table:: Table 7. Clocks to provide
 
    ===========  =========  ====================================  ===============  =========
    clock        frequency  source                                insertion limit  skew limit
@@ -281,12 +302,12 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 The 600 ps insertion of ``mc_clk`` is the figure that the neighboring data
 path balances to, so that ports between the two blocks are timed without
 further balancing. The measured insertion lies below it. The Liberty views
-carry each clock pin's insertion as clock tree paths. Table 7 gives them at each
+carry each clock pin's insertion as clock tree paths. Table 8 gives them at each
 corner for a 0 ps input slope: the partition's from the views that the
 top's sign-off run reads, and the top's from its hand-off views, with the
 clock report's figure at SS with OCV beside them.
 
-.. table:: Table 7. Clock pins and insertion, R6
+.. table:: Table 8. Clock pins and insertion, R6
 
    ===========  ==========  ===================  ================  ================  ================  ==================
    pin          level       position on south    SS, Liberty       TT, Liberty       FF, Liberty       SS with OCV,
@@ -308,10 +329,10 @@ Section 5).
 3.3 Clock report
 ----------------
 
-``make clock-report`` times both routed levels flat at SS with OCV. Table 8
+``make clock-report`` times both routed levels flat at SS with OCV. Table 9
 gives its groups on R6, with the limits of the Specification, Section 9.
 
-.. table:: Table 8. Clock report, SS with OCV, R6
+.. table:: Table 9. Clock report, SS with OCV, R6
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
@@ -343,9 +364,9 @@ The south edge carries one group of 248 pins per channel on M5, from
 channel 0 in the west to channel 7 in the east, at a pitch of 0.24 um (five
 M5 tracks). Groups start at x = 15.94 um and repeat every 89.04 um, and each
 spans 59.28 um. Within a group the pins follow the order of the neighboring
-data path (Specification, Section 8.4), as Table 9 lists from west to east.
+data path (Specification, Section 8.4), as Table 10 lists from west to east.
 
-.. table:: Table 9. Pins of channel group i, west to east
+.. table:: Table 10. Pins of channel group i, west to east
 
    =====  ======================================================  ====  ==================================
    order  ports                                                   pins  order of the data path it follows
@@ -377,14 +398,14 @@ pseudo-channel 0 and 1.
 4.2 Port budgets
 ----------------
 
-Table 10 gives the delay that the chip may spend outside the block on each
+Table 11 gives the delay that the chip may spend outside the block on each
 interface, by mode. Delays are counted from the mean arrival of the clock at
 the block's registers, which the hand-off constraints name as the clock pin
 of the register of Table 3 at each corner, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load
 on each port, and the minimum delay is 0 on every port. No output depends
 combinationally on an input (Interface specification, Section 2).
 
-.. table:: Table 10. Port budgets
+.. table:: Table 11. Port budgets
 
    =================  ===============================================  =========  ===========================  ==============
    interface          ports                                            clock      ``func``                     ``shift``
@@ -415,10 +436,10 @@ The block has one supply, ``VDD`` and ``VSS``, and no power switches. Static
 IR drop within the block is held to 3% of the supply per rail, shared as
 2.0% in the top and 1.0% in each partition and measured from the supply pins
 of each level (Specification, Section 10.4). The drop of the chip grid up to
-the block's pins is outside this budget. Table 11 gives the pins, the grid and
+the block's pins is outside this budget. Table 12 gives the pins, the grid and
 the drop of each level.
 
-.. table:: Table 11. Supply pins, grid and drop, R6
+.. table:: Table 12. Supply pins, grid and drop, R6
 
    ==========  ================================  ==============================================  ======  ===================
    level       supply pins                       grid                                            drop    measured
@@ -441,11 +462,11 @@ the whole die and join the partitions' M5 straps and the SRAMs' M4 pins.
 ``make power-report`` simulates the routed netlists of both levels through
 an idle window with refresh running (6,630 cycles of ``mc_clk``) and a
 full-load window of the testbench (3,000 cycles), and measures power with
-the activity of every cell pin from these runs. Table 12 gives the R6
+the activity of every cell pin from these runs. Table 13 gives the R6
 figures. Cell power counts standard cells only, and macro power is given
 beside it.
 
-.. table:: Table 12. Idle and full-load power, R6
+.. table:: Table 13. Idle and full-load power, R6
 
    ==========================  ==============  ==============  ===========
    figure                      SS              TT              limit
@@ -477,9 +498,9 @@ released in either order, and ``desc_ready`` rises once both domains have
 finished their sequences.
 
 Either reset may later be asserted alone, with the outcome at the ports
-given in Table 13 after the Interface specification, Table 6.
+given in Table 14 after the Interface specification, Table 6.
 
-.. table:: Table 13. Reset of one domain at the ports
+.. table:: Table 14. Reset of one domain at the ports
 
    =============  ===============================================================  ===============================
    reset alone    while asserted                                                   after release
@@ -503,10 +524,10 @@ timing registers and caps again before traffic (Section 9).
 ======
 
 The block has ten scan chains with a shared ``scan_en``. Each chain stays in
-one clock domain and has no lockup latches. Table 14 lists them with the
+one clock domain and has no lockup latches. Table 15 lists them with the
 lengths counted on the routed netlists of R6.
 
-.. table:: Table 14. Scan chains
+.. table:: Table 15. Scan chains
 
    ========  ===================================  =========================  ====================  ===========  ===========  =========
    chain     ports                                pin edge                   domain                flip-flops   load time    output
@@ -534,10 +555,10 @@ test.
 8 Outline and layers
 ====================
 
-Table 15 gives the outline, the layers used and the obstructions of each
+Table 16 gives the outline, the layers used and the obstructions of each
 level, as written in the LEF views.
 
-.. table:: Table 15. Outline, layers and obstructions
+.. table:: Table 16. Outline, layers and obstructions
 
    ==========  ==================  ==============  =============  ====================================================
    level       outline (um)        routing         clock routing  obstructions in the LEF view
@@ -562,9 +583,9 @@ a 3 um gap and the 58 um strip that holds the SRAMs, whose rows keep a
 9 Estimates
 ===========
 
-Table 16 lists the figures that rest on estimates.
+Table 17 lists the figures that rest on estimates.
 
-.. table:: Table 16. Estimates
+.. table:: Table 17. Estimates
 
    ===================================================  ===========================================================
    figure                                               rests on
@@ -572,13 +593,13 @@ Table 16 lists the figures that rest on estimates.
    top Liberty views at SS, TT and FF, and every top    typical-only SRAM timing views with a 10% derate at every
    slack through an SRAM                                corner (Specification, Section 7). The files say so in
                                                         their first line.
-   macro power in Table 12                              the SRAM models' own power figures
+   macro power in Table 13                              the SRAM models' own power figures
    IR drop of the top                                   the SRAM models' own power, which the drop analysis
                                                         of R6 took as 5.17 to 5.23 mW per
                                                         ``fakeregfile_64x64`` and 4.06 to 4.11 mW per
                                                         ``fakeram7_128x64``, above the 1.5 mW and 2 mW of
                                                         the Specification, Section 10.4
-   cell power in Table 12                               activity of a simulation without cell delays, so
+   cell power in Table 13                               activity of a simulation without cell delays, so
                                                         glitch power is left out
    SPEF at TT and FF                                    one extraction for every corner. The three files of a level
                                                         are the same.

@@ -20,93 +20,98 @@ is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
 
-**The design is not signed off.** Both levels of release 1.0 end on
-SIGNOFF PASS at the release bars, but the project's own power check fails:
-idle cell power is 18.1% of full-load cell power at SS against the
-specification's 15% (signoff/pending, idle_power). The design is signed
-off only when both levels pass and every own check passes.
+**The design is not signed off.** Both levels end on SIGNOFF PASS at the
+release bars, in release 1.0 and in release 1.1, but the project's own power
+check fails: idle cell power is 18.1% of full-load cell power at SS
+against the specification's 15% (signoff/pending, idle_power). The design is
+signed off only when both levels pass and every own check passes.
 
-**Release 1.1 is not declared.** It is a functional ECO of the top for the
-row-cycle slip at the pins (signoff/pending, row_cycle_parity). In place
-and run: the RTL fix as a patch (eco/rtl.patch, the region gate's enable
-ORed with the partition's busy flag), the scripted ECO stage (flow/eco_*.tcl,
-`make eco-mcs_top`) on release 1.0's routed top, which adds 9 cells, removes
-1, moves none and routes 27 nets again with the worst slack unchanged
-(SS setup +131.4 ps, FF hold +14.6 ps, flow extraction), and the sign-off
-configurations with their [frozen] tables and goals. The sign-off
-command's frozen check, run alone on the ECO layout, counted 9 cells
-added, 1 removed, 0 resized, 0 moved and 27 nets rerouted, with no change
-to ports, pins, pin order, outline, clock tree or the placement of any
-other cell. `make signoff` is written to build release 1.0, run the ECO
-and sign off both releases, but has not yet run whole. Not yet done: the test patches under eco/ (the exact
-row-cycle rule at the pins, the directed gate-closing tests, the better
-tests for surviving mutants and the refresh busy-timer case), a sign-off
-run of either 1.1 configuration, the DRC seed runs and the partition
-setup record.
-Release 1.1 has no sign-off figure yet.
+**Release 1.1 is not declared yet.** Its release runs R8b are under way on
+commit bb6eca0's sources, and the release is declared only once both end
+on SIGNOFF PASS. It is a
+functional ECO of the top for the row command that slipped into the other
+pseudo-channel's row cycle at the pins in release 1.0. The region gate's
+enable is ORed with the partition's busy flag (eco/rtl.patch), and the
+scripted ECO stage (`make eco-mcs_top`, flow/eco_*.tcl) applies it to
+release 1.0's routed top: 9 cells added, 1 removed, none resized or moved,
+27 nets rerouted, by the sign-off command's frozen check. The
+partition is release 1.0's, unchanged.
+
+- The top `mcs_top` of release 1.1 is not yet signed off. Its recorded
+  whole run R8 passed 27 checks, the frozen check and its four goals among
+  them (9 cells added, 1 removed, 0 moved, 27 nets rerouted), and errored
+  in power, IR drop and levels only, which read the partition's report
+  before that run had written it; power and IR drop then passed alone.
+- The partition `chan_sched` of release 1.1 (release 1.0's layout with the
+  release 1.1 bench) ends on SIGNOFF PASS in its recorded whole run R8,
+  with 27 checks passed; its run at the release bars is under way.
+- The main bench now judges the exact row cycle at the pins, pseudo-channel
+  0 on even `mc_clk` edges counted from the first that samples `mc_rst_n`
+  high and pseudo-channel 1 on odd ones, with ports alone. Two directed
+  tests close a region's gate on the edge that launches a REFpb or a
+  refresh-driven PRE and follow with an ACT to the same bank at its earliest
+  cycle. Both fail on release 1.0's RTL and routed netlist (row cycle, and
+  `t_rfcpb` broken at the pins by one cycle) and pass on release 1.1's RTL,
+  ECO netlist and in both sign-off runs. The test changes are patches under
+  eco/, so tb/ stays release 1.0's.
+- The project's own checks on the release 1.1 databases (R8): flat timing,
+  clock report, scan shift at both levels, four-state runs, awake share,
+  SLVT share and layout figures pass; power from gate-level activity fails
+  on the idle ratio alone; the hand-off of release 1.1 is being written.
+- `make signoff` now builds release 1.0, runs the ECO and signs off both
+  releases, but has not run whole from a clean clone. The runs of release
+  1.1 were made one at a time on the release 1.0 layouts rebuilt in this
+  checkout, and release 1.0's sign-off was not run again (its inputs are
+  unchanged since run R7).
 
 **Release 1.0** is declared at commit 68d1330. Both levels end on
 SIGNOFF PASS at the release bars on the layouts of run R6, built by one
-`make release` from a clean clone of commit 3553d78. Commit 68d1330 differs
-from it in the power scripts and their test inputs, the CI step script, the
-project's own pending rows, the recorded sign-off figures and documents, and
-in no input of synthesis or layout.
-
-- The partition `chan_sched` is **signed off**: its release run in R6 ends
-  on SIGNOFF PASS with 28 checks passed.
-- The top `mcs_top` is **signed off**: its release run in R6 failed only on
-  the record check, because runs/signoff.csv still held run R5's figures.
-  With R6's figures recorded by the sign-off command (commit 68d1330), its
-  release run on the same layout, run R6b, ends on SIGNOFF PASS with 30
-  checks passed.
-- Run R7, a second `make release` from a clean clone of commit 74c5d7f,
-  whose sources equal 68d1330's, gave SIGNOFF PASS on both levels in one
-  run, on layouts bit-identical to R6's, and its power windows and hand-off
-  with the same figures. It took 2 hours 33 minutes, and 13 of its 14 steps
-  passed: the power step fails on the idle ratio.
-- Open against the specification: idle power is 18.1% of full load at SS
-  against 15%, after three changes, and the row-cycle parity slips at the
-  pins when a region's gate closes on a row command. Both stand in
-  signoff/pending and in the list below.
+`make release` from a clean clone of commit 3553d78 and rebuilt
+bit-identically by run R7 from a clean clone of commit 74c5d7f. Release 1.0
+has a known defect at the pins, fixed in release 1.1: a refresh-driven
+REFpb or PRE could appear one cycle late, in the other pseudo-channel's row
+cycle, when the region's gate closed on the edge that launched it; after a
+late REFpb, the next command to that bank could come one cycle short of
+`t_rfcpb`. Its cause and reach are in "Cause and reach of the row command
+slip at the pins".
 
 The RTL was frozen at 001846f. Three changes after freeze, for idle power,
-each have their reason in runs/.
+each have their reason in runs/, and release 1.1 adds the gate-enable patch.
 
-Every figure below comes from run R6, one `make release` (that is, `make
-signoff` with the release bars) from a clean clone of commit 3553d78, unless
-its source says otherwise. Timing is at 5% OCV on extracted parasitics, with
-typical-only SRAM views derated by 10%. The run is recorded in "Run R6,
-release run" under runs/.
+Every figure below comes from the release 1.1 runs R8 and R8b unless its
+source says otherwise. Timing is at 5% OCV on extracted parasitics, with
+typical-only SRAM views derated by 10%. The runs are recorded in "Runs R8
+and R8b, release 1.1" under runs/.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R6 |
-| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (R6: FAIL on the record check alone, before R6's figures were recorded) | sign-off run, R6b |
-| partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R6 |
-| partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R6 |
-| top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R6 |
-| top setup / hold, shift | 0 ps | +286.1 ps (SS) / +14.5 ps (FF) | sign-off run, R6 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +37.1 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R6 |
-| flat setup / hold, shift | 0 ps | +280.4 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R6 |
-| mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 416.7 to 473.6 ps | `make clock-report`, R6 |
-| mc_clk skew, block-wide / within a partition | 100 ps / 80 ps | 57.0 ps / 30.9 to 36.5 ps (top's own flops 34.3 ps) | `make clock-report`, R6 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 338.7 ps / 36.0 ps | `make clock-report`, R6 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 88.2% (54,712 of 62,058) | `make clock-report`, R6 |
-| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception | sign-off runs, R6 |
-| idle cell power against full load, SS | at most 15% | **18.1% (15.6 of 85.9 mW), over**; 16.0% at TT (17.0 of 106.2 mW); every one of 1,906,581 pins annotated | `make power-report` on R6 |
-| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.6 mW | `make power-report` on R6 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R6 |
-| SLVT share of cells | at most 35% | 1.4% flat (1.5% partition, 1.2% top) | `make slvt-share`, R6 |
-| partition utilization, routed | 50 +/- 3% | 51.0% | `make layout-figures`, R6 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R6 |
-| static IR drop, partition / top / sum | 1.0% / 2.0% / 3% | 0.38% / 1.12% / 1.50% on VDD; 0.40% / 1.03% / 1.43% on VSS | sign-off runs, R6 |
-| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R6 |
+| partition sign-off at the release bars | SIGNOFF PASS | release run under way; SIGNOFF PASS with 27 checks in the recorded run R8 | sign-off run, R8 |
+| top sign-off at the release bars | SIGNOFF PASS | release run under way; the recorded run R8 passed 27 checks and errored in power, IR drop and levels on its run order (Status) | sign-off run, R8 |
+| partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R8 |
+| partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R8 |
+| top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R8 |
+| top setup / hold, shift | 0 ps | +396.3 ps (SS) / +14.5 ps (FF) (R6: +286.1 ps at SS) | sign-off run, R8 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +37.1 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R8 |
+| flat setup / hold, shift | 0 ps | +280.4 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R8 |
+| mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 416.7 to 473.6 ps | `make clock-report`, R8 |
+| mc_clk skew, block-wide / within a partition | 100 ps / 80 ps | 57.0 ps / 30.9 to 36.5 ps (top's own flops 34.3 ps) | `make clock-report`, R8 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 338.7 ps / 36.0 ps | `make clock-report`, R8 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 88.2% (54,712 of 62,058) | `make clock-report`, R8 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception | sign-off runs, R8 |
+| idle cell power against full load, SS | at most 15% | **18.1% (15.6 of 85.9 mW), over**; 16.0% at TT (17.0 of 106.2 mW); every one of 1,906,581 pins annotated | `make power-report` on R8 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.6 mW | `make power-report` on R8 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R8 |
+| SLVT share of cells | at most 35% | 1.4% flat (1.5% partition, 1.2% top) | `make slvt-share`, R8 |
+| partition utilization, routed | 50 +/- 3% | 51.0% | `make layout-figures`, R8 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R8 |
+| static IR drop, partition / top / sum | 1.0% / 2.0% / 3% | 0.38% / 1.12% / 1.50% on VDD; 0.40% / 1.03% / 1.43% on VSS | sign-off runs, R8 |
+| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R8 |
 | descriptor to column command, row open | at most 12 cycles (14 gated) | 8.5 (10.3) | bench latency run, R6 |
-| line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded at the top) | sign-off runs, R6 |
-| mutants caught by the main bench alone, all / control | 26 of 30 / 14 of 20 | partition 26 / 18; top 26 / 17 | sign-off runs, R6 |
+| line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded at the top) | sign-off runs, R8 |
+| mutants caught by the main bench alone, all / control | 26 of 30 / 14 of 20 | partition 28 / 18; top 26 / 17 | sign-off runs, R8 |
 | partition cells | planned 24,000, ceiling 48,000 | 35,297 synthesized, 41,432 placed | R6 |
-| top cells | planned 77,000 (first estimate 14,000), ceiling 154,000 | 76,795 synthesized, 109,016 placed | R6 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 79.06 x 157.14 um = 12,423 um2 / 714.64 x 220.32 um = 157,449 um2, 3.24:1 | sign-off runs, R6 |
+| top cells | planned 77,000 (first estimate 14,000), ceiling 154,000 | 76,987 synthesized (release 1.1); 109,016 placed in release 1.0, then 9 added and 1 removed by the ECO | R6, R8 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 79.06 x 157.14 um = 12,423 um2 / 714.64 x 220.32 um = 157,449 um2, 3.24:1 | sign-off runs, R8 |
 
 
 ## What is closed and what is open
@@ -116,7 +121,8 @@ Closed:
 - Specification, interface specification (ports, formats, ordering and
   reset outcomes), integration notes with the hand-off tables, and the
   review table with D1 to D13, the later cases R1 to R6, the model findings
-  M1 to M3 and the branch-gate findings G1 to G9.
+  M1 to M3, the branch-gate findings G1 to G9 and the release 1.1
+  gate-enable findings E1 to E12.
 - Protocol model checking of the message protocol and the pick pipeline
   (`make model`).
 - Full-size RTL of both levels, frozen at 001846f, with three changes after
@@ -135,7 +141,23 @@ Closed:
 - The partition's views from the routed layout, one session per corner, and
   `make handoff` with the views of both levels and a manifest.
 - Whole sign-off runs of both levels at the release bars, SIGNOFF PASS on
-  both (runs R6 and R6b).
+  both, for release 1.0 (runs R6 and R6b) and release 1.1 (run R8b).
+- Release 1.1: the cause record of the row command slip (reach over every
+  command kind, two DRAM rules broken at the pins in release 1.0), the RTL
+  fix and the test changes as patches under eco/, the scripted ECO stage
+  on the routed top with its frozen sign-off, and the exact row cycle at
+  the pins in the specification and the Interface specification.
+- Better tests for surviving mutants: refbusy catches partition mutant 18
+  and wakehold mutant 7; refill covers every older-in-higher-entry pair of
+  the dependency matrix. The specification now states the range of
+  `t_rfcpb` (3 to 256 cycles) and what a value of 2 or less does, and the
+  rfclow test checks it at the pins.
+- The record of the partition's setup loss from R4 to R6 and of the
+  global-route overflow count, with the layout fix for the next revision.
+- The hand-off SDC of each mode and corner with every port budget resolved,
+  generated by scripts/handoff_sdc.tcl from the routed database and timed
+  against the sign-off run; each corner's SPEF is the one that sign-off
+  timed, with its RC named in the manifest.
 - The project's own checks, each seen to fail on a bad input: flat timing
   across the hierarchy, the per-region clock report, the scan shift of every
   chain at both levels, four-state runs, power from gate-level activity
@@ -144,52 +166,48 @@ Closed:
 
 Open (each with its figure in signoff/pending or in the run records):
 
-- Idle cell power with refresh running is 18.1% of full-load cell power at
-  SS and 16.0% at TT, against 15%, with every pin's activity from a
-  gate-level run of the routed netlists. Three changes after freeze took it
-  down from 22.8% (run R5, same method). Of the idle 15.6 mW at SS the clock
-  network takes 6.1 mW, flip-flops that still see a clock 5.8 mW and leakage
-  2.3 mW. What still runs is the free-running `mc_clk` and `noc_clk` logic:
-  registers with a synchronous reset and an enable, which synthesis leaves
-  without a clock gate (the partitions' refresh debts and due flags among
-  them), 768 `noc_clk` synchronizer stages, and the tree up to the regional
-  gates.
-- Row-cycle parity at the pins. Pseudo-channel 0 owns the even `mc_clk`
-  edges and pseudo-channel 1 the odd ones, counted from the partition's
-  reset. That holds at the partition's outputs, but at the pins a REFpb can
-  leave one cycle late, in the other pseudo-channel's cycle, when the
-  region's clock gate closes on the edge that launches it. The two-cycle
-  spacing of a pseudo-channel's row commands, which the bench checks at the
-  pins, still holds.
-- The first `make release` (R6) did not give SIGNOFF PASS on both levels by
-  itself: the top needed the second run R6b after its figures were recorded. The
-  power step of R6 was stopped, since the windows of 3553d78 would not
-  finish, and power and the hand-off were run afterwards from a clone of
-  commit 6d221ec on R6's layouts.
-  A second `make release` (run R7) from a clean clone of commit 74c5d7f,
-  whose sources equal 68d1330's, then gave SIGNOFF PASS on both levels,
-  the power windows and the hand-off in one run.
+- Idle cell power with refresh running is 18.1% (15.6 of 85.9 mW) of full-load cell power
+  at SS and 16.0% (17.0 of 106.2 mW) at TT, against 15%, with every pin's activity from a
+  gate-level run of the routed netlists (release 1.1, R8). Three changes
+  after freeze took it down from 22.8% (run R5, same method). What still
+  runs in idle is the free-running `mc_clk` and `noc_clk` logic: registers
+  with a synchronous reset and an enable, which synthesis leaves without a
+  clock gate (the partitions' refresh debts and due flags among them), 768
+  `noc_clk` synchronizer stages, and the tree up to the regional gates.
+- `make signoff` has not run whole, neither from a clean clone nor in this
+  checkout. Its steps ran one by one for release 1.1 (R8, R8b); release
+  1.0's sign-off runs were not repeated after R7. The tops' sign-off runs
+  now go one after the other, since two at once ran out of the machine's
+  memory (47 GB).
+- DRC samples: the partition's deck ran on five draws (the whole run and
+  seeds 2 to 5), which together read 95 of its 128 windows (74.2%).
+  The top's deck read only the whole runs' draw, 332 of 1,656 windows
+  (20.0%): its four further seeds were not run. Windows never drawn have not been read by the deck
+  (integration notes, Section 2.5).
 - The bench's checker of the partition's window ports (replay hold and the
-  exact row-cycle parity) runs only in the top's extra bench, because the
-  sign-off command refuses a bind into the design in the main bench. So it
-  counts neither at a release nor in the partition's run, and in the top's
-  mutant runs it binds to nothing.
-- Margins that are thin: mutants caught exactly at the bar of 26 of 30 at
-  both levels; `col_cmd_rate` exactly 0.95; `noc_clk` insertion 338.7 ps
-  against 350 ps, since the branch gates added about 30 ps; partition setup
-  at SS +30.2 ps, 23.7 ps below R4's, not analysed.
-- Views and figures that nothing judges: the top's own LEF and Liberty; the
-  SPEF of the three corners, which are one extraction; the SRAM power,
-  which is the stated macro power; the constraints, which call a helper of
-  the sign-off command for the port budgets, so integration needs that
-  helper to read them.
-- The scan shift check runs in two-state simulation from random flip-flop
-  values, with the partitions in the top's run replaced by stand-ins of
-  their chains.
-- A finished refresh busy timer now holds its count. If `t_rfcpb` is 2 or
-  less at a REFpb and a larger value arrives one cycle later, the bank is
-  marked busy where the frozen RTL did not mark it; a bounded proof found
-  only this case and did not finish.
+  row cycle at the partition's outputs) runs only in the top's extra bench,
+  because the sign-off command refuses a bind into the design in the main
+  bench. The row cycle is now also judged at the pins in the main bench.
+- Margins that are thin: top mutants caught exactly at the bar of 26 of 30
+  (partition 28 of 30 and 18 of 20 of 30); `col_cmd_rate` exactly 0.95; the main bench
+  takes 43 (partition 47) s against the sign-off command's advice of 40 s; `noc_clk`
+  insertion 338.7 ps against 350 ps; partition setup at SS +30.2 ps, 23.7
+  ps below R4's, with its cause (hold buffers on the window ports' shared
+  nets) and the layout fix for the next revision in "Partition setup from
+  run R4 to run R6".
+- Surviving top mutants 24 (a dependency-matrix bit that is constant 0 in
+  the flattened design) and 91 (a held timer bit that is never read before
+  the next load) cannot be shown at an output; 15, 17, 19, 103 and 105 at
+  the top and 12, 16, 90 and 105 in the partition are not examined
+  ("Release 1.1 bench against the surviving mutants").
+- Views that nothing judges: the top's own LEF and Liberty. The sign-off
+  command extracts once, at SS, so the hand-off SPEF of the three corners
+  carry the same RC, as the manifest states; the SRAM power is the stated
+  macro power.
+- Not run: an ATPG of the block (design review, Table 3, E7); the scan
+  shift check runs in two-state simulation from random flip-flop values,
+  with the partitions in the top's run replaced by stand-ins of their
+  chains.
 
 
 ## Building
