@@ -61,7 +61,7 @@ the RTL changes for idle power, the regional clock names, the top's M6 and M7
 grid and the routed ECO stage. R8 and R8b sign off release 1.1, the
 functional ECO of R6's top, on R6's layouts rebuilt ("Runs R8 and R8b,
 release 1.1"); their layout figures are R6's and the ECO's ("Release 1.1
-ECO of the top"). From R6 on, the setup and hold columns are the
+functional ECO of the top"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
