@@ -49,3 +49,47 @@ run had not yet written. These three checks errored, and the record then
 held no power figure for the top. The power and IR checks were run again
 alone with --record once the partition's run had ended, and the release
 run R8b started after it.
+
+2 Frozen layout and goals
+=========================
+
+The top's frozen check compares the ECO layout with release 1.0's routed
+top. Table 2 gives its figures in run R8, each within the goal set from
+the size of the change (one OR term on each of the eight region gates).
+
+.. table:: Table 2. Frozen figures of the top, run R8
+
+   ==============  =====  =====
+   figure          value  goal
+   ==============  =====  =====
+   cells_added     9      16
+   cells_removed   1      8
+   cells_resized   0      --
+   cells_moved     0      0
+   nets_rerouted   27     40
+   ==============  =====  =====
+
+Ports, pins, pin order, outline, clock tree and the placement of every
+other cell are unchanged. The removed cell is the inverter ``_090059_``
+named under the table's except list.
+
+3 Figures
+=========
+
+Timing, power and IR drop of the partition equal those of run R6, since
+its layout is R6's. At the top, the worst setup slack at SS is +136.8 ps in
+func and +396.3 ps in shift (+286.1 ps in R6, a change whose path was not
+read), and the worst hold slack at
+FF is +14.5 ps in both modes. The main bench catches 26 of 30 mutants and
+17 of 20 control mutants at the top, and 28 of 30 and 18 of 20 in the
+partition, where refbusy and wakehold now catch mutants 18 and 7. Its
+twelve runs take 43 s at the top and 47 s in the partition, above the 40 s
+that the sign-off command advises. Idle cell power stays at 18.1% of full
+load at SS and 16.0% at TT, as in release 1.0.
+
+4 Not run
+=========
+
+``make signoff`` did not run whole, and release 1.0's sign-off runs were
+not repeated. The top's DRC deck read only the whole runs' draw of 332 of
+its 1,656 windows; its further seeds were not run.
