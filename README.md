@@ -230,11 +230,12 @@ longest lane is the top's testbench, coverage and mutants. The commits after
 
 Other targets:
 
-| target | what it does | time (R6) |
+| target | what it does | time |
 |---|---|---|
-| `make signoff` | both levels from their sources to GDS with the routed ECO stage, the whole sign-off run of each, the project's own checks, the gate-level power windows and the hand-off views | 2 hours 33 minutes on 15 cores in R7: layout 12 minutes, the partition's sign-off run 37, the top's 74, the power windows 29, the hand-off 1 |
+| `make signoff` | release 1.0's layouts from their sources, the top's release 1.1 ECO, the whole sign-off runs of both releases (partitions side by side, then the tops one at a time), the project's own checks, the gate-level power windows and the hand-off on release 1.1 | not run whole; its steps for release 1.1 took about 4 hours on 15 cores beside other work (R8, R8b): the partition's sign-off run about 80 minutes, the top's about 115 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/1.1/ (`make handoff-1.0`: build/handoff/1.0/), after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
+| `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 5 on both release 1.1 levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes |
 | `make layout` | both levels to GDS | about 11 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
@@ -244,7 +245,8 @@ Other targets:
 
 - `signoff`, the project's sign-off command: only its SIGNOFF PASS signs the
   design off. Its configurations are signoff/chan_sched.toml and
-  signoff/mcs_top.toml, with the specification's limits in
+  signoff/mcs_top.toml for release 1.0, and signoff/chan_sched_v1_1.toml
+  and signoff/mcs_top_v1_1.toml for release 1.1, with the specification's limits in
   signoff/*.limits.toml; open items stand in signoff/pending, each with its
   figure.
 - The synthesis, place-and-route, simulation and equivalence tools listed in
@@ -268,4 +270,5 @@ Other targets:
 | scripts/ | the project's own checks, the GDS merge, power activity, CI, sign-off and hand-off steps |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | table of runs, run records, recorded sign-off figures |
+| eco/ | release 1.1 patches of the RTL and the testbench, which make applies to copies of rtl/ and tb/ |
 | tests/ | model tests and the checks' bad inputs |
