@@ -57,7 +57,10 @@ partition is release 1.0's, unchanged.
 - The project's own checks on the release 1.1 databases (R8): flat timing,
   clock report, scan shift at both levels, four-state runs, awake share,
   SLVT share and layout figures pass; power from gate-level activity fails
-  on the idle ratio alone; the hand-off of release 1.1 is being written.
+  on the idle ratio alone; the hand-off
+  of release 1.1 (`make handoff`, from the runs R8) writes 34 views and
+  passes its manifest, and each of its 12 resolved SDC files times every
+  endpoint as the sign-off run did.
 - `make signoff` now builds release 1.0, runs the ECO and signs off both
   releases, but has not run whole from a clean clone. The runs of release
   1.1 were made one at a time on the release 1.0 layouts rebuilt in this
