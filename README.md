@@ -43,8 +43,8 @@ partition is release 1.0's, unchanged.
   in power, IR drop and levels only, which read the partition's report
   before that run had written it; power and IR drop then passed alone.
 - The partition `chan_sched` of release 1.1 (release 1.0's layout with the
-  release 1.1 bench) ends on SIGNOFF PASS in its recorded whole run R8,
-  with 27 checks passed; its run at the release bars is under way.
+  release 1.1 bench) is **signed off**: its run at the release bars, R8b,
+  ends on SIGNOFF PASS with 28 checks passed.
 - The main bench now judges the exact row cycle at the pins, pseudo-channel
   0 on even `mc_clk` edges counted from the first that samples `mc_rst_n`
   high and pseudo-channel 1 on odd ones, with ports alone. Two directed
@@ -88,7 +88,7 @@ and R8b, release 1.1" under runs/.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | release run under way; SIGNOFF PASS with 27 checks in the recorded run R8 | sign-off run, R8 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R8b |
 | top sign-off at the release bars | SIGNOFF PASS | release run under way; the recorded run R8 passed 27 checks and errored in power, IR drop and levels on its run order (Status) | sign-off run, R8 |
 | partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R8 |
 | partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R8 |
