@@ -38,7 +38,7 @@ sign-off runs were not repeated. Table 1 lists the steps.
    layout-figures               pass        8
    power                        FAIL        ~2,200    idle ratio 18.1% at SS, 16.0% at TT, against 15%
    partition, --release (R8b)   PASS                  SIGNOFF PASS at the release bars, 28 checks
-   top, --release (R8b)         running
+   top, --release (R8b)         stopped               in DRC, after 27 checks passed and none failed
    handoff                      pass                  34 views from the runs R8, manifest passed, 12 SDC timed
    DRC seeds, partition         pass        605-891   seeds 2 to 5, 0 violations each
    ===========================  ==========  ========  =========================================================

@@ -20,15 +20,18 @@ is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
 
-**The design is not signed off.** Both levels end on SIGNOFF PASS at the
-release bars, in release 1.0 and in release 1.1, but the project's own power
-check fails: idle cell power is 18.1% of full-load cell power at SS
+**The design is not signed off.** Both levels of release 1.0 end on
+SIGNOFF PASS at the release bars, and release 1.1's top has no verdict at
+them yet (below). The project's own power check also fails: idle cell power is 18.1% of full-load cell power at SS
 against the specification's 15% (signoff/pending, idle_power). The design is
 signed off only when both levels pass and every own check passes.
 
-**Release 1.1 is not declared yet.** Its release runs R8b are under way on
-commit bb6eca0's sources, and the release is declared only once both end
-on SIGNOFF PASS. It is a
+**Release 1.1 is not declared.** Its partition ends on SIGNOFF PASS at
+the release bars, but the top's run at the release bars (R8b, on commit
+bb6eca0's sources) was stopped in its DRC check, the longest, before any
+verdict: 27 checks had passed and none had failed, with DRC, levels, goals
+and the record check still to run. Release 1.1 is declared only once that
+run ends on SIGNOFF PASS. It is a
 functional ECO of the top for the row command that slipped into the other
 pseudo-channel's row cycle at the pins in release 1.0. The region gate's
 enable is ORed with the partition's busy flag (eco/rtl.patch), and the
@@ -37,11 +40,12 @@ release 1.0's routed top: 9 cells added, 1 removed, none resized or moved,
 27 nets rerouted, by the sign-off command's frozen check. The
 partition is release 1.0's, unchanged.
 
-- The top `mcs_top` of release 1.1 is not yet signed off. Its recorded
-  whole run R8 passed 27 checks, the frozen check and its four goals among
-  them (9 cells added, 1 removed, 0 moved, 27 nets rerouted), and errored
-  in power, IR drop and levels only, which read the partition's report
-  before that run had written it; power and IR drop then passed alone.
+- The top `mcs_top` of release 1.1 is not signed off. Its recorded whole
+  run R8 passed 27 checks, the frozen check and its goals among them (9
+  cells added, 1 removed, 0 moved, 27 nets rerouted) and its DRC, and
+  errored in power, IR drop and levels only, which read the partition's
+  report before that run had written it; power and IR drop then passed
+  alone. Levels has not passed in any run of the release 1.1 top.
 - The partition `chan_sched` of release 1.1 (release 1.0's layout with the
   release 1.1 bench) is **signed off**: its run at the release bars, R8b,
   ends on SIGNOFF PASS with 28 checks passed.
@@ -89,7 +93,7 @@ and R8b, release 1.1" under runs/.
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R8b |
-| top sign-off at the release bars | SIGNOFF PASS | release run under way; the recorded run R8 passed 27 checks and errored in power, IR drop and levels on its run order (Status) | sign-off run, R8 |
+| top sign-off at the release bars | SIGNOFF PASS | **no verdict**: R8b stopped in DRC after 27 checks passed; R8 passed 27 and errored in power, IR drop and levels on its run order (Status) | sign-off runs, R8 and R8b |
 | partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R8 |
 | partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R8 |
 | top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R8 |
@@ -144,7 +148,8 @@ Closed:
 - The partition's views from the routed layout, one session per corner, and
   `make handoff` with the views of both levels and a manifest.
 - Whole sign-off runs of both levels at the release bars, SIGNOFF PASS on
-  both, for release 1.0 (runs R6 and R6b) and release 1.1 (run R8b).
+  both, for release 1.0 (runs R6 and R6b); for release 1.1 the
+  partition's (R8b).
 - Release 1.1: the cause record of the row command slip (reach over every
   command kind, two DRAM rules broken at the pins in release 1.0), the RTL
   fix and the test changes as patches under eco/, the scripted ECO stage
