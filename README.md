@@ -230,11 +230,12 @@ command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
 three parallel lanes. It ends with a line `N passed, N failed`. `.ci/run`
-installs what it needs and calls it. A dry run of `.ci/run` with an empty HOME on a clean
-clone of commit 68d1330 passed all ten steps in 21 minutes, beside a
-sign-off run of the top at 12 cores on the same 15-core machine; the
-longest lane is the top's testbench, coverage and mutants. The commits after
-68d1330 change documents alone.
+installs what it needs and calls it. A dry run of `.ci/run` with an empty
+HOME on a clean clone of commit b41b5ad passed all fifteen steps, the
+release 1.1 benches and the DRC window share's bad input among them, in
+about an hour at the lowest priority beside two sign-off runs on the same
+15-core machine; the longest lane is the top's testbench, coverage and
+mutants. The commits after b41b5ad change documents alone.
 
 Other targets:
 
