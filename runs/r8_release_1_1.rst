@@ -78,8 +78,12 @@ named under the table's except list.
 
 Timing, power and IR drop of the partition equal those of run R6, since
 its layout is R6's. At the top, the worst setup slack at SS is +136.8 ps in
-func and +396.3 ps in shift (+286.1 ps in R6, a change whose path was not
-read), and the worst hold slack at
+func and +286.1 ps in shift, as in R6. In shift the worst path is the
+recovery check of the mc_rst_n synchronizer's second stage under its 1 ns
+maximum delay; the worst setup check at a flip-flop's data pin follows at
++396.3 ps (stage 1 of the win_ready synchronizer of slice 6); R6's record
+gives only the worst slack of each mode. An earlier edition of this record compared that setup figure with
+R6's recovery figure and called it a change. The worst hold slack at
 FF is +14.5 ps in both modes. The main bench catches 26 of 30 mutants and
 17 of 20 control mutants at the top, and 28 of 30 and 18 of 20 in the
 partition, where refbusy and wakehold now catch mutants 18 and 7. Its

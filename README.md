@@ -97,7 +97,7 @@ and R8b, release 1.1" under runs/.
 | partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R8 |
 | partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R8 |
 | top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R8 |
-| top setup / hold, shift | 0 ps | +396.3 ps (SS) / +14.5 ps (FF) (R6: +286.1 ps at SS) | sign-off run, R8 |
+| top setup / hold, shift | 0 ps | +286.1 ps (SS) / +14.5 ps (FF), as in R6 | sign-off run, R8 |
 | flat setup / hold, func (top and eight partitions) | 0 ps | +37.1 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R8 |
 | flat setup / hold, shift | 0 ps | +280.4 ps (SS) / +14.6 ps (FF) | `make flat-timing`, R8 |
 | mc_clk insertion, port to any flip-flop, SS | at most 600 ps | 416.7 to 473.6 ps | `make clock-report`, R8 |
