@@ -58,8 +58,8 @@ layouts of both levels", "Runs R4 and R5, whole sign-off runs" and "Run R6,
 release run". R5 is the top of R4 with denser supply straps over the SRAMs;
 its partition is R4's. R6 is one ``make release`` from a clean clone, after
 the RTL changes for idle power, the regional clock names, the top's M6 and M7
-grid and the routed ECO stage. R8 and R8b sign off release 1.1, the
-functional ECO of R6's top, on R6's layouts rebuilt ("Runs R8 and R8b,
+grid and the routed ECO stage. R8 to R8c sign off release 1.1, the
+functional ECO of R6's top, on R6's layouts rebuilt ("Runs R8 to R8c,
 release 1.1"); their layout figures are R6's and the ECO's ("Release 1.1
 functional ECO of the top"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the

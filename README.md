@@ -20,18 +20,16 @@ is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
 
-**The design is not signed off.** Both levels of release 1.0 end on
-SIGNOFF PASS at the release bars, and release 1.1's top has no verdict at
-them yet (below). The project's own power check also fails: idle cell power is 18.1% of full-load cell power at SS
+**The design is not signed off.** Both levels of release 1.0 and both
+levels of release 1.1 end on SIGNOFF PASS at the release bars, but the
+project's own power check fails: idle cell power is 18.1% of full-load cell power at SS
 against the specification's 15% (signoff/pending, idle_power). The design is
 signed off only when both levels pass and every own check passes.
 
-**Release 1.1 is not declared.** Its partition ends on SIGNOFF PASS at
-the release bars, but the top's run at the release bars (R8b, on commit
-bb6eca0's sources) was stopped in its DRC check, the longest, before any
-verdict: 27 checks had passed and none had failed, with DRC, levels, goals
-and the record check still to run. Release 1.1 is declared only once that
-run ends on SIGNOFF PASS. It is a
+**Release 1.1** is declared at the commit that adds this paragraph, on
+the sign-off runs R8, R8b and R8c of commit bb6eca0's sources; the commits
+between them change documents, recorded figures and the own pending list
+only. It is a
 functional ECO of the top for the row command that slipped into the other
 pseudo-channel's row cycle at the pins in release 1.0. The region gate's
 enable is ORed with the partition's busy flag (eco/rtl.patch), and the
@@ -40,12 +38,13 @@ release 1.0's routed top: 9 cells added, 1 removed, none resized or moved,
 27 nets rerouted, by the sign-off command's frozen check. The
 partition is release 1.0's, unchanged.
 
-- The top `mcs_top` of release 1.1 is not signed off. Its recorded whole
-  run R8 passed 27 checks, the frozen check and its goals among them (9
-  cells added, 1 removed, 0 moved, 27 nets rerouted) and its DRC, and
-  errored in power, IR drop and levels only, which read the partition's
-  report before that run had written it; power and IR drop then passed
-  alone. Levels has not passed in any run of the release 1.1 top.
+- The top `mcs_top` of release 1.1 is **signed off**: its run at the
+  release bars, R8c, made alone after the partition's run, ends on SIGNOFF
+  PASS with 31 checks passed, levels, the frozen check and its goals among
+  them (9 cells added, 1 removed, 0 moved, 27 nets rerouted). Its first
+  release run, R8b, was stopped in DRC; its recorded run R8 errored in
+  power, IR drop and levels only, which read the partition's report before
+  that run had written it.
 - The partition `chan_sched` of release 1.1 (release 1.0's layout with the
   release 1.1 bench) is **signed off**: its run at the release bars, R8b,
   ends on SIGNOFF PASS with 28 checks passed.
@@ -85,15 +84,15 @@ slip at the pins".
 The RTL was frozen at 001846f. Three changes after freeze, for idle power,
 each have their reason in runs/, and release 1.1 adds the gate-enable patch.
 
-Every figure below comes from the release 1.1 runs R8 and R8b unless its
+Every figure below comes from the release 1.1 runs R8, R8b and R8c unless its
 source says otherwise. Timing is at 5% OCV on extracted parasitics, with
 typical-only SRAM views derated by 10%. The runs are recorded in "Runs R8
-and R8b, release 1.1" under runs/.
+to R8c, release 1.1" under runs/.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R8b |
-| top sign-off at the release bars | SIGNOFF PASS | **no verdict**: R8b stopped in DRC after 27 checks passed; R8 passed 27 and errored in power, IR drop and levels on its run order (Status) | sign-off runs, R8 and R8b |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | sign-off run, R8c |
 | partition setup / hold, func | 0 ps | +30.2 ps (SS) / +17.6 ps (FF); +313.3 / +26.7 ps at TT | sign-off run, R8 |
 | partition setup / hold, shift | 0 ps | +5,080.2 ps (SS) / +17.6 ps (FF) | sign-off run, R8 |
 | top setup / hold, func | 0 ps | +136.8 ps (SS) / +14.5 ps (FF); +356.1 / +25.1 ps at TT | sign-off run, R8 |
@@ -148,8 +147,8 @@ Closed:
 - The partition's views from the routed layout, one session per corner, and
   `make handoff` with the views of both levels and a manifest.
 - Whole sign-off runs of both levels at the release bars, SIGNOFF PASS on
-  both, for release 1.0 (runs R6 and R6b); for release 1.1 the
-  partition's (R8b).
+  both, for release 1.0 (runs R6 and R6b) and for release 1.1 (the
+  partition in R8b, the top in R8c).
 - Release 1.1: the cause record of the row command slip (reach over every
   command kind, two DRAM rules broken at the pins in release 1.0), the RTL
   fix and the test changes as patches under eco/, the scripted ECO stage
@@ -183,7 +182,7 @@ Open (each with its figure in signoff/pending or in the run records):
   clock gate (the partitions' refresh debts and due flags among them), 768
   `noc_clk` synchronizer stages, and the tree up to the regional gates.
 - `make signoff` has not run whole, neither from a clean clone nor in this
-  checkout. Its steps ran one by one for release 1.1 (R8, R8b); release
+  checkout. Its steps ran one by one for release 1.1 (R8 to R8c); release
   1.0's sign-off runs were not repeated after R7. The tops' sign-off runs
   now go one after the other, since two at once ran out of the machine's
   memory (47 GB).
@@ -241,7 +240,7 @@ Other targets:
 
 | target | what it does | time |
 |---|---|---|
-| `make signoff` | release 1.0's layouts from their sources, the top's release 1.1 ECO, the whole sign-off runs of both releases (partitions side by side, then the tops one at a time), the project's own checks, the gate-level power windows and the hand-off on release 1.1 | not run whole; its steps for release 1.1 took about 4 hours on 15 cores beside other work (R8, R8b): the partition's sign-off run about 80 minutes, the top's about 115 |
+| `make signoff` | release 1.0's layouts from their sources, the top's release 1.1 ECO, the whole sign-off runs of both releases (partitions side by side, then the tops one at a time), the project's own checks, the gate-level power windows and the hand-off on release 1.1 | not run whole; its steps for release 1.1 took about 4 hours on 15 cores beside other work (R8 to R8c): the partition's sign-off run about 80 minutes, the top's 115 to 130 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/1.1/ (`make handoff-1.0`: build/handoff/1.0/), after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
 | `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 5 on both release 1.1 levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes |
