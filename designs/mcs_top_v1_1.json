@@ -74,7 +74,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=idle",
+   "+test=idle,midround,saturate",
    "+test=noc_reset,pairs,refill",
    "+test=mc_reset,gate_precharge,turnaround,rfclow",
    "+test=parity,replay",
@@ -83,7 +83,7 @@
    "+test=latency,slots,senders",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=wakehold,timing,ceiling",
+   "+test=wakehold,timing,ceiling,stretch",
    "+test=refresh,gate_refresh,refbusy"
   ],
   "timescale": "1ns/1ps"
