@@ -18,23 +18,23 @@ below hold for every run of this record.
 
 .. table:: Table 1. Survivors before the new tests
 
-   =========  ======  =======  =========================================================================
-   level      mutant  draw     place and change
-   =========  ======  =======  =========================================================================
-   mcs_top    15      all      ring read side ``power_up``, ``!mc_rst_n`` stuck at 1 (slice 2, PC 0)
-   mcs_top    17      all      clock of one ring write gate inverted (slice 7, PC 0)
-   mcs_top    19      all      retry copy memory chip enable stuck at 1 (slice 0, PC 1)
-   mcs_top    24      all      ``u_chan_3.g_pc[1].u_window.depends_on_next[105]`` stuck at 0
-   mcs_top    91      control  ``u_chan_3.g_pc[1].u_bank_state.g_group[1].u_write.count[7]`` stuck at 0
-   mcs_top    103     control  broadcast data register loads outside a launch
-   mcs_top    105     control  completion with an error taken while 16 replays wait
-   chan_sched 7       all      ``debt_clear`` of pseudo-channel 1 stuck at 1 in the refresh wake hold
-   chan_sched 12      all      bit 12 of the reset value of ``oldest_miss`` inverted
-   chan_sched 16      all      bit 2 of a debt index constant inverted
-   chan_sched 18      all      bit 5 of busy timer 3 of pseudo-channel 0 inverted into its decrement
-   chan_sched 90      control  ``pre_ceiling[9]`` stuck at 1 in a precharge timer update
-   chan_sched 105     control  ``reload >= count`` inverted in a busy timer of pseudo-channel 1
-   =========  ======  =======  =========================================================================
+   ==========  ======  =======  =========================================================================
+   level       mutant  draw     place and change
+   ==========  ======  =======  =========================================================================
+   mcs_top     15      all      ring read side ``power_up``, ``!mc_rst_n`` stuck at 1 (slice 2, PC 0)
+   mcs_top     17      all      clock of one ring write gate inverted (slice 7, PC 0)
+   mcs_top     19      all      retry copy memory chip enable stuck at 1 (slice 0, PC 1)
+   mcs_top     24      all      ``u_chan_3.g_pc[1].u_window.depends_on_next[105]`` stuck at 0
+   mcs_top     91      control  ``u_chan_3.g_pc[1].u_bank_state.g_group[1].u_write.count[7]`` stuck at 0
+   mcs_top     103     control  broadcast data register loads outside a launch
+   mcs_top     105     control  completion with an error taken while 16 replays wait
+   chan_sched  7       all      ``debt_clear`` of pseudo-channel 1 stuck at 1 in the refresh wake hold
+   chan_sched  12      all      bit 12 of the reset value of ``oldest_miss`` inverted
+   chan_sched  16      all      bit 2 of a debt index constant inverted
+   chan_sched  18      all      bit 5 of busy timer 3 of pseudo-channel 0 inverted into its decrement
+   chan_sched  90      control  ``pre_ceiling[9]`` stuck at 1 in a precharge timer update
+   chan_sched  105     control  ``reload >= count`` inverted in a busy timer of pseudo-channel 1
+   ==========  ======  =======  =========================================================================
 
 2 Findings
 ==========
