@@ -224,3 +224,238 @@ hold, failed as missing files in both function runs and were not
 counted. With the row-cycle bench patch applied first, the four runs that
 hold the new tests passed on the release 1.1 RTL in a separate build,
 outside the sign-off command.
+
+7 Remaining survivors traced in the RTL
+=======================================
+
+The nine survivors left open in Section 6 were traced through the release
+1.1 RTL and checked against the Interface specification. Three can be
+shown at the pins with legal input and are caught by new tests. The other
+six change no output under any legal input. The new tests are in a fourth
+bench patch of release 1.1, applied after the other three. Each mutant's
+run was repeated with it in a mutant build of the same draw, which selects
+the mutant by its number at run time.
+
+.. table:: Table 4. Survivors of Section 6
+
+   ==========  ======  ==============================  =========================================  ======================  ========
+   level       mutant  place                           why it survived                            answer                  result
+   ==========  ======  ==============================  =========================================  ======================  ========
+   mcs_top     15      ring read side ``power_up``,    shows only when a reset of ``noc_clk``     test midround           caught
+                       slice 2, PC 0                   alone falls inside a ring clear round,
+                                                       which no test did
+   mcs_top     17      clock of one ring write gate,   the memory write moves half a              cannot show (7.2)       survives
+                       slice 7, PC 0                   ``noc_clk`` cycle earlier, same address
+                                                       and data
+   mcs_top     19      retry copy chip enable,         extra reads that no consumer samples       cannot show (7.2)       survives
+                       slice 0, PC 1
+   mcs_top     103     broadcast data register         reloads that no slice samples              cannot show (7.2)       survives
+                       enable in the configuration
+                       unit
+   mcs_top     105     replay queue full guard,        needs a 17th parity error while 16         cannot show (7.2)       survives
+                       slice 3, PC 0                   replays wait
+   chan_sched  12      reset value of                  the bit lives only until the first         cannot show (7.2)       survives
+                       ``oldest_miss[12]``, PC 0       ``gclk`` edge after reset
+   chan_sched  16      debt index of bank 7 reads      shows only when a debt reaches its limit   test saturate           caught
+                       bank 3, PC 0                    of 8, which no test let happen
+   chan_sched  90      ``pre_ceiling[9]`` held at 1,   no test bounded the delay of a PRE after   test stretch            caught
+                       PC 0 bank 3                     a timing write
+   chan_sched  105     ``reload >= count`` inverted,   the comparison is read only while the      cannot show (7.2)       survives
+                       PC 1 bank 4 busy timer          timer runs, when no REFpb can start it
+   ==========  ======  ==============================  =========================================  ======================  ========
+
+7.1 New tests
+-------------
+
+The three tests chain into existing runs, so the bench keeps its twelve
+runs. Table 5 gives them.
+
+.. table:: Table 5. Tests of the fourth bench patch
+
+   ========  =====================================  ===================================================================
+   test      run                                    what it does
+   ========  =====================================  ===================================================================
+   stretch   wakehold,timing,ceiling,stretch        every bank opened at ``t_ras`` 250, and once every row is open a
+                                                    write of ``t_rtp`` sent with a row miss to every bank while the ACT
+                                                    to PRE waits run. Every miss must issue within 600 cycles, twice
+                                                    ``t_ras`` and 100
+   saturate  idle,midround,saturate                 ``t_refi`` 16 with ``ref_wake`` 8 and ``t_rrefd`` 40, so every debt
+                                                    reaches 8 before the region wakes and stays there until ``t_refi``
+                                                    is set back. Every bank must then see 8 REFpb or more in 500 cycles
+   midround  idle,midround,saturate                 a reset of ``noc_clk`` alone 4 cycles long, then a second one of
+                                                    120 cycles after 10 to 20 ``noc_clk`` cycles, at ``t_refi`` 512 and
+                                                    ``wake_hold`` 2 with no descriptors. Channels 1 to 7 must issue the
+                                                    same REFpb in the same cycles
+   ========  =====================================  ===================================================================
+
+Partition mutant 90 holds bit 9 of the precharge ceiling at 1 in PC 0, bank
+3. A running precharge wait that meets a write of ``t_ras``, ``t_rtp`` or
+``t_wrpre`` is reloaded with the ceiling, the OR of the three loads (251
+at ``t_ras`` 250), and the mutant adds 512 cycles. The ceiling test checks
+that the PREs come, but not when, so the late PRE passed. The write is
+sent once every opening read has issued, because in a first version,
+which sent it a fixed 60 cycles after the reads, it reached bank 3 before
+its ACT when the test ran after others, and the mutant passed.
+
+Partition mutant 16 lets the debt of bank 7 in PC 0 grow only while the
+debt of bank 3 is below 8. Bank 3 falls due four stagger steps ahead of
+bank 7, so when all debts saturate, bank 7 stops at 7 and owes one REFpb
+less. No earlier test let a debt reach 8. The Interface specification,
+Section 7, gives 8 as the limit of a debt, and a ``ref_wake`` of 8 wakes
+the region when the first bank reaches it.
+
+Top mutant 15 takes ``!mc_rst_n`` out of the power-up term of the ring read
+side of slice 2, PC 0, so a reset of ``noc_clk`` alone clears the echo and
+the read pointers. A normal round after such a reset ends as in the
+design, because the write side waits eight ``noc_clk`` cycles after its
+reset before it asks, and the read side has echoed again by then. Where
+the reset falls while an odd clear step is out, the read side without its
+echo asks for a ring clear in every second cycle of the reset, and this
+keeps the region awake. An awake region refreshes every bank as it falls
+due, while a sleeping one waits for ``ref_wake``, so the channel's REFpb
+differ from those of the other channels. The sweep of the second reset
+covers the odd step wherever the two clocks' phases put it.
+
+7.2 Mutants that cannot show at an output
+-----------------------------------------
+
+Top mutant 17 inverts the clock pin of the ring write gate of slice 7, PC
+0. The gate's latch then opens while ``noc_clk`` is high, and the gated
+clock rises at the falling edge inside the cycle in which
+``write_pending`` is 1. The write address and data come from registers
+that change only at rising edges, so the memory is written with the same
+descriptor at the same address half a cycle earlier. The read side reads
+a slot only after the write pointer, which moves at the next rising edge,
+has passed two synchronizer stages, and a slot is rewritten only after its
+credit has come back through the read pointer. Every read therefore
+returns the same data. The move of half a cycle is a timing matter for
+the write port, not a function.
+
+Top mutant 19 holds the chip enable of the retry copy memory of slice 0,
+PC 1, at 1. The memory then reads at every edge without a write. Its
+output is sampled only by the window register under ``replay_landing``,
+which is the cycle after ``replay_start``, and the read at that edge uses
+the same address in both designs. No write falls on that edge, since a
+request enters only in a cycle without ``replay_start``.
+
+Top control mutant 103 loads ``bcast_data`` in every cycle instead of only
+at ``launch``. The slices take ``bcast_data`` only under ``bcast_valid``,
+which is ``launch`` delayed one edge, and at that edge both designs load
+the same value from ``pending_data``. ``pending_data`` cannot change at a
+launch edge, because no grant is made while a write is pending.
+
+Top control mutant 105 drops ``cpl_parity_err && replay_full`` from
+``cpl_take`` in slice 3, PC 0. The two designs differ only for a
+completion with a parity error that matches an issued slot while 16
+replays wait, none of which has entered the window. The Interface
+specification, Section 6.2, forbids a data path to report more than 16
+errors before the oldest has re-entered, so no legal input reaches it.
+
+Partition mutant 12 resets bit 12 of ``oldest_miss`` to 1. ``oldest_miss``
+is loaded from ``oldest_miss_next`` at every ``gclk`` edge out of reset,
+and ``oldest_miss_next[12]`` is 0 while entry 12 is not valid. The top
+keeps the gate open through the reset and the reset sequence
+(``wake_busy`` resets to 1 and stays up until ``sequence_done``), so the
+bit is 1 only during the reset and in the first cycle after it. In that
+time ``quiet_done`` is 0 for another 256 cycles, ``row_enable`` is 0, and
+every use of ``oldest_miss`` in the pick is masked.
+
+Partition control mutant 105 inverts ``reload[k] >= count`` in the busy
+timer of bank 4, PC 1. That comparison is used only while the timer runs
+(``done`` is 0), and only together with a start. A start reaches the timer
+two cycles after the pick of a REFpb to that bank. The pick needs
+``refresh_busy`` of the bank at 0, so ``done`` is 1 in the pick's cycle.
+It stays 1 for the next two cycles. A start in the pick's own cycle comes
+from a REFpb two cycles earlier, which the busy flag lets through only at
+a ``t_rfcpb`` of 2 or less, whose load of 0 leaves the timer finished. A
+start in the cycle after would need a pick outside the pseudo-channel's
+row cycle. So every start meets a finished timer, where the mutant's
+comparison is not read. This holds for every input once reset has acted,
+but only as an invariant over several cycles, and the sign-off command's
+proof left it undecided.
+
+7.3 Results
+-----------
+
+The mutant builds were made with Verilator from the sign-off command's
+mutated designs of the release 1.1 draw and this patch, and the runs used
+the sign-off command's plusargs and seeds. Table 6 gives the outcome in the
+runs as now listed.
+
+.. table:: Table 6. New tests against their mutants
+
+   ==========  ======  ======================================  ==================  ==================
+   level       mutant  run                                     no mutant           mutant
+   ==========  ======  ======================================  ==================  ==================
+   mcs_top     15      test=idle,midround,saturate             BENCH PASS          FAIL, 4 errors
+   chan_sched  16      test=idle,midround,saturate             BENCH PASS          FAIL, 8 errors
+   chan_sched  90      test=wakehold,timing,ceiling,stretch    BENCH PASS          FAIL, 8 errors
+   ==========  ======  ======================================  ==================  ==================
+
+The first failing line of each mutant run, and the lines that the new
+tests print without a mutant::
+
+   mcs_top 15:     BENCH ERROR at 22115.680 ns: PC 4: REFpb to bank 10 in cycle 16046, PC 2 to bank 10 in cycle 16122
+   chan_sched 16:  BENCH ERROR at 25761.875 ns: PC 0 bank 7: 7 REFpb after every debt reached 8, expected 8 or more
+   chan_sched 90:  BENCH ERROR at 25906.875 ns: PC 0 bank 3: row miss not issued 600 cycles after the t_rtp write
+
+   midround: 51 REFpb of PC 2 compared with channels 2 to 7 from cycle 15996 to 17693
+   saturate: PC 0 banks 3 and 7 saw 8 and 8 REFpb from cycle 20110
+   stretch: 256 of 256 row misses issued within 600 cycles
+
+The partition's mutant build places the mutated partition in all eight
+channels, so the partition mutants fail in every even pseudo-channel.
+Mutant 15 fails in channel 2 alone, and its neighbours differ from it.
+
+Counted with the figures of Section 5, the main bench now catches 27 of
+30 mutants over all modules and 17 of 20 in control at the top, and 29 of
+30 and 19 of 20 at the partition. These counts are added up from the
+single runs above and are not read from a sign-off report, since the
+function checks were not run again.
+
+7.4 Not run and open
+--------------------
+
+The whole release 1.1 bench was run with this patch on the RTL, with no
+mutant, by the sign-off command's bench check. Table 7 gives the figures.
+
+.. table:: Table 7. Bench with the fourth bench patch, no mutant
+
+   ==============================  ==================  ==================
+   figure                          chan_sched          mcs_top
+   ==============================  ==================  ==================
+   runs                            12, all BENCH PASS  12, all BENCH PASS
+   simulated time of all runs      197.7 us            197.7 us
+   the same before the patch       186.8 us            186.8 us
+   run time of all runs            39.4 s              45 s
+   the same before the patch       47 s                43 s
+   ==============================  ==================  ==================
+
+The run times were taken on a machine shared with a sign-off run of the
+top, where one run varies by up to 3 s between runs, so only the simulated
+time compares well. The three tests add 10.9 us of simulated time, 6% of
+the bench. The top's bench stays above the advised 40 s, as the sign-off
+command notes::
+
+   PASS  bench        16 of 16 items passed, 178 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+
+The coverage, mutant and gate-level checks of the sign-off command were
+not run with this patch, so the counts of Section 7.3 are not confirmed by
+its report. The six mutants of Section 7.2 were judged by reading the RTL.
+No proof was run, and partition mutant 105 in particular needs an
+inductive invariant (``start`` implies ``done``) that a proof tool could
+confirm.
+
+The kills depend on timing that later bench changes could move. saturate
+counts REFpb over 500 cycles at the default ``t_refi``, where a stagger
+step falling on bank 7 while bank 3 is below 8 would give the mutant its
+eighth REFpb. midround relies on channels 1 to 7 acting alike cycle for
+cycle with no descriptors, and its sweep of 10 to 20 ``noc_clk`` cycles
+was checked at the bench's clock periods only. The limit of stretch
+follows from the design's ceiling rule, which the Interface specification
+does not state, so a change of that rule needs a new limit.
+
+Top mutant 17 moves a memory write by half a ``noc_clk`` cycle. The
+functional bench cannot see that, and only the write port's timing, which
+static timing checks, guards it.
