@@ -372,7 +372,10 @@ start in the cycle after would need a pick outside the pseudo-channel's
 row cycle. So every start meets a finished timer, where the mutant's
 comparison is not read. This holds for every input once reset has acted,
 but only as an invariant over several cycles, and the sign-off command's
-proof left it undecided.
+proof left it undecided. An assertion of the invariant (no start while
+``done`` is 0) in every busy timer of a copy of the RTL, not committed, held
+over the twelve runs of the bench, where the mutant's timer saw from 2 to
+70 starts per run. That is evidence from simulation, not a proof.
 
 7.3 Results
 -----------
@@ -407,11 +410,18 @@ The partition's mutant build places the mutated partition in all eight
 channels, so the partition mutants fail in every even pseudo-channel.
 Mutant 15 fails in channel 2 alone, and its neighbours differ from it.
 
-Counted with the figures of Section 5, the main bench now catches 27 of
-30 mutants over all modules and 17 of 20 in control at the top, and 29 of
-30 and 19 of 20 at the partition. These counts are added up from the
-single runs above and are not read from a sign-off report, since the
-function checks were not run again.
+The partition's mutant check was run again with the sign-off command
+(``--only mutants``, 577 s at 4 jobs). It caught 16 and 90 in the runs
+named above and left 12 and 105, and its report gives 96.7% of all
+mutants (29 of 30) and 95.0% of control mutants (19 of 20)::
+
+   PASS  mutants      2 of 2 items passed, 577 s
+           note: survivor 12 (all): chan_window.sv:274: bit 12 of a constant inverted in 'if (!rst_n) begin', ...
+           note: survivor 105 (control): chan_timer.sv:37: 'reload[k] >= count' inverted, ...
+
+At the top the check was not run again. Counted from the single run above
+and the figures of Section 5, the main bench catches 27 of 30 mutants over
+all modules and 17 of 20 in control there.
 
 7.4 Not run and open
 --------------------
@@ -440,12 +450,13 @@ command notes::
    PASS  bench        16 of 16 items passed, 178 s
            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
 
-The coverage, mutant and gate-level checks of the sign-off command were
-not run with this patch, so the counts of Section 7.3 are not confirmed by
-its report. The six mutants of Section 7.2 were judged by reading the RTL.
-No proof was run, and partition mutant 105 in particular needs an
-inductive invariant (``start`` implies ``done``) that a proof tool could
-confirm.
+The coverage and gate-level checks were not run with this patch at either
+level, nor the mutant check at the top, whose last run took 5,250 s, so
+the top's count in Section 7.3 is not confirmed by a sign-off report. The
+six mutants of Section 7.2 were judged by reading the RTL. No proof was
+run, and partition mutant 105 in particular rests on an invariant that a
+proof tool could confirm. The assertion that supports it was not seen to
+fail on a planted bug.
 
 The kills depend on timing that later bench changes could move. saturate
 counts REFpb over 500 cycles at the default ``t_refi``, where a stagger
