@@ -42,6 +42,9 @@ sign-off runs were not repeated. Table 1 lists the steps.
    top, --release (R8c)         PASS        7,752     SIGNOFF PASS at the release bars, 31 checks, alone
    handoff                      pass                  34 views from the runs R8, manifest passed, 12 SDC timed
    DRC seeds, partition         pass        605-891   seeds 2 to 5, 0 violations each
+   DRC seeds, top               pass        ~8,400    seeds 2 and 4 at 3 jobs, 0 violations each
+   function checks (R9)         pass        1,696     top, with the fourth bench patch, --record
+   function checks (R9)         pass        5,188     partition, with the fourth bench patch, --record
    ===========================  ==========  ========  =========================================================
 
 The top's first recorded run started beside the partition's, and its
@@ -109,4 +112,36 @@ load at SS and 16.0% at TT, as in release 1.0.
 =========
 
 ``make signoff`` did not run whole, and release 1.0's sign-off runs were
-not repeated.
+not repeated. The top's DRC seeds 3 and 5 were not run. Seeds 2 and 4 took
+about 2 h 20 min each beside the other runs, and with the whole run's draw
+they read 499 of the top's 1,656 windows (30.1%), since the draws overlap::
+
+   PASS  drc          3 of 3 items passed, 8328 s
+           note: the deck ran on 332 of the die's 1656 windows; --seed draws others
+   drawn at least once: 499 of 1656 windows (30.1%)
+
+5 Bench after the release runs
+==============================
+
+A fourth bench patch (eco/tb-4-mutants.patch) came after the release runs
+R8b and R8c, with three tests against surviving mutants ("Release 1.1
+bench against the surviving mutants", Section 7). Its function checks,
+run R9, passed at both levels with the sign-off command's bench,
+coverage, gate-level and mutant checks, recorded (``--record --only
+bench,coverage,mutants,gatesim``). The release runs themselves were not
+repeated with it. Table 4 compares the figures.
+
+.. table:: Table 4. Function checks before and after the fourth bench patch
+
+   ==========  ===========================  ==============  ==============
+   level       figure                       R8b / R8c       R9
+   ==========  ===========================  ==============  ==============
+   chan_sched  mutants, all / control       28 / 18         29 / 19
+   chan_sched  bench time                   47 s            35.4 s
+   mcs_top     mutants, all / control       26 / 17         27 / 17
+   mcs_top     bench time                   42.7 s          36.1 s
+   ==========  ===========================  ==============  ==============
+
+The bench times depend on the machine's load: R9 ran beside the DRC seeds
+and a CI run, R8c beside two DRC seeds. Both are under the sign-off
+command's advice of 40 s in R9, and the top's was over it in R8c.

@@ -45,6 +45,10 @@ partition is release 1.0's, unchanged.
   release run, R8b, was stopped in DRC; its recorded run R8 errored in
   power, IR drop and levels only, which read the partition's report before
   that run had written it.
+- The bench gained a fourth patch after the release runs (tests stretch,
+  saturate and midround against surviving mutants). Its function checks,
+  run R9, pass at both levels and are recorded; the release runs were not
+  repeated with it.
 - The partition `chan_sched` of release 1.1 (release 1.0's layout with the
   release 1.1 bench) is **signed off**: its run at the release bars, R8b,
   ends on SIGNOFF PASS with 28 checks passed.
@@ -114,7 +118,7 @@ to R8c, release 1.1" under runs/.
 | sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R8 |
 | descriptor to column command, row open | at most 12 cycles (14 gated) | 8.5 (10.3) | bench latency run, R6 |
 | line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels (one unreachable clamp excluded at the top) | sign-off runs, R8 |
-| mutants caught by the main bench alone, all / control | 26 of 30 / 14 of 20 | partition 28 / 18; top 26 / 17 | sign-off runs, R8 |
+| mutants caught by the main bench alone, all / control | 26 of 30 / 14 of 20 | partition 29 / 19; top 27 / 17 with the fourth bench patch (R8b, R8c: 28 / 18 and 26 / 17) | function checks, R9 |
 | partition cells | planned 24,000, ceiling 48,000 | 35,297 synthesized, 41,432 placed | R6 |
 | top cells | planned 77,000 (first estimate 14,000), ceiling 154,000 | 76,987 synthesized (release 1.1); 109,016 placed in release 1.0, then 9 added and 1 removed by the ECO | R6, R8 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 79.06 x 157.14 um = 12,423 um2 / 714.64 x 220.32 um = 157,449 um2, 3.24:1 | sign-off runs, R8 |
@@ -156,7 +160,9 @@ Closed:
   the pins in the specification and the Interface specification.
 - Better tests for surviving mutants: refbusy catches partition mutant 18
   and wakehold mutant 7; refill covers every older-in-higher-entry pair of
-  the dependency matrix. The specification now states the range of
+  the dependency matrix; after the release runs, a fourth bench patch adds
+  stretch, saturate and midround, which catch partition mutants 90 and 16
+  and top mutant 15, and its function checks pass at both levels (R9). The specification now states the range of
   `t_rfcpb` (3 to 256 cycles) and what a value of 2 or less does, and the
   rfclow test checks it at the pins.
 - The record of the partition's setup loss from R4 to R6 and of the
@@ -187,26 +193,30 @@ Open (each with its figure in signoff/pending or in the run records):
   now go one after the other, since two at once ran out of the machine's
   memory (47 GB).
 - DRC samples: the partition's deck ran on five draws (the whole run and
-  seeds 2 to 5), which together read 95 of its 128 windows (74.2%).
-  The top's deck read only the whole runs' draw, 332 of 1,656 windows
-  (20.0%): its four further seeds were not run. Windows never drawn have not been read by the deck
-  (integration notes, Section 2.5).
+  seeds 2 to 5), which together read 95 of its 128 windows (74.2%). The
+  top's deck ran on three draws (the whole run and seeds 2 and 4, about
+  2 h 20 min each), which overlap and read 499 of its 1,656 windows
+  (30.1%); seeds 3 and 5 were not run. Windows never drawn have not been
+  read by the deck (integration notes, Section 2.5).
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
   bench. The row cycle is now also judged at the pins in the main bench.
-- Margins that are thin: top mutants caught exactly at the bar of 26 of 30
-  (partition 28 of 30 and 18 of 20 of 30); `col_cmd_rate` exactly 0.95; the main bench
-  takes 43 (partition 47) s against the sign-off command's advice of 40 s; `noc_clk`
+- Margins that are thin: top mutants caught one above the bar, 27 of 30
+  (26 in the release run R8c); `col_cmd_rate` exactly 0.95; the main bench
+  took 36.1 s at the top and 35.4 s in the partition in R9, but 42.7 s at
+  the top in R8c on a busier machine, against the sign-off command's advice of 40 s; `noc_clk`
   insertion 338.7 ps against 350 ps; partition setup at SS +30.2 ps, 23.7
   ps below R4's, with its cause (hold buffers on the window ports' shared
   nets) and the layout fix for the next revision in "Partition setup from
   run R4 to run R6".
-- Surviving top mutants 24 (a dependency-matrix bit that is constant 0 in
-  the flattened design) and 91 (a held timer bit that is never read before
-  the next load) cannot be shown at an output; 15, 17, 19, 103 and 105 at
-  the top and 12, 16, 90 and 105 in the partition are not examined
-  ("Release 1.1 bench against the surviving mutants").
+- Surviving mutants that no legal input shows at an output, each with its
+  reason from the RTL and no proof ("Release 1.1 bench against the
+  surviving mutants", Sections 6 and 7): top 17 (a ring write half a
+  `noc_clk` cycle early, which only static timing guards), 19, 24, 91, 103
+  and 105, and partition 12 and 105. Partition 105 rests on an invariant
+  (no busy timer starts while it runs) that held in simulation and that
+  the sign-off command's proof left undecided.
 - Views that nothing judges: the top's own LEF and Liberty. The sign-off
   command extracts once, at SS, so the hand-off SPEF of the three corners
   carry the same RC, as the manifest states; the SRAM power is the stated
