@@ -240,11 +240,12 @@ its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
 three parallel lanes. It ends with a line `N passed, N failed`. `.ci/run`
 installs what it needs and calls it. A dry run of `.ci/run` with an empty
-HOME on a clean clone of commit b41b5ad passed all fifteen steps, the
-release 1.1 benches and the DRC window share's bad input among them, in
-about an hour at the lowest priority beside two sign-off runs on the same
-15-core machine; the longest lane is the top's testbench, coverage and
-mutants. The commits after b41b5ad change documents alone.
+HOME on a clean clone of commit 28be358, which holds the fourth bench
+patch, passed all fifteen steps, the release 1.1 benches and the DRC
+window share's bad input among them, in 79 minutes at the lowest priority
+beside three sign-off runs on the same 15-core machine; the longest lane
+is the top's testbench, coverage and mutants. The commits after 28be358
+change documents alone.
 
 Other targets:
 
