@@ -26,7 +26,7 @@ project's own power check fails: idle cell power is 18.1% of full-load cell powe
 against the specification's 15% (signoff/pending, idle_power). The design is
 signed off only when both levels pass and every own check passes.
 
-**Release 1.1** is declared at the commit that adds this paragraph, on
+**Release 1.1** is declared at commit fa5398f, on
 the sign-off runs R8, R8b and R8c of commit bb6eca0's sources; the commits
 between them change documents, recorded figures and the own pending list
 only. It is a
@@ -45,13 +45,13 @@ partition is release 1.0's, unchanged.
   release run, R8b, was stopped in DRC; its recorded run R8 errored in
   power, IR drop and levels only, which read the partition's report before
   that run had written it.
+- The partition `chan_sched` of release 1.1 (release 1.0's layout with the
+  release 1.1 bench) is **signed off**: its run at the release bars, R8b,
+  ends on SIGNOFF PASS with 28 checks passed.
 - The bench gained a fourth patch after the release runs (tests stretch,
   saturate and midround against surviving mutants). Its function checks,
   run R9, pass at both levels and are recorded; the release runs were not
   repeated with it.
-- The partition `chan_sched` of release 1.1 (release 1.0's layout with the
-  release 1.1 bench) is **signed off**: its run at the release bars, R8b,
-  ends on SIGNOFF PASS with 28 checks passed.
 - The main bench now judges the exact row cycle at the pins, pseudo-channel
   0 on even `mc_clk` edges counted from the first that samples `mc_rst_n`
   high and pseudo-channel 1 on odd ones, with ports alone. Two directed
