@@ -256,10 +256,10 @@ value draws another sample. Every run that is listed in Table 6 found no
 violation outside the rules that the kit's stock blocks also break. The
 share of windows drawn at least once is counted by ``make
 drc-window-share`` from the runs' window layouts. A window never drawn has
-not been checked by the deck. At the top, seeds 2 and 4 were run for
-release 1.1, each in about 2 h 20 min at 3 jobs, and seeds 3 and 5 were
-not. The top's draws overlap, so three draws read 499 windows, and seven
-tenths of its windows are unread.
+not been checked by the deck. At the top, seeds 2, 3 and 4 were run for
+release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
+was not. The top's draws overlap, so four draws read 562 windows, and two
+thirds of its windows are unread.
 
 .. table:: Table 6. DRC runs on the release 1.1 layouts
 
@@ -267,7 +267,7 @@ tenths of its windows are unread.
    level       runs                                windows per run     drawn at least once
    ==========  ==================================  ==================  ==========================
    partition   whole run R8, seeds 2, 3, 4 and 5   36 of 128           95 of 128 (74.2%)
-   top         whole run R8, seeds 2 and 4         332 of 1,656        499 of 1,656 (30.1%)
+   top         whole run R8, seeds 2, 3 and 4      332 of 1,656        562 of 1,656 (33.9%)
    ==========  ==================================  ==================  ==========================
 
 

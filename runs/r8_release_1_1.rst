@@ -42,7 +42,7 @@ sign-off runs were not repeated. Table 1 lists the steps.
    top, --release (R8c)         PASS        7,752     SIGNOFF PASS at the release bars, 31 checks, alone
    handoff                      pass                  34 views from the runs R8, manifest passed, 12 SDC timed
    DRC seeds, partition         pass        605-891   seeds 2 to 5, 0 violations each
-   DRC seeds, top               pass        ~8,400    seeds 2 and 4 at 3 jobs, 0 violations each
+   DRC seeds, top               pass        2,069     seeds 2 and 4 at 3 jobs (~8,400 s), 3 at 14 jobs, 0 violations each
    function checks (R9)         pass        1,696     top, with the fourth bench patch, --record
    function checks (R9)         pass        5,188     partition, with the fourth bench patch, --record
    ===========================  ==========  ========  =========================================================
@@ -112,13 +112,15 @@ load at SS and 16.0% at TT, as in release 1.0.
 =========
 
 ``make signoff`` did not run whole, and release 1.0's sign-off runs were
-not repeated. The top's DRC seeds 3 and 5 were not run. Seeds 2 and 4 took
-about 2 h 20 min each beside the other runs, and with the whole run's draw
-they read 499 of the top's 1,656 windows (30.1%), since the draws overlap::
+not repeated. The top's DRC seed 5 was not run, and a first start of
+seeds 3 and 5 at 7 jobs each was stopped for time. Seeds 2 and 4 took
+about 2 h 20 min each at 3 jobs beside the other runs, seed 3 35 minutes
+at 14 jobs alone. With the whole run's draw they read 562 of the top's
+1,656 windows (33.9%), since the draws overlap::
 
-   PASS  drc          3 of 3 items passed, 8328 s
+   PASS  drc          3 of 3 items passed, 2063 s
            note: the deck ran on 332 of the die's 1656 windows; --seed draws others
-   drawn at least once: 499 of 1656 windows (30.1%)
+   drawn at least once: 562 of 1656 windows (33.9%)
 
 5 Bench after the release runs
 ==============================

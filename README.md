@@ -194,9 +194,9 @@ Open (each with its figure in signoff/pending or in the run records):
   memory (47 GB).
 - DRC samples: the partition's deck ran on five draws (the whole run and
   seeds 2 to 5), which together read 95 of its 128 windows (74.2%). The
-  top's deck ran on three draws (the whole run and seeds 2 and 4, about
-  2 h 20 min each), which overlap and read 499 of its 1,656 windows
-  (30.1%); seeds 3 and 5 were not run. Windows never drawn have not been
+  top's deck ran on four draws (the whole run and seeds 2, 3 and 4),
+  which overlap and read 562 of its 1,656 windows (33.9%); seed 5 was not
+  run. Windows never drawn have not been
   read by the deck (integration notes, Section 2.5).
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
