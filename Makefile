@@ -18,28 +18,13 @@ PACKAGE       = rtl/mcs_pkg.sv
 RTL_FILES     = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 PARTITION_LIB = $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
 
-# Release 1.1 is release 1.0 with the patches under eco/ applied to copies
-# of rtl/ and tb/, so that rtl/ and tb/ still build release 1.0 exactly.
-V11_DIR       = $(BUILD_DIR)/v1_1
-RTL_PATCHES   = $(sort $(wildcard eco/rtl*.patch))
-TB_PATCHES    = $(sort $(wildcard eco/tb*.patch))
 TB_FILES      = $(sort $(wildcard tb/*.sv tb/models/*.v))
 
-# Release whose layouts the project's own checks, the power runs and the
-# hand-off read. Release 1.1 is release 1.0's partition with the top after
-# the functional ECO.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-TOP_DIR       = $(V11_DIR)/mcs_top
-OWN_DIR       = $(V11_DIR)
-TOP_JSON      = designs/mcs_top_v1_1.json
-SOURCES_DONE  = $(V11_DIR)/sources.done
-else
+# Folders of the layouts that the project's own checks, the power runs and
+# the hand-off read. Releases 1.0 and 1.1 are rebuilt from their own commits.
 TOP_DIR       = $(BUILD_DIR)/mcs_top
 OWN_DIR       = $(BUILD_DIR)
 TOP_JSON      = designs/mcs_top.json
-SOURCES_DONE  =
-endif
 level_dir     = $(if $(filter mcs_top,$(1)),$(TOP_DIR),$(BUILD_DIR)/$(1))
 
 PYTHON        ?= python3
@@ -162,36 +147,6 @@ $(BUILD_DIR)/mcs_top/6_final.gds.stamp: $(BUILD_DIR)/chan_sched/6_final.gds
 .PRECIOUS: $(BUILD_DIR)/%/6_final.gds.stamp $(BUILD_DIR)/%/6_final.gds
 
 # ----------------------------------------------------------------------
-# Release 1.1 sources
-# ----------------------------------------------------------------------
-
-.PHONY: v1_1-sources
-
-v1_1-sources: $(V11_DIR)/sources.done
-
-$(V11_DIR)/sources.stamp: .stamp-always
-	$(call stamp,$(RTL_FILES) $(TB_FILES) $(RTL_PATCHES) $(TB_PATCHES),patch --version | head -1)
-
-$(V11_DIR)/sources.done: $(V11_DIR)/sources.stamp
-	rm -rf $(V11_DIR)/rtl $(V11_DIR)/tb
-	cp -r rtl tb $(V11_DIR)/
-	for patch in $(RTL_PATCHES) $(TB_PATCHES); do \
-	  patch --no-backup-if-mismatch -s -p1 -d $(V11_DIR) < $$patch || exit 1; \
-	done
-	touch $@
-
-.PRECIOUS: $(V11_DIR)/sources.stamp
-
-# The patch finder must refuse release 1.0's own synthesized netlist, which
-# changes nothing
-.PHONY: test-eco-patch
-
-test-eco-patch: $(BUILD_DIR)/mcs_top/1_synth.v $(BUILD_DIR)/mcs_top/6_final.odb scripts/eco_patch.py
-	$(call must_reject,$(PYTHON) scripts/eco_patch.py --routed $(BUILD_DIR)/mcs_top/6_final.v \
-	    --def $(BUILD_DIR)/mcs_top/6_final.def --new $(BUILD_DIR)/mcs_top/1_synth.v --liberty $(ECO_LIBS) \
-	    --hold scan_en=0 --ignore 'scan_out*' --out $(BAD_DIR)/eco_patch.txt --report $(BAD_DIR)/eco_patch.rpt,$(BAD_DIR)/eco_patch.log,^FAIL eco_patch: no changed point)
-
-# ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------
 
@@ -282,9 +237,8 @@ release:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# Views of both levels for chip integration, after make signoff, from the
-# layouts of the release that RELEASE names. make handoff-1.0 writes release
-# 1.0's. The rules are in tools/handoff.mk.
+# Views of both levels for chip integration, after make signoff. The rules
+# are in tools/handoff.mk.
 .PHONY: handoff test-handoff
 
 # ----------------------------------------------------------------------
@@ -381,12 +335,12 @@ LAYOUT_LEFS   = $(CELL_LEFS) \
                 $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef
 
 # The bench with a probe that writes the SAIF of one window of a run
-$(ACTIVITY_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv $(SOURCES_DONE)
+$(ACTIVITY_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json; d = json.load(open('$<')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 	echo scripts/activity_window.sv >> $@
 
-$(ACTIVITY_DIR)/bench/activity_bench: $(ACTIVITY_DIR)/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(SOURCES_DONE)
+$(ACTIVITY_DIR)/bench/activity_bench: $(ACTIVITY_DIR)/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
 	$(VERILATOR) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-MULTITOP -j 4 \
 	    --Mdir $(@D) -o activity_bench -f $< > $(ACTIVITY_DIR)/bench.log 2>&1 \
 	    || { tail -20 $(ACTIVITY_DIR)/bench.log; exit 1; }
@@ -414,7 +368,7 @@ $(GATE_DIR)/cells.v: scripts/gate_models.py $(GATE_NETLISTS)
 
 # The bench with the netlists in place of the RTL. The package stays for
 # the bench's types, and the kit's clock gate model replaces the bench's own.
-$(GATE_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv $(GATE_DIR)/cells.v $(SOURCES_DONE)
+$(GATE_DIR)/files.f: $(TOP_JSON) scripts/activity_window.sv $(GATE_DIR)/cells.v
 	$(PYTHON) -c "import json; d = json.load(open('$<')); \
 	  print('\n'.join([f for f in d['files'] if f.endswith('_pkg.sv')] + ['$(GATE_DIR)/cells.v'] \
 	    + [f for f in d['bench']['files'] if f.startswith('tb/models/fake')] + '$(GATE_NETLISTS)'.split() \
@@ -467,9 +421,9 @@ layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(TOP_DIR)/$(LAYOUT_
 
 # Sign-off's deck reads a sample of windows, drawn anew by each --seed. The
 # runs are those of make drc-seeds, with the whole runs' own draw.
-DRC_SEEDS      ?= 2 3 4 5
+DRC_SEEDS      ?= 2 3 4 5 6 7 8 9 10 11
 DRC_SEED_DIR    = $(BUILD_DIR)/drc_seeds
-DRC_SEED_LEVELS = chan_sched_v1_1 mcs_top_v1_1
+DRC_SEED_LEVELS = chan_sched mcs_top
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff
 
 .PHONY: drc-seeds drc-window-share test-drc-window-share

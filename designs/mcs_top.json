@@ -74,17 +74,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=idle",
-   "+test=noc_reset,pairs",
-   "+test=mc_reset",
+   "+test=idle,midround,saturate",
+   "+test=noc_reset,pairs,refill",
+   "+test=mc_reset,gate_precharge,turnaround,rfclow",
    "+test=parity,replay",
    "+test=config,caps",
    "+test=order,window",
    "+test=latency,slots,senders",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=timing,ceiling",
-   "+test=refresh"
+   "+test=wakehold,timing,ceiling,stretch",
+   "+test=refresh,gate_refresh,refbusy"
   ],
   "timescale": "1ns/1ps"
  },

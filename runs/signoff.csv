@@ -1,32 +1,19 @@
 name,figure,value
 chan_sched,bench_col_cmd_rate,0.95
-chan_sched,cell_area_um2,6046.81
+chan_sched,cell_area_um2,6148.14
 chan_sched,core_area_um2,12168.9
 chan_sched,die_area_um2,12422.9
 chan_sched,excepted_endpoints,0
 chan_sched,exceptions,2
-chan_sched,hold_slack_ns,0.011953
+chan_sched,hold_slack_ns,0.017573
 chan_sched,period_ns,1.25
-chan_sched,power_mw,7.68775
-chan_sched,setup_slack_ns,0.053873
-chan_sched,synth_cells,35934
-chan_sched,timed_endpoints,25950
-chan_sched,wire_length_um,262633
-chan_sched_v1_1,bench_col_cmd_rate,0.95
-chan_sched_v1_1,cell_area_um2,6148.14
-chan_sched_v1_1,core_area_um2,12168.9
-chan_sched_v1_1,die_area_um2,12422.9
-chan_sched_v1_1,excepted_endpoints,0
-chan_sched_v1_1,exceptions,2
-chan_sched_v1_1,hold_slack_ns,0.017573
-chan_sched_v1_1,period_ns,1.25
-chan_sched_v1_1,power_mw,7.67289
-chan_sched_v1_1,setup_slack_ns,0.030232
-chan_sched_v1_1,synth_cells,35297
-chan_sched_v1_1,timed_endpoints,26190
-chan_sched_v1_1,wire_length_um,259879
+chan_sched,power_mw,7.67289
+chan_sched,setup_slack_ns,0.030232
+chan_sched,synth_cells,35297
+chan_sched,timed_endpoints,26190
+chan_sched,wire_length_um,259879
 mcs_top,bench_col_cmd_rate,0.95
-mcs_top,cell_area_um2,14360.4
+mcs_top,cell_area_um2,14361.1
 mcs_top,core_area_um2,41936.3
 mcs_top,die_area_um2,157449
 mcs_top,excepted_endpoints,3260
@@ -34,22 +21,8 @@ mcs_top,exceptions,18
 mcs_top,hold_slack_ns,0.014488
 mcs_top,max_delays_ns,1
 mcs_top,period_ns,1.25
-mcs_top,power_mw,240.48
+mcs_top,power_mw,240.456
 mcs_top,setup_slack_ns,0.136758
-mcs_top,synth_cells,77074
-mcs_top,timed_endpoints,72610
-mcs_top,wire_length_um,602354
-mcs_top_v1_1,bench_col_cmd_rate,0.95
-mcs_top_v1_1,cell_area_um2,14361.1
-mcs_top_v1_1,core_area_um2,41936.3
-mcs_top_v1_1,die_area_um2,157449
-mcs_top_v1_1,excepted_endpoints,3260
-mcs_top_v1_1,exceptions,18
-mcs_top_v1_1,hold_slack_ns,0.014488
-mcs_top_v1_1,max_delays_ns,1
-mcs_top_v1_1,period_ns,1.25
-mcs_top_v1_1,power_mw,240.456
-mcs_top_v1_1,setup_slack_ns,0.136758
-mcs_top_v1_1,synth_cells,76987
-mcs_top_v1_1,timed_endpoints,72500
-mcs_top_v1_1,wire_length_um,602499
+mcs_top,synth_cells,76987
+mcs_top,timed_endpoints,72500
+mcs_top,wire_length_um,602499

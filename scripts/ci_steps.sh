@@ -33,10 +33,8 @@ function_run() {
     --out "$build_dir/signoff/$1.function"
 }
 
-# Release 1.1's configurations read the patched copies of rtl/ and tb/
 lane_top() {
   step function-mcs_top function_run mcs_top 6
-  step function-mcs_top_v1_1 function_run mcs_top_v1_1 6
 }
 
 lane_partition() {
@@ -44,7 +42,6 @@ lane_partition() {
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step drc-share-rejects make BUILD_DIR="$build_dir" PYTHON="${PYTHON_EXE:-python3}" test-drc-window-share
   step function-chan_sched function_run chan_sched 3
-  step function-chan_sched_v1_1 function_run chan_sched_v1_1 3
   step four-state make BUILD_DIR="$build_dir" sim-four-state
 }
 
@@ -59,8 +56,6 @@ lane_flow() {
   step early make BUILD_DIR="$build_dir" SIGNOFF_CORES=3 early
   wait
 }
-
-step sources make BUILD_DIR="$build_dir" v1_1-sources
 
 lane_top &
 lane_partition &
@@ -80,7 +75,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=15
+expected=12
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"

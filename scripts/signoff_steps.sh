@@ -28,28 +28,19 @@ step() {
 # Layout
 # ----------------------------------------------------------------------
 
-# Release 1.0 from its sources, the partition first, since the top takes its
-# views. Release 1.1 is the functional ECO on release 1.0's routed top.
+# The current revision from its sources, the partition first, since the
+# top takes its views.
 step layout-chan_sched make BUILD_DIR="$build_dir" gds-chan_sched abstract-chan_sched picture-chan_sched
 step layout-mcs_top make BUILD_DIR="$build_dir" gds-mcs_top picture-mcs_top
-step eco-mcs_top make BUILD_DIR="$build_dir" eco-mcs_top
 
 # ----------------------------------------------------------------------
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------
 
-# The two partitions' runs go side by side with the project's own checks.
-# The tops' runs go one at a time after them, release 1.1 first: two at once
-# ran out of the machine's 47 GB. The top's levels check reads the
-# partition's run.
-partition_lane() {
-  step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags &
-  step signoff-chan_sched_v1_1 signoff run signoff/chan_sched_v1_1.toml -j "$jobs" $flags &
-  wait
-}
-
+# The partition's run goes beside the project's own checks. The top's run
+# follows, since its levels check reads the partition's report.
 own_lane() {
-  local own=(make BUILD_DIR="$build_dir" RELEASE=1.1)
+  local own=(make BUILD_DIR="$build_dir")
   step flat-timing "${own[@]}" flat-timing
   step clock-report "${own[@]}" clock-report
   step scan-chan_sched "${own[@]}" check-scan-chan_sched
@@ -60,25 +51,24 @@ own_lane() {
   step layout-figures "${own[@]}" layout-figures
 }
 
-partition_lane &
+step signoff-chan_sched signoff run signoff/chan_sched.toml -j "$jobs" $flags &
 own_lane &
 wait
 
-step signoff-mcs_top_v1_1 signoff run signoff/mcs_top_v1_1.toml -j "$jobs" $flags
 step signoff-mcs_top signoff run signoff/mcs_top.toml -j "$jobs" $flags
 
 # The gate-level power windows need much memory, so they wait for the
 # sign-off runs. The hand-off takes the sign-off runs' parasitics, timing
 # tables and the own reports. Its 24 constraint sessions time on one core
 # each, four at a time.
-step power make BUILD_DIR="$build_dir" RELEASE=1.1 power-report
-step handoff make -j 4 BUILD_DIR="$build_dir" RELEASE=1.1 PNR_THREADS=1 handoff
+step power make BUILD_DIR="$build_dir" power-report
+step handoff make -j 4 BUILD_DIR="$build_dir" PNR_THREADS=1 handoff
 
 # ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 
-expected=17
+expected=14
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"

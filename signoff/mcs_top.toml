@@ -37,10 +37,12 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
-name = "chan_sched"
-lef  = "build/chan_sched/abstract/chan_sched.lef"
-gds  = "build/chan_sched/6_final.gds"
-lib  = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
+# The top takes the partition's own sign-off run
+name   = "chan_sched"
+report = "build/signoff/chan_sched/report.json"
+lef    = "build/chan_sched/abstract/chan_sched.lef"
+gds    = "build/chan_sched/6_final.gds"
+lib    = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings

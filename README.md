@@ -22,9 +22,34 @@ is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 **The design is not signed off.** Both levels of release 1.0 and both
 levels of release 1.1 end on SIGNOFF PASS at the release bars, but the
-project's own power check fails: idle cell power is 18.1% of full-load cell power at SS
-against the specification's 15% (signoff/pending, idle_power). The design is
-signed off only when both levels pass and every own check passes.
+specification's idle power target is missed: idle cell power is 18.1% of
+full-load cell power at SS against 15% (signoff/pending, idle_power). The
+design is signed off only when both levels pass and every own check passes.
+
+**Current revision.** rtl/ and tb/ now move on towards release 1.2, whose
+aim is the idle power target on a new revision of the RTL and a full
+rebuild of both levels. The revision starts from release 1.1: rtl/ holds
+release 1.1's RTL (the region gate's enable ORed with the partition's busy
+flag), and tb/ holds the bench exactly as release 1.1 tested it, with its
+four test patches folded in. The bench, the power windows
+(scripts/activity_window.sv), the random run's vectors under model/ and the
+limits files are locked: `signoff lock` compares them with the locked
+copies and passes. There is one sign-off configuration per level,
+signoff/chan_sched.toml and signoff/mcs_top.toml, and one list of open
+items, signoff/pending. With release 1.1's RTL, the folded bench passes
+`signoff run --only lock,design,bench` at both levels.
+
+**Releases 1.0 and 1.1 from their commits.** Each release builds from a
+clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
+(configurations signoff/chan_sched.toml and signoff/mcs_top.toml) and
+release 1.1 at commit fa5398f, where make applies the patches under eco/
+to copies of rtl/ and tb/ and runs the scripted functional ECO on release
+1.0's routed top (configurations signoff/chan_sched_v1_1.toml and
+signoff/mcs_top_v1_1.toml). At both commits `signoff lock` fails on
+tb/mcs_tb.sv and tb/mcs_tb_dram_check.sv, because their tb/ is release
+1.0's bench and the locked bench is release 1.1's. Release 1.1's own
+configurations read the patched copy under build/v1_1/tb, which equals the
+locked bench file for file.
 
 **Release 1.1** is declared at commit fa5398f, on
 the sign-off runs R8, R8b and R8c of commit bb6eca0's sources; the commits
@@ -238,23 +263,22 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes. It ends with a line `N passed, N failed`. `.ci/run`
-installs what it needs and calls it. A dry run of `.ci/run` with an empty
-HOME on a clean clone of commit 28be358, which holds the fourth bench
-patch, passed all fifteen steps, the release 1.1 benches and the DRC
-window share's bad input among them, in 79 minutes at the lowest priority
-beside three sign-off runs on the same 15-core machine; the longest lane
-is the top's testbench, coverage and mutants. The commits after 28be358
-change documents alone.
+three parallel lanes, twelve steps in all. It ends with a line `N passed, N
+failed`. `.ci/run` installs what it needs and calls it. The last dry run of
+`.ci/run` with an empty HOME, on a clean clone of commit 28be358, still
+had the fifteen steps of two configurations per level; it passed them in
+79 minutes at the lowest priority beside three sign-off runs on the same
+15-core machine. The twelve steps of one configuration per level have not
+been timed on an idle machine yet.
 
 Other targets:
 
 | target | what it does | time |
 |---|---|---|
-| `make signoff` | release 1.0's layouts from their sources, the top's release 1.1 ECO, the whole sign-off runs of both releases (partitions side by side, then the tops one at a time), the project's own checks, the gate-level power windows and the hand-off on release 1.1 | not run whole; its steps for release 1.1 took about 4 hours on 15 cores beside other work (R8 to R8c): the partition's sign-off run about 80 minutes, the top's 115 to 130 |
+| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | not run whole; for release 1.1 the partition's sign-off run took about 80 minutes and the top's 115 to 130 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/1.1/ (`make handoff-1.0`: build/handoff/1.0/), after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
-| `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 5 on both release 1.1 levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/current/, after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
+| `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 11 on both levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes, a top seed about 35 minutes on 14 cores |
 | `make layout` | both levels to GDS | about 11 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
@@ -264,8 +288,7 @@ Other targets:
 
 - `signoff`, the project's sign-off command: only its SIGNOFF PASS signs the
   design off. Its configurations are signoff/chan_sched.toml and
-  signoff/mcs_top.toml for release 1.0, and signoff/chan_sched_v1_1.toml
-  and signoff/mcs_top_v1_1.toml for release 1.1, with the specification's limits in
+  signoff/mcs_top.toml, with the specification's limits in the locked
   signoff/*.limits.toml; open items stand in signoff/pending, each with its
   figure.
 - The synthesis, place-and-route, simulation and equivalence tools listed in
@@ -280,7 +303,7 @@ Other targets:
 |---|---|
 | doc/ | specification, interface specification, integration notes, review table, model checking, pictures |
 | rtl/ | SystemVerilog of both levels, one module per file |
-| tb/ | testbench, its checkers and simulation models of the macros and the clock gate |
+| tb/ | testbench, its checkers and simulation models of the macros and the clock gate (locked) |
 | model/ | Python reference model and the random run's generated vectors |
 | murphi/ | protocol models |
 | constraints/ | SDC of both levels in the modes `func` and `shift` |
@@ -289,5 +312,4 @@ Other targets:
 | scripts/ | the project's own checks, the GDS merge, power activity, CI, sign-off and hand-off steps |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | table of runs, run records, recorded sign-off figures |
-| eco/ | release 1.1 patches of the RTL and the testbench, which make applies to copies of rtl/ and tb/ |
 | tests/ | model tests and the checks' bad inputs |
