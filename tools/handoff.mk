@@ -3,18 +3,17 @@
 # Hand-off views of both levels
 # ----------------------------------------------------------------------
 
-# RELEASE selects the layouts (see the Makefile), and each release has a
-# folder of its own. Release 1.1's sign-off runs carry the _v1_1 suffix.
-HANDOFF_DIR     = $(BUILD_DIR)/handoff/$(RELEASE)
-HANDOFF_LOGS    = $(BUILD_DIR)/handoff_logs/$(RELEASE)
+# The views of the current revision. Earlier releases are rebuilt from
+# their own commits.
+HANDOFF_DIR     = $(BUILD_DIR)/handoff/current
+HANDOFF_LOGS    = $(BUILD_DIR)/handoff_logs/current
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
-HANDOFF_SUFFIX  = $(if $(filter 1.1,$(RELEASE)),_v1_1)
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES   = func shift
 HANDOFF_BLOCKS  = $(BUILD_DIR)/chan_sched/abstract
 STA            ?= sta
 
-handoff_run = $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_SUFFIX)
+handoff_run = $(HANDOFF_SIGNOFF)/$(1)
 upper       = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # The other rule files are read after this one, so their variables are
@@ -35,7 +34,7 @@ HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_views,$(level))) \
 HANDOFF_SDC_CHECKS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
                        $(HANDOFF_LOGS)/sdc/$(level)_$(corner).$(mode).agrees)))
 
-.PHONY: handoff handoff-1.0 handoff-1.1 check-handoff-sdc test-handoff test-handoff-sdc
+.PHONY: handoff check-handoff-sdc test-handoff test-handoff-sdc
 
 # ----------------------------------------------------------------------
 # Inputs made elsewhere
@@ -220,7 +219,7 @@ test-handoff-sdc: $(HANDOFF_LOGS)/sdc/chan_sched_ss.func.agrees tests/cases/hand
 # fails a report that lacks its rows. The second make is named through a
 # variable of its own, so that make -n prints the line and does not run it,
 # which would write a report from a dry run.
-REPORT_MAKE = $(MAKE) -s --no-print-directory RELEASE=$(RELEASE)
+REPORT_MAKE = $(MAKE) -s --no-print-directory
 
 $(HANDOFF_CLOCK): $(HANDOFF_ROUTED)
 	-$(REPORT_MAKE) $(addprefix -o ,$(HANDOFF_ROUTED)) clock-report
@@ -245,9 +244,6 @@ $(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/hand
 	$(HANDOFF_JUDGE) --handoff-dir $(HANDOFF_DIR) --checks $(HANDOFF_LOGS)/sdc --manifest $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
-
-handoff-1.0 handoff-1.1:
-	$(MAKE) RELEASE=$(subst handoff-,,$@) handoff
 
 # A partition LEF without supply pins, a partition Liberty view whose sum
 # differs from the one that the sign-off run judged, a missing top GDS, SDC

@@ -56,22 +56,3 @@ endef
 $(BUILD_DIR)/chan_sched/1_synth.equivalent: $(BUILD_DIR)/chan_sched/1_synth.equivalent.stamp
 	$(call prove,$(BUILD_DIR)/chan_sched/1_synth.v,$(BUILD_DIR)/chan_sched/eqcheck,$(BUILD_DIR)/chan_sched/eqcheck.log)
 	grep 'Verdict' $(BUILD_DIR)/chan_sched/eqcheck.log | tee $@
-
-# ----------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------
-
-# The top of release 1.1 from the patched sources, against release 1.0's
-# partition views. It feeds the functional ECO, not a new layout.
-V11_RTL_FILES = $(V11_DIR)/rtl/mcs_pkg.sv $(filter-out $(V11_DIR)/rtl/mcs_pkg.sv,$(sort $(wildcard $(V11_DIR)/rtl/*.sv)))
-
-$(V11_DIR)/mcs_top/1_synth.stamp: $(V11_DIR)/sources.done $(PARTITION_LIB) .stamp-always
-	$(call stamp,tools/synth.tcl constraints/mcs_top.func.sdc $(PARTITION_LIB) $(V11_RTL_FILES),$(GATESYN) --version)
-
-$(V11_DIR)/mcs_top/1_synth.v: $(V11_DIR)/mcs_top/1_synth.stamp
-	rm -rf $(@D)/1_synth.hints
-	$(GATESYN) tools/synth.tcl mcs_top $(@D) constraints/mcs_top.func.sdc $(PARTITION_LIB) $(V11_RTL_FILES) \
-	    > $(@D)/1_synth.log 2>&1 || { tail -20 $(@D)/1_synth.log; exit 1; }
-	@grep -h '^\(cells\|registers\|area\|worst slack\)' $(@D)/1_synth.rpt
-
-.PRECIOUS: $(V11_DIR)/mcs_top/1_synth.stamp
