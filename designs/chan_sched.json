@@ -9,7 +9,8 @@
   "rtl/chan_refresh.sv",
   "rtl/chan_sched.sv",
   "rtl/chan_timer.sv",
-  "rtl/chan_window.sv"
+  "rtl/chan_window.sv",
+  "rtl/clock_gate.sv"
  ],
  "inc": [],
  "clocks": [

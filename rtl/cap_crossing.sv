@@ -16,6 +16,7 @@ module cap_crossing
   // noc_clk side
   input  logic                              noc_clk,
   input  logic                              noc_rst_n,
+  input  logic                              scan_en,
   output logic [NUM_CHANNELS*CAP_WIDTH-1:0] cap_value,
   output logic                              caps_valid,
   output logic                              caps_acknowledge
@@ -88,7 +89,19 @@ module cap_crossing
     .sync_out (request_sync)
   );
 
-  always_ff @(posedge noc_clk) begin
+  // The capture registers change only while the request or its
+  // acknowledge is high, so they run on a gate that opens for these and
+  // for reset
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (noc_clk),
+    .enable      (!noc_rst_n || request_sync || acknowledge),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (!noc_rst_n) begin
       acknowledge <= 1'b0;
       caps_valid  <= 1'b0;

@@ -8,6 +8,7 @@ module chan_refresh
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [CFG_DATA_WIDTH-5:0] refresh_step,
   input  logic [CFG_DATA_WIDTH-1:0] busy_reload,
@@ -31,19 +32,42 @@ module chan_refresh
   localparam int QUIET_WIDTH = $clog2(QUIET_CYCLES);
 
   // ---------------------------------------------------------------------
+  // Event clock
+  // ---------------------------------------------------------------------
+  // Only the interval counter below must see every edge of mc_clk. The
+  // quiet period, the refresh events and the debts change only in the
+  // quiet period, on a step of the interval or on a refresh, so they run
+  // on a gate that opens for exactly these cycles and for reset. In any
+  // other cycle each of them would load the value it holds.
+  logic quiet_done_q;
+  logic step_due;
+  logic ref_event;
+  logic refresh_seen;
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !quiet_done_q || step_due || ref_event || refresh_seen),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  // ---------------------------------------------------------------------
   // Quiet period after reset
   // ---------------------------------------------------------------------
   logic [QUIET_WIDTH-1:0] quiet_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
-      quiet_count <= '0;
-      quiet_done  <= 1'b0;
-    end else if (!quiet_done) begin
-      quiet_count <= quiet_count + 1'b1;
-      quiet_done  <= (quiet_count == QUIET_WIDTH'(QUIET_CYCLES - 1));
+      quiet_count  <= '0;
+      quiet_done_q <= 1'b0;
+    end else if (!quiet_done_q) begin
+      quiet_count  <= quiet_count + 1'b1;
+      quiet_done_q <= (quiet_count == QUIET_WIDTH'(QUIET_CYCLES - 1));
     end
   end
+
+  assign quiet_done = quiet_done_q;
 
   // ---------------------------------------------------------------------
   // Refresh events from the gated side
@@ -52,25 +76,26 @@ module chan_refresh
   // take it one cycle later, registered on this clock, so that they load
   // only on an enable of their own clock and can sit behind clock gates.
   logic                  toggle_seen;
-  logic                  refresh_seen;
   logic [BANK_WIDTH-1:0] refresh_bank;
   logic [NUM_BANKS-1:0]  refreshed;
   logic [NUM_BANKS-1:0]  refreshed_late;
 
-  always_ff @(posedge clk) begin
+  assign ref_event = (ref_toggle != toggle_seen);
+
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       toggle_seen  <= 1'b0;
       refresh_seen <= 1'b0;
     end else begin
       toggle_seen  <= ref_toggle;
-      refresh_seen <= (ref_toggle != toggle_seen);
+      refresh_seen <= ref_event;
     end
     refresh_bank <= ref_index;
   end
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      refreshed[b]      = (ref_toggle != toggle_seen) && (ref_index == BANK_WIDTH'(b));
+      refreshed[b]      = ref_event && (ref_index == BANK_WIDTH'(b));
       refreshed_late[b] = refresh_seen && (refresh_bank == BANK_WIDTH'(b));
     end
   end
@@ -80,7 +105,6 @@ module chan_refresh
   // ---------------------------------------------------------------------
   logic [CFG_DATA_WIDTH-5:0] step;
   logic [CFG_DATA_WIDTH-5:0] step_count;
-  logic                      step_due;
   logic [BANK_WIDTH-1:0]     step_bank;
 
   // One bank falls due every t_refi / 16 cycles, at least every cycle
@@ -126,15 +150,15 @@ module chan_refresh
     end
   end
 
-  // Every bank owes one refresh to the reset sequence
-  always_ff @(posedge clk) begin
+  // Every bank owes one refresh to the reset sequence. The levels can
+  // also move on a register write, so they run on a gate of their own that
+  // opens whenever their next value differs.
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < NUM_BANKS; b++)
         debt[b] <= '0;
       initial_pending <= '1;
       refresh_due     <= '1;
-      urgent          <= '0;
-      wake_reached    <= 1'b0;
       debt_clear      <= 1'b1;
       sequence_done   <= 1'b0;
     end else begin
@@ -142,10 +166,27 @@ module chan_refresh
         debt[b] <= debt_next[b];
       initial_pending <= initial_next;
       refresh_due     <= initial_next | ~clear_next;
-      urgent          <= urgent_next;
-      wake_reached    <= |wake_next;
       debt_clear      <= &clear_next;
-      sequence_done   <= quiet_done & ~|initial_next;
+      sequence_done   <= quiet_done_q & ~|initial_next;
+    end
+  end
+
+  logic level_clk;
+
+  clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (!rst_n || urgent != urgent_next || wake_reached != |wake_next),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    if (!rst_n) begin
+      urgent       <= '0;
+      wake_reached <= 1'b0;
+    end else begin
+      urgent       <= urgent_next;
+      wake_reached <= |wake_next;
     end
   end
 
@@ -171,7 +212,18 @@ module chan_refresh
   assign busy_loads  = '{busy_late};
   assign busy_any    = (busy_start != '0);
 
-  always_ff @(posedge clk) begin
+  // The timers and the copy of their start run only while a timer runs,
+  // starts or takes a new value
+  logic busy_clk;
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (!rst_n || busy_update || |refreshed_late || ~&busy_done),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
     if (!rst_n)
       busy_start_seen <= DEF_T_RFCPB - CFG_DATA_WIDTH'(2);
     else
@@ -183,7 +235,7 @@ module chan_refresh
       .WIDTH   (CFG_DATA_WIDTH),
       .SOURCES (1)
     ) u_rfcpb (
-      .clk     (clk),
+      .clk     (busy_clk),
       .rst_n   (rst_n),
       .start   (refreshed_late[b]),
       .reload  (busy_loads),

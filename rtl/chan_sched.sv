@@ -247,6 +247,7 @@ module chan_sched
     chan_refresh u_refresh (
       .clk              (mc_clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .refresh_step     (param_value[int'(REG_T_REFI)][CFG_DATA_WIDTH-1:4]),
       .busy_reload      (param_reload[int'(REG_T_RFCPB)]),
       .wake_level       (param_value[int'(REG_REF_WAKE)]),

@@ -57,16 +57,15 @@ module chan_timer #(
   end
 
   // A finished timer holds its count, which nothing reads until a start
-  // loads it again, so the count can sit behind a clock gate.
+  // loads it again, and its done flag, which would load 1. The reset is a
+  // data term under the enable, so that synthesis gates both.
   assign hold = HOLD & done & ~|start;
 
   always_ff @(posedge clk) begin
-    if (!hold)
+    if (!hold || !rst_n) begin
       count <= count_next;
-    if (!rst_n)
-      done <= 1'b1;
-    else
-      done <= done_next;
+      done  <= rst_n ? done_next : 1'b1;
+    end
   end
 
 endmodule

@@ -86,6 +86,23 @@ module config_unit
   end
 
   // ---------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------
+  // Beyond the input registers, every register of the unit holds its value
+  // while no request is registered or taken and no pick, write, wake or
+  // broadcast is under way, so the rest runs on a gate that opens for
+  // these and for reset.
+  logic unit_clk;
+  logic unit_busy;
+
+  clock_gate u_unit_gate (
+    .clk         (mc_clk),
+    .enable      (!rst_n || unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------
   // Requests above the last grant go first, then the rest from the bottom.
@@ -129,7 +146,7 @@ module config_unit
 
   // The pick and the gathering of its descriptor take a cycle each, since
   // the two in one cycle missed timing at placement.
-  always_ff @(posedge mc_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       granting <= 1'b0;
       grant_q  <= '0;
@@ -164,7 +181,7 @@ module config_unit
   assign pending_cap       = pending && pending_index[5];
   assign pending_wake_hold = pending && !pending_index[5] && pending_index[4:0] == REG_WAKE_HOLD[4:0];
 
-  always_ff @(posedge mc_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pending        <= 1'b0;
       pending_timing <= 1'b0;
@@ -209,7 +226,7 @@ module config_unit
       cap_write_enable[c] = pending_cap && pending_index[2:0] == 3'(c);
   end
 
-  always_ff @(posedge mc_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       wake_hold  <= DEF_WAKE_HOLD;
       caps       <= {NUM_CHANNELS{DEF_CAP}};
@@ -236,7 +253,7 @@ module config_unit
 
   assign launch = pending_timing && wake_count == 2'd1;
 
-  always_ff @(posedge mc_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       cfg_wake   <= 1'b0;
       wake_count <= '0;
@@ -249,7 +266,7 @@ module config_unit
     end
   end
 
-  always_ff @(posedge mc_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       bcast_valid <= 1'b0;
       bcast_addr  <= '0;
@@ -262,5 +279,8 @@ module config_unit
       end
     end
   end
+
+  assign unit_busy = |request_q || |taken_q || |taken || granting || pending || cfg_wake
+                   || bcast_valid || caps_write;
 
 endmodule

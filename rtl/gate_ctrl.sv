@@ -18,7 +18,8 @@ module gate_ctrl (
   input  logic        cfg_wake,
   input  logic [11:0] wake_hold,
 
-  output logic        gclk
+  output logic        gclk,
+  output logic        region_open
 );
 
   logic        awake;
@@ -50,6 +51,8 @@ module gate_ctrl (
       enable     <= 1'b0;
     end
   end
+
+  assign region_open = enable;
 
   // ---------------------------------------------------------------------
   // Clock gate

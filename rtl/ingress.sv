@@ -24,6 +24,7 @@ module ingress
   input  logic                       gclk,               // region's gated clock: read side
   input  logic                       mc_rst_n,           // synchronous, mc domain
   input  logic                       noc_reset_seen_n,   // 0 while noc_rst_n is seen asserted
+  input  logic                       region_open,        // mc_clk: the region's gate enable register
   input  logic                       mc_ready,           // partition win_ready of this pseudo-channel
   input  logic                       read_pull,          // gclk: consumer can take a descriptor
   output logic                       read_valid,         // gclk: read_data holds a descriptor
@@ -35,6 +36,7 @@ module ingress
   logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] read_ptr_gray;
   logic [1:0]                                    clear_step;
   logic [1:0]                                    clear_echo;
+  logic                                          ring_active;
 
   logic                  write_clk;
   logic                  write_en;
@@ -66,6 +68,7 @@ module ingress
     .clear_echo      (clear_echo),
     .write_ptr_gray  (write_ptr_gray),
     .clear_step      (clear_step),
+    .ring_active     (ring_active),
     .busy            (noc_busy)
   );
 
@@ -91,6 +94,8 @@ module ingress
     .gclk             (gclk),
     .mc_rst_n         (mc_rst_n),
     .noc_reset_seen_n (noc_reset_seen_n),
+    .scan_en          (scan_en),
+    .region_open      (region_open),
     .read_pull        (read_pull),
     .read_valid       (read_valid),
     .ring_nonempty    (ring_nonempty),
@@ -98,6 +103,7 @@ module ingress
     .read_addr        (read_addr),
     .write_ptr_gray   (write_ptr_gray),
     .clear_step       (clear_step),
+    .ring_active      (ring_active),
     .read_ptr_gray    (read_ptr_gray),
     .clear_echo       (clear_echo)
   );

@@ -10,6 +10,8 @@ module ingress_read
   input  logic                                          gclk,
   input  logic                                          mc_rst_n,
   input  logic                                          noc_reset_seen_n,
+  input  logic                                          scan_en,
+  input  logic                                          region_open,
 
   // consumer
   input  logic                                          read_pull,
@@ -23,6 +25,7 @@ module ingress_read
   // write side, unsynchronized
   input  logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] write_ptr_gray,
   input  logic [1:0]                                    clear_step,
+  input  logic                                          ring_active,
   output logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] read_ptr_gray,
   output logic [1:0]                                    clear_echo
 );
@@ -43,11 +46,29 @@ module ingress_read
   pointer_t [RINGS-1:0] write_ptr_seen;
   logic [1:0]           clear_step_seen;
   logic                 noc_up;
+  logic                 active_seen;
+  logic                 write_ptr_clk;
+
+  // The write pointers are synchronized only while the write side reports
+  // unread or moving pointers, or while the region clock runs. Once the
+  // level has fallen, both stages already hold the last write pointer.
+  sync_bit u_active_sync (
+    .clk      (mc_clk),
+    .async_in (ring_active),
+    .sync_out (active_seen)
+  );
+
+  clock_gate u_write_ptr_gate (
+    .clk         (mc_clk),
+    .enable      (!mc_rst_n || active_seen || region_open),
+    .test_enable (scan_en),
+    .gated_clk   (write_ptr_clk)
+  );
 
   sync_bus #(
     .WIDTH (RINGS * RING_PTR_WIDTH)
   ) u_write_ptr_sync (
-    .clk      (mc_clk),
+    .clk      (write_ptr_clk),
     .async_in (write_ptr_gray),
     .sync_out (write_ptr_seen)
   );
@@ -199,14 +220,16 @@ module ingress_read
   // Wake request
   // ---------------------------------------------------------------------
   // The state machine runs on the region clock, so the region is also kept
-  // awake whenever the handshake or the reset status needs an edge.
+  // awake whenever the handshake or the reset status needs an edge. The
+  // write side's level wakes the region as early as a synchronized write
+  // pointer would, while the pointer synchronizers start up.
   logic progress;
 
   always_comb begin
     case (state)
       STOPPED: progress = (step_new && step_odd) || may_open;
       ECHO:    progress = 1'b1;
-      default: progress = (step_new && step_odd) || (!hold && (!noc_up || (|nonempty)));
+      default: progress = (step_new && step_odd) || (!hold && (!noc_up || active_seen || (|nonempty)));
     endcase
   end
 

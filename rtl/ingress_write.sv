@@ -31,6 +31,7 @@ module ingress_write
   input  logic [1:0]                                    clear_echo,
   output logic [NUM_BANK_GROUPS-1:0][RING_PTR_WIDTH-1:0] write_ptr_gray,
   output logic [1:0]                                    clear_step,
+  output logic                                          ring_active,
 
   // branch clock request
   output logic                                          busy
@@ -55,10 +56,12 @@ module ingress_write
   logic                 mc_ready_seen;
   logic                 mc_up;
 
+  logic                 read_ptr_clk;
+
   sync_bus #(
     .WIDTH (RINGS * RING_PTR_WIDTH)
   ) u_read_ptr_sync (
-    .clk      (noc_clk),
+    .clk      (read_ptr_clk),
     .async_in (read_ptr_gray),
     .sync_out (read_ptr_seen)
   );
@@ -111,6 +114,36 @@ module ingress_write
     .async_in (clear_echo),
     .sync_out (clear_step_seen)
   );
+
+  // The read pointers run on a gate of their own. A read pointer can only
+  // move towards the write pointer, or be cleared by the handshake or a
+  // reset of both sides, so once every seen read pointer equals its write
+  // pointer in the open state, the pointers and both stages hold still
+  // until the next write.
+  logic [RINGS-1:0] ring_unread;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++)
+      ring_unread[r] = (write_ptr_gray[r] != read_ptr_seen[r]);
+  end
+
+  clock_gate u_read_ptr_gate (
+    .clk         (noc_clk),
+    .enable      (ring_active_next),
+    .test_enable (scan_en),
+    .gated_clk   (read_ptr_clk)
+  );
+
+  // The read side runs its write pointer synchronizers only while this
+  // level, or its own region clock, is up. It rises at the edge that moves
+  // a write pointer and falls only once every write has been read.
+  logic ring_active_next;
+
+  assign ring_active_next = !noc_rst_n || !mc_up || state != OPEN || write_pending || |ring_unread;
+
+  always_ff @(posedge noc_clk) begin
+    ring_active <= ring_active_next;
+  end
 
   assign power_up         = !noc_rst_n && !mc_up;
   assign clear_step_next  = {clear_step[0], !clear_step[1]};

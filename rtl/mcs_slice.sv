@@ -181,6 +181,7 @@ module mcs_slice
   // The gate control takes the reset from a local register, since the
   // synchronized reset arrives from the middle of the die.
   logic gate_rst_n;
+  logic region_open;
 
   always_ff @(posedge mc_clk) begin
     gate_rst_n <= mc_rst_n;
@@ -198,7 +199,8 @@ module mcs_slice
     .wake_refresh  (wake_refresh),
     .cfg_wake      (cfg_wake_q),
     .wake_hold     (wake_hold_q),
-    .gclk          (gclk)
+    .gclk          (gclk),
+    .region_open   (region_open)
   );
 
   // ---------------------------------------------------------------------
@@ -222,6 +224,7 @@ module mcs_slice
       .gclk             (gclk),
       .mc_rst_n         (mc_rst_n),
       .noc_reset_seen_n (noc_reset_seen_n),
+      .region_open      (region_open),
       .mc_ready         (win_ready[pc]),
       .read_pull        (read_pull[pc]),
       .read_valid       (read_valid[pc]),

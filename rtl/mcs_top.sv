@@ -113,6 +113,7 @@ module mcs_top
     .caps_write       (caps_write),
     .noc_clk          (noc_clk),
     .noc_rst_n        (noc_rst_sync_n),
+    .scan_en          (scan_en),
     .cap_value        (cap_value),
     .caps_valid       (caps_valid),
     .caps_acknowledge (caps_acknowledge)

@@ -65,6 +65,11 @@ reason = "window-ready level of each pseudo-channel, which only opens the noc_cl
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_slice_*.g_pc[*].u_ingress.u_write.ring_active"]
+reason = "level of the write side that keeps the read side's write pointer synchronizers clocked, registered on noc_clk and held for many cycles"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_cap_crossing.request", "u_cap_crossing.acknowledge", "u_cap_crossing.caps_valid"]
 reason = "request and acknowledge levels of the cap handshake, and the noc_clk side's ask level that starts it"
 
