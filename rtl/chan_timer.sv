@@ -57,15 +57,16 @@ module chan_timer #(
   end
 
   // A finished timer holds its count, which nothing reads until a start
-  // loads it again, and its done flag, which would load 1. The reset is a
-  // data term under the enable, so that synthesis gates both.
+  // loads it again, so the count can sit behind a clock gate.
   assign hold = HOLD & done & ~|start;
 
   always_ff @(posedge clk) begin
-    if (!hold || !rst_n) begin
+    if (!hold)
       count <= count_next;
-      done  <= rst_n ? done_next : 1'b1;
-    end
+    if (!rst_n)
+      done <= 1'b1;
+    else
+      done <= done_next;
   end
 
 endmodule
