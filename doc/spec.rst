@@ -472,6 +472,47 @@ specification, Section 8. A running bank timer does not keep a region awake,
 because timers in gated logic only count down and a closed gate makes them
 wait longer, never shorter.
 
+From release 1.2 most of the logic outside the regions also sits behind
+local gates, listed in Table 12a. Each gate opens exactly in the cycles in
+which one of its registers would take a new value, so the ports see the
+same behaviour cycle for cycle. Only each pseudo-channel's refresh interval
+counter (``t_refi`` / 16 steps) must see every ``mc_clk`` edge, because a
+refresh falls due on time whether the region is awake or not. The
+synchronizer stages of the control levels (reset status, ready, ring clear
+steps, caps handshake) also keep their free-running clock.
+
+.. table:: Table 12a. Local gates outside the regions
+
+   ===================  ==================  ===========================================  ==================================================
+   unit                 clock               registers                                    gate open while
+   ===================  ==================  ===========================================  ==================================================
+   refresh unit         ``mc_clk``          quiet period, refresh events, debts, due     reset, quiet period, interval step, REFpb issued
+                                            flags, debt clear, sequence done             or seen a cycle before
+   refresh unit         ``mc_clk``          urgent and wake levels                       reset, or a level's next value differs
+   refresh unit         ``mc_clk``          16 busy timers (``t_rfcpb``), start copy     reset, a timer runs or starts, ``t_rfcpb`` written
+   ring write side      ``noc_clk``         read pointer synchronizers (40 stages)       a written descriptor is not yet seen read, a ring
+                                                                                         clear or ``mc_clk`` reset, a write in flight
+   ring read side       ``mc_clk``          write pointer synchronizers (40 stages)      reset, the write side's activity level, or the
+                                                                                         region's gate enable
+   configuration unit   ``mc_clk``          pick, pending write, caps, wake, broadcast   reset, a request registered or taken, a pick,
+                                                                                         write, wake or broadcast under way
+   cap crossing         ``noc_clk``         acknowledge, caps valid, cap values          reset, request seen or acknowledge high
+   ===================  ==================  ===========================================  ==================================================
+
+A ring pointer synchronizer may stop because a pointer only moves towards
+the other side's pointer, or is cleared by the ring clear handshake or a
+reset of both domains. Once the write side sees every read pointer equal to
+its write pointer in the open state, the read pointers cannot move, and both
+stages hold their final value. The write side sends this as a registered
+level, ``ring_active``, which rises at the edge that moves a write pointer
+and falls once every write has been seen read. The read side synchronizes
+the level in two stages of its own and clocks its pointer synchronizers
+while the level or its region's gate enable is up. The level also wakes the
+region, at the edge at which the first pointer stage would have seen the
+write, so the latency from a gated region is unchanged. A region stays
+awake a few cycles longer after its last descriptor is read, until the
+level falls.
+
 Synthesis adds clock gates to enabled registers in both domains. The
 ``noc_clk`` port registers and the write clock of each ring SRAM are gated by
 the descriptor valid, so an idle mesh port toggles only its valid register.

@@ -14,10 +14,15 @@ patience = 4
 # pins within 20 ps of mc_clk, so the two keep a fixed phase
 related_clocks = [["gclk", "mc_clk"]]
 
+# Folder of the layouts, so that a trial layout can be judged in place
+# (signoff run ... -D layout=build/trial)
+[vars]
+layout = "build"
+
 [files]
-synth = "build/chan_sched/1_synth.v"
-def   = "build/chan_sched/6_final.def"
-gds   = "build/chan_sched/6_final.gds"
+synth = "$layout/chan_sched/1_synth.v"
+def   = "$layout/chan_sched/6_final.def"
+gds   = "$layout/chan_sched/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -7,10 +7,15 @@ include = "signoff/mcs_top.limits.toml"
 design  = "designs/mcs_top.json"
 patience = 4
 
+# Folder of the layouts, so that a trial layout can be judged in place
+# (signoff run ... -D layout=build/trial)
+[vars]
+layout = "build"
+
 [files]
-synth = "build/mcs_top/1_synth.v"
-def   = "build/mcs_top/6_final.def"
-gds   = "build/mcs_top/6_final.gds"
+synth = "$layout/mcs_top/1_synth.v"
+def   = "$layout/mcs_top/6_final.def"
+gds   = "$layout/mcs_top/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -40,9 +45,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 # The top takes the partition's own sign-off run
 name   = "chan_sched"
 report = "build/signoff/chan_sched/report.json"
-lef    = "build/chan_sched/abstract/chan_sched.lef"
-gds    = "build/chan_sched/6_final.gds"
-lib    = { slow = "build/chan_sched/abstract/chan_sched_ss.lib", typical = "build/chan_sched/abstract/chan_sched_tt.lib", fast = "build/chan_sched/abstract/chan_sched_ff.lib" }
+lef    = "$layout/chan_sched/abstract/chan_sched.lef"
+gds    = "$layout/chan_sched/6_final.gds"
+lib    = { slow = "$layout/chan_sched/abstract/chan_sched_ss.lib", typical = "$layout/chan_sched/abstract/chan_sched_tt.lib", fast = "$layout/chan_sched/abstract/chan_sched_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings
