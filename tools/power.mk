@@ -70,3 +70,28 @@ endef
 $(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(eval $(call power_run,$(test),$(corner)))))
 
 POWER_REPORTS = $(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(test)_$(corner).rpt))
+
+# ----------------------------------------------------------------------
+# Power of every cell for one activity and corner
+# ----------------------------------------------------------------------
+
+BREAKDOWN_DIR ?= $(POWER_DIR)/breakdown
+
+# $(1) activity, $(2) corner. The flip-flops' report is written last.
+define power_breakdown_run
+$(BREAKDOWN_DIR)/$(1)_$(2).clock_pins.json: $(GATE_DIR)/$(1).saif scripts/power_breakdown.tcl \
+    $(call power_views,chan_sched) $(call power_views,mcs_top) constraints/mcs_top.func.sdc
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	CORNER=$(subst ss,SS,$(subst tt,TT,$(2))) OUT=$(BREAKDOWN_DIR)/$(1)_$(2) THREADS=$(POWER_THREADS) SDC=constraints/mcs_top.func.sdc \
+	    PARTITION_NETLIST=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).v PARTITION_SPEF=$(BUILD_DIR)/chan_sched/$(POWER_STAGE).spef \
+	    TOP_NETLIST=$(TOP_DIR)/$(POWER_STAGE).v TOP_SPEF=$(TOP_DIR)/$(POWER_STAGE).spef \
+	    SAIF=$(GATE_DIR)/$(1).saif SAIF_SCOPE=mcs_tb/dut \
+	    $(LAYPNR) -exit -no_splash -threads $(POWER_THREADS) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/$(1)_$(2).log 2>&1 \
+	    || { rm -f $$@; tail -20 $(BREAKDOWN_DIR)/$(1)_$(2).log; exit 1; }; \
+	echo "power breakdown $(1) $(2): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(eval $(call power_breakdown_run,$(test),$(corner)))))
+
+BREAKDOWN_RUNS = $(foreach test,$(POWER_TESTS),$(foreach corner,$(POWER_CORNERS),$(BREAKDOWN_DIR)/$(test)_$(corner).clock_pins.json))
