@@ -325,8 +325,8 @@ clean:
 # Power, awake share, threshold voltages and layout figures
 # ----------------------------------------------------------------------
 
-.PHONY: power-report awake-share slvt-share layout-figures \
-        test-power-report test-awake-share test-slvt-share test-layout-figures
+.PHONY: power-report power-breakdown awake-share slvt-share layout-figures \
+        test-power-report test-power-breakdown test-awake-share test-slvt-share test-layout-figures
 
 VERILATOR    ?= verilator
 ACTIVITY_DIR  = $(OWN_DIR)/activity
@@ -391,6 +391,16 @@ POWER_JUDGE = $(PYTHON) scripts/power_report.py
 power-report: $(POWER_REPORTS) scripts/power_report.py
 	$(POWER_JUDGE) $(foreach report,$(POWER_REPORTS),$(basename $(notdir $(report)))=$(report)) \
 	    --window $(foreach test,$(POWER_TESTS),$(test)=$(GATE_DIR)/$(test).log)
+
+# Power of every cell by unit and by kind, and the flip-flops clocked in
+# the idle window. Two runs at a time fit beside other work (make -j 2).
+BREAKDOWN_JUDGE = $(PYTHON) scripts/power_breakdown.py
+
+power-breakdown: $(BREAKDOWN_RUNS) scripts/power_breakdown.py
+	@$(BREAKDOWN_JUDGE) --partition $(BUILD_DIR)/chan_sched/$(POWER_STAGE).v --top $(TOP_DIR)/$(POWER_STAGE).v \
+	    --idle-saif $(GATE_DIR)/idle.saif --json $(BREAKDOWN_DIR)/breakdown.json \
+	    $(foreach run,$(BREAKDOWN_RUNS:.clock_pins.json=),$(notdir $(run))=$(run)) > $(BREAKDOWN_DIR)/breakdown.txt; \
+	status=$$?; cat $(BREAKDOWN_DIR)/breakdown.txt; exit $$status
 
 AWAKE_JUDGE = $(PYTHON) scripts/awake_share.py
 
@@ -485,6 +495,18 @@ test-power-report: scripts/power_report.py scripts/saif_activity.py scripts/vcd_
 	$(call must_reject,$(PYTHON) scripts/saif_activity.py --vcd tests/cases/power_dump_unknown.vcd \
 	  --counter $(BAD_DIR)/vcd_counts --log tests/cases/power_dump.log --out $(BAD_DIR)/dump.saif \
 	  --summary $(BAD_DIR)/dump.json,$(BAD_DIR)/power_dump.log,^FAIL activity: .* unknown id code)
+
+# The hold buffers left out of the cell report
+BREAKDOWN_CASE = tests/cases/power_breakdown
+breakdown_call = $(BREAKDOWN_JUDGE) --partition $(BREAKDOWN_CASE)/partition.v --top $(BREAKDOWN_CASE)/top.v \
+  --idle-saif $(BREAKDOWN_CASE)/idle.saif $(1)=$(BREAKDOWN_CASE)/$(1)
+
+test-power-breakdown: scripts/power_breakdown.py $(wildcard $(BREAKDOWN_CASE)/*)
+	@mkdir -p $(BAD_DIR)
+	@$(call breakdown_call,idle_ss) > $(BAD_DIR)/breakdown_good.log 2>&1 \
+	  || { cat $(BAD_DIR)/breakdown_good.log; echo "power_breakdown.py failed the good case"; exit 1; }
+	$(call must_reject,$(call breakdown_call,no_hold),$(BAD_DIR)/breakdown_cells.log,^FAIL power_breakdown_no_hold_cells)
+	$(call must_reject,$(call breakdown_call,no_hold),$(BAD_DIR)/breakdown_sum.log,^FAIL power_breakdown_no_hold_sum)
 
 # Region 3 open for 30% of an idle window
 test-awake-share: scripts/awake_share.py tests/cases/awake_high.saif
