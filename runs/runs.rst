@@ -68,5 +68,5 @@ global route before detailed routing.
 Records without run names cover work between the runs: "Regional clock
 names without brackets", "Top supply grid over the ring SRAMs", "Routed ECO
 stage", "Refresh activity after RTL freeze", "Top clock gating after RTL
-freeze", "Main bench at the release bars" and "Power from gate-level
-activity".
+freeze", "Main bench at the release bars", "Power from gate-level
+activity" and "Idle power by unit and kind, release 1.1".
