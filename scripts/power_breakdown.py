@@ -63,14 +63,14 @@ TOP_TREE = "clock trees ahead of the gates"
 
 # Kinds, in the order of the tables
 KINDS = [
-    ("tree_free", "clock tree, mc_clk ahead of every gate"),
-    ("tree_noc", "clock tree, noc_clk ahead of every gate"),
+    ("tree_free", "clock tree, mc_clk ahead of the gates"),
+    ("tree_noc", "clock tree, noc_clk ahead of the gates"),
     ("gate_regional", "regional clock gates"),
     ("gate_other", "other clock gates"),
     ("tree_region", "clock tree after a regional gate"),
     ("tree_local", "clock tree after another gate"),
     ("flop_clock", "flip-flop clock pins"),
-    ("flop_data", "flip-flop data, internal and output"),
+    ("flop_data", "flip-flop data and output"),
     ("hold", "hold buffers"),
     ("logic", "other logic"),
     ("leak_R", "leakage, RVT"),
@@ -364,23 +364,23 @@ FREE_REASONS = [
     (re.compile(r"u_ingress\.u_write\.(desc_ready|write_pending)\$|noc_busy_q\$|^u_cap_crossing\.acknowledge\$"),
      "a", "noc_clk valid, ready and busy registers"),
     (re.compile(r"\$_SDFFE_|u_gate_ctrl\.hold_count\[|^u_config\.(pending|pending_timing)\$|^u_cap_crossing\.(settle\[|request\$)"),
-     "b", "reset outside the enable"),
+     "b", "synchronous reset outside the enable"),
     (re.compile(r"u_refresh\.(debt|refresh_due|urgent|initial_pending|debt_clear|wake_reached|sequence_done|toggle_seen|"
                 r"refresh_seen|refresh_bank|busy_start_seen)[\[$]|u_rfcpb\.done\$|^wake_refresh\$"),
-     "e", "refresh state rewritten every cycle (no enable)"),
+     "e", "refresh state rewritten in every cycle"),
 ]
 
 
 def clock_reason(cell, context):
     root, region, local = context
     if region is not None:
-        return "d", "region awake (refresh)"
+        return "d", "region awake for refresh"
     if SYNCHRONIZER.search(cell) or cell.startswith("u_reset_ctrl."):
         if root == "noc_clk":
             return "c", "noc_clk synchronizer stages"
         return "e", "mc_clk synchronizer stages"
     if local and "u_rfcpb.count" in cell:
-        return "e", "refresh busy timers, behind their own gates"
+        return "e", "refresh busy timers behind their own gates"
     if local:
         return "e", f"behind a local gate on {root}"
     for pattern, letter, reason in FREE_REASONS:
@@ -468,8 +468,12 @@ class Design:
 # One run
 # ----------------------------------------------------------------------
 
-def breakdown(design, prefix, tolerance):
-    """Returns (figures, failures) of one run."""
+def breakdown(design, prefix, tolerance, reasons=None):
+    """Returns (figures, failures) of one run.
+
+    With the reason each flip-flop is clocked in idle, keyed by copy and
+    cell, the clock pin power of each reason is summed as well.
+    """
     failures = []
     with open(f"{prefix}.groups.json") as groups_file:
         groups = json.load(groups_file)
@@ -481,6 +485,8 @@ def breakdown(design, prefix, tolerance):
     copies = defaultdict(Counter)
     hold = Counter()
     flavors = Counter()
+    by_reason = Counter()
+    trees = defaultdict(Counter)
     seen = set()
     missing = []
     for copy, cell, level, master in design.cells():
@@ -501,8 +507,13 @@ def breakdown(design, prefix, tolerance):
                 continue
             kinds[column]["flop_clock"] += clock["internal"]
             kinds[column]["flop_data"] += dynamic - clock["internal"]
+            if reasons is not None:
+                by_reason[reasons.get(key, "(-) not clocked in idle")] += clock["internal"]
         else:
             kinds[column][kind] += dynamic
+        if kind.startswith(("tree", "gate")):
+            trees[f"{column} {kind} {master}"]["cells"] += 1
+            trees[f"{column} {kind} {master}"]["mw"] += 1e3 * dynamic
         flavor = FLAVOR.search(master)
         if not flavor:
             missing.append(f"threshold voltage of {master}")
@@ -549,6 +560,8 @@ def breakdown(design, prefix, tolerance):
         "copies_mw": {copy: {unit: 1e3 * value for unit, value in values.items()} for copy, values in copies.items()},
         "hold": {f"{name}_{column}": (value if name == "cells" else 1e3 * value) for (name, column), value in hold.items()},
         "flavors": dict(flavors),
+        "clock_pins_by_reason_mw": {reason: 1e3 * value for reason, value in by_reason.items()},
+        "trees": {row: dict(values) for row, values in trees.items()},
     }
     return figures, failures
 
@@ -564,6 +577,7 @@ def clocked_flops(design, saif, scope):
     reasons = defaultdict(Counter)
     rates = defaultdict(Counter)
     rows = []
+    keyed = {}
     for copy, cell, level, master in design.cells():
         if design.kinds[level][cell] != "flop":
             continue
@@ -593,7 +607,9 @@ def clocked_flops(design, saif, scope):
             reasons[(letter, reason)][column] += 1
             reasons[(letter, reason)][rate] += 1
             rows.append((letter, reason, column, copy, cell, count))
-    return {"reasons": reasons, "rates": rates, "ports": ports, "rows": rows, "copies": len(design.copies)}, failures
+            keyed[key] = f"({letter}) {reason}"
+    return {"reasons": reasons, "rates": rates, "ports": ports, "rows": rows, "keyed": keyed,
+            "copies": len(design.copies)}, failures
 
 
 # ----------------------------------------------------------------------
@@ -619,6 +635,12 @@ def print_units(name, figures):
     print(f"  {'unit':<52}{'dynamic':>9}{'leakage':>9}{'total':>9}")
     for row, values in sorted(figures["units_mw"].items(), key=lambda item: -sum(item[1].values())):
         print(f"  {row:<52}{values['dynamic']:>9.3f}{values['leakage']:>9.3f}{sum(values.values()):>9.3f}")
+
+
+def print_reasons(name, figures):
+    print(f"{name}: flip-flop clock pins by the reason they run in idle (mW)")
+    for reason, value in sorted(figures["clock_pins_by_reason_mw"].items()):
+        print(f"  {reason:<66}{value:>9.3f}")
 
 
 def print_flops(counts):
@@ -659,25 +681,7 @@ def main():
 
     passed = True
     summary = {"runs": {}}
-    for run in args.runs:
-        name, _, prefix = run.partition("=")
-        try:
-            figures, failures = breakdown(design, prefix, args.tolerance_pct)
-        except (OSError, ValueError, KeyError) as error:
-            print(f"FAIL power_breakdown_{name}: {error}")
-            passed = False
-            continue
-        summary["runs"][name] = figures
-        print_kinds(name, figures)
-        print_units(name, figures)
-        for failure in failures:
-            print(f"FAIL {failure.replace('power_breakdown_', f'power_breakdown_{name}_', 1)}")
-        if not failures:
-            print(f"PASS power_breakdown_{name}: {figures['cells']} of {figures['expected']} cells classified, "
-                  f"classes {figures['classes_mw']:.3f} mW against the cell total {figures['total_mw']:.3f} mW "
-                  f"({figures['difference_pct']:+.3f}%, limit {args.tolerance_pct:g}%)")
-        passed &= not failures
-
+    counts = {}
     if args.idle_saif:
         scope = args.saif_scope.split("/")
         try:
@@ -686,15 +690,37 @@ def main():
             counts, failures = {}, [f"power_breakdown_flops: {error}"]
         for failure in failures[:10]:
             print(f"FAIL {failure}")
-        if counts and not failures:
-            print_flops(counts)
-            summary["flops"] = {
-                "reasons": {f"({letter}) {reason}": dict(values) for (letter, reason), values in counts["reasons"].items()},
-                "rates": {unit: dict(values) for unit, values in counts["rates"].items()},
-                "ports": counts["ports"],
-                "rows": counts["rows"],
-            }
         passed &= not failures
+
+    for run in args.runs:
+        name, _, prefix = run.partition("=")
+        try:
+            figures, failures = breakdown(design, prefix, args.tolerance_pct, counts.get("keyed"))
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL power_breakdown_{name}: {error}")
+            passed = False
+            continue
+        summary["runs"][name] = figures
+        print_kinds(name, figures)
+        print_units(name, figures)
+        if counts:
+            print_reasons(name, figures)
+        for failure in failures:
+            print(f"FAIL {failure.replace('power_breakdown_', f'power_breakdown_{name}_', 1)}")
+        if not failures:
+            print(f"PASS power_breakdown_{name}: {figures['cells']} of {figures['expected']} cells classified, "
+                  f"classes {figures['classes_mw']:.3f} mW against the cell total {figures['total_mw']:.3f} mW "
+                  f"({figures['difference_pct']:+.3f}%, limit {args.tolerance_pct:g}%)")
+        passed &= not failures
+
+    if counts:
+        print_flops(counts)
+        summary["flops"] = {
+            "reasons": {f"({letter}) {reason}": dict(values) for (letter, reason), values in counts["reasons"].items()},
+            "rates": {unit: dict(values) for unit, values in counts["rates"].items()},
+            "ports": counts["ports"],
+            "rows": counts["rows"],
+        }
 
     if args.json:
         with open(args.json, "w") as out:
