@@ -1,3 +1,7 @@
+// ----------------------------------------------------------------------
+// partition.v
+// Partition of the breakdown check, four cells
+// ----------------------------------------------------------------------
 module chan_sched (gclk,
     mc_clk,
     win_valid,
