@@ -21,9 +21,9 @@ flip-flop runs in idle, and ranks the changes that could close the gap.
 The figures come from the routed netlists and parasitics of runs R8
 (release 1.0's partition rebuilt, the top after the functional ECO) and the
 gate-level idle (6,630 cycles) and workload (3,000 cycles) windows of the
-release, the same inputs as the release's power reports. Every figure of
-Sections 3 and 4 is measured by the power tool. Section 5 is an estimate
-built on them.
+release, the same inputs as the release's power reports. Sections 3 and 4
+are measured, by the power tool and from the toggle counts of the
+simulation. Section 5 is an estimate built on them.
 
 2 Method
 ========
@@ -173,13 +173,13 @@ are equal to the microwatt in idle (1.151 mW each at SS), since all regions
 wake for refresh in the same cycles, and lie within 0.2% of each other
 under load (7.250 to 7.261 mW).
 
-The ingress write side costs 1.66 mW at SS in idle although its clocks are
-stopped. The bench drives new random data on ``desc_data``, ``cpl_tag`` and
+The ingress write side costs 1.66 mW at SS in idle, though nearly all its
+clocks are stopped. The bench drives new random data on ``desc_data``, ``cpl_tag`` and
 ``cpl_parity_err`` in every cycle whose valid is low, and 4,606 hold buffers
 and 1,215 other cells lie between those ports and their capture registers.
 That cone takes 1.53 mW at SS in idle, with 0.23 mW more in the data part of
-the registers it reaches. The hold buffers are there because the mesh and
-completion ports have a minimum input delay of 0 at the mean clock arrival.
+the registers it reaches. The hold repair padded these paths, whose ports
+carry a minimum input delay of 0 at the mean clock arrival.
 
 4 Flip-flops clocked in idle
 ============================
@@ -244,8 +244,9 @@ partition's ``mc_clk`` tree costs 0.67 uW per sink at SS (2.101 mW over
 ``noc_clk`` tree 1.0 uW. A tree is rebuilt for its new sinks, so its share
 is given as a range from half to all of that. A new clock gate that is
 mostly closed costs 0.25 to 0.31 uW at SS, the mean of such gates in the
-design. Table 5 ranks the candidates by idle saving at SS and gives the
-ratio that each would give alone.
+design. Table 5 ranks the candidates by idle saving at SS weighed against
+risk, so that a high risk or an unmeasured saving moves a change down, and
+gives the ratio that each would give alone.
 
 .. table:: Table 5. Candidates, estimated at SS
 
@@ -260,9 +261,9 @@ ratio that each would give alone.
          while their region sleeps                                                    17.1%
    4     one gate for the window, retry lists, read side      1.7         about 0     16.1%        high
          and parameter copy, closed in refresh wakes
-   5     write pointer synchronizers on mc_clk stopped        0.8 to 1.0  about 0     16.9 to      high
+   5     SLVT and LVT cells with slack back to RVT            up to 0.7   up to 0.7   17.5%        medium
+   6     write pointer synchronizers on mc_clk stopped        0.8 to 1.0  about 0     16.9 to      high
          until the write side announces a write                                       17.2%
-   6     SLVT and LVT cells with slack back to RVT            up to 0.7   up to 0.7   17.5%        medium
    7     reset under the enable or behind clock_gate.sv       0.22        0.07        17.9%        low
    8     a shorter hold after a refresh wake (16 to 2)        0.21        0           17.9%        low
    ====  ===================================================  ==========  ==========  ===========  ======
@@ -295,7 +296,7 @@ ring fuller than it is and returns a credit late, never early. The gate must
 take a synchronized copy of the region's enable (two more stages per slice)
 and stay open for at least three ``noc_clk`` edges after it falls, or the
 last credit of a burst waits for the next wake. Under load the regions stay
-awake and the stages keep running. Candidate 5 does the same for the
+awake and the stages keep running. Candidate 6 does the same for the
 ``mc_clk`` side, but there the write pointer wakes the region, and a flag
 that must cross first adds at least two cycles to the latency budget of the
 specification, Section 3.1.
@@ -312,6 +313,17 @@ them, opened by traffic and by a configuration write, pays at SS, but it
 moves the wake rules of the interface specification, Section 8, into the
 partition and needs a new partition layout.
 
+Candidate 5 swaps threshold voltage on paths with setup slack. SLVT cells
+are 1.5% of the partition's cells (619 of 41,432) and 1.2% of the top's
+(1,290 of 109,024), far under the limit of 35%, yet at SS an SLVT cell leaks
+96 nW against 30 nW for LVT and 2.1 nW for RVT. If half of the SLVT and LVT
+cells had the slack, about 0.7 mW would go at SS in both windows and 0.08
+mW at TT. The slack of each cell was not measured, and the partition's
+setup slack at SS is +30.2 ps in R8's sign-off. The 30,054 hold buffers (2,170 per partition, of
+which 968 were added by the routed ECO stage in R6, and 12,694 in the top)
+are RVT and leak 0.041 mW in all, so removing them gains nothing in
+leakage.
+
 Candidate 7 gives the registers of group (b) a gate from ``clock_gate.sv``,
 or writes their reset under the enable, with the reset in the gate's enable
 so that they still reset. ``step_bank`` takes one gate per pseudo-channel,
@@ -325,25 +337,14 @@ regions' clocked power in idle is 2.80 mW at SS, so 14 of 188 awake cycles
 are 0.21 mW. Writing 2 into the hold register does it without RTL, but also
 for traffic, whose bursts the hold keeps from reopening the gate.
 
-Candidate 6 swaps threshold voltage on paths with setup slack. SLVT cells
-are 1.5% of the partition's cells (619 of 41,432) and 1.2% of the top's
-(1,290 of 109,024), far under the limit of 35%, yet at SS an SLVT cell leaks
-96 nW against 30 nW for LVT and 2.1 nW for RVT. If half of the SLVT and LVT
-cells had the slack, about 0.7 mW would go at SS in both windows and 0.08
-mW at TT. The slack of each cell was not measured, and the partition's
-setup margin is +17.7 ps. The 30,054 hold buffers (2,170 per partition, of
-which 968 were added by the routed ECO stage in R6, and 12,694 in the top)
-are RVT and leak 0.041 mW in all, so removing them gains nothing in
-leakage.
-
 The clock trees ahead of the gates are not a candidate of their own. The
 top's ``mc_clk`` tree runs 16 levels deep along the strip with 222 LVT
 buffers (111 of them drive a single load), the ``noc_clk`` tree has 112, and
 each partition's ``mc_clk`` tree has 36 (15 ``BUFx8``, 14 ``BUFx12f``) for
 324 flip-flops and 68 gates. Each regional gate is placed at the top, 2.4 um
 below its partition's edge under the ``gclk`` pin, so the regions' trees
-already start at their gate. The trees shrink with the sinks they lose, which candidates
-1, 3 and 7 count as their tree share.
+already start at their gate. The trees shrink with the sinks they lose,
+which candidates 1, 3 and 7 count as their tree share.
 
 Candidates 1 and 3 together would bring the ratio at SS to between 13.7%
 and 14.8% over their ranges (14.3% at the middle of both), and with 7 and 8
@@ -364,7 +365,7 @@ above 15%.
 * Units of unnamed cells are shared by what they drive, so combinational
   logic between units (the pick in particular) is split by that rule and
   not by the RTL hierarchy.
-* The slack of cells that candidate 6 would swap was not measured.
+* The slack of cells that candidate 5 would swap was not measured.
 * The gate-level windows were not run again. The figures rest on the
   release's SAIF files, whose power reports the same runs reproduce to the
   last digit.
