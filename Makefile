@@ -531,3 +531,61 @@ test-layout-figures: scripts/layout_figures.py tests/cases/layout_partition_full
 	    --lef $(LAYOUT_LEFS) tests/cases/layout_block.lef,$(BAD_DIR)/layout_partition.log,^FAIL utilization)
 	$(call must_reject,$(LAYOUT_JUDGE) --top-def tests/cases/layout_top_wide.def \
 	    --lef $(LAYOUT_LEFS) tests/cases/layout_block.lef,$(BAD_DIR)/layout_top.log,^FAIL channel u_chan_0 east to u_chan_1)
+
+# ----------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------
+
+# The top's LEF against its routed DEF, and its Liberty view of each corner
+# against the port timing of the sign-off run. The views of release 1.1 are
+# checked with HANDOFF_DIR, TOP_DIR and TOP_VIEWS_RUN set to its folders.
+TOP_VIEWS_RUN   ?= $(call handoff_run,mcs_top)
+TOP_VIEWS_LOG    = $(HANDOFF_LOGS)/top_views
+TOP_VIEWS_FILES  = $(addprefix $(HANDOFF_DIR)/mcs_top/mcs_top,.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+TOP_VIEWS_JUDGE  = $(PYTHON) scripts/check_top_views.py --cell-libraries $(PLATFORM_DIR)/lib/NLDM
+
+# $(1) views folder, $(2) routed DEF, $(3) sign-off run, $(4) corners
+top_views_call = $(TOP_VIEWS_JUDGE) --views $(1) --def $(2) --run $(3) --corners $(4)
+
+define top_views_check
+@mkdir -p $(HANDOFF_LOGS)
+@$(call top_views_call,$(HANDOFF_DIR)/mcs_top,$(TOP_DIR)/6_final.def,$(TOP_VIEWS_RUN),$(HANDOFF_CORNERS)) \
+    > $(TOP_VIEWS_LOG).log 2>&1; status=$$?; cat $(TOP_VIEWS_LOG).log; exit $$status
+endef
+
+.PHONY: check-top-views test-check-top-views
+
+# The hand-off manifest waits for this pass
+$(TOP_VIEWS_LOG).pass: $(TOP_VIEWS_FILES) $(TOP_DIR)/6_final.def $(TOP_VIEWS_RUN)/report.json scripts/check_top_views.py
+	$(top_views_check)
+	@grep '^PASS' $(TOP_VIEWS_LOG).log > $@
+
+check-top-views:
+	$(top_views_check)
+
+# An excerpt of release 1.1's views at SS must pass, and each bad copy of
+# one view must fail: a pin moved by a track, a LEF cut short, one output
+# arc 200 ps slow, a missing pin and an input timed against the other clock
+TOP_VIEWS_CASE = tests/cases/top_views
+TOP_VIEWS_BAD  = $(BAD_DIR)/top_views
+TOP_VIEWS_SWAP = moved_pin.lef:mcs_top.lef cut.lef:mcs_top.lef slow_arc.lib:mcs_top_ss.lib \
+                 no_pin.lib:mcs_top_ss.lib wrong_clock.lib:mcs_top_ss.lib
+
+top_views_case = $(call top_views_call,$(1),$(TOP_VIEWS_CASE)/mcs_top.def,$(TOP_VIEWS_CASE)/run,ss)
+
+test-check-top-views: scripts/check_top_views.py $(wildcard $(TOP_VIEWS_CASE)/*/* $(TOP_VIEWS_CASE)_*)
+	@rm -rf $(TOP_VIEWS_BAD) && mkdir -p $(TOP_VIEWS_BAD)
+	@$(call top_views_case,$(TOP_VIEWS_CASE)/views) > $(TOP_VIEWS_BAD)/good.log 2>&1 \
+	  || { echo "the check fails the excerpt of release 1.1"; cat $(TOP_VIEWS_BAD)/good.log; exit 1; }
+	@echo "passed: $$(grep '^PASS' $(TOP_VIEWS_BAD)/good.log)"
+	@for swap in $(TOP_VIEWS_SWAP); do \
+	  IFS=: read bad view <<< "$$swap"; \
+	  mkdir -p $(TOP_VIEWS_BAD)/$${bad%.*} && cp $(TOP_VIEWS_CASE)/views/* $(TOP_VIEWS_BAD)/$${bad%.*}/ \
+	    && cp $(TOP_VIEWS_CASE)_$$bad $(TOP_VIEWS_BAD)/$${bad%.*}/$$view || exit 1; \
+	done
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_BAD)/moved_pin),$(TOP_VIEWS_BAD)/moved_pin.log,^FAIL lef_shape cpl_valid\[1\]: on M5)
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_BAD)/cut),$(TOP_VIEWS_BAD)/cut.log,^FAIL read: .*mcs_top.lef: ends inside a pin)
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_BAD)/slow_arc),$(TOP_VIEWS_BAD)/slow_arc.log,^FAIL liberty_value ss cmd_col_valid\[0\]: max clock-to-output)
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_BAD)/no_pin),$(TOP_VIEWS_BAD)/no_pin.log,^FAIL liberty_pin ss desc_valid\[0\]: )
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_BAD)/wrong_clock),$(TOP_VIEWS_BAD)/wrong_clock.log,^FAIL liberty_arc ss cpl_valid\[0\]: no setup arc from mc_clk)
+	@echo "the top views check rejects all five bad views"
