@@ -240,7 +240,11 @@ HANDOFF_JUDGE = $(PYTHON) scripts/handoff_manifest.py --build-dir $(BUILD_DIR) \
                 $(foreach level,$(LEVELS),--run $(level)=$(call handoff_run,$(level)) \
                   --layout $(level)=$(patsubst $(BUILD_DIR)/%,build/%,$(call level_dir,$(level)))/6_final.def)
 
-$(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/handoff_manifest.py .stamp-always
+# The top's own LEF and Liberty views are checked beside the manifest, by
+# the rule of make check-top-views, and no manifest is written while they
+# disagree with the routed layout or the sign-off run's port timing
+$(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) $(HANDOFF_LOGS)/top_views.pass \
+    scripts/handoff_manifest.py .stamp-always
 	$(HANDOFF_JUDGE) --handoff-dir $(HANDOFF_DIR) --checks $(HANDOFF_LOGS)/sdc --manifest $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
