@@ -15,10 +15,10 @@ from pathlib import Path
 LEVEL = "mcs_top"
 MODE = "func"
 
-# Allowance on top of the clock path term of the tolerance. The Liberty
+# Allowance beside the reference pin term of the tolerance. The Liberty
 # views are written from the router's parasitics while sign-off times its
-# own extraction, the port slews are the driving cell's at the pin load
-# without the port wire, and the tables are read by linear interpolation.
+# own extraction, the port slews and drive delays are the driving cell's at
+# the pin load without the port wire, and tables are read linearly.
 RESIDUAL_PS = 10.0
 
 LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "OUTPUT TRISTATE": "output"}
@@ -534,8 +534,8 @@ def liberty_pins(cell, templates, path):
     return pins
 
 
-def driving_transitions(directory, cell_name, pin_name, corner):
-    """(transition table groups, templates, picoseconds per unit) of the driving cell at the corner"""
+def driving_tables(directory, cell_name, pin_name, corner):
+    """({"delay": [...], "transition": [...]} tables of the driving cell's output, picoseconds per unit)"""
     candidates = sorted(Path(directory).glob(f"*_{corner}_*.lib*"))
     if not candidates:
         raise ParseError(f"{directory}: no Liberty file of corner {corner}")
@@ -555,13 +555,15 @@ def driving_transitions(directory, cell_name, pin_name, corner):
         pins = {name: group for group in cell.find("pin") for name in group.arguments}
         if pin_name not in pins:
             raise ParseError(f"{path}: {cell_name} has no pin {pin_name}")
-        tables = []
+        tables = {"delay": [], "transition": []}
         for timing in pins[pin_name].find("timing"):
             for table in timing.groups:
-                if table.kind in ("rise_transition", "fall_transition"):
-                    tables.append(Table(table, templates, f"{path}:{table.line}"))
-        if not tables:
-            raise ParseError(f"{path}: {cell_name}/{pin_name} has no transition table")
+                kind = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition",
+                        "fall_transition": "transition"}.get(table.kind)
+                if kind:
+                    tables[kind].append(Table(table, templates, f"{path}:{table.line}"))
+        if not tables["delay"] or not tables["transition"]:
+            raise ParseError(f"{path}: {cell_name}/{pin_name} has no delay or transition table")
         return tables, time_scale(library, path)
     raise ParseError(f"{directory}: no corner {corner} library holds {cell_name}")
 
@@ -765,6 +767,11 @@ def compare_ports(lef, netlist, failures):
                             f"{signals[name]['direction']} in the LEF")
 
 
+# The run reports a reference pin's arrival as the midpoint of its early
+# and late times, while a setup check takes the late one and a hold check
+# the early one. The derates alone put each half a derate step of the
+# latency from the midpoint, and the late path's slower slews add to that,
+# so twice the derate step is allowed.
 def clock_path_tolerance(reference, derate):
     early, late = derate
     return (late - early) / ((late + early) / 2) * reference + RESIDUAL_PS
@@ -813,23 +820,37 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
                    max(sdc["derate"].get((bound, kind), 1.0) for kind in ("cell_delay", "net_delay"))
                    for bound in ("early", "late"))
     early, late = derate
-    middle = (early + late) / 2
 
-    # Port slews from the driving cell at the pin's own load
+    # Slew and delay of each port's driving cell at the pin's own load. The
+    # run's times count from the driving cell's input, the Liberty's from
+    # the pin.
     drives = {}
+
+    def driven(port, kind, unloaded=False):
+        if port not in sdc["drive"]:
+            return []
+        cell, output, given = sdc["drive"][port]
+        if (cell, output) not in drives:
+            drives[(cell, output)] = driving_tables(cell_libraries, cell, output, corner)
+        tables, unit = drives[(cell, output)]
+        load = pins[port]["capacitance"] if port in pins and not unloaded else 0.0
+        return [table.value(input_net_transition=given / unit, total_output_net_capacitance=load) * unit
+                for table in tables[kind]]
 
     def slew(port):
         if port in sdc["transition"]:
             return sdc["transition"][port]
-        if port not in sdc["drive"]:
+        return max(driven(port, "transition"), default=0.0)
+
+    # The timer counts only the part of the driving cell's delay that the
+    # port's load adds to its delay unloaded
+    def drive_delay(port, bound):
+        if port in sdc["transition"]:
             return 0.0
-        cell, output, given = sdc["drive"][port]
-        if (cell, output) not in drives:
-            drives[(cell, output)] = driving_transitions(cell_libraries, cell, output, corner)
-        tables, unit = drives[(cell, output)]
-        load = pins[port]["capacitance"] if port in pins else 0.0
-        return max(table.value(input_net_transition=given / unit, total_output_net_capacitance=load)
-                   for table in tables) * unit
+        added = [loaded - unloaded for loaded, unloaded in zip(driven(port, "delay"), driven(port, "delay", True))]
+        if not added:
+            return 0.0
+        return max(added) * late if bound == "late" else min(added) * early
 
     # The capture clock of an input path is not in the table, so the
     # uncertainty of every clock on one clock port must agree
@@ -905,19 +926,19 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
                 if key not in facts["references"]:
                     raise ParseError(f"no arrival of reference pin {delay['reference']} in the {corner} timing table")
                 reference = facts["references"][key]
-            arrival_early = reference * early / middle
-            arrival_late = reference * late / middle
             slack = min(reported)
             setup = uncertainty[(related, "setup")]
             hold = uncertainty[(related, "hold")]
             if inputs and side == "max":
-                signoff = period - setup - arrival_late - delay["value"] - slack
+                signoff = period - setup - reference - delay["value"] - slack \
+                    - drive_delay(name, "late") + drive_delay(related, "early")
             elif inputs:
-                signoff = arrival_early + delay["value"] - hold - slack
+                signoff = reference + delay["value"] - hold - slack \
+                    + drive_delay(name, "early") - drive_delay(related, "late")
             elif side == "max":
-                signoff = period + arrival_early - delay["value"] - setup - slack
+                signoff = period + reference - delay["value"] - setup - slack - drive_delay(related, "late")
             else:
-                signoff = slack + arrival_late - delay["value"] + hold
+                signoff = slack + reference - delay["value"] + hold - drive_delay(related, "early")
 
             allowed = clock_path_tolerance(reference, derate)
             difference = liberty - signoff
@@ -927,7 +948,8 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
                                 f"{signoff:.1f} ps from the sign-off run's slack {slack:.1f} ps; "
                                 f"{difference:+.1f} ps against {allowed:.1f} ps allowed")
     for name in sorted(clock_ports):
-        print(f"liberty  {label}  {name} slew {slew(name):.1f} ps from its driving cell")
+        print(f"liberty  {label}  {name} slew {slew(name):.1f} ps, delay {drive_delay(name, 'early'):.1f} to "
+              f"{drive_delay(name, 'late'):.1f} ps from its driving cell")
     return compared, sorted(set(unreported))
 
 
