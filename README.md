@@ -200,7 +200,8 @@ Closed:
   across the hierarchy, the per-region clock report, the scan shift of every
   chain at both levels, four-state runs, power from gate-level activity
   with every pin annotated, awake share, SLVT share, utilization and channel
-  widths, the routed ECO stage's route check and the hand-off manifest.
+  widths, the routed ECO stage's route check, the hand-off manifest and the
+  top's own LEF and Liberty views.
 
 Open (each with its figure in signoff/pending or in the run records):
 
@@ -242,10 +243,21 @@ Open (each with its figure in signoff/pending or in the run records):
   and 105, and partition 12 and 105. Partition 105 rests on an invariant
   (no busy timer starts while it runs) that held in simulation and that
   the sign-off command's proof left undecided.
-- Views that nothing judges: the top's own LEF and Liberty. The sign-off
-  command extracts once, at SS, so the hand-off SPEF of the three corners
-  carry the same RC, as the manifest states; the SRAM power is the stated
-  macro power.
+- The top's own LEF and Liberty views are judged only by the project's
+  check (`make check-top-views`, run before the hand-off manifest). Its
+  Liberty tolerance is 10% of the port's reference clock latency plus 10
+  ps (39.8 to 50.3 ps at SS), because the sign-off run reports only the
+  midpoint of that latency's early and late times. Release 1.1 passes it.
+  A timing session of our own at SS, outside the make targets, on the
+  hand-off netlist, SPEF and SDC (its port slacks equal the sign-off run's)
+  found every one of the 778 outputs' Liberty clock-to-output arcs
+  optimistic: the late arc 22.8 to 43.6 ps (3.5 to 6.1%) below the timer's
+  time and the early arc 15.6 to 41.5 ps above it. This lies inside the
+  check's tolerance, so the check cannot see it; TT and FF were not timed
+  this way.
+- The sign-off command extracts once, at SS, so the hand-off SPEF of the
+  three corners carry the same RC, as the manifest states; the SRAM power
+  is the stated macro power.
 - Not run: an ATPG of the block (design review, Table 3, E7); the scan
   shift check runs in two-state simulation from random flip-flop values,
   with the partitions in the top's run replaced by stand-ins of their
@@ -263,12 +275,12 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, twelve steps in all. It ends with a line `N passed, N
+three parallel lanes, thirteen steps in all. It ends with a line `N passed, N
 failed`. `.ci/run` installs what it needs and calls it. The last dry run of
 `.ci/run` with an empty HOME, on a clean clone of commit 28be358, still
 had the fifteen steps of two configurations per level; it passed them in
 79 minutes at the lowest priority beside three sign-off runs on the same
-15-core machine. The twelve steps of one configuration per level have not
+15-core machine. The thirteen steps of one configuration per level have not
 been timed on an idle machine yet.
 
 Other targets:
@@ -278,6 +290,7 @@ Other targets:
 | `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | not run whole; for release 1.1 the partition's sign-off run took about 80 minutes and the top's 115 to 130 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/current/, after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
+| `make check-top-views` | the top's LEF against its routed DEF, and its Liberty views against the port timing of the top's sign-off run at each corner; `make handoff` runs it before the manifest | about 20 seconds |
 | `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 11 on both levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes, a top seed about 35 minutes on 14 cores |
 | `make layout` | both levels to GDS | about 11 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
