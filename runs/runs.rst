@@ -42,6 +42,8 @@ the router's markers after fill ("--" where nothing was routed).
    R5   627d0c8         mcs_top     routed        +92.1           0         +10.6         0         0    104,962 placed      --
    R6   3553d78         chan_sched  routed        +17.7           0         +18.4         22        0    41,432 placed       6,207
    R6   3553d78         mcs_top     routed        +131.4          0         +14.6         2         0    109,016 placed      --
+   R10  d6fc121         chan_sched  routed        +21.3           0         +18.1         12        0    36,033 synthesized  --
+   R10  d6fc121         mcs_top     routed        +123.9          0         +14.9         14        0    77,412 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -61,7 +63,9 @@ the RTL changes for idle power, the regional clock names, the top's M6 and M7
 grid and the routed ECO stage. R8 to R8c sign off release 1.1, the
 functional ECO of R6's top, on R6's layouts rebuilt ("Runs R8 to R8c,
 release 1.1"); their layout figures are R6's and the ECO's ("Release 1.1
-functional ECO of the top"). From R6 on, the setup and hold columns are the
+functional ECO of the top"). R10 lays out the current revision's RTL for
+idle power with release 1.1's flow ("Run R10, first layouts of the idle
+power revision"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
