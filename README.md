@@ -39,6 +39,19 @@ signoff/chan_sched.toml and signoff/mcs_top.toml, and one list of open
 items, signoff/pending. With release 1.1's RTL, the folded bench passes
 `signoff run --only lock,design,bench` at both levels.
 
+The revision's RTL puts the registers outside the regions that only hold
+their value in idle behind local clock gates (specification, Section 10.1,
+Table 12a): the refresh state of every pseudo-channel except its interval
+counter, the ring pointer synchronizers on both sides of the crossing,
+the configuration unit and the caps capture. Its first layouts, run R10
+("Run R10, first layouts of the idle power revision"), measure idle cell
+power at **12.8%** of full-load cell power at SS (10.401 of 81.350 mW) and
+10.4% at TT, against 15%, with every pin annotated. Where the idle power
+of release 1.1 went, and what each change was estimated to save, is in
+"Idle power by unit and kind, release 1.1". Release 1.2 is not declared:
+it needs one whole `make signoff` from a clean clone on the final layouts,
+and the idle power row stays in signoff/pending until that run.
+
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
 (configurations signoff/chan_sched.toml and signoff/mcs_top.toml) and
@@ -248,7 +261,7 @@ Open (each with its figure in signoff/pending or in the run records):
   Liberty tolerance is 10% of the port's reference clock latency plus 10
   ps (39.8 to 50.3 ps at SS), because the sign-off run reports only the
   midpoint of that latency's early and late times. Release 1.1 passes it.
-  A timing session of our own at SS, outside the make targets, on the
+  A timing session at SS, outside the make targets, on the
   hand-off netlist, SPEF and SDC (its port slacks equal the sign-off run's)
   found every one of the 778 outputs' Liberty clock-to-output arcs
   optimistic: the late arc 22.8 to 43.6 ps (3.5 to 6.1%) below the timer's
