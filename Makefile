@@ -147,6 +147,31 @@ $(BUILD_DIR)/mcs_top/6_final.gds.stamp: $(BUILD_DIR)/chan_sched/6_final.gds
 .PRECIOUS: $(BUILD_DIR)/%/6_final.gds.stamp $(BUILD_DIR)/%/6_final.gds
 
 # ----------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------
+
+# Both levels through a front end that follows the language standard
+# strictly, which refuses a name used before its declaration where some
+# simulators and synthesis only warn
+YOSYS     ?= yosys
+LINT_DIR   = $(BUILD_DIR)/lint
+lint_call  = $(YOSYS) -p "read_slang --ignore-assertions $(2) --top $(1)"
+LINT_CELLS = tb/models/ICGx2_ASAP7_75t_R.v tb/models/fakeram7_128x64.v tb/models/fakeregfile_64x64.v
+
+.PHONY: lint test-lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@for level in $(LEVELS); do \
+	  $(call lint_call,$$level,$(RTL_FILES) $(LINT_CELLS)) > $(LINT_DIR)/$$level.log 2>&1 \
+	    || { cat $(LINT_DIR)/$$level.log; echo "FAIL lint $$level"; exit 1; }; \
+	  echo "PASS lint $$level"; \
+	done
+
+test-lint: tests/cases/lint_use_before_declare.sv
+	$(call must_reject,$(call lint_call,lint_use_before_declare,tests/cases/lint_use_before_declare.sv),$(LINT_DIR)/bad.log,before its declaration)
+
+# ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------
 

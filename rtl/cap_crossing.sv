@@ -92,11 +92,19 @@ module cap_crossing
   // The capture registers change only while the request or its
   // acknowledge is high, so they run on a gate that opens for these and
   // for reset
+  // The reset reaches the enable through a register, since it is
+  // asserted asynchronously. The gate opens from the second edge of a
+  // reset, while the synchronized reset is still low.
   logic capture_clk;
+  logic capture_reset;
+
+  always_ff @(posedge noc_clk) begin
+    capture_reset <= !noc_rst_n;
+  end
 
   clock_gate u_capture_gate (
     .clk         (noc_clk),
-    .enable      (!noc_rst_n || request_sync || acknowledge),
+    .enable      (capture_reset || request_sync || acknowledge),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

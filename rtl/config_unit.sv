@@ -92,12 +92,20 @@ module config_unit
   // while no request is registered or taken and no pick, write, wake or
   // broadcast is under way, so the rest runs on a gate that opens for
   // these and for reset.
+  // The reset reaches the enable through a register, since it is
+  // asserted asynchronously. The gate opens from the second edge of a
+  // reset, while the synchronized reset is still low.
   logic unit_clk;
   logic unit_busy;
+  logic unit_reset;
+
+  always_ff @(posedge mc_clk) begin
+    unit_reset <= !rst_n;
+  end
 
   clock_gate u_unit_gate (
     .clk         (mc_clk),
-    .enable      (!rst_n || unit_busy),
+    .enable      (unit_reset || unit_busy),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );

@@ -51,7 +51,9 @@ module ingress_read
 
   // The write pointers are synchronized only while the write side reports
   // unread or moving pointers, or while the region clock runs. Once the
-  // level has fallen, both stages already hold the last write pointer.
+  // level has fallen, both stages already hold the last write pointer. A
+  // reset here alone needs no term, because the write side sees it and
+  // raises the level for the ring clear.
   sync_bit u_active_sync (
     .clk      (mc_clk),
     .async_in (ring_active),
@@ -60,7 +62,7 @@ module ingress_read
 
   clock_gate u_write_ptr_gate (
     .clk         (mc_clk),
-    .enable      (!mc_rst_n || active_seen || region_open),
+    .enable      (active_seen || region_open),
     .test_enable (scan_en),
     .gated_clk   (write_ptr_clk)
   );

@@ -121,6 +121,7 @@ module ingress_write
   // pointer in the open state, the pointers and both stages hold still
   // until the next write.
   logic [RINGS-1:0] ring_unread;
+  logic             ring_active_next;
 
   always_comb begin
     for (int r = 0; r < RINGS; r++)
@@ -137,8 +138,6 @@ module ingress_write
   // The read side runs its write pointer synchronizers only while this
   // level, or its own region clock, is up. It rises at the edge that moves
   // a write pointer and falls only once every write has been read.
-  logic ring_active_next;
-
   assign ring_active_next = !noc_rst_n || !mc_up || state != OPEN || write_pending || |ring_unread;
 
   always_ff @(posedge noc_clk) begin

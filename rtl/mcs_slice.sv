@@ -143,6 +143,18 @@ module mcs_slice
   end
 
   // ---------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------
+  // The gate control and the gate enables take the reset from a local
+  // register, since the synchronized reset arrives from the middle of the
+  // die and is asserted asynchronously.
+  logic gate_rst_n;
+
+  always_ff @(posedge mc_clk) begin
+    gate_rst_n <= mc_rst_n;
+  end
+
+  // ---------------------------------------------------------------------
   // Wake copy
   // ---------------------------------------------------------------------
   // The wake and the hold length also cross the die, so they are taken
@@ -162,7 +174,7 @@ module mcs_slice
 
   clock_gate u_wake_hold_gate (
     .clk         (mc_clk),
-    .enable      (!mc_rst_n || wake_hold != wake_hold_q),
+    .enable      (!gate_rst_n || wake_hold != wake_hold_q),
     .test_enable (scan_en),
     .gated_clk   (wake_hold_clk)
   );
@@ -178,14 +190,7 @@ module mcs_slice
   // ---------------------------------------------------------------------
   // Region clock
   // ---------------------------------------------------------------------
-  // The gate control takes the reset from a local register, since the
-  // synchronized reset arrives from the middle of the die.
-  logic gate_rst_n;
   logic region_open;
-
-  always_ff @(posedge mc_clk) begin
-    gate_rst_n <= mc_rst_n;
-  end
 
   gate_ctrl u_gate_ctrl (
     .mc_clk        (mc_clk),

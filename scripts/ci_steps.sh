@@ -39,6 +39,7 @@ lane_top() {
 
 lane_partition() {
   step model-tests python3 -m pytest -q tests
+  step lint make BUILD_DIR="$build_dir" lint test-lint
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown
@@ -77,7 +78,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=14
+expected=15
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
