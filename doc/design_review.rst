@@ -376,3 +376,107 @@ enable register. The findings and their coverage are listed in Table 3.
        row-cycle check, each seen to fail on release 1.0
      - gate_refresh and gate_precharge, which fail on the release 1.0 RTL
        and routed netlist and pass on release 1.1
+
+4 Local gates of the idle power revision
+========================================
+
+The current revision stops the clock of the registers outside the regions
+that only hold their value in idle (specification, Section 10.1, Table
+12a). The change was reviewed against the specification, the Interface
+specification and the changed RTL alone. The review compared port traces
+of the changed RTL with the previous RTL cycle by cycle in directed and
+random runs of its own, in two-state and four-state simulation, with
+faults seeded into single gate enables to show that the comparison finds
+them. Its diff was taken against release 1.0's RTL, so it also held
+release 1.1's gate enable fix. The findings and their coverage are listed
+in Table 4.
+
+.. list-table:: Table 4. Review findings of the local gates
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``ring_active_next`` was used in the read pointer gate's enable
+       ahead of its declaration. A front end that follows the language
+       standard refused to elaborate the top, where the simulators and
+       synthesis only warned
+     - serious
+     - Declaration moved ahead of its use, as was the slice's local reset
+       register, which the fix of C4 uses earlier
+     - ``make lint``, a CI step that elaborates both levels under the
+       standard's rules, with its rejection of a case that uses a name
+       early (``make test-lint``)
+   * - C2
+     - The read side's write pointer gate opens on the write side's level
+       or the region's enable register. When the enable register rises for
+       another reason within about two cycles after a write, or the region
+       clock runs one cycle on the partition's busy flag alone, the pointer
+       is sampled one or two edges later than with free-running stages. In
+       a random run one read came one cycle late, and in a directed run
+       the latency from a gated region rose from 7.8 to 9.8 cycles, with
+       knock-on shifts of up to 6 cycles on 20 of 4,667 later commands
+     - minor
+     - None in the RTL. The latency stays within the Interface
+       specification, Section 9 (at most 14 cycles from a gated region),
+       and no descriptor is lost. The specification, Section 10.1, no
+       longer claims behaviour unchanged cycle for cycle for the ring
+       pointers
+     - the bench's latency test (10.30 cycles at worst from a gated
+       region in R10, as in release 1.1) and every run of the bench,
+       which checks each descriptor and credit
+   * - C3
+     - Row commands of pseudo-channel 0 on even edges in the previous RTL
+       and none in the changed RTL
+     - none
+     - None. This is release 1.1's gate enable fix (Section 3), which the
+       diff under review held because it was taken against release 1.0's
+       RTL. The local gates do not change it
+     - row-cycle check at the pins in every run of the main bench
+   * - C4
+     - The synchronized resets, asserted asynchronously, fed the enables of
+       the new gates of the configuration unit, the caps capture and the
+       read side, and the wake hold copy's gate of release 1.0. A reset
+       asserted within the gate latch's window could give a runt pulse on
+       the gated clock
+     - minor
+     - Each gate takes the reset through a register on its own clock, which
+       opens it from the second edge of a reset while the synchronized
+       reset is still low. The read side's gate needs no reset term, since
+       the write side raises its level for the ring clear after a reset
+     - mc_reset and noc_reset runs of the bench, four-state runs
+   * - C5
+     - The specification, Sections 5 and 10.1, the Interface specification,
+       Section 7, and the latency budget of the specification, Section 3.1,
+       still described the refresh state, the configuration unit and the
+       synchronizers on the free-running clock and the wake from the
+       synchronized write pointer
+     - minor
+     - The documents now describe the local gates, the free-running
+       interval counters and the wake from the write side's level
+     - reading
+   * - C6
+     - Not every gated register would load exactly the value it holds:
+       ``refresh_bank`` loaded the bank index in every cycle and is read
+       only under ``refresh_seen``, and several flags hold only in the
+       states that reset and the protocol can reach
+     - minor
+     - None in the RTL. The specification states the claim for the
+       reachable states, and an equivalence check against the previous
+       RTL needs these invariants
+     - bench, mutants and coverage at both levels; no equivalence check
+       against the previous RTL was run
+   * - C7
+     - Six new gates in each partition's ``mc_clk`` tree with deep enables
+       (the level comparison, the refresh event from the region clock),
+       and the new crossing ``ring_active``, were not timed or checked for
+       their crossing scheme in the review
+     - minor
+     - The crossing is listed as a synchronizer in the top's sign-off
+       configuration
+     - partition sign-off run on the R10 layout (slack, clocks, sdc and
+       crossings pass); the top's sign-off run of the revision
