@@ -337,8 +337,8 @@ debt reaches ``ref_wake``, and then refreshes every bank with a debt of one or
 more before it may sleep again. A bank whose debt reaches ``ref_urgent``
 takes no new ACT or column command until it has been refreshed. A REFpb goes
 to a precharged bank, so an open bank is precharged first. The REFpb busy
-time ``t_rfcpb`` is counted on the free-running clock, so a gated region
-never shortens it.
+time ``t_rfcpb`` is counted outside the region's gate, on a clock that runs
+while any busy time runs, so a gated region never shortens it.
 
 8 Clock gating
 ==============

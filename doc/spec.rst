@@ -122,8 +122,11 @@ total of 9.6 cycles leaves 2.4 cycles below the limit of 12 for stages that
 placement may call for. The SRAM read stage rests on a typical-only model,
 and its timing is an estimate (Section 7).
 
-In a gated region the synchronized write pointer first sets the wake enable
-register, and the clock gate opens at the following edge. The read side
+In a gated region the write side's activity level (Section 10.1), taken
+through two stages at the same edge at which the synchronized write pointer
+would show the write, first sets the wake enable register, and the clock
+gate opens at the following edge. The pointer synchronizers start with the
+level and show the write by the time the gate has opened. The read side
 therefore starts two cycles late, which gives 11.6 cycles against the limit of
 14. Because the wake enable is formed after the crossing, the gate must sit
 early in the clock tree (Section 9).
@@ -182,7 +185,7 @@ in the first column.
                                                                                   uncertainty
    =============  ===================================  ===========  ============  ==============  ===================================================
    ``mc_clk``     port ``mc_clk``                      1.25 ns      10 ns         40/10 ps        gate controls, configuration, ring synchronizers,
-                                                                                                  refresh units
+                                                                                                  refresh units, each behind local gates
    ``gclk_0`` to  clock gate of slice i at the top,    1.25 ns      10 ns         40/10 ps        partition i, ingress read side, retry lists and
    ``gclk_7``     net ``gclk[i]``                                                                 port registers of slice i
    ``noc_clk``    port ``noc_clk``                     1.00 ns      10 ns         30/10 ps        ingress write side, credit arbiters
@@ -194,8 +197,9 @@ slice i's clock gate, whose net is ``gclk[i]``; the clock names carry no
 brackets, so that constraints written back by a timer read the same. The top delivers a partition's ``gclk`` and
 ``mc_clk`` pins within 20 ps of each other. ``noc_clk`` is asynchronous to
 both, and each crossing goes through a synchronizer, a Gray-coded pointer or a
-request/acknowledge handshake. Refresh counters stay on the ungated
-``mc_clk``.
+request/acknowledge handshake. The refresh interval counters stay on the
+ungated ``mc_clk``. The other registers outside the regions sit behind local
+gates on ``mc_clk`` or ``noc_clk`` that open when they change (Section 10.1).
 
 The block has two modes. In ``func`` the scan enable is 0. In ``shift`` the
 scan enable is 1, it drives the test enable of the clock gates so that all
@@ -465,7 +469,7 @@ pseudo-channel 1 at an odd edge.
 The partition and slice of each channel form one region behind one clock gate.
 At least 80% of ``mc_clk`` flip-flops must be behind a regional gate. The
 refresh units, the configuration unit, the gate controls and the synchronizers
-stay on the free-running clock. By first estimate they hold about 600
+stay outside the regions. By first estimate they hold about 600
 flip-flops per partition and 1,100 in the top, about 9% of the 67,000
 ``mc_clk`` flip-flops. The wake conditions are given in the Interface
 specification, Section 8. A running bank timer does not keep a region awake,
@@ -473,9 +477,13 @@ because timers in gated logic only count down and a closed gate makes them
 wait longer, never shorter.
 
 From release 1.2 most of the logic outside the regions also sits behind
-local gates, listed in Table 12a. Each gate opens exactly in the cycles in
-which one of its registers would take a new value, so the ports see the
-same behaviour cycle for cycle. Only each pseudo-channel's refresh interval
+local gates, listed in Table 12a. In every state that reset and the
+protocol can reach, a register behind one of these gates would otherwise
+load the value it holds, or a value that nothing reads (the refresh unit's
+bank index outside a refresh), so the refresh, configuration and caps gates
+leave the ports unchanged cycle for cycle. The ring pointer gates can delay
+a read by one or two cycles when a region wakes for another reason right
+after a write, within the budget of Section 3.1. Only each pseudo-channel's refresh interval
 counter (``t_refi`` / 16 steps) must see every ``mc_clk`` edge, because a
 refresh falls due on time whether the region is awake or not. The
 synchronizer stages of the control levels (reset status, ready, ring clear
