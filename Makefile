@@ -172,6 +172,33 @@ test-lint: tests/cases/lint_use_before_declare.sv
 	$(call must_reject,$(call lint_call,lint_use_before_declare,tests/cases/lint_use_before_declare.sv),$(LINT_DIR)/bad.log,before its declaration)
 
 # ----------------------------------------------------------------------
+# Refresh busy time
+# ----------------------------------------------------------------------
+
+# The refresh unit's busy timers run on a gate of their own, and a value of
+# t_rfcpb written while every timer is done must still give its exact busy
+# time. The main bench checks only that no command comes early, so this
+# unit test also runs on a copy whose gate misses the new value.
+REFRESH_BUSY_DIR   = $(BUILD_DIR)/refresh_busy
+REFRESH_BUSY_FILES = rtl/mcs_pkg.sv rtl/chan_timer.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v \
+                     tests/refresh_busy_tb.sv
+refresh_busy_run   = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module refresh_busy_tb \
+                     --Mdir $(REFRESH_BUSY_DIR)/$(1) -o tb $(2) $(REFRESH_BUSY_FILES) > $(REFRESH_BUSY_DIR)/$(1).build.log 2>&1 \
+                     && $(REFRESH_BUSY_DIR)/$(1)/tb
+
+.PHONY: test-refresh-busy
+
+test-refresh-busy: rtl/chan_refresh.sv $(REFRESH_BUSY_FILES)
+	@mkdir -p $(REFRESH_BUSY_DIR)
+	@$(call refresh_busy_run,good,rtl/chan_refresh.sv) > $(REFRESH_BUSY_DIR)/good.log 2>&1; \
+	  grep -q '^PASS refresh_busy' $(REFRESH_BUSY_DIR)/good.log \
+	    || { cat $(REFRESH_BUSY_DIR)/good.log; echo "FAIL refresh_busy on the RTL"; exit 1; }
+	@grep '^PASS refresh_busy' $(REFRESH_BUSY_DIR)/good.log
+	@sed 's/|| busy_update ||/|| !busy_update ||/' rtl/chan_refresh.sv > $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv
+	@! cmp -s rtl/chan_refresh.sv $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv || { echo "no busy gate enable found to invert"; exit 1; }
+	$(call must_reject,$(call refresh_busy_run,bad,$(REFRESH_BUSY_DIR)/chan_refresh_bad.sv),$(REFRESH_BUSY_DIR)/bad.log,^FAIL refresh_busy)
+
+# ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------
 

@@ -40,6 +40,7 @@ lane_top() {
 lane_partition() {
   step model-tests python3 -m pytest -q tests
   step lint make BUILD_DIR="$build_dir" lint test-lint
+  step refresh-busy make BUILD_DIR="$build_dir" test-refresh-busy
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown
@@ -78,7 +79,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=15
+expected=16
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"

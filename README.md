@@ -288,12 +288,12 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, fifteen steps in all. It ends with a line `N passed, N
+three parallel lanes, sixteen steps in all. It ends with a line `N passed, N
 failed`. `.ci/run` installs what it needs and calls it. The last dry run of
 `.ci/run` with an empty HOME, on a clean clone of commit 28be358, still
 had the fifteen steps of two configurations per level; it passed them in
 79 minutes at the lowest priority beside three sign-off runs on the same
-15-core machine. The fifteen steps of one configuration per level have not
+15-core machine. The sixteen steps of one configuration per level have not
 been timed on an idle machine yet.
 
 Other targets:
