@@ -24,6 +24,54 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # ----------------------------------------------------------------------
+# Window port branches
+# ----------------------------------------------------------------------
+
+# Each window input's buffer feeds the window's entry registers and the
+# pick comparators. The comparators move to a buffer of their own, so that
+# hold padding for the registers lands on their branch and the comparators
+# keep the port's arrival.
+if {[info exists branch_ports]} {
+  set branches 0
+  foreach port [get_ports $branch_ports] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    set port_net [get_nets -of_objects $port]
+    set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"]]
+    if {[llength $port_buffer] != 1} {
+      error "port [get_full_name $port] has [llength $port_buffer] loads after buffer_ports"
+    }
+    set stem [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+
+    # Hold repair would otherwise pad the wire from the pin to the port
+    # buffer, ahead of both branches
+    set_dont_touch $port_net
+    set registers {}
+    set pick {}
+    foreach pin [get_pins -of_objects $stem -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match SDFH* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "D"} {
+        lappend registers $pin
+      } else {
+        lappend pick $pin
+      }
+    }
+    if {$registers eq "" || $pick eq ""} {
+      continue
+    }
+    set label [string map {[ _ ] {}} [get_full_name $port]]
+    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pick \
+                  -buffer_name ${label}_pick -net_name ${label}_pick]
+
+    # Setup repair would take the buffer out again and rebuild one tree
+    set_dont_touch $buffer
+    incr branches
+  }
+  puts "place: $branches window ports split into entry and pick branches"
+}
+
+# ----------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------
 
