@@ -75,7 +75,8 @@ if {[info exists branch_ports]} {
 # Timing-driven placement
 # ----------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $routability_target
 estimate_parasitics -placement
 
 # scan_en is held at 0 by case analysis in the functional constraints, which
