@@ -32,11 +32,9 @@ proc remove_unloaded {inst} {
   }
 }
 
-foreach chain $scan_chains {
-  lassign $chain in_port out_port clocks
-  set label [string map {[ _ ] {}} $out_port]
-
-  # Scan flops of the chain's clocks
+# Scan flops of a chain's clocks as {x y instance}, less those taken already
+proc chain_flops {clocks taken} {
+  upvar block block
   if {$clocks eq "*"} {
     set registers [all_registers -cells -edge_triggered]
   } else {
@@ -45,11 +43,99 @@ foreach chain $scan_chains {
   set flops {}
   foreach register $registers {
     set inst [$block findInst [get_full_name $register]]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $taken [$inst getName]]} {
       set box [$inst getBBox]
       lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
     }
   }
+  return $flops
+}
+
+set taken [dict create]
+
+# ----------------------------------------------------------------------
+# Partition segments
+# ----------------------------------------------------------------------
+
+# A segment of the top's own flops runs ahead of each partition's chain, so
+# that the partitions' chains and the chain that keeps the rest come out
+# equal. Each partition takes the flops nearest its scan input, in bands
+# from the south edge, where its scan port is, up to the pin.
+if {[info exists scan_segments]} {
+  lassign $scan_segments shared_port partition_pin
+  set shared_clocks [lindex [lsearch -exact -inline -index 0 $scan_chains $shared_port] 2]
+
+  # The partition's chain holds every scan flop of its routed netlist
+  set partition_netlist $::env(BUILD_DIR)/$partition_master/6_final.v
+  set stream [open $partition_netlist]
+  set partition_flops [regexp -all -line {^\s*SDFH} [read $stream]]
+  close $stream
+  if {$partition_flops == 0} {
+    error "scan: no scan flops in $partition_netlist"
+  }
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      regexp $partition_pattern [$inst getName] -> channel
+      lappend partitions [list $channel $inst]
+    }
+  }
+  set partitions [lsort -integer -index 0 $partitions]
+  set shared [chain_flops $shared_clocks $taken]
+  set segment [expr {max(0, round(double([llength $shared] - $partition_flops) / ([llength $partitions] + 1)))}]
+
+  foreach entry $partitions {
+    set inst [lindex $entry 1]
+    set pin [$inst findITerm $partition_pin]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set near {}
+    foreach flop [chain_flops $shared_clocks $taken] {
+      lassign $flop x y
+      lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] {*}$flop]
+    }
+    set near [lrange [lsort -integer -index 0 $near] 0 [expr {$segment - 1}]]
+
+    # South to north in bands, each band crossed the other way from the last
+    set keyed {}
+    set south [lindex [lsort -integer [lmap flop $near {lindex $flop 2}]] 0]
+    foreach flop $near {
+      lassign $flop distance x y segment_flop
+      set lane [expr {($y - $south) / $band}]
+      lappend keyed [list $lane [expr {$lane % 2 ? -$x : $x}] $segment_flop]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+
+    # Whatever fed the partition's scan input now feeds the segment
+    set previous [$pin getNet]
+    $pin disconnect
+    foreach flop $keyed {
+      set segment_flop [lindex $flop 2]
+      [$segment_flop findITerm SI] connect $previous
+      set previous [[$segment_flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$segment_flop getName]_chain"]
+        [$segment_flop findITerm QN] connect $previous
+      }
+      dict set taken [$segment_flop getName] 1
+    }
+    $pin connect $previous
+    puts "scan: [llength $keyed] flops ahead of [$inst getName]/$partition_pin, $partition_flops within"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+foreach chain $scan_chains {
+  lassign $chain in_port out_port clocks
+  set label [string map {[ _ ] {}} $out_port]
+  set flops [chain_flops $clocks $taken]
   if {$flops eq ""} {
     error "scan: no flops for chain $in_port"
   }

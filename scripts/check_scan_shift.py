@@ -466,6 +466,7 @@ class Chain:
         self.own_flops = 0
         self.inversions = 0
         self.domain_flops = None
+        self.elsewhere = 0
         self.partitions = []
         self.clock_order = []
         self.fault = None
@@ -561,6 +562,17 @@ class Analysis:
                 chain.domain_flops = domains[chain.in_net]
             elif chain.partitions:
                 chain.domain_flops = chain.flops
+
+        # A partition's chain may carry a segment of this level's own flops,
+        # which count towards the chain whose clocks they are on
+        for chain in self.chains:
+            if chain.clocks is not None or chain.fault:
+                continue
+            for root in chain.clock_order:
+                owners = [owner for owner in self.chains if owner.clocks is not None and root is not None
+                          and any(fnmatch.fnmatchcase(root, pattern) for pattern in owner.clocks)]
+                if len(owners) == 1:
+                    owners[0].elsewhere += 1
         self.off_chain = len(self.level.scan_flops) - sum(chain.own_flops for chain in self.chains)
         self.stray_enables = self.level.stray_enables()
 
@@ -568,8 +580,9 @@ class Analysis:
         faults = []
         if chain.fault:
             faults.append(f"chain broken after {chain.flops} flops, {chain.fault}")
-        if chain.domain_flops is not None and not chain.fault and chain.domain_flops != chain.flops:
-            faults.append(f"{chain.flops} flops on the chain, {chain.domain_flops} scan flops in its clocks")
+        if chain.clocks is not None and not chain.fault and chain.domain_flops != chain.flops + chain.elsewhere:
+            carried = f" and {chain.elsewhere} on partition chains" if chain.elsewhere else ""
+            faults.append(f"{chain.flops} flops on the chain{carried}, {chain.domain_flops} scan flops in its clocks")
         if chain.clocks is None and not chain.partitions and not chain.fault:
             faults.append("neither in the settings nor through a partition")
         return faults
@@ -839,6 +852,8 @@ def main():
             if mismatch is not None:
                 problems.append(f"output differs from the input {chain.length} cycles before at cycle {mismatch}")
             through = f", through {' '.join(chain.partitions)}" if chain.partitions else ""
+            if chain.partitions and chain.own_flops:
+                through += f" after {chain.own_flops} of {args.level}"
             if problems:
                 failed = True
                 print(f"FAIL {chain.label}: {'; '.join(problems)}")
