@@ -526,21 +526,28 @@ timing registers and caps again before traffic (Section 9).
 ======
 
 The block has ten scan chains with a shared ``scan_en``. Each chain stays in
-one clock domain and has no lockup latches. Table 15 lists them with the
-lengths counted on the routed netlists of R6.
+one clock domain and has no lockup latches. The nine ``mc_clk`` chains are
+of equal length: each of chains 0 to 7 starts with the 642 flip-flops of the
+top that lie nearest its partition's scan input, most of them in its own
+slice, and goes on through the partition. Chain 8 holds the rest of the
+top's ``mc_clk`` flip-flops.
+Table 15 lists the chains with the lengths counted on the routed netlists of
+RTL commit d6fc121.
 
 .. table:: Table 15. Scan chains
 
    ========  ===================================  =========================  ====================  ===========  ===========  =========
    chain     ports                                pin edge                   domain                flip-flops   load time    output
    ========  ===================================  =========================  ====================  ===========  ===========  =========
-   0 to 7    ``scan_in[i]``, ``scan_out[i]``      south, end of group i      ``gclk_i`` and        6,171 each   61.7 us      inverted
-                                                                             ``mc_clk`` of
+   0 to 7    ``scan_in[i]``, ``scan_out[i]``      south, end of group i      ``mc_clk`` and        6,813 each   68.1 us      inverted
+                                                                             ``gclk_0`` to
+                                                                             ``gclk_7`` of the
+                                                                             top, then
                                                                              ``u_chan_i``
-   8         ``scan_in[8]``, ``scan_out[8]``      west                       ``mc_clk`` and        11,946       119.5 us     true
+   8         ``scan_in[8]``, ``scan_out[8]``      west                       ``mc_clk`` and        6,810        68.1 us      true
                                                                              ``gclk_0`` to
                                                                              ``gclk_7``, top
-   9         ``scan_in[9]``, ``scan_out[9]``      west                       ``noc_clk``           3,026        30.3 us      true
+   9         ``scan_in[9]``, ``scan_out[9]``      west                       ``noc_clk``           3,042        30.4 us      true
    ========  ===================================  =========================  ====================  ===========  ===========  =========
 
 The output column gives the polarity at ``scan_out`` of a bit shifted in at
