@@ -8,9 +8,11 @@ design  = "designs/mcs_top.json"
 patience = 4
 
 # Folder of the layouts, so that a trial layout can be judged in place
-# (signoff run ... -D layout=build/trial)
+# (signoff run ... -D layout=build/trial), and the partition's run that the
+# top's levels check reads
 [vars]
-layout = "build"
+layout        = "build"
+partition_run = "build/signoff/chan_sched"
 
 [files]
 synth = "$layout/mcs_top/1_synth.v"
@@ -44,7 +46,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 # The top takes the partition's own sign-off run
 name   = "chan_sched"
-report = "build/signoff/chan_sched/report.json"
+report = "$partition_run/report.json"
 lef    = "$layout/chan_sched/abstract/chan_sched.lef"
 gds    = "$layout/chan_sched/6_final.gds"
 lib    = { slow = "$layout/chan_sched/abstract/chan_sched_ss.lib", typical = "$layout/chan_sched/abstract/chan_sched_tt.lib", fast = "$layout/chan_sched/abstract/chan_sched_ff.lib" }
