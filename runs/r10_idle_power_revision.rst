@@ -125,10 +125,46 @@ capacity on 12 gcell edges and the top with 14 on 14, none short of
 tracks. Both routed in detail with 0 markers. The layout fixes of the
 record "Partition setup from run R4 to run R6", Section 5, are not in R10.
 
-4 What was not run
+4 Sign-off run of the partition
+===============================
+
+The partition's whole sign-off run on the R10 layout (``signoff run
+signoff/chan_sched.toml -D layout=build/r12 -j 6``, 81 minutes) passes 27
+checks and fails only the record, because its figures moved from release
+1.1's: 36,033 synthesized cells against 35,297 (limit 2%) and 7.05 mW of
+workload power against 7.67 mW. Setup at SS is +37.5 ps, hold at FF +17.5
+ps, bench 41 s, line and branch coverage 100%, 29 of 30 mutants and 18 of
+20 control mutants caught. Its verdict line reads::
+
+    SIGNOFF FAIL chan_sched (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The surviving mutants are 13 (a constant bit in the reset of the window's
+oldest-miss flags, as in release 1.1), 108 (the busy timer's comparison
+with a running count, which no REFpb reaches, since a bank is never
+refreshed while its busy time runs) and 92, which is new: the busy gate's
+enable inverted on ``busy_update``. With it, a ``t_rfcpb`` written while
+every timer is done reaches the timers only with the next REFpb, whose
+busy time then comes out one cycle long. The main bench checks only that
+no command comes early, so it passes. The unit test ``make
+test-refresh-busy`` measures the exact busy time after such writes and
+fails on that mutant (``FAIL refresh_busy: t_rfcpb 100 written 10 cycles
+ahead gives 100 busy cycles, expected 99``). It runs in CI. The sign-off
+command counts the main bench alone, so 92 still survives there.
+
+The flat timing of both levels on R10 passes in both modes (func +25.5 ps
+setup at SS, +14.9 ps hold at FF; shift +247.4 ps), and the scan shift
+check passes every chain at both levels.
+
+5 What was not run
 ==================
 
-* The flat timing and the scan shift check were not run on R10.
-* The sign-off runs of R10 are listed in Section 5 as far as they ran.
+* The top's sign-off run was started on the top rebuilt from commit
+  4a07611 (run R10b, the partition unchanged) and stopped by hand after 18
+  minutes, when the layouts of run R11 were ready. By then lock, size,
+  placement, design, structure, grid, equiv, crossings (9 of 9, the new
+  ``ring_active`` crossing among them), parasitics, electrical, slack (42 of
+  42), corners, rtl, coverage, routing and lvs had passed. The other checks
+  were not run on R10b.
 * The latency from a gated region was not measured apart from the bench's
-  own latency checks, which pass.
+  own latency check, which gives 8.50 cycles awake and 10.30 from a gated
+  state, as in release 1.1.
