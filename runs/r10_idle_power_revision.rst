@@ -163,7 +163,8 @@ check passes every chain at both levels.
   minutes, when the layouts of run R11 were ready. By then lock, size,
   placement, design, structure, grid, equiv, crossings (9 of 9, the new
   ``ring_active`` crossing among them), parasitics, electrical, slack (42 of
-  42), corners, rtl, coverage, routing and lvs had passed. The other checks
+  42), corners, rtl, coverage, routing, lvs, power, bench and macros had
+  passed. The other checks
   were not run on R10b.
 * The latency from a gated region was not measured apart from the bench's
   own latency check, which gives 8.50 cycles awake and 10.30 from a gated
