@@ -1,0 +1,93 @@
+..
+   ----------------------------------------------------------------------
+   r11_rebuild.rst
+   Run R11, rebuild of both levels for release 1.2
+   ----------------------------------------------------------------------
+
+========================================================
+Run R11, rebuild of both levels for release 1.2
+========================================================
+
+1 What was run
+==============
+
+Run R11 builds both levels in the checkout from the sources of commit
+04acb86 with ``make layout``: the RTL of the idle power revision with the
+review fixes (commit 4a07611), the partition's window port branches and
+placement demand target, and the top's scan segments ("Window port
+branches and balanced scan chains"). Both sign-off runs were started side
+by side, the partition's with ``--out build/signoff_r11/chan_sched`` and
+the top's reading that run (``-D partition_run=build/signoff_r11/chan_sched``).
+The project's own checks ran on the same layouts. The machine also ran a CI
+dry run in the same hours, with loads of 25 to 33 on 15 cores.
+
+2 Layout and own checks
+=======================
+
+Table 1 compares R11 with the first layouts of the revision, R10.
+
+.. table:: Table 1. Layout figures and own checks
+
+   ============================================  ==============  ==============
+   figure                                        R10             R11
+   ============================================  ==============  ==============
+   partition flow setup SS / hold FF             +21.3 / +18.1   +37.6 / +18.1
+   top flow setup SS / hold FF                   +123.9 / +14.9  +142.2 / +14.4
+   global route overflow, partition / top        12 / 14         0 / 1
+   partition utilization, routed                 51.0%           51.5%
+   flat timing, func SS setup / FF hold          +25.5 / +14.9   +49.3 / +14.4
+   flat timing, shift SS setup                   +247.4          +375.0
+   mc_clk insertion / block skew                 459.9 / 63.1    451.0 / 59.9
+   noc_clk insertion / skew                      334.1 / 34.8    339.1 / 36.5
+   gated share of mc_clk flip-flops              88.1%           88.1%
+   longest mc_clk scan chain                     11,946          6,813
+   idle awake share, every region                5.7%            5.7%
+   SLVT share, partition / top / flat            1.2 / 1.7 /     2.3 / 1.9 /
+                                                 1.3%            2.2%
+   idle cell power, SS                           10.401 mW       11.204 mW
+   full-load cell power, SS                      81.350 mW       83.056 mW
+   idle against full load, SS / TT               12.8% / 10.4%   13.5% / 10.6%
+   ============================================  ==============  ==============
+
+The report lines of the power check read::
+
+    PASS power_ratio_ss: idle 11.204 mW (100.0% of pins annotated) over full 83.056 mW (100.0%) is 13.5% (limit 15%)
+    PASS power_ratio_tt: idle 10.828 mW (100.0% of pins annotated) over full 101.918 mW (100.0%) is 10.6% (limit 15%)
+
+The partition's new placement buys its setup slack partly with faster
+cells. Its SLVT share doubled, and the leakage of other logic at SS rose
+from 1.35 to 1.91 mW, which takes 0.56 mW of the 0.80 mW by which idle
+power rose from R10 (the top rebuilt from commit 4a07611 alone measured
+10.373 mW, 12.8%). The ratio keeps 1.5 points of margin at SS.
+
+The scan chains pass the shift check: the nine ``mc_clk`` chains hold
+6,811 to 6,813 flip-flops, each partition chain with 642 of the top's
+flip-flops ahead of it, and the ``noc_clk`` chain 3,043.
+
+3 Sign-off runs
+===============
+
+Section 3 is completed below with the verdicts of both runs.
+
+4 Scan enable slew at the top
+=============================
+
+The top's electrical check fails on 92 scan enable pins in slice 7 at SS:
+a ``BUFx2`` of the scan enable tree, built by the placement's repair,
+drives 48 loads (42 to 54 fF) at up to 414 ps against the flip-flops' input
+limit of 320 ps. The flow's own checks report no slew violation, because
+its repair judges a net by its driver's limit and leaves the nets of ports
+under case analysis alone after placement. A timing session on the flow's
+own parasitics shows the same 92 pins as the sign-off run, so the gap is
+not one of extraction.
+
+Two changes to the clock tree stage were tried on a copy of R11 (build
+folder of its own, partition and top synthesis bit-identical to R11) and
+judged by the same timing session: the scan enable's tree built again
+after the clock tree with ``-case_ports`` and a 25% slew margin, and the
+same with the flip-flops' input limit of 320 ps set on the whole design.
+In both the repair found only 2 other nets and left this ``BUFx2`` as it
+was, and the session still counted the same 92 pins at 414 ps, so neither
+change was kept. The next layout needs the scan enable tree capped by
+fanout or buffered by name after the clock tree, judged by such a timing
+session before routing.
