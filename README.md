@@ -11,12 +11,13 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of release 1.0, rebuilt from commit 8a277a6 with the
-synthesis and layout inputs of run R6: the eight partitions along the north
-edge, drawn with their placed cells, and the slice strip with its 32 SRAMs
-along the south edge, with the signal routing from M4 up. Die 714.64 x
-220.32 um. Drawn by `make picture-mcs_top`; the routed partition of run R6
-is [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
+*Routed top level of run R11, built in the checkout from the sources of
+commit 04acb86 (the idle power revision with its window port branches and
+scan segments): the eight partitions along the north edge, drawn with
+their placed cells, and the slice strip with its 32 SRAMs along the south
+edge, with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by
+`make picture-mcs_top`; the routed partition of the same run is
+[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
 
 ## Status
 
