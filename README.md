@@ -44,14 +44,32 @@ The revision's RTL puts the registers outside the regions that only hold
 their value in idle behind local clock gates (specification, Section 10.1,
 Table 12a): the refresh state of every pseudo-channel except its interval
 counter, the ring pointer synchronizers on both sides of the crossing,
-the configuration unit and the caps capture. Its first layouts, run R10
-("Run R10, first layouts of the idle power revision"), measure idle cell
-power at **12.8%** of full-load cell power at SS (10.401 of 81.350 mW) and
-10.4% at TT, against 15%, with every pin annotated. Where the idle power
-of release 1.1 went, and what each change was estimated to save, is in
-"Idle power by unit and kind, release 1.1". Release 1.2 is not declared:
-it needs one whole `make signoff` from a clean clone on the final layouts,
-and the idle power row stays in signoff/pending until that run.
+the configuration unit and the caps capture. Where the idle power of
+release 1.1 went, and what each change was estimated to save, is in "Idle
+power by unit and kind, release 1.1"; what each change saved is in "Run
+R10, first layouts of the idle power revision", Table 2 (3.4 mW at idle
+for the refresh state, 1.0 mW for the pointer synchronizers, 0.6 mW in
+the smaller tree ahead of the regional gates). An independent review of
+the gates against the specification and the changed RTL found one build
+defect and one reset hazard, both fixed, and showed that the ring pointer
+gates can delay a read by one or two cycles within the latency limits
+(design review, Section 4). The partition's window ports now split their
+port buffers between the entry registers and the pick logic, its
+placement spreads for routability, and the top's `mc_clk` flip-flops are
+shared out as scan segments ahead of the partition chains ("Window port
+branches and balanced scan chains").
+
+Both levels were rebuilt from commit 04acb86 in run R11 ("Run R11,
+rebuild of both levels for release 1.2"). Table 1 gives the figures of
+the current revision. **Release 1.2 is not declared.** It needs one whole
+`make signoff` from a clean clone, and that has not been run; the idle
+power row stays in signoff/pending until it is. The top's electrical
+check fails in R11 on the scan enable's slew (below), so the next layout
+needs a flow change first.
+
+The current revision's figures are introduced by Table 1.
+
+R11_TABLE_PLACEHOLDER
 
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
@@ -170,8 +188,22 @@ Closed:
 - Specification, interface specification (ports, formats, ordering and
   reset outcomes), integration notes with the hand-off tables, and the
   review table with D1 to D13, the later cases R1 to R6, the model findings
-  M1 to M3, the branch-gate findings G1 to G9 and the release 1.1
-  gate-enable findings E1 to E12.
+  M1 to M3, the branch-gate findings G1 to G9, the release 1.1
+  gate-enable findings E1 to E12 and the local-gate findings C1 to C7 of
+  the current revision.
+- The locked bench, power windows, random vectors and limits taken in
+  unchanged (`signoff lock` passes), one configuration per level and one
+  list of open items.
+- The record of where release 1.1's idle power went, by unit and kind at
+  SS and TT, with every cell classified (`make power-breakdown`, seen to
+  fail on a cell report without its hold buffers).
+- The idle power revision's RTL and its first layouts (R10) and rebuild
+  (R11), with every own check passing on R11: flat timing, clock report,
+  scan shift of nine balanced `mc_clk` chains, awake share, SLVT share,
+  layout figures and power from gate-level activity.
+- `make lint`, which elaborates both levels under the language standard's
+  rules, and `make test-refresh-busy`, the exact REFpb busy time after a
+  `t_rfcpb` write, both in CI and each seen to fail on a bad input.
 - Protocol model checking of the message protocol and the pick pipeline
   (`make model`).
 - Full-size RTL of both levels, frozen at 001846f, with three changes after
@@ -219,44 +251,58 @@ Closed:
 
 Open (each with its figure in signoff/pending or in the run records):
 
-- Idle cell power with refresh running is 18.1% (15.6 of 85.9 mW) of full-load cell power
-  at SS and 16.0% (17.0 of 106.2 mW) at TT, against 15%, with every pin's activity from a
-  gate-level run of the routed netlists (release 1.1, R8). Three changes
-  after freeze took it down from 22.8% (run R5, same method). What still
-  runs in idle is the free-running `mc_clk` and `noc_clk` logic: registers
-  with a synchronous reset and an enable, which synthesis leaves without a
-  clock gate (the partitions' refresh debts and due flags among them), 768
-  `noc_clk` synchronizer stages, and the tree up to the regional gates.
-- `make signoff` has not run whole, neither from a clean clone nor in this
-  checkout. Its steps ran one by one for release 1.1 (R8 to R8c); release
-  1.0's sign-off runs were not repeated after R7. The tops' sign-off runs
-  now go one after the other, since two at once ran out of the machine's
-  memory (47 GB).
-- DRC samples: the partition's deck ran on five draws (the whole run and
-  seeds 2 to 5), which together read 95 of its 128 windows (74.2%). The
-  top's deck ran on four draws (the whole run and seeds 2, 3 and 4),
-  which overlap and read 562 of its 1,656 windows (33.9%); seed 5 was not
-  run. Windows never drawn have not been
-  read by the deck (integration notes, Section 2.5).
+- Release 1.2 is not declared: `make signoff` has never run whole, from a
+  clean clone or otherwise. The current revision's sign-off runs (R10 and
+  R11) were made by hand, and the hand-off was not written for it.
+- Idle cell power: release 1.1 measures 18.1% at SS and 16.0% at TT
+  against 15%. The current revision measures 13.5% at SS and 10.6% at TT
+  in R11 (12.8% and 10.4% in R10), with every pin annotated, but the row
+  stays in signoff/pending until a whole `make signoff` measures it. R11's
+  partition placement, which buys 16 ps of setup, doubled the partition's
+  SLVT share and raised idle leakage by 0.56 mW, so the margin at SS is
+  1.5 points.
+- The top's electrical check fails in R11 on 92 scan enable pins in slice
+  7 (414 ps against 320 ps at SS): a `BUFx2` of the scan enable tree drives
+  48 loads, and the flow's repair neither sees nor mends it, since it
+  judges a net by its driver's limit and leaves nets under case analysis
+  alone after placement. Two flow changes tried on a copy did not mend it
+  ("Run R11, rebuild of both levels for release 1.2", Section 4). R10b's
+  top, placed differently, passed the same check.
+- DRC samples on the current revision: the partition's whole run read 36
+  of 128 windows and the seeds of `make drc-seeds` run on R11's partition
+  as far as listed in the R11 record; the top has only its whole run's
+  draw. The 90% of windows asked for each level has not been reached.
+  Release 1.1's shares (partition 74.2%, top 33.9%) are in the
+  integration notes, Section 2.5.
+- CI: a dry run of `.ci/run` with an empty HOME on a clean clone of commit
+  5200e56 passed all sixteen steps in 49 minutes at nice 10, beside two
+  sign-off runs (load 25 to 33 on 15 cores). Its time on an idle machine,
+  and the aim of about 20 minutes, were not measured; the longest step is
+  the top's bench, coverage and mutants (49 minutes under that load).
+- Surviving mutants of the current revision's partition run (R10): 13 (a
+  reset constant of the window's oldest-miss flags), 108 (the busy
+  timer's comparison with a running count, which no REFpb reaches) and 92
+  (the busy gate's enable inverted on a `t_rfcpb` write), which the unit
+  test `make test-refresh-busy` catches but the main bench, which the
+  sign-off command counts, does not. The top's survivors of the revision
+  are not known yet. Release 1.1's reasoned survivors (top 17, 19, 24, 91,
+  103 and 105; partition 12 and 105) keep their reasons from "Release 1.1
+  bench against the surviving mutants", Sections 6 and 7.
+- The recorded figures in runs/signoff.csv are release 1.1's; the current
+  revision's runs fail the record check until they are recorded with the
+  release runs (R10: 36,033 synthesized cells and 7.05 mW against 35,297
+  and 7.67 mW).
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
-  bench. The row cycle is now also judged at the pins in the main bench.
-- Margins that are thin: top mutants caught one above the bar, 27 of 30
-  (26 in the release run R8c); `col_cmd_rate` exactly 0.95; the main bench
-  took 36.1 s at the top and 35.4 s in the partition in R9, but 42.7 s at
-  the top in R8c on a busier machine, against the sign-off command's advice of 40 s; `noc_clk`
-  insertion 338.7 ps against 350 ps; partition setup at SS +30.2 ps, 23.7
-  ps below R4's, with its cause (hold buffers on the window ports' shared
-  nets) and the layout fix for the next revision in "Partition setup from
-  run R4 to run R6".
-- Surviving mutants that no legal input shows at an output, each with its
-  reason from the RTL and no proof ("Release 1.1 bench against the
-  surviving mutants", Sections 6 and 7): top 17 (a ring write half a
-  `noc_clk` cycle early, which only static timing guards), 19, 24, 91, 103
-  and 105, and partition 12 and 105. Partition 105 rests on an invariant
-  (no busy timer starts while it runs) that held in simulation and that
-  the sign-off command's proof left undecided.
+  bench. The row cycle is also judged at the pins in the main bench.
+- Margins that are thin: `col_cmd_rate` exactly 0.95; the main bench
+  takes about 40 s (41 s in the partition's R10 run, 43 s at the top under
+  load) against the sign-off command's advice of 40 s; `noc_clk` insertion
+  339.1 ps against 350 ps in R11.
+- Bank state next to its window: tried in five forms during R11's layout
+  work, each lost setup slack, so the partition keeps its free placement
+  ("Window port branches and balanced scan chains").
 - The top's own LEF and Liberty views are judged only by the project's
   check (`make check-top-views`, run before the hand-off manifest). Its
   Liberty tolerance is 10% of the port's reference clock latency plus 10
@@ -268,7 +314,8 @@ Open (each with its figure in signoff/pending or in the run records):
   optimistic: the late arc 22.8 to 43.6 ps (3.5 to 6.1%) below the timer's
   time and the early arc 15.6 to 41.5 ps above it. This lies inside the
   check's tolerance, so the check cannot see it; TT and FF were not timed
-  this way.
+  this way. The views are written without the 5% OCV derate that sign-off
+  applies, which may account for it; this was not checked.
 - The sign-off command extracts once, at SS, so the hand-off SPEF of the
   three corners carry the same RC, as the manifest states; the SRAM power
   is the stated macro power.
