@@ -88,6 +88,13 @@ after the clock tree with ``-case_ports`` and a 25% slew margin, and the
 same with the flip-flops' input limit of 320 ps set on the whole design.
 In both the repair found only 2 other nets and left this ``BUFx2`` as it
 was, and the session still counted the same 92 pins at 414 ps, so neither
-change was kept. The next layout needs the scan enable tree capped by
-fanout or buffered by name after the clock tree, judged by such a timing
-session before routing.
+change was kept. The router's own timer shows the cause: with
+``scan_en`` held at 0 by the functional constraints, it gives the pin a
+slew of 18 ps and counts no violation, and with the case analysis lifted
+it counts the same 92 pins at 417 ps. A third trial lifted the case
+analysis around a design-rule repair after the clock tree (20% slew
+margin); that repair still found only one violation, the routed top kept
+the 92 pins, and the flow's setup slack fell from +142.2 to +35.1 ps, so it
+was not kept either. The next layout needs the scan enable tree buffered
+by fanout, or mended after routing with the case analysis lifted for the
+slew check alone, judged by a timing session before detailed routing.
