@@ -44,6 +44,8 @@ the router's markers after fill ("--" where nothing was routed).
    R6   3553d78         mcs_top     routed        +131.4          0         +14.6         2         0    109,016 placed      --
    R10  d6fc121         chan_sched  routed        +21.3           0         +18.1         12        0    36,033 synthesized  --
    R10  d6fc121         mcs_top     routed        +123.9          0         +14.9         14        0    77,412 synthesized  --
+   R11  04acb86         chan_sched  routed        +37.6           0         +18.1         0         0    36,033 synthesized  --
+   R11  04acb86         mcs_top     routed        +142.2          0         +14.4         1         0    77,040 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -65,7 +67,9 @@ functional ECO of R6's top, on R6's layouts rebuilt ("Runs R8 to R8c,
 release 1.1"); their layout figures are R6's and the ECO's ("Release 1.1
 functional ECO of the top"). R10 lays out the current revision's RTL for
 idle power with release 1.1's flow ("Run R10, first layouts of the idle
-power revision"). From R6 on, the setup and hold columns are the
+power revision"). R11 rebuilds both levels with the review fixes, the
+partition's window port branches and the top's scan segments ("Run R11,
+rebuild of both levels for release 1.2"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
