@@ -67,7 +67,20 @@ flip-flops ahead of it, and the ``noc_clk`` chain 3,043.
 3 Sign-off runs
 ===============
 
-Section 3 is completed below with the verdicts of both runs.
+The partition's run (``signoff run signoff/chan_sched.toml -j 6 --out
+build/signoff_r11/chan_sched``, 76 minutes) passes 27 checks and fails only
+the record, whose figures moved from release 1.1's: 36,033 synthesized
+cells against 35,297, 7.20 mW of workload power against 7.67 mW, and
+287,030 um of wire against 259,880 um. Setup is +46.9 ps at SS and +336.9
+ps at TT, hold +17.8 ps at FF, shift setup +5,111.9 ps. The bench took 36
+s, coverage is 100% of lines and branches, 29 of 30 mutants and 18 of 20
+control mutants are caught (survivors 13, 92 and 108, as in R10), the
+static drop is 0.31%, and the DRC deck found no violation in its 36 of 128
+windows. Its verdict line reads::
+
+    SIGNOFF FAIL chan_sched (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+TOP_RUN_PLACEHOLDER
 
 4 Scan enable slew at the top
 =============================
@@ -95,6 +108,10 @@ it counts the same 92 pins at 417 ps. A third trial lifted the case
 analysis around a design-rule repair after the clock tree (20% slew
 margin); that repair still found only one violation, the routed top kept
 the 92 pins, and the flow's setup slack fell from +142.2 to +35.1 ps, so it
-was not kept either. The next layout needs the scan enable tree buffered
+was not kept either. A fanout limit on the whole design for the
+placement's repair of the scan enable tree cut the count to 42 pins at
+348 ps with 24 loads a buffer, and raised it to 221 pins at 403 ps with 12,
+where the limit also rebuffered 2,008 other nets; neither was kept. The
+next layout needs the scan enable tree buffered
 by fanout, or mended after routing with the case analysis lifted for the
 slew check alone, judged by a timing session before detailed routing.
