@@ -80,7 +80,14 @@ windows. Its verdict line reads::
 
     SIGNOFF FAIL chan_sched (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-TOP_RUN_PLACEHOLDER
+The top's first run (``-j 8``, reading the partition's run) passed lock,
+size, placement, design, structure, grid, crossings (9 of 9), bench,
+coverage, parasitics, slack (42 of 42) and corners, and failed the
+electrical check on the scan enable's slew (Section 4). It was then killed
+by the kernel for want of memory after 20 minutes, while the partition's
+run, a CI dry run and trial layouts ran beside it, and wrote no verdict.
+The run was started again alone at 10:09 with ``-j 12``; its verdict is
+given in the README if it ended before this record was last committed.
 
 4 Scan enable slew at the top
 =============================

@@ -60,16 +60,34 @@ shared out as scan segments ahead of the partition chains ("Window port
 branches and balanced scan chains").
 
 Both levels were rebuilt from commit 04acb86 in run R11 ("Run R11,
-rebuild of both levels for release 1.2"). Table 1 gives the figures of
-the current revision. **Release 1.2 is not declared.** It needs one whole
+rebuild of both levels for release 1.2"). **Release 1.2 is not declared.** It needs one whole
 `make signoff` from a clean clone, and that has not been run; the idle
 power row stays in signoff/pending until it is. The top's electrical
 check fails in R11 on the scan enable's slew (below), so the next layout
 needs a flow change first.
 
-The current revision's figures are introduced by Table 1.
+Table 1 lists the current revision's figures, from R11 unless the source says otherwise.
 
-R11_TABLE_PLACEHOLDER
+| target (specification) | limit | current revision | source |
+|---|---|---|---|
+| idle cell power against full load, SS | at most 15% | 13.5% (11.204 of 83.056 mW); 10.6% at TT; every pin annotated | `make power-report`, R11 |
+| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.056 mW | `make power-report`, R11 |
+| partition sign-off | SIGNOFF PASS | 27 checks pass, the record fails (figures moved from release 1.1's) | sign-off run, R11 |
+| top sign-off | SIGNOFF PASS | not finished: the first run failed the electrical check (scan enable slew) and was then killed for memory; a second run was started alone | sign-off run, R11 |
+| partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF) | sign-off run, R11 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +14.4 ps (FF); shift +375.0 ps | `make flat-timing`, R11 |
+| mc_clk insertion / skew block-wide | 600 ps / 100 ps | 451.0 ps / 59.9 ps | `make clock-report`, R11 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 339.1 ps / 36.5 ps | `make clock-report`, R11 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 88.1% | `make clock-report`, R11 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R11 |
+| SLVT share of cells | at most 35% | 2.2% flat (2.3% partition, 1.9% top) | `make slvt-share`, R11 |
+| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R11 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R11 |
+| longest mc_clk scan chain, within 10% of the mean of nine | 7,494 | 6,813 (mean 6,812.7) | `make check-scan-mcs_top`, R11 |
+| latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
+| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R11 |
+| line / branch coverage, mutants all / control | 90%; 26 of 30 / 14 of 20 | partition 100% / 100%, 29 / 18 | sign-off run, R11 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R11 |
 
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
