@@ -22,10 +22,12 @@ edge, with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by
 ## Status
 
 **The design is not signed off.** Both levels of release 1.0 and both
-levels of release 1.1 end on SIGNOFF PASS at the release bars, but the
-specification's idle power target is missed: idle cell power is 18.1% of
+levels of release 1.1 end on SIGNOFF PASS at the release bars, but they
+miss the specification's idle power target: idle cell power is 18.1% of
 full-load cell power at SS against 15% (signoff/pending, idle_power). The
-design is signed off only when both levels pass and every own check passes.
+current revision measures 13.5% but has no whole sign-off yet, and its
+top fails the electrical check in run R11. The design is signed off only
+when both levels pass and every own check passes.
 
 **Current revision.** rtl/ and tb/ now move on towards release 1.2, whose
 aim is the idle power target on a new revision of the RTL and a full
@@ -87,7 +89,7 @@ Table 1 lists the current revision's figures, from R11 unless the source says ot
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
 | sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R11 |
 | line / branch coverage, mutants all / control | 90%; 26 of 30 / 14 of 20 | partition 100% / 100%, 29 / 18 | sign-off run, R11 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R11 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | partition sign-off run, R11; the top's floorplan, unchanged since release 1.0 |
 
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
