@@ -57,10 +57,10 @@ set taken [dict create]
 # Partition segments
 # ----------------------------------------------------------------------
 
-# A segment of the top's own flops runs ahead of each partition's chain, so
-# that the partitions' chains and the chain that keeps the rest come out
-# equal. Each partition takes the flops nearest its scan input, in bands
-# from the south edge, where its scan port is, up to the pin.
+# A segment of the top's own flops runs ahead of or after each partition's
+# chain, so that the partitions' chains and the chain that keeps the rest
+# come out equal. Each partition takes the flops nearest its scan pin, in
+# bands between the south edge, where its scan port is, and the pin.
 if {[info exists scan_segments]} {
   lassign $scan_segments shared_port partition_pin
   set shared_clocks [lindex [lsearch -exact -inline -index 0 $scan_chains $shared_port] 2]
@@ -110,9 +110,19 @@ if {[info exists scan_segments]} {
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
 
-    # Whatever fed the partition's scan input now feeds the segment
-    set previous [$pin getNet]
-    $pin disconnect
+    # A segment after the partition's scan output runs from the pin back to
+    # the port, so the partition's input stays as synthesis left it. Its
+    # last flop then drives whatever the pin drove.
+    if {[$pin isOutputSignal]} {
+      set keyed [lreverse $keyed]
+      set downstream [$pin getNet]
+      $pin disconnect
+      set previous [odb::dbNet_create $block "[$inst getName]_${partition_pin}_segment"]
+      $pin connect $previous
+    } else {
+      set previous [$pin getNet]
+      $pin disconnect
+    }
     foreach flop $keyed {
       set segment_flop [lindex $flop 2]
       [$segment_flop findITerm SI] connect $previous
@@ -123,8 +133,21 @@ if {[info exists scan_segments]} {
       }
       dict set taken [$segment_flop getName] 1
     }
-    $pin connect $previous
-    puts "scan: [llength $keyed] flops ahead of [$inst getName]/$partition_pin, $partition_flops within"
+    if {[$pin isOutputSignal]} {
+      foreach load [$downstream getITerms] {
+        $load disconnect
+        $load connect $previous
+      }
+      foreach port [$downstream getBTerms] {
+        $port disconnect
+        $port connect $previous
+      }
+      odb::dbNet_destroy $downstream
+      puts "scan: [llength $keyed] flops after [$inst getName]/$partition_pin, $partition_flops within"
+    } else {
+      $pin connect $previous
+      puts "scan: [llength $keyed] flops ahead of [$inst getName]/$partition_pin, $partition_flops within"
+    }
   }
 }
 
