@@ -527,12 +527,14 @@ timing registers and caps again before traffic (Section 9).
 
 The block has ten scan chains with a shared ``scan_en``. Each chain stays in
 one clock domain and has no lockup latches. The nine ``mc_clk`` chains are
-of equal length: each of chains 0 to 7 starts with the 642 flip-flops of the
-top that lie nearest its partition's scan input, most of them in its own
-slice, and goes on through the partition. Chain 8 holds the rest of the
-top's ``mc_clk`` flip-flops.
+of equal length: each of chains 0 to 7 runs through its partition and then
+through the 642 flip-flops of the top that lie nearest the partition's scan
+output, most of them in its own slice, to its scan output port. The
+partition's scan input stays tied to its port, as in the synthesized
+netlist. Chain 8 holds the rest of the top's ``mc_clk`` flip-flops.
 Table 15 lists the chains with the lengths counted on the routed netlists of
-RTL commit d6fc121.
+RTL commit d6fc121; the order after the partition, from commit 22a53ca, keeps
+these lengths.
 
 .. table:: Table 15. Scan chains
 

@@ -86,8 +86,32 @@ coverage, parasitics, slack (42 of 42) and corners, and failed the
 electrical check on the scan enable's slew (Section 4). It was then killed
 by the kernel for want of memory after 20 minutes, while the partition's
 run, a CI dry run and trial layouts ran beside it, and wrote no verdict.
-The run was started again alone at 10:09 with ``-j 12``; its verdict is
-given in the README if it ended before this record was last committed.
+The run was started again alone at 10:09 with ``-j 12``. Beside the
+electrical check it fails two more, both of which release 1.1 passed:
+
+* equiv and rtl, item macros: the scan inputs of the eight partitions
+  differ from the synthesized netlist and from the RTL, because the top's
+  scan segments now drive them where the synthesized netlist ties them to
+  the ports ``scan_in[0]`` to ``scan_in[7]``. The sign-off command accepts
+  rewired ports under ``[[inserted]]``, but refuses a partition pin there
+  (``[[inserted]] ports: u_chan_*/scan_in matches no port of the final
+  netlist``). Commit 22a53ca stitches the segments after each partition's
+  scan output instead, ahead of the ports ``scan_out[0]`` to
+  ``scan_out[7]``, so the partitions' inputs stay as synthesized. On a copy
+  of R11 rebuilt with it (its own build folder, partition and top
+  synthesis bit-identical to R11) the nine ``mc_clk`` chains hold 6,811 to
+  6,813 flip-flops and pass the scan shift check, the equiv check passes
+  (``PASS  equiv        6 of 6 items passed``), and the routed top keeps
+  +133.8 ps setup at SS and +13.9 ps hold at FF with 0 router markers. No
+  whole sign-off run was made on that layout.
+* rtl, item registers: the next states of 16 registers of the credit
+  arbiters (``rotate_mask``, ``shared_return``) are undecided, which
+  counts as a failure. The RTL of the credit arbiter did not change in
+  this revision, and R10b's top passed the same check; the cause was not
+  found.
+
+Its further verdicts are given in the README if the run ended before this
+record was last committed.
 
 4 Scan enable slew at the top
 =============================

@@ -32,7 +32,10 @@ global route totals 0 on every layer.
 At the top, the 11,946 flip-flops of the ``mc_clk`` chain are shared out.
 After the first global placement, the 642 of them nearest each partition's
 scan input are stitched in bands from the south edge up to that pin, ahead
-of the partition's chain, and the rest stay on ``scan_in[8]``. No lockup
+of the partition's chain, and the rest stay on ``scan_in[8]``. (From commit
+22a53ca the segments follow each partition's scan output instead, because
+the sign-off command's equivalence checks compare the partitions' scan
+inputs; see "Run R11, rebuild of both levels for release 1.2".) No lockup
 latch is added and the synchronizer stages stay out, as before.
 
 2 Partition timing

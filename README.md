@@ -58,15 +58,16 @@ gates can delay a read by one or two cycles within the latency limits
 (design review, Section 4). The partition's window ports now split their
 port buffers between the entry registers and the pick logic, its
 placement spreads for routability, and the top's `mc_clk` flip-flops are
-shared out as scan segments ahead of the partition chains ("Window port
+shared out as scan segments after the partition chains ("Window port
 branches and balanced scan chains").
 
 Both levels were rebuilt from commit 04acb86 in run R11 ("Run R11,
 rebuild of both levels for release 1.2"). **Release 1.2 is not declared.** It needs one whole
 `make signoff` from a clean clone, and that has not been run; the idle
-power row stays in signoff/pending until it is. The top's electrical
-check fails in R11 on the scan enable's slew (below), so the next layout
-needs a flow change first.
+power row stays in signoff/pending until it is. The top's sign-off run of R11
+fails the electrical check on the scan enable's slew and the equiv and
+rtl checks on the partitions' scan inputs, which the new scan segments
+rewire (below), so the next layout needs flow changes first.
 
 Table 1 lists the current revision's figures, from R11 unless the source says otherwise.
 
@@ -75,7 +76,7 @@ Table 1 lists the current revision's figures, from R11 unless the source says ot
 | idle cell power against full load, SS | at most 15% | 13.5% (11.204 of 83.056 mW); 10.6% at TT; every pin annotated | `make power-report`, R11 |
 | full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.056 mW | `make power-report`, R11 |
 | partition sign-off | SIGNOFF PASS | 27 checks pass, the record fails (figures moved from release 1.1's) | sign-off run, R11 |
-| top sign-off | SIGNOFF PASS | not finished: the first run failed the electrical check (scan enable slew) and was then killed for memory; a second run was started alone | sign-off run, R11 |
+| top sign-off | SIGNOFF PASS | fails electrical (scan enable slew), equiv and rtl (partition scan inputs rewired by the scan segments; 16 credit arbiter registers undecided); TOP_REST | sign-off run, R11 |
 | partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF) | sign-off run, R11 |
 | flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +14.4 ps (FF); shift +375.0 ps | `make flat-timing`, R11 |
 | mc_clk insertion / skew block-wide | 600 ps / 100 ps | 451.0 ps / 59.9 ps | `make clock-report`, R11 |
@@ -281,6 +282,15 @@ Open (each with its figure in signoff/pending or in the run records):
   partition placement, which buys 16 ps of setup, doubled the partition's
   SLVT share and raised idle leakage by 0.56 mW, so the margin at SS is
   1.5 points.
+- The top's equiv and rtl checks fail in R11 on the eight partitions'
+  scan inputs, which R11's scan segments drove where synthesis tied them
+  to the scan ports, and which the sign-off command cannot take as
+  inserted. From commit 22a53ca the segments follow each partition's scan
+  output instead: on a copy of R11 rebuilt with it the equiv check passes
+  and the scan shift check passes every chain, but no whole sign-off run
+  has been made on it. The rtl check of R11 also left 16 credit arbiter
+  registers undecided ("Run R11, rebuild of both levels for release 1.2",
+  Section 3).
 - The top's electrical check fails in R11 on 92 scan enable pins in slice
   7 (414 ps against 320 ps at SS): a `BUFx2` of the scan enable tree drives
   48 loads, and the flow's repair neither sees nor mends it, since it
