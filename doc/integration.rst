@@ -261,13 +261,15 @@ release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on run R11
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
    ==========  ==================================  ==================  ==========================
    partition   whole run R8, seeds 2, 3, 4 and 5   36 of 128           95 of 128 (74.2%)
    top         whole run R8, seeds 2, 3 and 4      332 of 1,656        562 of 1,656 (33.9%)
+   partition   R11 whole run, seeds 2 to 7         36 of 128           113 of 128 (88.3%)
+   top         R11 whole run                       332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
 

@@ -110,8 +110,22 @@ electrical check it fails two more, both of which release 1.1 passed:
   this revision, and R10b's top passed the same check; the cause was not
   found.
 
-Its further verdicts are given in the README if the run ended before this
-record was last committed.
+The second run ended after 57 minutes with 25 checks passed and five
+failed: electrical, equiv and rtl as above, levels (the partition's run
+fails its record) and record (3,324 excepted endpoints against 3,260).
+Setup is +150.2 ps at SS, hold +14.1 ps at FF, clocks pass 64 of 64, DRC
+passes on its 332 windows, and 27 of 30 mutants and 17 of 20 control
+mutants are caught (survivors 16, 19, 24, 91 and 103). Its verdict line
+reads::
+
+    SIGNOFF FAIL mcs_top (not signed off): 25 passed; failed: equiv, rtl, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+On the copy with the segments after the partitions, ``--only rtl`` also
+passes (6 of 6), the credit arbiter registers included.
+
+The partition's DRC deck passed on the whole run's draw and on seeds 2 to
+7 of ``make drc-seeds``, which together read 113 of its 128 windows
+(88.3%).
 
 4 Scan enable slew at the top
 =============================

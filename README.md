@@ -76,7 +76,7 @@ Table 1 lists the current revision's figures, from R11 unless the source says ot
 | idle cell power against full load, SS | at most 15% | 13.5% (11.204 of 83.056 mW); 10.6% at TT; every pin annotated | `make power-report`, R11 |
 | full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.056 mW | `make power-report`, R11 |
 | partition sign-off | SIGNOFF PASS | 27 checks pass, the record fails (figures moved from release 1.1's) | sign-off run, R11 |
-| top sign-off | SIGNOFF PASS | fails electrical (scan enable slew), equiv and rtl (partition scan inputs rewired by the scan segments; 16 credit arbiter registers undecided); TOP_REST | sign-off run, R11 |
+| top sign-off | SIGNOFF PASS | fails electrical (scan enable slew), equiv and rtl (partition scan inputs rewired by the scan segments; 16 credit arbiter registers undecided), levels (the partition's run fails its record) and record; 25 checks pass, setup +150.2 ps at SS, hold +14.1 ps at FF, top mutants 27 of 30 and 17 of 20. On a copy rebuilt with the scan segments after the partitions (commit 22a53ca) equiv and rtl pass (6 of 6 each) | sign-off run, R11 |
 | partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF) | sign-off run, R11 |
 | flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +14.4 ps (FF); shift +375.0 ps | `make flat-timing`, R11 |
 | mc_clk insertion / skew block-wide | 600 ps / 100 ps | 451.0 ps / 59.9 ps | `make clock-report`, R11 |
@@ -298,10 +298,9 @@ Open (each with its figure in signoff/pending or in the run records):
   alone after placement. Two flow changes tried on a copy did not mend it
   ("Run R11, rebuild of both levels for release 1.2", Section 4). R10b's
   top, placed differently, passed the same check.
-- DRC samples on the current revision: the partition's whole run read 36
-  of 128 windows and the seeds of `make drc-seeds` run on R11's partition
-  as far as listed in the R11 record; the top has only its whole run's
-  draw. The 90% of windows asked for each level has not been reached.
+- DRC samples on the current revision: R11's partition whole run and
+  seeds 2 to 7 pass and read 113 of 128 windows (88.3%); the top has only
+  its whole run's draw (332 of 1,656, passing). The 90% of windows asked for each level has not been reached.
   Release 1.1's shares (partition 74.2%, top 33.9%) are in the
   integration notes, Section 2.5.
 - CI: a dry run of `.ci/run` with an empty HOME on a clean clone of commit
