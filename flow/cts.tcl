@@ -52,6 +52,11 @@ report_tns -min -digits 1
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
+if {[info exists scan_enable_port]} {
+  source flow/scan_enable.tcl
+  mend_scan_enable $scan_enable_port $scan_enable_slew_ps $scan_enable_ceiling_ps 8
+}
+
 # ----------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------
