@@ -36,7 +36,7 @@ floorplan_inputs = $(BUILD_DIR)/$(1)/1_synth.v flow/floorplan.tcl flow/floorplan
                    flow/pins.tcl flow/scan_swap.tcl $(call layout_inputs,$(1))
 place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl \
                    $(call layout_inputs,$(1))
-cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl flow/cts_match.tcl $(call layout_inputs,$(1))
+cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl flow/cts_match.tcl flow/scan_enable.tcl $(call layout_inputs,$(1))
 grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
 route_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
 eco_inputs       = $(BUILD_DIR)/$(1)/6_route.odb flow/eco.tcl $(call layout_inputs,$(1)) \
