@@ -256,19 +256,22 @@ value draws another sample. Every run that is listed in Table 6 found no
 violation outside the rules that the kit's stock blocks also break. The
 share of windows drawn at least once is counted by ``make
 drc-window-share`` from the runs' window layouts. A window never drawn has
-not been checked by the deck. At the top, seeds 2, 3 and 4 were run for
+not been checked by the deck. The partition of run R12, and of release
+1.2's run built from the same sources, has R11's routed DEF bit for bit
+and a GDS that differs only in its header dates, so R11's draws are draws
+of that layout. At the top, seeds 2, 3 and 4 were run for
 release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on run R11
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 and R12
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
    ==========  ==================================  ==================  ==========================
    partition   whole run R8, seeds 2, 3, 4 and 5   36 of 128           95 of 128 (74.2%)
    top         whole run R8, seeds 2, 3 and 4      332 of 1,656        562 of 1,656 (33.9%)
-   partition   R11 whole run, seeds 2 to 7         36 of 128           113 of 128 (88.3%)
+   partition   R11 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
    top         R11 whole run                       332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
