@@ -33,13 +33,14 @@ the run's figures had been recorded: SIGNOFF PASS.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of Table 1 for release 1.1 into
-build/handoff/1.1/, after ``make signoff``. Release 1.1 is release 1.0's
-partition with the top after its functional ECO, and its views come from the
-sign-off runs of ``signoff/chan_sched_v1_1.toml`` and
-``signoff/mcs_top_v1_1.toml``. ``make handoff-1.0`` builds release 1.0's
-views into build/handoff/1.0/ from the layouts and sign-off runs of release
-1.0. The target stops when a routed database, a sign-off report, a
+``make handoff`` builds the views of Table 1 for the current revision,
+release 1.2, into build/handoff/current/, after ``make signoff``; the
+release run R13 wrote them from its own layouts and sign-off runs. Release
+1.1's views are built from a clone of its commit, fa5398f, where the same
+target writes them into build/handoff/1.1/ from the sign-off runs of
+``signoff/chan_sched_v1_1.toml`` and ``signoff/mcs_top_v1_1.toml``, and
+``make handoff-1.0`` there writes release 1.0's into build/handoff/1.0/.
+The target stops when a routed database, a sign-off report, a
 parasitics file or a sign-off timing table is missing. Each level has a
 folder of its own, and the reports lie beside them.
 
@@ -264,7 +265,7 @@ release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 and R12
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R13
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
@@ -273,6 +274,7 @@ thirds of its windows are unread.
    top         whole run R8, seeds 2, 3 and 4      332 of 1,656        562 of 1,656 (33.9%)
    partition   R11 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
    top         R11 whole run                       332 of 1,656        332 of 1,656 (20.0%)
+   top         R13 whole run (release 1.2)         332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
 

@@ -48,6 +48,8 @@ the router's markers after fill ("--" where nothing was routed).
    R11  04acb86         mcs_top     routed        +142.2          0         +14.4         1         0    77,040 synthesized  --
    R12  2e8c4f1         chan_sched  routed        +37.6           0         +18.1         0         0    36,033 synthesized  --
    R12  2e8c4f1         mcs_top     routed        +148.5          0         +13.7         1         0    77,040 synthesized  --
+   R13  a2c1926         chan_sched  routed        +37.6           0         +18.1         0         0    36,033 synthesized  --
+   R13  a2c1926         mcs_top     routed        +150.3          0         +13.7         1         0    77,040 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -74,7 +76,9 @@ partition's window port branches and the top's scan segments ("Run R11,
 rebuild of both levels for release 1.2"). R12 sizes the top's scan enable
 tree with the enable switching on R11's bit-identical partition, and its
 ``--record`` runs write the recorded figures ("Run R12, the top's scan
-enable tree and the recorded figures"). From R6 on, the setup and hold columns are the
+enable tree and the recorded figures"). R13 is release 1.2: one ``make
+release`` from a clean clone of commit a2c1926, SIGNOFF PASS at the
+release bars at both levels ("Run R13, release 1.2"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
