@@ -11,86 +11,99 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of run R11, built in the checkout from the sources of
-commit 04acb86 (the idle power revision with its window port branches and
-scan segments): the eight partitions along the north edge, drawn with
-their placed cells, and the slice strip with its 32 SRAMs along the south
-edge, with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by
-`make picture-mcs_top`; the routed partition of the same run is
-[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png).*
+*Routed top level of run R13, release 1.2, built by `make release` from a
+clean clone of commit a2c1926: the eight partitions along the north edge,
+drawn with their placed cells, and the slice strip with its 32 SRAMs
+along the south edge, with the signal routing from M4 up. Die 714.64 x
+220.32 um. Drawn by `make picture-mcs_top` in that run; the routed
+partition of the same run is
+[doc/images/chan_sched_route.png](doc/images/chan_sched_route.png), and
+slices 3 and 4 with the central units are
+[doc/images/mcs_top_route_zoom.png](doc/images/mcs_top_route_zoom.png).*
 
 ## Status
 
-**The design is not signed off.** Both levels of release 1.0 and both
-levels of release 1.1 end on SIGNOFF PASS at the release bars, but they
-miss the specification's idle power target: idle cell power is 18.1% of
-full-load cell power at SS against 15% (signoff/pending, idle_power). The
-current revision measures 13.5% but has no whole sign-off yet, and its
-top fails the electrical check in run R11. The design is signed off only
-when both levels pass and every own check passes.
+**Release 1.2 is declared at commit a2c1926**, on run R13: one `make
+release` from a clean clone of that commit (`make release SIGNOFF_JOBS=10
+PNR_THREADS=8`), which built both levels from their sources to GDS and
+ended with all fourteen steps passing (layouts, partition and top
+sign-off at the release bars, the project's own checks, power from
+gate-level activity and the hand-off). Both levels end on **SIGNOFF PASS**
+at the release bars: the partition `chan_sched` with 27 checks passed, the
+top `mcs_top` with 29, levels, record and goals among them. The run and
+its figures are recorded in "Run R13, release 1.2"; the commits after
+a2c1926 change documents only.
 
-**Current revision.** rtl/ and tb/ now move on towards release 1.2, whose
-aim is the idle power target on a new revision of the RTL and a full
-rebuild of both levels. The revision starts from release 1.1: rtl/ holds
-release 1.1's RTL (the region gate's enable ORed with the partition's busy
-flag), and tb/ holds the bench exactly as release 1.1 tested it, with its
-four test patches folded in. The bench, the power windows
-(scripts/activity_window.sv), the random run's vectors under model/ and the
-limits files are locked: `signoff lock` compares them with the locked
-copies and passes. There is one sign-off configuration per level,
-signoff/chan_sched.toml and signoff/mcs_top.toml, and one list of open
-items, signoff/pending. With release 1.1's RTL, the folded bench passes
-`signoff run --only lock,design,bench` at both levels.
+**The idle power target is met.** From gate-level activity of the routed
+netlists, with every one of 1,912,929 cell pins annotated, idle cell power
+with refresh running is 13.6% of full-load cell power at SS (11.284 of
+83.231 mW) and 10.6% at TT (10.827 of 102.013 mW), against at most 15%;
+release 1.1 measured 18.1% (15.571 of 85.910 mW) and 16.0%. Full-load
+cell power at SS fell by 3.1% from release 1.1's. The idle power row has
+left signoff/pending, which now holds no row. **The design is signed off**
+at release 1.2: both levels pass at the release bars and every own check
+of the run passes. What stays open is listed under "What is closed and
+what is open".
 
-The revision's RTL puts the registers outside the regions that only hold
-their value in idle behind local clock gates (specification, Section 10.1,
-Table 12a): the refresh state of every pseudo-channel except its interval
-counter, the ring pointer synchronizers on both sides of the crossing,
-the configuration unit and the caps capture. Where the idle power of
-release 1.1 went, and what each change was estimated to save, is in "Idle
-power by unit and kind, release 1.1"; what each change saved is in "Run
-R10, first layouts of the idle power revision", Table 2 (3.4 mW at idle
-for the refresh state, 1.0 mW for the pointer synchronizers, 0.6 mW in
-the smaller tree ahead of the regional gates). An independent review of
-the gates against the specification and the changed RTL found one build
-defect and one reset hazard, both fixed, and showed that the ring pointer
-gates can delay a read by one or two cycles within the latency limits
-(design review, Section 4). The partition's window ports now split their
-port buffers between the entry registers and the pick logic, its
-placement spreads for routability, and the top's `mc_clk` flip-flops are
-shared out as scan segments after the partition chains ("Window port
-branches and balanced scan chains").
+**The current revision** is release 1.2. It puts the registers outside the
+regions that only hold their value in idle behind local clock gates
+(specification, Section 10.1, Table 12a): the refresh state of every
+pseudo-channel except its interval counter, the ring pointer synchronizers
+on both sides of the crossing, the configuration unit and the caps
+capture. Where the idle power of release 1.1 went, and what each change
+was estimated to save, is in "Idle power by unit and kind, release 1.1";
+what each change saved is in "Run R10, first layouts of the idle power
+revision", Table 2 (3.4 mW at idle for the refresh state, 1.0 mW for the
+pointer synchronizers, 0.6 mW in the smaller tree ahead of the regional
+gates). An independent review of the gates against the specification and
+the changed RTL found one build defect and one reset hazard, both fixed,
+and showed that the ring pointer gates can delay a read by one or two
+cycles within the latency limits (design review, Section 4). The
+partition's window ports split their port buffers between the entry
+registers and the pick logic, its placement spreads for routability, the
+top's `mc_clk` flip-flops are shared out as scan segments after each
+partition's chain, and the clock tree stage sizes the top's scan enable
+tree with the enable switching ("Run R12, the top's scan enable tree and
+the recorded figures"). The bench, the power windows
+(scripts/activity_window.sv), the random run's vectors under model/ and
+the limits files are locked, and `signoff lock` passes on this checkout.
+In the clean clone, which has no locked copies beside it, the sign-off
+runs give the lock check as not applicable. There is one sign-off
+configuration per level and one list of open items, signoff/pending.
 
-Both levels were rebuilt from commit 04acb86 in run R11 ("Run R11,
-rebuild of both levels for release 1.2"). **Release 1.2 is not declared.** It needs one whole
-`make signoff` from a clean clone, and that has not been run; the idle
-power row stays in signoff/pending until it is. The top's sign-off run of R11
-fails the electrical check on the scan enable's slew and the equiv and
-rtl checks on the partitions' scan inputs, which the new scan segments
-rewire (below), so the next layout needs flow changes first.
+Table 1 lists release 1.2's figures, from run R13 unless the source says
+otherwise.
 
-Table 1 lists the current revision's figures, from R11 unless the source says otherwise.
-
-| target (specification) | limit | current revision | source |
+| target (specification) | limit | release 1.2 | source |
 |---|---|---|---|
-| idle cell power against full load, SS | at most 15% | 13.5% (11.204 of 83.056 mW); 10.6% at TT; every pin annotated | `make power-report`, R11 |
-| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.056 mW | `make power-report`, R11 |
-| partition sign-off | SIGNOFF PASS | 27 checks pass, the record fails (figures moved from release 1.1's) | sign-off run, R11 |
-| top sign-off | SIGNOFF PASS | fails electrical (scan enable slew), equiv and rtl (partition scan inputs rewired by the scan segments; 16 credit arbiter registers undecided), levels (the partition's run fails its record) and record; 25 checks pass, setup +150.2 ps at SS, hold +14.1 ps at FF, top mutants 27 of 30 and 17 of 20. On a copy rebuilt with the scan segments after the partitions (commit 22a53ca) equiv and rtl pass (6 of 6 each) | sign-off run, R11 |
-| partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF) | sign-off run, R11 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +14.4 ps (FF); shift +375.0 ps | `make flat-timing`, R11 |
-| mc_clk insertion / skew block-wide | 600 ps / 100 ps | 451.0 ps / 59.9 ps | `make clock-report`, R11 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 339.1 ps / 36.5 ps | `make clock-report`, R11 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 88.1% | `make clock-report`, R11 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R11 |
-| SLVT share of cells | at most 35% | 2.2% flat (2.3% partition, 1.9% top) | `make slvt-share`, R11 |
-| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R11 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R11 |
-| longest mc_clk scan chain, within 10% of the mean of nine | 7,494 | 6,813 (mean 6,812.7) | `make check-scan-mcs_top`, R11 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | sign-off run, R13 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off run, R13 |
+| idle cell power against full load, SS | at most 15% | **13.6%** (11.284 of 83.231 mW); every pin annotated | `make power-report`, R13 |
+| idle cell power against full load, TT | at most 15% | **10.6%** (10.827 of 102.013 mW) | `make power-report`, R13 |
+| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.231 mW (3.1% below release 1.1) | `make power-report`, R13 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.6 mW | `make power-report`, R13 |
+| partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF); +336.9 ps setup at TT; shift setup +5,111.9 ps | sign-off run, R13 |
+| top setup / hold, func | 0 ps | +154.6 ps (SS) / +13.5 ps (FF); +364.4 / +24.4 ps at TT; shift setup +326.3 ps | sign-off run, R13 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +13.7 ps (FF); shift +333.0 ps (SS) | `make flat-timing`, R13 |
+| mc_clk insertion / skew block-wide | 600 ps / 100 ps | 443.7 ps / 54.2 ps | `make clock-report`, R13 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 312.3 ps / 25.6 ps | `make clock-report`, R13 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 88.1% (54,712 of 62,091) | `make clock-report`, R13 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception | sign-off runs, R13 |
+| pin slew at SS, scan enable pins included | 320 ps | 190.2 ps worst, at a wire buffer's input; the SE pins lie below it (414 ps in R11) | top sign-off run, R13 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R13 |
+| SLVT share of cells | at most 35% | 2.3% flat (2.3% partition, 2.1% top) | `make slvt-share`, R13 |
+| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R13 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R13 |
+| longest mc_clk scan chain, within 10% of the mean of nine | 7,494 | 6,813 (mean 6,812.7); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R13 |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.31% / 1.03% on VDD; 0.31% / 1.00% on VSS | sign-off runs, R13 |
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
-| sustained column commands per cycle | at least 0.95 | 0.950 | bench workload run, R11 |
-| line / branch coverage, mutants all / control | 90%; 26 of 30 / 14 of 20 | partition 100% / 100%, 29 / 18 | sign-off run, R11 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | partition sign-off run, R11; the top's floorplan, unchanged since release 1.0 |
+| sustained column commands per cycle | at least 0.95 | 0.950 | sign-off runs, R13 |
+| line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels | sign-off runs, R13 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18 (survivors 13, 92, 108); top 27 / 17 (survivors 16, 19, 24, 91, 103, 105) | sign-off runs, R13 |
+| partition cells / top cells | ceilings 48,000 / 154,000 | 36,033 / 77,000 synthesized; 42,064 / 108,794 placed | sign-off runs, R13 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R13 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%); top 332 of 1,656 (20.0%), the whole run's draw alone: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,099 s (18.3 minutes), on landing commit 55f3ef3 | CI |
 
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
@@ -206,6 +219,20 @@ to R8c, release 1.1" under runs/.
 
 Closed:
 
+- Release 1.2 (run R13, commit a2c1926): one `make release` from a clean
+  clone built both levels and passed all fourteen steps; SIGNOFF PASS at
+  the release bars at both levels; idle cell power 13.6% of full load at
+  SS and 10.6% at TT with every pin annotated (release 1.1: 18.1% and
+  16.0%); the hand-off of release 1.2 with its manifest and the check of
+  the top's own views.
+- The top's scan enable tree, sized in the clock tree stage with the
+  enable switching (worst pin slew at SS 190.2 ps against 320 ps; R11 had
+  414 ps on 92 SE pins), and the scan segments after each partition's
+  chain, with which the top's equiv and rtl checks pass.
+- The recorded figures of the current revision in runs/signoff.csv
+  (`--record` runs of R12), against which both levels' record checks pass.
+- Partition DRC: the whole run's draw and seeds 2 to 9 read 121 of its
+  128 windows (94.5%) on the layout that R11, R12 and R13 share.
 - Specification, interface specification (ports, formats, ordering and
   reset outcomes), integration notes with the hand-off tables, and the
   review table with D1 to D13, the later cases R1 to R6, the model findings
@@ -270,81 +297,58 @@ Closed:
   widths, the routed ECO stage's route check, the hand-off manifest and the
   top's own LEF and Liberty views.
 
-Open (each with its figure in signoff/pending or in the run records):
+Open (signoff/pending holds no row; each item has its figure here or in
+the run records):
 
-- Release 1.2 is not declared: `make signoff` has never run whole, from a
-  clean clone or otherwise. The current revision's sign-off runs (R10 and
-  R11) were made by hand, and the hand-off was not written for it.
-- Idle cell power: release 1.1 measures 18.1% at SS and 16.0% at TT
-  against 15%. The current revision measures 13.5% at SS and 10.6% at TT
-  in R11 (12.8% and 10.4% in R10), with every pin annotated, but the row
-  stays in signoff/pending until a whole `make signoff` measures it. R11's
-  partition placement, which buys 16 ps of setup, doubled the partition's
-  SLVT share and raised idle leakage by 0.56 mW, so the margin at SS is
-  1.5 points.
-- The top's equiv and rtl checks fail in R11 on the eight partitions'
-  scan inputs, which R11's scan segments drove where synthesis tied them
-  to the scan ports, and which the sign-off command cannot take as
-  inserted. From commit 22a53ca the segments follow each partition's scan
-  output instead: on a copy of R11 rebuilt with it the equiv check passes
-  and the scan shift check passes every chain, but no whole sign-off run
-  has been made on it. The rtl check of R11 also left 16 credit arbiter
-  registers undecided ("Run R11, rebuild of both levels for release 1.2",
-  Section 3).
-- The top's electrical check fails in R11 on 92 scan enable pins in slice
-  7 (414 ps against 320 ps at SS): a `BUFx2` of the scan enable tree drives
-  48 loads, and the flow's repair neither sees nor mends it, since it
-  judges a net by its driver's limit and leaves nets under case analysis
-  alone after placement. Two flow changes tried on a copy did not mend it
-  ("Run R11, rebuild of both levels for release 1.2", Section 4). R10b's
-  top, placed differently, passed the same check.
-- DRC samples on the current revision: R11's partition whole run and
-  seeds 2 to 7 pass and read 113 of 128 windows (88.3%); the top has only
-  its whole run's draw (332 of 1,656, passing). The 90% of windows asked for each level has not been reached.
-  Release 1.1's shares (partition 74.2%, top 33.9%) are in the
-  integration notes, Section 2.5.
-- CI: a dry run of `.ci/run` with an empty HOME on a clean clone of commit
-  5200e56 passed all sixteen steps in 49 minutes at nice 10, beside two
-  sign-off runs (load 25 to 33 on 15 cores). Its time on an idle machine,
-  and the aim of about 20 minutes, were not measured; the longest step is
-  the top's bench, coverage and mutants (49 minutes under that load).
-- Surviving mutants of the current revision's partition run (R10): 13 (a
-  reset constant of the window's oldest-miss flags), 108 (the busy
-  timer's comparison with a running count, which no REFpb reaches) and 92
-  (the busy gate's enable inverted on a `t_rfcpb` write), which the unit
-  test `make test-refresh-busy` catches but the main bench, which the
-  sign-off command counts, does not. The top's survivors of the revision
-  are not known yet. Release 1.1's reasoned survivors (top 17, 19, 24, 91,
-  103 and 105; partition 12 and 105) keep their reasons from "Release 1.1
-  bench against the surviving mutants", Sections 6 and 7.
-- The recorded figures in runs/signoff.csv are release 1.1's; the current
-  revision's runs fail the record check until they are recorded with the
-  release runs (R10: 36,033 synthesized cells and 7.05 mW against 35,297
-  and 7.67 mW).
+- DRC windows at the top: the deck reads 332 of the top's 1,656 windows a
+  draw, and release 1.2's top has only the draw of its whole run R13
+  (20.0%), against the aim of 90% of each level's windows. A draw with
+  seed 2 on R13's layout, run at the lowest priority beside the release
+  run, had not ended after 2 h 20 min and was stopped; about ten draws are
+  needed (about 35 minutes each on 14 cores alone). The partition reached
+  94.5% (integration notes, Section 2.5).
+- The top's clock tree stage is not bit-repeatable at 8 threads: R12 and
+  R13 built the top from identical synthesis, floorplan and placement,
+  and their trees differ slightly (the stage's logs differ in the last
+  digit of a skew figure and of one repair count); their sign-off setup
+  and hold figures agree within 1 ps. The
+  partition's layout repeated bit for bit from R11 to R13.
+- Surviving mutants of release 1.2's runs, each a listed miss without a
+  better test yet: partition 13 (a reset constant of the window's
+  oldest-miss flags), 92 (the busy gate's enable inverted on a `t_rfcpb`
+  write, which the unit test `make test-refresh-busy` catches but the main
+  bench, which the sign-off command counts, does not) and 108 (the busy
+  timer's comparison with a running count, which no REFpb reaches); top 16
+  (the test enable of a ring pointer gate stuck at 0, which the functional
+  bench does not exercise), 19, 24, 91, 103 and 105. Release 1.1's
+  reasoned survivors (top 17, 19, 24, 91, 103 and 105; partition 12 and
+  105) keep their reasons from "Release 1.1 bench against the surviving
+  mutants", Sections 6 and 7.
+- The top's power row in runs/signoff.csv is release 1.1's 240.456 mW:
+  the `--record` runs of R12 measured 178.7 mW, without the partitions,
+  which the top counts only from a partition run on the same GDS. R13
+  measured 236.32 mW, within the record check's 2%.
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
   bench. The row cycle is also judged at the pins in the main bench.
 - Margins that are thin: `col_cmd_rate` exactly 0.95; the main bench
-  takes about 40 s (41 s in the partition's R10 run, 43 s at the top under
-  load) against the sign-off command's advice of 40 s; `noc_clk` insertion
-  339.1 ps against 350 ps in R11.
+  takes about 40 s (38 s in the partition's R13 run, 43 s at the top)
+  against the sign-off command's advice of 40 s; top hold +13.5 ps at FF.
 - Bank state next to its window: tried in five forms during R11's layout
   work, each lost setup slack, so the partition keeps its free placement
   ("Window port branches and balanced scan chains").
 - The top's own LEF and Liberty views are judged only by the project's
   check (`make check-top-views`, run before the hand-off manifest). Its
   Liberty tolerance is 10% of the port's reference clock latency plus 10
-  ps (39.8 to 50.3 ps at SS), because the sign-off run reports only the
-  midpoint of that latency's early and late times. Release 1.1 passes it.
-  A timing session at SS, outside the make targets, on the
-  hand-off netlist, SPEF and SDC (its port slacks equal the sign-off run's)
-  found every one of the 778 outputs' Liberty clock-to-output arcs
-  optimistic: the late arc 22.8 to 43.6 ps (3.5 to 6.1%) below the timer's
-  time and the early arc 15.6 to 41.5 ps above it. This lies inside the
-  check's tolerance, so the check cannot see it; TT and FF were not timed
-  this way. The views are written without the 5% OCV derate that sign-off
-  applies, which may account for it; this was not checked.
+  ps, because the sign-off run reports only the midpoint of that latency's
+  early and late times. On release 1.1, a timing session at SS outside
+  the make targets found every one of the 778 outputs' Liberty
+  clock-to-output arcs optimistic: the late arc 3.5 to 6.1% below the
+  timer's time and the early arc 15.6 to 41.5 ps above it, inside the
+  check's tolerance; this was not repeated on release 1.2. The views are
+  written without the 5% OCV derate that sign-off applies, which may
+  account for it; this was not checked.
 - The sign-off command extracts once, at SS, so the hand-off SPEF of the
   three corners carry the same RC, as the manifest states; the SRAM power
   is the stated macro power.
@@ -366,18 +370,17 @@ command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
 three parallel lanes, sixteen steps in all. It ends with a line `N passed, N
-failed`. `.ci/run` installs what it needs and calls it. The last dry run of
-`.ci/run` with an empty HOME, on a clean clone of commit 28be358, still
-had the fifteen steps of two configurations per level; it passed them in
-79 minutes at the lowest priority beside three sign-off runs on the same
-15-core machine. The sixteen steps of one configuration per level have not
-been timed on an idle machine yet.
+failed`. `.ci/run` installs what it needs and calls it. On a clean clone of
+landing commit 55f3ef3, with one configuration per level, the CI run of
+`.ci/run` passed all sixteen steps in 1,099 s (18.3 minutes). An earlier
+dry run with an empty HOME, on commit 5200e56, took 49 minutes at nice 10
+beside two sign-off runs (load 25 to 33 on 15 cores).
 
 Other targets:
 
 | target | what it does | time |
 |---|---|---|
-| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | not run whole; for release 1.1 the partition's sign-off run took about 80 minutes and the top's 115 to 130 |
+| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | 174 minutes from a clean clone for release 1.2 (R13, `SIGNOFF_JOBS=10 PNR_THREADS=8`): layouts 10, partition sign-off 50 beside the own checks, top sign-off 70, power 27, hand-off 16 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/current/, after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
 | `make check-top-views` | the top's LEF against its routed DEF, and its Liberty views against the port timing of the top's sign-off run at each corner; `make handoff` runs it before the manifest | about 20 seconds |
