@@ -372,7 +372,9 @@ rejection of bad inputs and the early constraint runs of both levels, in
 three parallel lanes, sixteen steps in all. It ends with a line `N passed, N
 failed`. `.ci/run` installs what it needs and calls it. On a clean clone of
 landing commit 55f3ef3, with one configuration per level, the CI run of
-`.ci/run` passed all sixteen steps in 1,099 s (18.3 minutes). An earlier
+`.ci/run` passed all sixteen steps in 1,099 s (18.3 minutes), and a dry
+run with an empty HOME on a clean clone of commit a76ebd4, with no other
+run on the machine, passed them in 21 minutes 28 seconds. An earlier
 dry run with an empty HOME, on commit 5200e56, took 49 minutes at nice 10
 beside two sign-off runs (load 25 to 33 on 15 cores).
 
