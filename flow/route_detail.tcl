@@ -30,6 +30,10 @@ detailed_route \
   -output_drc           $report_dir/6_route_drc_first.rpt \
   -verbose              1
 
+if {[info exists insertion_port]} {
+  source flow/clock_insertion.tcl
+}
+
 # ----------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------

@@ -36,7 +36,13 @@ proc limit {name bound sense} {
   return [expr {$sense eq "max" ? min($value, $bound) : max($value, $bound)}]
 }
 
+# mc_clk insertion lies in a window below 600 ps, the neighbor's figure:
+# at least the 560 ps that the segments of the budget add up to before its
+# margin, and every flip-flop between 500 and 550 ps without derates.
 set mc_insertion_ps      [limit MC_INSERTION_PS      600 max]
+set mc_insertion_min_ps  [limit MC_INSERTION_MIN_PS  560 min]
+set mc_nominal_min_ps    [limit MC_NOMINAL_MIN_PS    500 min]
+set mc_nominal_max_ps    [limit MC_NOMINAL_MAX_PS    550 max]
 set mc_skew_ps           [limit MC_SKEW_PS           100 max]
 set mc_partition_skew_ps [limit MC_PARTITION_SKEW_PS  80 max]
 set noc_insertion_ps     [limit NOC_INSERTION_PS     350 max]
@@ -214,6 +220,7 @@ foreach pin [all_registers -fall_clock [all_clocks] -edge_triggered -clock_pins]
 
 set flop_masters {}
 set arrivals {}
+set mc_pins {}
 set gated 0
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -244,6 +251,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set region top
   regexp {^(u_chan_[0-7])/} $name -> region
   dict lappend arrivals $tree $arrival
+  if {$tree eq "mc_clk"} {
+    lappend mc_pins [list $pin $edge]
+  }
   dict lappend arrivals $tree/$region $arrival
 
   if {$tree eq "mc_clk"} {
@@ -254,6 +264,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
       }
     }
   }
+}
+
+# Nominal arrivals of the mc_clk flip-flops, the same paths without derates
+unset_timing_derate
+foreach entry $mc_pins {
+  lassign $entry pin edge
+  dict lappend arrivals mc_clk_nominal [get_property $pin arrival_max_$edge]
 }
 
 # ----------------------------------------------------------------------
@@ -283,7 +300,13 @@ set regions [concat [lmap copy $copies { string cat u_chan_ $copy }] top]
 set figure [spread mc_clk]
 if {$figure ne {}} {
   judge "mc_clk insertion" [lindex $figure 0] $mc_insertion_ps ps
+  judge "mc_clk insertion" [lindex $figure 0] $mc_insertion_min_ps ps min
   judge "mc_clk skew block" [lindex $figure 1] $mc_skew_ps ps
+}
+set figure [spread mc_clk_nominal]
+if {$figure ne {}} {
+  judge "mc_clk nominal earliest" [expr {[lindex $figure 0] - [lindex $figure 1]}] $mc_nominal_min_ps ps min
+  judge "mc_clk nominal latest" [lindex $figure 0] $mc_nominal_max_ps ps
 }
 foreach region $regions {
   set figure [spread mc_clk/$region]
