@@ -38,7 +38,8 @@ place_inputs     = $(BUILD_DIR)/$(1)/2_floorplan.odb flow/place.tcl flow/scan_st
                    $(call layout_inputs,$(1))
 cts_inputs       = $(BUILD_DIR)/$(1)/3_place.odb flow/cts.tcl flow/cts_match.tcl flow/scan_enable.tcl $(call layout_inputs,$(1))
 grt_inputs       = $(BUILD_DIR)/$(1)/4_cts.odb flow/route_global.tcl $(call layout_inputs,$(1))
-route_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl $(call layout_inputs,$(1))
+route_inputs     = $(BUILD_DIR)/$(1)/5_grt.odb flow/route_detail.tcl flow/clock_insertion.tcl $(call layout_inputs,$(1)) \
+                   $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/clock_latency.tcl)
 eco_inputs       = $(BUILD_DIR)/$(1)/6_route.odb flow/eco.tcl $(call layout_inputs,$(1)) \
                    $(if $(filter mcs_top,$(1)),$(BUILD_DIR)/chan_sched/abstract/chan_sched_ff.lib)
 abstract_inputs  = $(BUILD_DIR)/chan_sched/6_final.odb flow/abstract.tcl $(call layout_inputs,chan_sched)
@@ -135,6 +136,7 @@ $(BUILD_DIR)/chan_sched/abstract/chan_sched_%.lib: $(BUILD_DIR)/chan_sched/abstr
 	$(call pnr_stage,chan_sched,flow/abstract.tcl,CORNER=$$(tr a-z A-Z <<< $*) CORNERS=$$(tr a-z A-Z <<< $*))
 
 $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef: $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
+$(BUILD_DIR)/chan_sched/abstract/clock_latency.tcl: $(BUILD_DIR)/chan_sched/abstract/chan_sched_ss.lib
 
 # ----------------------------------------------------------------------
 # Pictures

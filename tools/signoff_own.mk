@@ -109,13 +109,16 @@ clock-report: $(FLAT_FILES)
 	       echo "the clock report fails, see $(FLAT_DIR)/clock/clock_report.txt"; exit 1; }
 	@sed -n '/^group /,$$p' $(FLAT_DIR)/clock/session.log
 
-# Skew limits of 1 ps and a gated share of 100% must fail
+# Skew limits of 1 ps, a gated share of 100% and a nominal window of
+# 540 to 541 ps must fail
 test-clock-report: $(FLAT_FILES)
 	@if $(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc \
-	     MC_SKEW_PS=1 MC_PARTITION_SKEW_PS=1 NOC_SKEW_PS=1 GATED_SHARE_PCT=100,$(FLAT_DIR)/clock_bad); then \
+	     MC_SKEW_PS=1 MC_PARTITION_SKEW_PS=1 NOC_SKEW_PS=1 GATED_SHARE_PCT=100 \
+	     MC_NOMINAL_MIN_PS=540 MC_NOMINAL_MAX_PS=541,$(FLAT_DIR)/clock_bad); then \
 	  echo "the clock report passes skew limits of 1 ps"; exit 1; fi
-	@for figure in 'mc_clk skew block' 'mc_clk skew u_chan_3' 'noc_clk skew block' 'gated share'; do \
+	@for figure in 'mc_clk skew block' 'mc_clk skew u_chan_3' 'noc_clk skew block' 'gated share' \
+	               'mc_clk nominal earliest' 'mc_clk nominal latest'; do \
 	  grep -q "^FAIL  $$figure " $(FLAT_DIR)/clock_bad/session.log \
 	    || { echo "the clock report misses: $$figure"; tail -20 $(FLAT_DIR)/clock_bad/session.log; exit 1; }; \
 	done
-	@echo "the clock report rejects skew limits of 1 ps and a gated share of 100%"
+	@echo "the clock report rejects skew limits of 1 ps, a gated share of 100% and a 1 ps nominal window"
