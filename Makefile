@@ -199,6 +199,56 @@ test-refresh-busy: rtl/chan_refresh.sv $(REFRESH_BUSY_FILES)
 	$(call must_reject,$(call refresh_busy_run,bad,$(REFRESH_BUSY_DIR)/chan_refresh_bad.sv),$(REFRESH_BUSY_DIR)/bad.log,^FAIL refresh_busy)
 
 # ----------------------------------------------------------------------
+# Partition tests
+# ----------------------------------------------------------------------
+
+# Directed runs of chan_sched alone, built once per accepted window depth.
+# The column rate runs at every depth and the other tests at depth 16. The
+# bench's own protocol check must first reject a copy of the pick that
+# activates open banks. Builds run one after another to stay on 4 threads.
+PARTITION_DIR    = $(BUILD_DIR)/partition_tests
+PARTITION_DEPTHS = 12 16 20 24
+PARTITION_RUNS   = $(foreach depth,$(PARTITION_DEPTHS),$(depth):rate_turn $(depth):rate_random) \
+                   $(foreach test,refresh_wake9 refresh_urgent9 timing_ras timing_rrd_l timing_faw,16:$(test))
+PARTITION_FILES  = rtl/mcs_pkg.sv $(filter-out rtl/chan_pick.sv,$(sort $(wildcard rtl/chan_*.sv))) \
+                   rtl/clock_gate.sv rtl/gate_ctrl.sv tb/models/ICGx2_ASAP7_75t_R.v tests/chan_sched_tb.sv
+partition_build  = $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module chan_sched_tb \
+                   -GWINDOW_DEPTH=$(2) --Mdir $(PARTITION_DIR)/$(1) -o tb $(3) $(PARTITION_FILES) \
+                   > $(PARTITION_DIR)/$(1).build.log 2>&1 \
+                   || { tail -20 $(PARTITION_DIR)/$(1).build.log; echo "FAIL chan_sched build $(1)"; exit 1; }
+
+.PHONY: test-partition
+
+test-partition: rtl/chan_pick.sv $(PARTITION_FILES)
+	@mkdir -p $(PARTITION_DIR)
+	@sed 's/assign act_open = ~bank_open & /assign act_open = /' rtl/chan_pick.sv > $(PARTITION_DIR)/chan_pick_bad.sv
+	@! cmp -s rtl/chan_pick.sv $(PARTITION_DIR)/chan_pick_bad.sv || { echo "no closed-bank term found to drop"; exit 1; }
+	@$(call partition_build,bad,16,$(PARTITION_DIR)/chan_pick_bad.sv)
+	$(call must_reject,$(PARTITION_DIR)/bad/tb +test=rate_random,$(PARTITION_DIR)/bad.log,^FAIL chan_sched rate_random.*ACT to an open bank)
+	@for depth in $(PARTITION_DEPTHS); do \
+	  $(call partition_build,depth_$$depth,$$depth,rtl/chan_pick.sv); \
+	done
+	@failed=0; \
+	for run in $(PARTITION_RUNS); do \
+	  depth=$${run%%:*}; \
+	  test=$${run#*:}; \
+	  log=$(PARTITION_DIR)/$$test.$$depth.log; \
+	  $(PARTITION_DIR)/depth_$$depth/tb +test=$$test > $$log 2>&1; \
+	  status=$$?; \
+	  line=$$(grep -m1 "^\(PASS\|FAIL\) chan_sched $$test " $$log); \
+	  if [ -z "$$line" ]; then \
+	    echo "depth $$depth: FAIL chan_sched $$test no result line, exit status $$status, see $$log"; \
+	    failed=1; \
+	  elif [ $$status -ne 0 ] || [ "$${line%% *}" != PASS ]; then \
+	    echo "depth $$depth: $$line"; \
+	    failed=1; \
+	  else \
+	    echo "depth $$depth: $$line"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------
 
