@@ -631,9 +631,11 @@ Interface specification:
 
 * A descriptor is sent only with a credit for the ring that its bank group
   selects, and credits return as pulses on ``credit_return`` (Section 4).
-* Of two requests of one pseudo-channel to one address, where either is a
-  write, the later one is sent only after the completion of the earlier one
-  (Section 6.3).
+* Two requests of one pseudo-channel to one address, one of them a write,
+  may be outstanding together and issue in acceptance order. A requester
+  that needs the result of the write waits for the earlier request's
+  completion before it sends the later one, because a replay can otherwise
+  return or leave the later request's data (Section 6.3).
 * The data path reports each RD and WR once, with its tag (Section 6.1), and
   reports no more parity errors than Section 6.2 allows before the oldest
   replay has re-entered the window.

@@ -135,6 +135,11 @@ Timing values are 12 bits and count ``mc_clk`` cycles. A value of 0 is taken
 as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A register
 written while traffic runs takes effect for commands issued after the write
 has been broadcast, at most 8 cycles after the descriptor leaves its ring.
+Two writes to one register that arrive on different pseudo-channels take
+effect in a free order, and every channel ends with the same value. Any
+12-bit timing value is accepted, but ``t_rcd + t_ras + t_rp + t_rfcpb`` must
+stay below ``t_refi``: otherwise an urgent refresh can close a bank before a
+request's column command is allowed, each time the bank is opened again.
 Every register returns to its default when ``mc_rst_n`` is asserted.
 
 The defaults are representative HBM3 timings at a 1.6 GHz CK, rounded up to
@@ -157,6 +162,10 @@ A descriptor sent without a credit is a protocol error with undefined effect.
 ``desc_ready[p]`` is 0 while either domain is in reset, until the rings of
 ``p`` have been cleared on both sides after a reset of either domain, and
 until the caps have arrived in the ``noc_clk`` domain. Otherwise it is 1.
+``desc_ready[p]`` comes from a register, so a transfer can still take place
+at the first ``noc_clk`` edge after ``noc_rst_n`` is asserted, and at up to
+the first three after ``mc_rst_n`` is asserted. Such a descriptor is dropped
+with the ring contents, and after ``mc_rst_n`` its credit is returned.
 
 4.2 Credits
 -----------
@@ -173,8 +182,11 @@ may always receive a credit. The other ``C - 8`` units are shared. A ring
 with a charge of one or more receives a further credit only from the shared
 units. Where the rings that want a shared credit in one cycle are more than
 the shared units left, they are served one per cycle in round-robin order.
-With the default cap of 128 the cap never binds, and every ring with room
-receives a credit in every cycle until it is charged with 16.
+A unit freed when a descriptor leaves its ring is granted again only from
+the second ``noc_clk`` cycle after, because the arbiter sees the return one
+cycle late. With the default cap of 128 a ring with room therefore waits at
+most two ``noc_clk`` cycles for its next credit, and the other rings of the
+channel can wait in the same cycles while the freed units are regranted.
 
 After the ``noc_clk`` domain leaves reset, the sender holds no credits and
 the block returns up to 16 credits to each ring within the cap. A descriptor
@@ -217,11 +229,10 @@ that of phase 1 only pseudo-channel 1's, so each pseudo-channel can issue one
 column command in every cycle. The row slots are shared. Row cycles
 alternate between the two pseudo-channels, so a pseudo-channel issues at most
 one row command every two cycles, and never in the same cycle as the other.
-Edge 0 is the first ``mc_clk`` edge that samples ``mc_rst_n`` high. From
-release 1.1 a row command of pseudo-channel 0 is driven onto the pins by an
-even edge and one of pseudo-channel 1 by an odd edge, whether or not the
-region's clock gate closes around it. In release 1.0 a refresh-driven PRE or
-REFpb could appear one edge late, in the other pseudo-channel's cycle.
+Edge 0 is the first ``mc_clk`` edge that samples ``mc_rst_n`` high. A row
+command of pseudo-channel 0 is driven onto the pins by an even edge and one
+of pseudo-channel 1 by an odd edge, whether or not the region's clock gate
+closes around it.
 An ACT takes both phases of its cycle: both row slots are valid with the same
 op, pseudo-channel, bank and row. A PRE or REFpb uses the phase 0 row slot
 only. Fields of a slot whose valid is 0 carry no meaning.
@@ -318,13 +329,16 @@ The outcomes where requests of one pseudo-channel meet are these:
 * Replays to the same address issue in the order their errors were reported.
   Replays to different addresses issue in any order.
 * A request to the same address that issued before the error was taken is
-  not held back. A requester that needs the result of a write must therefore
-  wait for the completion of every earlier request to the same address
-  before it sends another request to that address, whenever either of the
-  two is a write.
+  not held back. Two requests to one address, one of them a write, may be
+  outstanding together and issue in acceptance order. A requester that needs
+  the result of the write waits for the earlier request's completion before
+  it sends the later one, because a replay can otherwise return or leave the
+  later request's data.
 * The oldest request in the window is never passed over for ever: once the
   oldest request to a bank needs another row, that bank takes no further
-  column commands until it has been precharged and activated for that row.
+  column commands from the next cycle on, until it has been precharged and
+  activated for that row. One younger row hit can therefore still issue in
+  the cycle after the last older request to the bank issues.
 
 7 Refresh
 =========
@@ -382,7 +396,8 @@ the ports.
    ``mc_rst_n``        ``desc_ready`` 0 and no commands. Ring contents are dropped and their
                        credits returned. Completions are ignored. After release the block waits
                        256 cycles, then sends PRE and then REFpb to every bank of every
-                       pseudo-channel, and only then raises ``desc_ready`` and issues new work.
+                       pseudo-channel. Each pseudo-channel raises its ``desc_ready`` and issues
+                       new work once its own REFpb have been sent.
                        Configuration registers return to their defaults, and the caps are sent
                        again to the ``noc_clk`` domain.
    ==================  =========================================================================
@@ -391,7 +406,8 @@ A descriptor offered in the first ``noc_clk`` cycle after ``desc_ready``
 rises is accepted and served like any other. The credits that the sender held
 before ``mc_rst_n`` stay valid, since the ``noc_clk`` domain keeps them.
 Power-up needs both resets asserted together for at least 4 cycles of each
-clock.
+clock. A reset of one domain alone is also asserted for at least 4 cycles of
+each clock.
 
 11 Partition ports
 ==================
@@ -438,6 +454,13 @@ and all outputs come straight from registers of the partition.
    ``scan_in``        in     1      scan chain input
    ``scan_out``       out    1      scan chain output
    =================  =====  =====  ======================================================
+
+After ``rst_n`` rises the partition keeps the 256-cycle quiet period itself,
+then sends the post-reset sequence and raises ``win_ready``. Edge 0 is the
+first ``mc_clk`` edge that samples ``rst_n`` high. A row command of
+pseudo-channel 0 leaves the partition at an even edge and one of
+pseudo-channel 1 at an odd edge. ``win_hold`` as sampled at an edge holds
+back new column commands from the partition's outputs at the next edge.
 
 The top sends a window entry only while it holds a window credit. It starts
 with ``WINDOW_DEPTH`` credits per pseudo-channel, spends one per entry, and

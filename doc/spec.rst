@@ -409,7 +409,10 @@ flip-flops of the top are balanced to the arrival in the partitions, and all
 ``mc_clk`` flip-flops arrive between 500 and 550 ps nominal. Port registers
 of one interface are kept within 30 ps of the mean arrival of their clock.
 
-Insertion and skew are budgeted at the SS corner with 5% OCV in Table 11.
+Nominal means SS without OCV. Insertion and skew are budgeted at the SS
+corner with 5% OCV in Table 11. The tree is built to a window, not to a
+ceiling: with OCV the insertion lies between 560 ps, the sum of the segments
+before the margin, and 600 ps.
 
 .. table:: Table 11. Clock budget at SS with OCV
 
@@ -443,16 +446,14 @@ flip-flop, and only the clock gate sits early. The enable launches at about
 Clock-to-Q, the setup of the gate, uncertainty and OCV take about 300 ps of
 these 900 ps, which leaves about 600 ps for the enable path.
 
-From release 1.1 the gate takes the OR of the enable register and the
+The gate takes the OR of the enable register and the
 partition's busy flag (``wake_busy``), which rises at the edge at which the
 partition launches a command. The flag keeps the gate open for the next edge,
 at which the slice's output registers take the command, also where the
 enable register falls at the launch edge. The flag launches from the gated
 branch inside the partition, at about 610 ps at SS, and passes one OR gate
 to the gate. Both paths to the gate must close without an exception at all
-corners. In release 1.0 the enable was taken straight from its register, and
-a command that the partition launched at the edge at which the register fell
-reached the pins one cycle late. From release 1.1 the row cycle holds at the pins. The reset reaches
+corners. The reset reaches
 the partition's parity register through the two synchronizer stages and the
 partition's reset register, and a command passes the slice's output register,
 so four registers in all. The pins therefore keep the partition's parity: a
@@ -623,7 +624,9 @@ Interface specification defines them at the ports.
    pseudo-channel (Interface specification, Section 6.2).
 
 2. A bank whose oldest window entry is a row miss takes no column command
-   until it has been precharged and activated for that row. An earlier rule
+   from the next cycle on, until it has been precharged and activated for
+   that row, so one younger row hit can still issue in the cycle after the
+   last older request to the bank. An earlier rule
    held the bank only in a cycle with PRE ready, which let younger row hits
    keep the oldest request waiting. A bank whose refresh debt reaches
    ``ref_urgent`` likewise takes no new ACT or column command until it has
@@ -634,11 +637,12 @@ Interface specification defines them at the ports.
    a credit, so no bank group starves while the others hold the shared units
    (Interface specification, Section 4.2).
 
-4. A requester waits for the completion of every earlier request to the same
-   address before it sends another to that address, whenever either of the
-   two is a write. Because a request that issued before a parity error is not
-   held back by the replay, a replayed read could otherwise return the data
-   of a later write, and a replayed write could overwrite it (Interface
+4. Two requests to one address, one of them a write, may be outstanding
+   together and issue in acceptance order. A requester that needs the result
+   of the write waits for the earlier request's completion before it sends
+   the later one. A request that issued before a parity error is not held
+   back by the replay, so a replayed read could otherwise return the data of
+   a later write, and a replayed write could overwrite it (Interface
    specification, Section 6.3).
 
 5. A replay that enters the window sets a dependency on itself in each
@@ -677,9 +681,9 @@ Interface specification defines them at the ports.
     the range and is kept as written. A REFpb then closes its bank only
     until the next row cycle of its pseudo-channel, two cycles later, which
     meets such a value at the pins. Like every timing register,
-    ``t_rfcpb`` may be written while traffic and refresh run. Where a write
-    falls between a REFpb and the next command to its bank, the two are at
-    least the smaller of the old and the new value apart, and a REFpb
+    ``t_rfcpb`` may be written while traffic and refresh run. Where one or
+    more writes fall between a REFpb and the next command to its bank, the
+    two are at least the smallest value in force between them apart, and a REFpb
     issued after the write has been broadcast takes the new value alone
     (Interface specification, Sections 3.2 and 5.2). Where one of the two
     values lies below the range, a REFpb issued two cycles before the new
