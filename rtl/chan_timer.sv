@@ -6,7 +6,8 @@
 module chan_timer #(
   parameter int WIDTH   = 12,
   parameter int SOURCES = 1,
-  parameter bit HOLD    = 1'b1
+  parameter bit HOLD    = 1'b1,
+  parameter bit RESTART = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,13 +24,20 @@ module chan_timer #(
   logic [WIDTH-1:0]   count_next;
   logic [SOURCES-1:0] longer;
   logic               done_next;
+  logic               restart;
   logic               hold;
 
   // ---------------------------------------------------------------------
   // Remaining wait after this cycle
   // ---------------------------------------------------------------------
+  // A new parameter value turns the wait into the longest wait the timer
+  // can have, finished or not, because the command that started it may be
+  // closer than the new value allows. Without RESTART only a running wait
+  // takes it. The ending flag is registered by its reader, so it falls
+  // with the restart as well.
+  assign restart   = update & (RESTART | ~done);
   assign remaining = done ? '0 : count - 1'b1;
-  assign ending    = done | (count == WIDTH'(1));
+  assign ending    = restart ? (ceiling == '0) : (done | (count == WIDTH'(1)));
 
   // Compared with the count itself to keep the decrement out of the way
   always_comb begin
@@ -40,13 +48,11 @@ module chan_timer #(
   // ---------------------------------------------------------------------
   // Next count
   // ---------------------------------------------------------------------
-  // At most one source starts in a cycle. A new parameter value turns a
-  // running wait into the longest wait the timer can have, so a wait can
-  // only grow.
+  // At most one source starts in a cycle, and a wait can only grow
   always_comb begin
     count_next = remaining;
     done_next  = ending & ~|(start & longer);
-    if (update && !done) begin
+    if (restart) begin
       count_next = ceiling;
       done_next  = (ceiling == '0);
     end else begin
@@ -57,8 +63,8 @@ module chan_timer #(
   end
 
   // A finished timer holds its count, which nothing reads until a start
-  // loads it again, so the count can sit behind a clock gate.
-  assign hold = HOLD & done & ~|start;
+  // or a restart loads it again, so the count can sit behind a clock gate.
+  assign hold = HOLD & done & ~|start & ~restart;
 
   always_ff @(posedge clk) begin
     if (!hold)
