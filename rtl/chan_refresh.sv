@@ -233,6 +233,7 @@ module chan_refresh
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_busy
     chan_timer #(
       .WIDTH   (CFG_DATA_WIDTH),
+      .RESTART (1'b0),
       .SOURCES (1)
     ) u_rfcpb (
       .clk     (busy_clk),
