@@ -172,6 +172,35 @@ test-lint: tests/cases/lint_use_before_declare.sv
 	$(call must_reject,$(call lint_call,lint_use_before_declare,tests/cases/lint_use_before_declare.sv),$(LINT_DIR)/bad.log,before its declaration)
 
 # ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+
+# At both levels, no gate enable may take a reset synchronizer's output or
+# an asynchronous reset pin through logic. The bad case holds one gate of
+# each kind and one that takes the reset through a register.
+GATE_CHECK_DIR  = $(BUILD_DIR)/gate_enables
+GATE_CHECK_LIBS = tb/models/fakeram7_128x64.v tb/models/fakeregfile_64x64.v
+gate_check_call = $(PYTHON) scripts/check_gate_enables.py --work $(GATE_CHECK_DIR) $(addprefix --lib ,$(GATE_CHECK_LIBS))
+GATE_CHECK_BAD  = --top gate_enable_reset --async-reset rst_n tests/cases/gate_enable_reset.sv rtl/reset_sync.sv
+
+.PHONY: check-gate-enables test-check-gate-enables
+
+check-gate-enables: scripts/check_gate_enables.py
+	@mkdir -p $(GATE_CHECK_DIR)
+	@for level in $(LEVELS); do \
+	  $(gate_check_call) --design designs/$$level.json > $(GATE_CHECK_DIR)/$$level.log 2>&1 \
+	    || { cat $(GATE_CHECK_DIR)/$$level.log; exit 1; }; \
+	  grep '^PASS' $(GATE_CHECK_DIR)/$$level.log; \
+	done
+
+test-check-gate-enables: scripts/check_gate_enables.py tests/cases/gate_enable_reset.sv
+	$(call must_reject,$(gate_check_call) $(GATE_CHECK_BAD),$(GATE_CHECK_DIR)/bad.log,^FAIL gate_enable u_synchronized_gate: reaches flip-flop u_reset.stage_2)
+	@grep -q '^FAIL gate_enable u_pin_gate: reaches asynchronous reset port rst_n' $(GATE_CHECK_DIR)/bad.log \
+	  || { echo "the check missed the reset pin in u_pin_gate"; exit 1; }
+	@! grep -q 'u_registered_gate' $(GATE_CHECK_DIR)/bad.log \
+	  || { echo "the check rejected the registered reset term of u_registered_gate"; exit 1; }
+
+# ----------------------------------------------------------------------
 # Refresh busy time
 # ----------------------------------------------------------------------
 
