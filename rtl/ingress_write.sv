@@ -121,6 +121,7 @@ module ingress_write
   // pointer in the open state, the pointers and both stages hold still
   // until the next write.
   logic [RINGS-1:0] ring_unread;
+  logic             ring_moving;
   logic             ring_active_next;
 
   always_comb begin
@@ -128,9 +129,14 @@ module ingress_write
       ring_unread[r] = (write_ptr_gray[r] != read_ptr_seen[r]);
   end
 
+  assign ring_moving = !mc_up || state != OPEN || write_pending || |ring_unread;
+
+  // The registered level carries the reset, so no asynchronously asserted
+  // reset reaches the gate enable, and keeps the stages running one edge
+  // past every busy cycle.
   clock_gate u_read_ptr_gate (
     .clk         (noc_clk),
-    .enable      (ring_active_next),
+    .enable      (ring_moving || ring_active),
     .test_enable (scan_en),
     .gated_clk   (read_ptr_clk)
   );
@@ -138,7 +144,7 @@ module ingress_write
   // The read side runs its write pointer synchronizers only while this
   // level, or its own region clock, is up. It rises at the edge that moves
   // a write pointer and falls only once every write has been read.
-  assign ring_active_next = !noc_rst_n || !mc_up || state != OPEN || write_pending || |ring_unread;
+  assign ring_active_next = !noc_rst_n || ring_moving;
 
   always_ff @(posedge noc_clk) begin
     ring_active <= ring_active_next;
