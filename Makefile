@@ -198,6 +198,27 @@ test-refresh-busy: rtl/chan_refresh.sv $(REFRESH_BUSY_FILES)
 	@! cmp -s rtl/chan_refresh.sv $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv || { echo "no busy gate enable found to invert"; exit 1; }
 	$(call must_reject,$(call refresh_busy_run,bad,$(REFRESH_BUSY_DIR)/chan_refresh_bad.sv),$(REFRESH_BUSY_DIR)/bad.log,^FAIL refresh_busy)
 
+# A ref_wake or ref_urgent above the debt limit is taken as the limit. The
+# bad copy compares the debt with a level one past the limit.
+REFRESH_LEVEL_DIR   = $(BUILD_DIR)/refresh_level
+REFRESH_LEVEL_FILES = rtl/mcs_pkg.sv rtl/chan_timer.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v \
+                      tests/refresh_level_tb.sv
+refresh_level_run   = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module refresh_level_tb \
+                      --Mdir $(REFRESH_LEVEL_DIR)/$(1) -o tb $(2) $(REFRESH_LEVEL_FILES) > $(REFRESH_LEVEL_DIR)/$(1).build.log 2>&1 \
+                      && $(REFRESH_LEVEL_DIR)/$(1)/tb
+
+.PHONY: test-refresh-level
+
+test-refresh-level: rtl/chan_refresh.sv $(REFRESH_LEVEL_FILES)
+	@mkdir -p $(REFRESH_LEVEL_DIR)
+	@$(call refresh_level_run,good,rtl/chan_refresh.sv) > $(REFRESH_LEVEL_DIR)/good.log 2>&1; \
+	  grep -q '^PASS refresh_level' $(REFRESH_LEVEL_DIR)/good.log \
+	    || { cat $(REFRESH_LEVEL_DIR)/good.log; echo "FAIL refresh_level on the RTL"; exit 1; }
+	@grep '^PASS refresh_level' $(REFRESH_LEVEL_DIR)/good.log
+	@sed "s/? DEBT_WIDTH'(REFRESH_DEBT_MAX) :/? DEBT_WIDTH'(REFRESH_DEBT_MAX + 1) :/" rtl/chan_refresh.sv > $(REFRESH_LEVEL_DIR)/chan_refresh_bad.sv
+	@! cmp -s rtl/chan_refresh.sv $(REFRESH_LEVEL_DIR)/chan_refresh_bad.sv || { echo "no level limit found to move"; exit 1; }
+	$(call must_reject,$(call refresh_level_run,bad,$(REFRESH_LEVEL_DIR)/chan_refresh_bad.sv),$(REFRESH_LEVEL_DIR)/bad.log,^FAIL refresh_level)
+
 # ----------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------

@@ -132,7 +132,8 @@ ignored.
    ============  ==============  =======  =========================================
 
 Timing values are 12 bits and count ``mc_clk`` cycles. A value of 0 is taken
-as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A register
+as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A
+``ref_wake`` or ``ref_urgent`` value above 8 is taken as 8. A register
 written while traffic runs takes effect for commands issued after the write
 has been broadcast, at most 8 cycles after the descriptor leaves its ring.
 Every register returns to its default when ``mc_rst_n`` is asserted.

@@ -285,13 +285,17 @@ class Scheduler:
             if cycle >= self.next_due[bank]:
                 self.debt[bank] = min(self.debt[bank] + 1, PKG["REFRESH_DEBT_MAX"])
                 self.next_due[bank] += self.params["t_refi"]
-        if max(self.debt) >= self.params["ref_wake"]:
+        if max(self.debt) >= self._level("ref_wake"):
             self.waking = True
         if self.waking and max(self.debt) == 0:
             self.waking = False
 
+    def _level(self, name):
+        # Levels above the debt limit are taken as the limit
+        return min(self.params[name], PKG["REFRESH_DEBT_MAX"])
+
     def _urgent(self, bank):
-        return self.debt[bank] >= self.params["ref_urgent"]
+        return self.debt[bank] >= self._level("ref_urgent")
 
     def _oldest_to_bank(self, bank):
         for entry in self.window:

@@ -132,6 +132,14 @@ module chan_refresh
   logic [NUM_BANKS-1:0]  initial_next;
   logic [NUM_BANKS-1:0]  wake_next;
   logic [NUM_BANKS-1:0]  clear_next;
+  logic [DEBT_WIDTH-1:0] wake_limit;
+  logic [DEBT_WIDTH-1:0] urgent_limit;
+
+  // A level above the debt limit is taken as the limit, which the debt reaches
+  assign wake_limit   = (wake_level > CFG_DATA_WIDTH'(REFRESH_DEBT_MAX))
+                      ? DEBT_WIDTH'(REFRESH_DEBT_MAX) : wake_level[DEBT_WIDTH-1:0];
+  assign urgent_limit = (urgent_level > CFG_DATA_WIDTH'(REFRESH_DEBT_MAX))
+                      ? DEBT_WIDTH'(REFRESH_DEBT_MAX) : urgent_level[DEBT_WIDTH-1:0];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -142,10 +150,8 @@ module chan_refresh
         debt_next[b] = debt_next[b] - 1'b1;
 
       initial_next[b] = initial_pending[b] & ~refreshed[b];
-      wake_next[b]    = (wake_level[CFG_DATA_WIDTH-1:DEBT_WIDTH] == '0)
-                      && (debt_next[b] >= wake_level[DEBT_WIDTH-1:0]);
-      urgent_next[b]  = (urgent_level[CFG_DATA_WIDTH-1:DEBT_WIDTH] == '0)
-                      && (debt_next[b] >= urgent_level[DEBT_WIDTH-1:0]);
+      wake_next[b]    = (debt_next[b] >= wake_limit);
+      urgent_next[b]  = (debt_next[b] >= urgent_limit);
       clear_next[b]   = (debt_next[b] == '0);
     end
   end

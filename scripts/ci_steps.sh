@@ -40,7 +40,7 @@ lane_top() {
 lane_partition() {
   step model-tests python3 -m pytest -q tests
   step lint make BUILD_DIR="$build_dir" lint test-lint
-  step refresh-busy make BUILD_DIR="$build_dir" test-refresh-busy
+  step refresh-busy make BUILD_DIR="$build_dir" test-refresh-busy test-refresh-level
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown

@@ -158,6 +158,16 @@ def test_refresh_reaches_every_bank_under_row_hits():
     assert not scheduler.checker.violations
 
 
+def test_urgent_level_above_debt_limit_still_refreshes():
+    params = model.default_params()
+    params.update(t_refi=640, ref_urgent=9)
+    requests = [Request(i, RD, 6, 0x50, i % 64, arrival=i) for i in range(6400)]
+    scheduler = model.Scheduler(params)
+    commands = scheduler.run(requests, 6400)
+    assert sum(1 for c in commands if c.kind == REF and c.bank == 6) >= 6400 // 640 - 8
+    assert not scheduler.checker.violations
+
+
 # ----------------------------------------------------------------------
 # Generated vectors
 # ----------------------------------------------------------------------
