@@ -687,6 +687,15 @@ Interface specification defines them at the ports.
     value raised in this way closes the bank for one cycle more. This
     meets the rule above, so the write needs no quiet period.
 
+11. Under traffic a refresh that is not urgent goes to one bank at a time,
+    and a bank precharged with refresh due takes its REFpb before any ACT
+    (Interface specification, Section 7). A refreshed bank is closed for
+    ``t_rp``, ``t_rfcpb`` and ``t_rcd``, about 150 cycles, in which reads
+    spread over all banks bring it about ten requests. Two banks closed at
+    once, or a bank activated again and refreshed only at ``ref_urgent``
+    with others, would leave too few window entries for the other banks to
+    hold the column rate of the Interface specification, Section 9.
+
 Decisions 7 to 9 came from the protocol models, which are described with
 their properties and counterexamples in "Leticia-MCS protocol model
 checks", Sections 4 and 5.

@@ -104,8 +104,29 @@ module chan_pick
   logic [DEPTH-1:0]     row_ready;
   logic [NUM_BANKS-1:0] urgent_ready;
   logic [NUM_BANKS-1:0] refresh_ready;
+  logic [NUM_BANKS-1:0] bank_waiting;
+  logic [NUM_BANKS-1:0] refresh_pending;
+  logic                 refresh_hold;
+  logic                 drain_hold;
 
-  assign act_open = ~bank_open & act_ready & ~refresh_busy & ~urgent;
+  always_comb begin
+    bank_waiting = '0;
+    for (int i = 0; i < DEPTH; i++)
+      bank_waiting = bank_waiting | (bank_select[i] & {NUM_BANKS{valid[i]}});
+  end
+
+  // Under traffic one bank is refreshed at a time. While requests wait for
+  // a bank in its t_rfcpb, no other bank starts a refresh that is not
+  // urgent, and no bank is precharged for refresh while another waits for
+  // its REFpb. A closed bank can collect ten requests during its refresh,
+  // and two such banks leave too few entries for the others. A precharged
+  // bank with refresh due takes the REFpb before an ACT unless it is held.
+  assign refresh_pending = refresh_due & ~bank_open & ~refresh_busy;
+  assign refresh_hold    = |(refresh_busy & bank_waiting);
+  assign drain_hold      = refresh_hold | ((|refresh_pending) & (|bank_waiting));
+
+  assign act_open = ~bank_open & act_ready & ~refresh_busy & ~urgent
+                  & ~(refresh_due & {NUM_BANKS{~refresh_hold}});
   assign pre_open =  bank_open & pre_ready;
   assign ref_open = ~bank_open & ref_ready & ~refresh_busy & {NUM_BANKS{refresh_enable}};
 
@@ -118,7 +139,8 @@ module chan_pick
 
   assign row_ready     = act_ready_entry | pre_ready_entry;
   assign urgent_ready  = urgent & (pre_open | ref_open);
-  assign refresh_ready = (bank_drain & pre_open) | (refresh_due & ref_open);
+  assign refresh_ready = (bank_drain & pre_open & {NUM_BANKS{~drain_hold}})
+                       | (refresh_due & ref_open & {NUM_BANKS{~refresh_hold}});
 
   // ---------------------------------------------------------------------
   // Row pick: urgent refresh, oldest request, then other refresh
