@@ -339,12 +339,13 @@ more before it may sleep again. A bank whose debt reaches ``ref_urgent``
 takes no new ACT or column command until it has been refreshed. A REFpb goes
 to a precharged bank, so an open bank is precharged first. Below
 ``ref_urgent`` this happens once no request to the bank is in the window,
-and a precharged bank with refresh due then takes its REFpb before any ACT.
-Such a refresh goes to one bank at a time under traffic. While requests wait
-for a bank within its ``t_rfcpb``, it starts on no other bank, and a
-precharged bank with refresh due may take an ACT instead. While the window
-holds requests, no bank is precharged for it while another precharged bank
-waits for its REFpb. The REFpb busy time ``t_rfcpb`` is counted outside the
+and the bank then takes its REFpb before any ACT. After each REFpb, a bank's
+requests take their ACT before any further REFpb that it owes. Such a
+refresh goes to one bank at a time under traffic. While requests wait for a
+bank within its ``t_rfcpb``, it starts on no other bank, and a bank
+precharged for it may take an ACT instead. While the window holds requests,
+no bank is precharged for it while another precharged bank waits for its
+REFpb. The REFpb busy time ``t_rfcpb`` is counted outside the
 region's gate, on a clock that runs while any busy time runs, so a gated
 region never shortens it.
 

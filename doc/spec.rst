@@ -687,14 +687,16 @@ Interface specification defines them at the ports.
     value raised in this way closes the bank for one cycle more. This
     meets the rule above, so the write needs no quiet period.
 
-11. Under traffic a refresh that is not urgent goes to one bank at a time,
-    and a bank precharged with refresh due takes its REFpb before any ACT
-    (Interface specification, Section 7). A refreshed bank is closed for
-    ``t_rp``, ``t_rfcpb`` and ``t_rcd``, about 150 cycles, in which reads
-    spread over all banks bring it about ten requests. Two banks closed at
-    once, or a bank activated again and refreshed only at ``ref_urgent``
-    with others, would leave too few window entries for the other banks to
-    hold the column rate of the Interface specification, Section 9.
+11. Under traffic a refresh that is not urgent goes to one bank at a time.
+    A bank precharged for refresh takes its REFpb before any ACT, and then
+    serves its requests before any further REFpb that it owes (Interface
+    specification, Section 7). A refreshed bank is closed for ``t_rp``,
+    ``t_rfcpb`` and ``t_rcd``, about 150 cycles, in which reads spread over
+    all banks bring it about ten requests. Two banks closed at once, a bank
+    activated again and refreshed only at ``ref_urgent`` with others, or a
+    bank kept closed for its whole debt would leave too few window entries
+    for the other banks to hold the column rate of the Interface
+    specification, Section 9.
 
 Decisions 7 to 9 came from the protocol models, which are described with
 their properties and counterexamples in "Leticia-MCS protocol model

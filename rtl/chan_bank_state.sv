@@ -27,6 +27,7 @@ module chan_bank_state
 
   input  logic [NUM_BANKS-1:0]      act_bank,
   input  logic [NUM_BANKS-1:0]      pre_bank,
+  input  logic [NUM_BANKS-1:0]      drain_bank,
   input  logic [NUM_BANKS-1:0]      ref_bank,
   input  logic [ROW_WIDTH-1:0]      act_row,
   input  logic [NUM_BANKS-1:0]      col_bank,
@@ -35,6 +36,7 @@ module chan_bank_state
   input  logic                      col_write,
 
   output logic [NUM_BANKS-1:0]      bank_open,
+  output logic [NUM_BANKS-1:0]      drained,
   output logic [ROW_WIDTH-1:0]      open_row [NUM_BANKS],
   output logic [NUM_BANKS-1:0]      row_ending,
   output logic                      rcd_single,
@@ -114,6 +116,14 @@ module chan_bank_state
       if (act_bank[b])
         open_row[b] <= act_row;
     end
+  end
+
+  // Banks precharged for refresh and not yet refreshed or activated
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drained <= '0;
+    else
+      drained <= (drained | drain_bank) & ~act_bank & ~ref_bank;
   end
 
   // ---------------------------------------------------------------------

@@ -34,6 +34,7 @@ module chan_pick
   input  logic [NUM_BANKS-1:0]  refresh_due,
   input  logic [NUM_BANKS-1:0]  urgent,
   input  logic [NUM_BANKS-1:0]  refresh_busy,
+  input  logic [NUM_BANKS-1:0]  drained,
 
   output logic [DEPTH-1:0]      col_select,
   output logic                  col_valid,
@@ -47,6 +48,7 @@ module chan_pick
   output logic [DEPTH-1:0]      act_select,
   output logic [NUM_BANKS-1:0]  act_bank,
   output logic [NUM_BANKS-1:0]  pre_bank,
+  output logic [NUM_BANKS-1:0]  drain_bank,
   output logic [NUM_BANKS-1:0]  ref_bank,
   output logic                  row_valid,
   output logic [1:0]            row_op,
@@ -119,14 +121,16 @@ module chan_pick
   // a bank in its t_rfcpb, no other bank starts a refresh that is not
   // urgent, and no bank is precharged for refresh while another waits for
   // its REFpb. A closed bank can collect ten requests during its refresh,
-  // and two such banks leave too few entries for the others. A precharged
-  // bank with refresh due takes the REFpb before an ACT unless it is held.
+  // and two such banks leave too few entries for the others. A bank
+  // precharged for refresh takes the REFpb before an ACT unless it is held.
+  // Once refreshed it serves its requests before any further REFpb that it
+  // owes, so a debt above one never keeps a bank closed for several t_rfcpb.
   assign refresh_pending = refresh_due & ~bank_open & ~refresh_busy;
   assign refresh_hold    = |(refresh_busy & bank_waiting);
   assign drain_hold      = refresh_hold | ((|refresh_pending) & (|bank_waiting));
 
   assign act_open = ~bank_open & act_ready & ~refresh_busy & ~urgent
-                  & ~(refresh_due & {NUM_BANKS{~refresh_hold}});
+                  & ~(drained & {NUM_BANKS{~refresh_hold}});
   assign pre_open =  bank_open & pre_ready;
   assign ref_open = ~bank_open & ref_ready & ~refresh_busy & {NUM_BANKS{refresh_enable}};
 
@@ -176,9 +180,11 @@ module chan_pick
   assign act_select = row_oldest & act_ready_entry & {DEPTH{use_request}};
   assign pre_select = row_oldest & pre_ready_entry & {DEPTH{use_request}};
 
+  assign drain_bank = refresh_first & bank_open;
+
   always_comb begin
     act_bank = '0;
-    pre_bank = refresh_first & bank_open;
+    pre_bank = drain_bank;
     row_addr = '0;
     for (int i = 0; i < DEPTH; i++) begin
       act_bank = act_bank | (bank_select[i] & {NUM_BANKS{act_select[i]}});

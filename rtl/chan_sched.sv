@@ -139,6 +139,7 @@ module chan_sched
 
     // Bank state
     logic [NUM_BANKS-1:0]       bank_open;
+    logic [NUM_BANKS-1:0]       drained;
     logic [ROW_WIDTH-1:0]       open_row [NUM_BANKS];
     logic [NUM_BANKS-1:0]       row_ending;
     logic                       rcd_single;
@@ -164,6 +165,7 @@ module chan_sched
     logic [WINDOW_DEPTH-1:0]    act_select;
     logic [NUM_BANKS-1:0]       act_bank;
     logic [NUM_BANKS-1:0]       pre_bank;
+    logic [NUM_BANKS-1:0]       drain_bank;
     logic [NUM_BANKS-1:0]       ref_bank;
     logic                       row_enable;
     logic                       refresh_enable;
@@ -225,6 +227,7 @@ module chan_sched
       .act_ceiling   (act_ceiling),
       .act_bank    (act_bank),
       .pre_bank    (pre_bank),
+      .drain_bank  (drain_bank),
       .ref_bank    (ref_bank),
       .act_row     (row_addr[p]),
       .col_bank    (col_bank_select),
@@ -232,6 +235,7 @@ module chan_sched
       .col_any     (col_valid[p]),
       .col_write   (col_write[p]),
       .bank_open   (bank_open),
+      .drained     (drained),
       .open_row    (open_row),
       .row_ending  (row_ending),
       .rcd_single  (rcd_single),
@@ -295,6 +299,7 @@ module chan_sched
       .refresh_due     (refresh_due),
       .urgent          (urgent),
       .refresh_busy    (refresh_busy),
+      .drained         (drained),
       .col_select      (col_select),
       .col_valid       (col_valid[p]),
       .col_write       (col_write[p]),
@@ -306,6 +311,7 @@ module chan_sched
       .act_select      (act_select),
       .act_bank        (act_bank),
       .pre_bank        (pre_bank),
+      .drain_bank      (drain_bank),
       .ref_bank        (ref_bank),
       .row_valid       (row_valid[p]),
       .row_op          (row_op[p]),
