@@ -23,6 +23,7 @@ module chan_pick
   input  logic [DEPTH-1:0]           older [DEPTH],
   input  logic [DEPTH-1:0]           oldest_miss,
   input  logic [NUM_BANKS-1:0]       bank_drain,
+  input  logic [NUM_BANKS-1:0]       bank_waiting,
 
   input  logic [NUM_BANKS-1:0]  bank_open,
   input  logic [NUM_BANK_GROUPS-1:0] read_done,
@@ -106,16 +107,9 @@ module chan_pick
   logic [DEPTH-1:0]     row_ready;
   logic [NUM_BANKS-1:0] urgent_ready;
   logic [NUM_BANKS-1:0] refresh_ready;
-  logic [NUM_BANKS-1:0] bank_waiting;
   logic [NUM_BANKS-1:0] refresh_pending;
   logic                 refresh_hold;
   logic                 drain_hold;
-
-  always_comb begin
-    bank_waiting = '0;
-    for (int i = 0; i < DEPTH; i++)
-      bank_waiting = bank_waiting | (bank_select[i] & {NUM_BANKS{valid[i]}});
-  end
 
   // Under traffic one bank is refreshed at a time. While requests wait for
   // a bank in its t_rfcpb, no other bank starts a refresh that is not

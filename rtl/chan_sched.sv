@@ -136,6 +136,7 @@ module chan_sched
     logic [WINDOW_DEPTH-1:0]    older        [WINDOW_DEPTH];
     logic [WINDOW_DEPTH-1:0]    oldest_miss;
     logic [NUM_BANKS-1:0]       bank_drain;
+    logic [NUM_BANKS-1:0]       bank_waiting;
 
     // Bank state
     logic [NUM_BANKS-1:0]       bank_open;
@@ -204,6 +205,7 @@ module chan_sched
       .older         (older),
       .oldest_miss   (oldest_miss),
       .bank_drain    (bank_drain),
+      .bank_waiting  (bank_waiting),
       .occupied_next (occupied_next[p])
     );
 
@@ -290,6 +292,7 @@ module chan_sched
       .older           (older),
       .oldest_miss     (oldest_miss),
       .bank_drain      (bank_drain),
+      .bank_waiting    (bank_waiting),
       .bank_open       (bank_open),
       .read_done       (read_done),
       .write_done      (write_done),

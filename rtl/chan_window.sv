@@ -43,6 +43,7 @@ module chan_window
   output logic [DEPTH-1:0]           older [DEPTH],
   output logic [DEPTH-1:0]           oldest_miss,
   output logic [NUM_BANKS-1:0]       bank_drain,
+  output logic [NUM_BANKS-1:0]       bank_waiting,
   output logic                       occupied_next
 );
 
@@ -272,18 +273,20 @@ module chan_window
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid       <= '0;
-      row_hit     <= '0;
-      col_static  <= '0;
-      oldest_miss <= '0;
-      bank_drain  <= '0;
+      valid        <= '0;
+      row_hit      <= '0;
+      col_static   <= '0;
+      oldest_miss  <= '0;
+      bank_drain   <= '0;
+      bank_waiting <= '0;
     end else begin
-      valid       <= valid_next;
-      row_hit     <= row_hit_next;
-      col_static  <= valid_next & row_hit_next & ~waiting_next & rcd_done_next
-                   & bank_free_next & hold_free_next;
-      oldest_miss <= oldest_miss_next;
-      bank_drain  <= bank_drain_next;
+      valid        <= valid_next;
+      row_hit      <= row_hit_next;
+      col_static   <= valid_next & row_hit_next & ~waiting_next & rcd_done_next
+                    & bank_free_next & hold_free_next;
+      oldest_miss  <= oldest_miss_next;
+      bank_drain   <= bank_drain_next;
+      bank_waiting <= bank_occupied;
     end
   end
 
