@@ -111,14 +111,10 @@ module chan_pick
   logic                 refresh_hold;
   logic                 drain_hold;
 
-  // Under traffic one bank is refreshed at a time. While requests wait for
-  // a bank in its t_rfcpb, no other bank starts a refresh that is not
-  // urgent, and no bank is precharged for refresh while another waits for
-  // its REFpb. A closed bank can collect ten requests during its refresh,
-  // and two such banks leave too few entries for the others. A bank
-  // precharged for refresh takes the REFpb before an ACT unless it is held.
-  // Once refreshed it serves its requests before any further REFpb that it
-  // owes, so a debt above one never keeps a bank closed for several t_rfcpb.
+  // Under traffic one bank is refreshed at a time, because a refreshing
+  // bank collects about ten requests and two of them starve the window. A
+  // bank precharged for refresh takes its REFpb before an ACT unless held,
+  // and once refreshed it serves its requests before the rest of its debt.
   assign refresh_pending = refresh_due & ~bank_open & ~refresh_busy;
   assign refresh_hold    = |(refresh_busy & bank_waiting);
   assign drain_hold      = refresh_hold | ((|refresh_pending) & (|bank_waiting));

@@ -135,7 +135,7 @@ module chan_refresh
   logic [DEBT_WIDTH-1:0] wake_limit;
   logic [DEBT_WIDTH-1:0] urgent_limit;
 
-  // A level above the debt limit is taken as the limit, which the debt reaches
+  // Levels above the debt limit count as the limit
   assign wake_limit   = (wake_level > CFG_DATA_WIDTH'(REFRESH_DEBT_MAX))
                       ? DEBT_WIDTH'(REFRESH_DEBT_MAX) : wake_level[DEBT_WIDTH-1:0];
   assign urgent_limit = (urgent_level > CFG_DATA_WIDTH'(REFRESH_DEBT_MAX))
