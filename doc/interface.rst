@@ -132,7 +132,8 @@ ignored.
    ============  ==============  =======  =========================================
 
 Timing values are 12 bits and count ``mc_clk`` cycles. A value of 0 is taken
-as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A register
+as 1. A cap value below 8 is taken as 8, and one above 128 as 128. A
+``ref_wake`` or ``ref_urgent`` value above 8 is taken as 8. A register
 written while traffic runs takes effect for commands issued after the write
 has been broadcast, at most 8 cycles after the descriptor leaves its ring.
 Two writes to one register that arrive on different pseudo-channels take
@@ -350,9 +351,17 @@ due and not yet issued, at most 8. A region wakes for refresh when any bank's
 debt reaches ``ref_wake``, and then refreshes every bank with a debt of one or
 more before it may sleep again. A bank whose debt reaches ``ref_urgent``
 takes no new ACT or column command until it has been refreshed. A REFpb goes
-to a precharged bank, so an open bank is precharged first. The REFpb busy
-time ``t_rfcpb`` is counted outside the region's gate, on a clock that runs
-while any busy time runs, so a gated region never shortens it.
+to a precharged bank, so an open bank is precharged first. Below
+``ref_urgent`` this happens once no request to the bank is in the window,
+and the bank then takes its REFpb before any ACT. After each REFpb, a bank's
+requests take their ACT before any further REFpb that it owes. Such a
+refresh goes to one bank at a time under traffic. While requests wait for a
+bank within its ``t_rfcpb``, it starts on no other bank, and a bank
+precharged for it may take an ACT instead. While the window holds requests,
+no bank is precharged for it while another precharged bank waits for its
+REFpb. The REFpb busy time ``t_rfcpb`` is counted outside the
+region's gate, on a clock that runs while any busy time runs, so a gated
+region never shortens it.
 
 8 Clock gating
 ==============

@@ -23,6 +23,7 @@ module chan_pick
   input  logic [DEPTH-1:0]           older [DEPTH],
   input  logic [DEPTH-1:0]           oldest_miss,
   input  logic [NUM_BANKS-1:0]       bank_drain,
+  input  logic [NUM_BANKS-1:0]       bank_waiting,
 
   input  logic [NUM_BANKS-1:0]  bank_open,
   input  logic [NUM_BANK_GROUPS-1:0] read_done,
@@ -34,6 +35,7 @@ module chan_pick
   input  logic [NUM_BANKS-1:0]  refresh_due,
   input  logic [NUM_BANKS-1:0]  urgent,
   input  logic [NUM_BANKS-1:0]  refresh_busy,
+  input  logic [NUM_BANKS-1:0]  drained,
 
   output logic [DEPTH-1:0]      col_select,
   output logic                  col_valid,
@@ -47,6 +49,7 @@ module chan_pick
   output logic [DEPTH-1:0]      act_select,
   output logic [NUM_BANKS-1:0]  act_bank,
   output logic [NUM_BANKS-1:0]  pre_bank,
+  output logic [NUM_BANKS-1:0]  drain_bank,
   output logic [NUM_BANKS-1:0]  ref_bank,
   output logic                  row_valid,
   output logic [1:0]            row_op,
@@ -104,8 +107,20 @@ module chan_pick
   logic [DEPTH-1:0]     row_ready;
   logic [NUM_BANKS-1:0] urgent_ready;
   logic [NUM_BANKS-1:0] refresh_ready;
+  logic [NUM_BANKS-1:0] refresh_pending;
+  logic                 refresh_hold;
+  logic                 drain_hold;
 
-  assign act_open = ~bank_open & act_ready & ~refresh_busy & ~urgent;
+  // Under traffic one bank is refreshed at a time, because a refreshing
+  // bank collects about ten requests and two of them starve the window. A
+  // bank precharged for refresh takes its REFpb before an ACT unless held,
+  // and once refreshed it serves its requests before the rest of its debt.
+  assign refresh_pending = refresh_due & ~bank_open & ~refresh_busy;
+  assign refresh_hold    = |(refresh_busy & bank_waiting);
+  assign drain_hold      = refresh_hold | ((|refresh_pending) & (|bank_waiting));
+
+  assign act_open = ~bank_open & act_ready & ~refresh_busy & ~urgent
+                  & ~(drained & {NUM_BANKS{~refresh_hold}});
   assign pre_open =  bank_open & pre_ready;
   assign ref_open = ~bank_open & ref_ready & ~refresh_busy & {NUM_BANKS{refresh_enable}};
 
@@ -118,7 +133,8 @@ module chan_pick
 
   assign row_ready     = act_ready_entry | pre_ready_entry;
   assign urgent_ready  = urgent & (pre_open | ref_open);
-  assign refresh_ready = (bank_drain & pre_open) | (refresh_due & ref_open);
+  assign refresh_ready = (bank_drain & pre_open & {NUM_BANKS{~drain_hold}})
+                       | (refresh_due & ref_open & {NUM_BANKS{~refresh_hold}});
 
   // ---------------------------------------------------------------------
   // Row pick: urgent refresh, oldest request, then other refresh
@@ -154,9 +170,11 @@ module chan_pick
   assign act_select = row_oldest & act_ready_entry & {DEPTH{use_request}};
   assign pre_select = row_oldest & pre_ready_entry & {DEPTH{use_request}};
 
+  assign drain_bank = refresh_first & bank_open;
+
   always_comb begin
     act_bank = '0;
-    pre_bank = refresh_first & bank_open;
+    pre_bank = drain_bank;
     row_addr = '0;
     for (int i = 0; i < DEPTH; i++) begin
       act_bank = act_bank | (bank_select[i] & {NUM_BANKS{act_select[i]}});

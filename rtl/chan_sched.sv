@@ -136,9 +136,11 @@ module chan_sched
     logic [WINDOW_DEPTH-1:0]    older        [WINDOW_DEPTH];
     logic [WINDOW_DEPTH-1:0]    oldest_miss;
     logic [NUM_BANKS-1:0]       bank_drain;
+    logic [NUM_BANKS-1:0]       bank_waiting;
 
     // Bank state
     logic [NUM_BANKS-1:0]       bank_open;
+    logic [NUM_BANKS-1:0]       drained;
     logic [ROW_WIDTH-1:0]       open_row [NUM_BANKS];
     logic [NUM_BANKS-1:0]       row_ending;
     logic                       rcd_single;
@@ -164,6 +166,7 @@ module chan_sched
     logic [WINDOW_DEPTH-1:0]    act_select;
     logic [NUM_BANKS-1:0]       act_bank;
     logic [NUM_BANKS-1:0]       pre_bank;
+    logic [NUM_BANKS-1:0]       drain_bank;
     logic [NUM_BANKS-1:0]       ref_bank;
     logic                       row_enable;
     logic                       refresh_enable;
@@ -202,6 +205,7 @@ module chan_sched
       .older         (older),
       .oldest_miss   (oldest_miss),
       .bank_drain    (bank_drain),
+      .bank_waiting  (bank_waiting),
       .occupied_next (occupied_next[p])
     );
 
@@ -225,6 +229,7 @@ module chan_sched
       .act_ceiling   (act_ceiling),
       .act_bank    (act_bank),
       .pre_bank    (pre_bank),
+      .drain_bank  (drain_bank),
       .ref_bank    (ref_bank),
       .act_row     (row_addr[p]),
       .col_bank    (col_bank_select),
@@ -232,6 +237,7 @@ module chan_sched
       .col_any     (col_valid[p]),
       .col_write   (col_write[p]),
       .bank_open   (bank_open),
+      .drained     (drained),
       .open_row    (open_row),
       .row_ending  (row_ending),
       .rcd_single  (rcd_single),
@@ -286,6 +292,7 @@ module chan_sched
       .older           (older),
       .oldest_miss     (oldest_miss),
       .bank_drain      (bank_drain),
+      .bank_waiting    (bank_waiting),
       .bank_open       (bank_open),
       .read_done       (read_done),
       .write_done      (write_done),
@@ -295,6 +302,7 @@ module chan_sched
       .refresh_due     (refresh_due),
       .urgent          (urgent),
       .refresh_busy    (refresh_busy),
+      .drained         (drained),
       .col_select      (col_select),
       .col_valid       (col_valid[p]),
       .col_write       (col_write[p]),
@@ -306,6 +314,7 @@ module chan_sched
       .act_select      (act_select),
       .act_bank        (act_bank),
       .pre_bank        (pre_bank),
+      .drain_bank      (drain_bank),
       .ref_bank        (ref_bank),
       .row_valid       (row_valid[p]),
       .row_op          (row_op[p]),
