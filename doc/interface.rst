@@ -384,7 +384,8 @@ With the row open and no contention, the column command of a request appears
 at the command pins at most 12 ``mc_clk`` cycles after the ``noc_clk`` edge
 that accepted its descriptor, and at most 14 when its region was asleep.
 Each pseudo-channel sustains at least 0.95 column commands per cycle with
-reads spread over the four bank groups, rows open and refresh running.
+reads spread over the four bank groups, whether the groups are taken in turn
+or at random, with rows open and refresh running.
 
 10 Resets
 =========

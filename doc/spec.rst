@@ -606,9 +606,13 @@ block. The longest chain takes 80 us to load at 10 ns per bit.
 as planned and accepted from 12 to 24. The age and dependency matrices grow
 with the square of the depth and the entries linearly, which makes it the
 parameter that moves the size of the partition most. It is set once, after the
-first synthesis, to bring the partition nearest 24,000 cells. The throughput
-must not change with it. One entry per pseudo-channel is kept for replays, and
-``WINDOW_DEPTH - 1`` entries hold new requests.
+first synthesis, to bring the partition nearest 24,000 cells. One entry per
+pseudo-channel is kept for replays, and ``WINDOW_DEPTH - 1`` entries hold new
+requests. The column rate of the Interface specification, Section 9, holds
+at depths from 14 to 24 with the bank groups in turn and at random. At 12
+and 13 it holds with the bank groups in turn, and falls to about 0.93 and
+0.945 with reads to banks drawn at random, because a bank closed for its
+refresh collects about ten requests in the window (decision 11).
 
 13 Decisions
 ============
