@@ -41,6 +41,8 @@ lane_partition() {
   step model-tests python3 -m pytest -q tests
   step lint make BUILD_DIR="$build_dir" lint test-lint
   step refresh-busy make BUILD_DIR="$build_dir" test-refresh-busy test-refresh-level
+  step partition-tests make BUILD_DIR="$build_dir" test-partition
+  step gate-enables make BUILD_DIR="$build_dir" check-gate-enables test-check-gate-enables
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown
@@ -79,7 +81,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=16
+expected=18
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
