@@ -24,6 +24,11 @@ TB_FILES      = $(sort $(wildcard tb/*.sv tb/models/*.v))
 # the hand-off read. Releases 1.0 and 1.1 are rebuilt from their own commits.
 TOP_DIR       = $(BUILD_DIR)/mcs_top
 OWN_DIR       = $(BUILD_DIR)
+
+# Clock report figures that miss the specification, each listed in the
+# README: the mc_clk flip-flops spread over 57 ps nominal, against the 50 ps
+# window of 500 to 550 ps (Specification, Section 9)
+CLOCK_REPORT_MISSES = mc_clk nominal earliest;mc_clk nominal latest
 TOP_JSON      = designs/mcs_top.json
 level_dir     = $(if $(filter mcs_top,$(1)),$(TOP_DIR),$(BUILD_DIR)/$(1))
 

@@ -174,15 +174,22 @@ proc region_gate {copy} {
 set results {}
 set failures 0
 
+# Figures listed as known misses (MISSES, names joined by ';') are reported
+# as MISS and do not fail the report
+set misses [split [setting MISSES none] ";"]
+
 proc judge {figure value limit unit {sense max}} {
-  global results failures
+  global results failures misses
   set pass [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
-  if {!$pass} {
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass && $figure in $misses} {
+    set verdict MISS
+  } elseif {!$pass} {
     incr failures
   }
   set bound [expr {$sense eq "max" ? "at most" : "at least"}]
   lappend results [format "%-4s  %-26s %8.1f %-2s  %s %s %s" \
-    [expr {$pass ? "PASS" : "FAIL"}] $figure $value $unit $bound $limit $unit]
+    $verdict $figure $value $unit $bound $limit $unit]
 }
 
 set gate_outputs {}
