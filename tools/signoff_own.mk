@@ -104,7 +104,7 @@ test-flat-timing: $(FLAT_FILES)
 # ----------------------------------------------------------------------
 
 clock-report: $(FLAT_FILES)
-	@$(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc,$(FLAT_DIR)/clock) \
+	@$(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc MISSES="$(CLOCK_REPORT_MISSES)",$(FLAT_DIR)/clock) \
 	  || { sed -n '/^group /,$$p' $(FLAT_DIR)/clock/session.log | grep . || tail -20 $(FLAT_DIR)/clock/session.log; \
 	       echo "the clock report fails, see $(FLAT_DIR)/clock/clock_report.txt"; exit 1; }
 	@sed -n '/^group /,$$p' $(FLAT_DIR)/clock/session.log
