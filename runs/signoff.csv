@@ -21,7 +21,7 @@ mcs_top,exceptions,18
 mcs_top,hold_slack_ns,0.013074
 mcs_top,max_delays_ns,1
 mcs_top,period_ns,1.25
-mcs_top,power_mw,240.456
+mcs_top,power_mw,258.42
 mcs_top,setup_slack_ns,0.158817
 mcs_top,synth_cells,77685
 mcs_top,timed_endpoints,72726
