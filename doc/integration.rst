@@ -34,8 +34,8 @@ the run's figures had been recorded: SIGNOFF PASS.
 ---------
 
 ``make handoff`` builds the views of Table 1 for the current revision,
-release 1.2, into build/handoff/current/, after ``make signoff``; the
-release run R13 wrote them from its own layouts and sign-off runs. Release
+release 1.3, into build/handoff/current/, after ``make signoff``; the
+release run R14 wrote them from its own layouts and sign-off runs. Release
 1.1's views are built from a clone of its commit, fa5398f, where the same
 target writes them into build/handoff/1.1/ from the sign-off runs of
 ``signoff/chan_sched_v1_1.toml`` and ``signoff/mcs_top_v1_1.toml``, and
@@ -260,12 +260,13 @@ drc-window-share`` from the runs' window layouts. A window never drawn has
 not been checked by the deck. The partition of run R12, and of release
 1.2's run built from the same sources, has R11's routed DEF bit for bit
 and a GDS that differs only in its header dates, so R11's draws are draws
-of that layout. At the top, seeds 2, 3 and 4 were run for
+of that layout. Release 1.3's partition was drawn again on R14's layout.
+At the top, seeds 2, 3 and 4 were run for
 release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R13
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R14
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
@@ -275,6 +276,8 @@ thirds of its windows are unread.
    partition   R11 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
    top         R11 whole run                       332 of 1,656        332 of 1,656 (20.0%)
    top         R13 whole run (release 1.2)         332 of 1,656        332 of 1,656 (20.0%)
+   partition   R14 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
+   top         R14 whole run (release 1.3)         332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
 
@@ -308,10 +311,23 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 3.2 Clock pins and insertion
 ----------------------------
 
-The 600 ps insertion of ``mc_clk`` is the figure that the neighboring data
-path balances to, so that ports between the two blocks are timed without
-further balancing. The measured insertion lies below it. The Liberty views
-carry each clock pin's insertion as clock tree paths. Table 8 gives them at each
+The neighboring data path balances to an ``mc_clk`` insertion of 600 ps. The
+block's tree is built to a window below it: every ``mc_clk`` flip-flop is to
+arrive between 500 and 550 ps at SS without derates, and the insertion with
+OCV is to lie between 560 and 600 ps (Specification, Section 9). In R14 the
+insertion with OCV is 585.0 ps and the mean arrival 554.0 ps, but the
+flip-flops spread over 57.1 ps nominal (500.1 to 557.2 ps) against the 50 ps
+window, which is a listed miss: the partition's own tree spreads about
+32 ps, and the top's tree reaches the eight copies' clock pins up to 20 ps
+apart.
+
+Against a neighbor whose flip-flops arrive at 600 ps, the block's
+registers clock 15 to 75 ps early at SS with OCV, 46 ps early on average.
+That costs the neighbor as much hold margin on ``cmd_*``, which the block
+launches early, and as much setup margin on ``cpl_*``, which the block
+captures early. The block's own port budgets count from its mean arrival,
+so its sign-off does not see this offset. The Liberty views carry each
+clock pin's insertion as clock tree paths. Table 8 gives them at each
 corner for a 0 ps input slope: the partition's from the views that the
 top's sign-off run reads, and the top's from its hand-off views, with the
 clock report's figure at SS with OCV beside them.
@@ -339,29 +355,31 @@ Section 5).
 ----------------
 
 ``make clock-report`` times both routed levels flat at SS with OCV. Table 9
-gives its groups on R6, with the limits of the Specification, Section 9.
+gives its groups on R14, with the limits of the Specification, Section 9.
 
-.. table:: Table 9. Clock report, SS with OCV, R6
+.. table:: Table 9. Clock report, SS with OCV, R14
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
    =======================  ===========  =========  ==========  =========  =========  ==========
-   ``mc_clk``, block-wide   62,058       416.7      444.0       473.6      57.0       100 ps
-   ``mc_clk``, u_chan_0     6,171        431.7      448.5       467.8      36.1       80 ps
-   ``mc_clk``, u_chan_1     6,171        429.0      443.5       459.9      30.9       80 ps
-   ``mc_clk``, u_chan_2     6,171        436.4      450.7       467.3      30.9       80 ps
-   ``mc_clk``, u_chan_3     6,171        442.7      456.0       473.6      30.9       80 ps
-   ``mc_clk``, u_chan_4     6,171        425.7      440.2       456.6      30.9       80 ps
-   ``mc_clk``, u_chan_5     6,171        428.7      445.7       464.9      36.2       80 ps
-   ``mc_clk``, u_chan_6     6,171        428.4      445.6       464.9      36.5       80 ps
-   ``mc_clk``, u_chan_7     6,171        434.9      447.8       465.7      30.9       80 ps
-   ``mc_clk``, top          12,690       416.7      431.4       450.9      34.3       100 ps
-   ``noc_clk``              3,800        302.7      317.8       338.7      36.0       80 ps
+   ``mc_clk``, block-wide   62,603       525.1      554.0       585.0      59.9       100 ps
+   ``mc_clk``, u_chan_0     6,235        551.3      567.7       585.0      33.8       80 ps
+   ``mc_clk``, u_chan_1     6,235        542.0      558.0       575.8      33.8       80 ps
+   ``mc_clk``, u_chan_2     6,235        536.4      553.3       570.2      33.8       80 ps
+   ``mc_clk``, u_chan_3     6,235        546.0      561.2       579.8      33.8       80 ps
+   ``mc_clk``, u_chan_4     6,235        541.2      558.8       575.7      34.5       80 ps
+   ``mc_clk``, u_chan_5     6,235        530.3      546.8       564.1      33.8       80 ps
+   ``mc_clk``, u_chan_6     6,235        539.1      555.7       572.9      33.8       80 ps
+   ``mc_clk``, u_chan_7     6,235        546.8      563.1       580.5      33.8       80 ps
+   ``mc_clk``, top          12,723       525.1      538.2       562.6      37.5       100 ps
+   ``noc_clk``              3,817        292.1      310.2       328.2      36.1       80 ps
    =======================  ===========  =========  ==========  =========  =========  ==========
 
-Of the 62,058 ``mc_clk`` flip-flops, 54,712 (88.2%) are behind a regional
-clock gate, against at least 80%. No flip-flop is unclocked, and every
-insertion and skew of the table is within its limit.
+Without derates the ``mc_clk`` flip-flops arrive between 500.1 and 557.2 ps,
+against the window of 500 to 550 ps. Of the 62,603 ``mc_clk`` flip-flops,
+55,224 (88.2%) are behind a regional clock gate, against at least 80%. No
+flip-flop is unclocked, and every insertion and skew of the table is within
+its limit.
 
 4 Ports
 =======

@@ -50,6 +50,8 @@ the router's markers after fill ("--" where nothing was routed).
    R12  2e8c4f1         mcs_top     routed        +148.5          0         +13.7         1         0    77,040 synthesized  --
    R13  a2c1926         chan_sched  routed        +37.6           0         +18.1         0         0    36,033 synthesized  --
    R13  a2c1926         mcs_top     routed        +150.3          0         +13.7         1         0    77,040 synthesized  --
+   R14  875b1fc         chan_sched  routed        +47.7           0         +18.1         2         0    37,101 synthesized  --
+   R14  875b1fc         mcs_top     routed        +154.3          0         +13.6         2         0    77,685 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -78,7 +80,10 @@ tree with the enable switching on R11's bit-identical partition, and its
 ``--record`` runs write the recorded figures ("Run R12, the top's scan
 enable tree and the recorded figures"). R13 is release 1.2: one ``make
 release`` from a clean clone of commit a2c1926, SIGNOFF PASS at the
-release bars at both levels ("Run R13, release 1.2"). From R6 on, the setup and hold columns are the
+release bars at both levels ("Run R13, release 1.2"). R14 is release 1.3: both
+levels from a clean clone with the column-rate, refresh-level, timer and
+gate-enable fixes and the ``mc_clk`` insertion window, SIGNOFF PASS at the
+release bars at both levels ("Run R14, release 1.3"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
