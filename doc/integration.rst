@@ -332,16 +332,16 @@ corner for a 0 ps input slope: the partition's from the views that the
 top's sign-off run reads, and the top's from its hand-off views, with the
 clock report's figure at SS with OCV beside them.
 
-.. table:: Table 8. Clock pins and insertion, R6
+.. table:: Table 8. Clock pins and insertion, R14
 
    ===========  ==========  ===================  ================  ================  ================  ==================
    pin          level       position on south    SS, Liberty       TT, Liberty       FF, Liberty       SS with OCV,
                             edge (M5)                                                                  clock report
    ===========  ==========  ===================  ================  ================  ================  ==================
-   ``mc_clk``   mcs_top     x = 356.78 um        364.8 to 437.5    273.7 to 326.8    221.2 to 272.1    416.7 to 473.6
-   ``noc_clk``  mcs_top     x = 357.79 um        259.5 to 308.9    196.1 to 230.6    159.5 to 186.8    302.7 to 338.7
-   ``gclk``     chan_sched  x = 38.50 um         191.2 to 236.3    142.2 to 173.2    114.8 to 139.7
-   ``mc_clk``   chan_sched  x = 38.78 um         198.3 to 222.2    149.2 to 166.8    121.0 to 138.5
+   ``mc_clk``   mcs_top     x = 356.78 um        449.0 to 546.3    334.5 to 404.6    267.2 to 327.2    525.1 to 585.0
+   ``noc_clk``  mcs_top     x = 357.79 um        252.2 to 298.9    185.4 to 217.5    147.3 to 177.0    292.1 to 328.2
+   ``gclk``     chan_sched  x = 38.50 um         194.0 to 238.4    142.4 to 174.4    113.8 to 138.4
+   ``mc_clk``   chan_sched  x = 38.78 um         222.6 to 240.9    166.6 to 179.1    134.7 to 144.2
    ===========  ==========  ===================  ================  ================  ================  ==================
 
 All values are in ps. The Liberty figures are the minimum and maximum clock

@@ -11,99 +11,113 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of run R13, release 1.2, built by `make release` from a
-clean clone of commit a2c1926: the eight partitions along the north edge,
-drawn with their placed cells, and the slice strip with its 32 SRAMs
-along the south edge, with the signal routing from M4 up. Die 714.64 x
-220.32 um. Drawn by `make picture-mcs_top` in that run; the routed
-partition of the same run is
+*Routed top level of run R14, release 1.3 (commit 875b1fc): the eight partitions along the north edge, drawn with their
+placed cells, and the slice strip with its 32 SRAMs along the south edge,
+with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by `make
+picture-mcs_top` in that run; the routed partition of the same run is
 [doc/images/chan_sched_route.png](doc/images/chan_sched_route.png), and
 slices 3 and 4 with the central units are
 [doc/images/mcs_top_route_zoom.png](doc/images/mcs_top_route_zoom.png).*
 
 ## Status
 
-**Release 1.2 is declared at commit a2c1926**, on run R13: one `make
-release` from a clean clone of that commit (`make release SIGNOFF_JOBS=10
-PNR_THREADS=8`), which built both levels from their sources to GDS and
-ended with all fourteen steps passing (layouts, partition and top
-sign-off at the release bars, the project's own checks, power from
-gate-level activity and the hand-off). Both levels end on **SIGNOFF PASS**
-at the release bars: the partition `chan_sched` with 27 checks passed, the
-top `mcs_top` with 29, levels, record and goals among them. The run and
-its figures are recorded in "Run R13, release 1.2"; the commits after
-a2c1926 change documents only.
+**Release 1.3 is declared at commit 875b1fc**, on run R14: both levels
+built from their sources to GDS in a clean clone, then the partition's
+sign-off run at the release bars beside the project's own checks, the
+top's power recorded from that run (the one row in which commit 875b1fc
+differs from the cloned d67afae), the top's sign-off run at the release
+bars, power from gate-level activity and the hand-off. Both
+levels end on **SIGNOFF PASS** at the release bars: the partition
+`chan_sched` with 27 checks passed, the top `mcs_top` with 29, levels,
+record and goals among them. The run and its figures are recorded in "Run
+R14, release 1.3"; the commits after 875b1fc change documents and
+pictures only.
 
-**The idle power target is met.** From gate-level activity of the routed
-netlists, with every one of 1,912,929 cell pins annotated, idle cell power
-with refresh running is 13.6% of full-load cell power at SS (11.284 of
-83.231 mW) and 10.6% at TT (10.827 of 102.013 mW), against at most 15%;
-release 1.1 measured 18.1% (15.571 of 85.910 mW) and 16.0%. Full-load
-cell power at SS fell by 3.1% from release 1.1's. The idle power row has
-left signoff/pending, which now holds no row. **The design is signed off**
-at release 1.2: both levels pass at the release bars and every own check
-of the run passes. What stays open is listed under "What is closed and
-what is open".
+Release 1.3 mends five faults of release 1.2:
 
-**The current revision** is release 1.2. It puts the registers outside the
-regions that only hold their value in idle behind local clock gates
-(specification, Section 10.1, Table 12a): the refresh state of every
-pseudo-channel except its interval counter, the ring pointer synchronizers
-on both sides of the crossing, the configuration unit and the caps
-capture. Where the idle power of release 1.1 went, and what each change
-was estimated to save, is in "Idle power by unit and kind, release 1.1";
-what each change saved is in "Run R10, first layouts of the idle power
-revision", Table 2 (3.4 mW at idle for the refresh state, 1.0 mW for the
-pointer synchronizers, 0.6 mW in the smaller tree ahead of the regional
-gates). An independent review of the gates against the specification and
-the changed RTL found one build defect and one reset hazard, both fixed,
-and showed that the ring pointer gates can delay a read by one or two
-cycles within the latency limits (design review, Section 4). The
-partition's window ports split their port buffers between the entry
-registers and the pick logic, its placement spreads for routability, the
-top's `mc_clk` flip-flops are shared out as scan segments after each
-partition's chain, and the clock tree stage sizes the top's scan enable
-tree with the enable switching ("Run R12, the top's scan enable tree and
-the recorded figures"). The bench, the power windows
-(scripts/activity_window.sv), the random run's vectors under model/ and
-the limits files are locked, and `signoff lock` passes on this checkout.
-In the clean clone, which has no locked copies beside it, the sign-off
-runs give the lock check as not applicable. There is one sign-off
-configuration per level and one list of open items, signoff/pending.
+- **Column rate with the bank groups taken in turn.** Refresh was put off
+  in repeated PRE and ACT pairs until debts were urgent, and the owed REFpb
+  then closed several banks at once while their requests filled the
+  window: the locked workload, now counted over 16,000 cycles, gave 0.940.
+  Refresh now goes to one bank at a time under traffic, a bank precharged
+  for refresh takes its REFpb before any ACT, and a refreshed bank serves
+  its requests before the rest of its debt (Specification, Section 13,
+  decision 11). The workload gives 1.000 at both levels, and the partition
+  tests give 0.966 to 1.000 at window depths 14 to 24 with the bank groups
+  in turn and at random (Specification, Section 12).
+- **`ref_wake` and `ref_urgent` above 8.** The debt stops at 8, so a higher
+  level was never reached and refresh was lost. Any level above 8 is now
+  taken as 8 (Interface specification, Section 3.2).
+- **Timing registers raised after a command.** A new value now restarts
+  finished waits too, so the next command is spaced by the value in force
+  (Interface specification, Sections 3.2 and 5.2). The REFpb busy timers
+  keep the weaker `t_rfcpb` rule of the Specification, Section 13,
+  decision 10.
+- **A reset term in a clock gate enable.** The read pointer gate of each
+  ring write side took the reset synchronizer's output through logic; it
+  now takes the reset from a register, and `make check-gate-enables`
+  fails on any enable that an asynchronous reset reaches through logic.
+- **mc_clk insertion.** The tree is built to a window below the
+  neighbor's 600 ps instead of under a ceiling: the insertion with OCV is
+  585.0 ps, in its window of 560 to 600 ps. The flip-flops' nominal
+  arrivals, 500.1 to 557.2 ps, spread over 57.1 ps against the window of
+  500 to 550 ps, which is **a listed miss** (integration notes, Section
+  3.2, give the offset to the neighbor and its cost).
 
-Table 1 lists release 1.2's figures, from run R13 unless the source says
+Each fault has a test of the project's own that fails on release 1.2:
+the locked workload run, `make test-partition` (directed runs of the
+partition at six window depths), `make test-refresh-level`,
+`make check-gate-enables` and the clock report's nominal window. The bench,
+the power windows (scripts/activity_window.sv), the random run's vectors
+under model/ and the limits files are locked, and `signoff lock` passes on
+this checkout. In the clean clone, which has no locked copies beside it,
+the sign-off runs give the lock check as not applicable. There is one
+sign-off configuration per level and one list of open items,
+signoff/pending, which holds no row.
+
+Table 1 lists release 1.3's figures, from run R14 unless the source says
 otherwise.
 
-| target (specification) | limit | release 1.2 | source |
+| target (specification) | limit | release 1.3 | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | sign-off run, R13 |
-| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off run, R13 |
-| idle cell power against full load, SS | at most 15% | **13.6%** (11.284 of 83.231 mW); every pin annotated | `make power-report`, R13 |
-| idle cell power against full load, TT | at most 15% | **10.6%** (10.827 of 102.013 mW) | `make power-report`, R13 |
-| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.231 mW (3.1% below release 1.1) | `make power-report`, R13 |
-| SRAM power beside it, idle / full load | reported | 8.0 mW / 106.6 mW | `make power-report`, R13 |
-| partition setup / hold, func | 0 ps | +46.9 ps (SS) / +17.8 ps (FF); +336.9 ps setup at TT; shift setup +5,111.9 ps | sign-off run, R13 |
-| top setup / hold, func | 0 ps | +154.6 ps (SS) / +13.5 ps (FF); +364.4 / +24.4 ps at TT; shift setup +326.3 ps | sign-off run, R13 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +49.3 ps (SS) / +13.7 ps (FF); shift +333.0 ps (SS) | `make flat-timing`, R13 |
-| mc_clk insertion / skew block-wide | 600 ps / 100 ps | 443.7 ps / 54.2 ps | `make clock-report`, R13 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 312.3 ps / 25.6 ps | `make clock-report`, R13 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 88.1% (54,712 of 62,091) | `make clock-report`, R13 |
-| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception | sign-off runs, R13 |
-| pin slew at SS, scan enable pins included | 320 ps | 190.2 ps worst, at a wire buffer's input; the SE pins lie below it (414 ps in R11) | top sign-off run, R13 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R13 |
-| SLVT share of cells | at most 35% | 2.3% flat (2.3% partition, 2.1% top) | `make slvt-share`, R13 |
-| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R13 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R13 |
-| longest mc_clk scan chain, within 10% of the mean of nine | 7,494 | 6,813 (mean 6,812.7); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R13 |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.31% / 1.03% on VDD; 0.31% / 1.00% on VSS | sign-off runs, R13 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | sign-off run, R14 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off run, R14 |
+| sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels (release 1.2: 0.940 over 16,000 cycles) | sign-off runs, R14 |
+| column rate of the partition alone, window depths 14 to 24, bank groups in turn / at random | at least 0.95 | 0.998 to 1.000 / 0.966 to 1.000; at depths 12 and 13 in turn 0.964 and 0.985, at random 0.932 and 0.945, **listed misses** | `make test-partition` |
+| idle cell power against full load, SS | at most 15% | **13.0%** (10.886 of 83.711 mW); every pin annotated | `make power-report`, R14 |
+| idle cell power against full load, TT | at most 15% | **10.4%** (10.772 of 103.101 mW) | `make power-report`, R14 |
+| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.711 mW (2.6% below release 1.1) | `make power-report`, R14 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 108.2 mW | `make power-report`, R14 |
+| partition setup / hold, func | 0 ps | +55.8 ps (SS) / +17.2 ps (FF); +333.3 / +31.2 ps at TT; shift setup +5,116.9 ps | sign-off run, R14 |
+| top setup / hold, func | 0 ps | +158.8 ps (SS) / +13.1 ps (FF); +355.6 / +21.4 ps at TT; shift setup +209.0 ps | sign-off run, R14 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +41.5 ps (SS) / +13.6 ps (FF); shift +194.5 ps (SS) | `make flat-timing`, R14 |
+| mc_clk insertion with OCV, SS | 560 to 600 ps | 585.0 ps | `make clock-report`, R14 |
+| mc_clk nominal arrival of every flip-flop, SS without derates | 500 to 550 ps | 500.1 to 557.2 ps, **a listed miss** | `make clock-report`, R14 |
+| mc_clk skew block-wide / within a partition | 100 ps / 80 ps | 59.9 ps / 33.8 to 34.5 ps (top's own flops 37.5 ps) | `make clock-report`, R14 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 328.2 ps / 36.1 ps | `make clock-report`, R14 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 88.2% (55,224 of 62,603) | `make clock-report`, R14 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception; no enable takes an asynchronous reset through logic | sign-off runs, R14; `make check-gate-enables` |
+| pin slew at SS, scan enable pins included | 320 ps | 145.3 ps worst, at a partition's scan enable pin | top sign-off run, R14 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R14 |
+| SLVT share of cells | at most 35% | 1.9% flat (2.0% partition, 1.6% top) | `make slvt-share`, R14 |
+| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R14 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R14 |
+| longest mc_clk scan chain, within 10% of the mean of nine | 7,557 | 6,870 (mean 6,869.7); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R14 |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.44% / 1.08% on VDD; 0.58% / 1.10% on VSS | sign-off runs, R14 |
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
-| sustained column commands per cycle | at least 0.95 | 0.950 | sign-off runs, R13 |
-| line / branch coverage, main bench alone | at least 90% | 100% / 100% at both levels | sign-off runs, R13 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18 (survivors 13, 92, 108); top 27 / 17 (survivors 16, 19, 24, 91, 103, 105) | sign-off runs, R13 |
-| partition cells / top cells | ceilings 48,000 / 154,000 | 36,033 / 77,000 synthesized; 42,064 / 108,794 placed | sign-off runs, R13 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R13 |
-| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%); top 332 of 1,656 (20.0%), the whole run's draw alone: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,099 s (18.3 minutes), on landing commit 55f3ef3 | CI |
+| line / branch coverage, main bench alone | at least 90% | 100% / 98.2% (partition), 100% / 99.4% (top); the branch of a refresh level above 8 is reached only by `make test-refresh-level` | sign-off runs, R14 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18 (survivors 13, 91, 108); top 26 / 16 (survivors 12, 16, 19, 24, 91, 92, 104, 106) | sign-off runs, R14 |
+| main bench time, all twelve runs | 40 s advised | 27.2 s (partition's run), 32.2 s (top's run) | sign-off runs, R14 |
+| partition cells / top cells | ceilings 48,000 / 154,000 | 37,101 / 77,685 synthesized; 42,859 / 107,965 placed | sign-off runs, R14 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R14 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%, the whole run and seeds 2 to 9 on R14's layout); top 332 of 1,656 (20.0%), the whole run's draw alone: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 873 s (14.6 minutes), 18 of 18 steps, dry run with an empty HOME on commit 875b1fc beside two DRC draws | dry run |
+
+**Release 1.2** is declared at commit a2c1926, on run R13 ("Run R13,
+release 1.2"): one `make release` from a clean clone, SIGNOFF PASS at the
+release bars at both levels, idle cell power 13.6% of full load at SS. Its
+locked workload counted over 3,000 cycles and measured 0.950; counted over
+16,000 cycles, as the locked bench now does, it measures 0.940.
 
 **Releases 1.0 and 1.1 from their commits.** Each release builds from a
 clone of its own commit with `make signoff`: release 1.0 at commit 68d1330
@@ -219,6 +233,24 @@ to R8c, release 1.1" under runs/.
 
 Closed:
 
+- Release 1.3 (run R14, commit 875b1fc): both levels built from a clean
+  clone, SIGNOFF PASS at the release bars at both levels, every own check
+  passing except the listed miss of the nominal `mc_clk` window; idle cell
+  power 13.0% of full load at SS and 10.4% at TT with every pin
+  annotated.
+- The column rate with the bank groups in turn (1.000 on the locked
+  workload counted over 16,000 cycles), refresh levels above the debt
+  limit, timing registers raised after a command, the reset term of the
+  ring pointer gate, and the `mc_clk` insertion with OCV in its window,
+  each with a test of the project's own that fails on release 1.2:
+  `make test-partition`, `make test-refresh-level`, `make
+  check-gate-enables` (each seen to fail on a bad input) and the clock
+  report's insertion window.
+- The recorded figures of release 1.3 in runs/signoff.csv, written by
+  `--record` runs on R14's layouts (the top's power from the partition's
+  whole run), against which both levels' record checks pass.
+- Partition DRC: the whole run's draw and seeds 2 to 9 read 121 of its
+  128 windows (94.5%) on R14's layout, with no violation.
 - Release 1.2 (run R13, commit a2c1926): one `make release` from a clean
   clone built both levels and passed all fourteen steps; SIGNOFF PASS at
   the release bars at both levels; idle cell power 13.6% of full load at
@@ -231,8 +263,6 @@ Closed:
   chain, with which the top's equiv and rtl checks pass.
 - The recorded figures of the current revision in runs/signoff.csv
   (`--record` runs of R12), against which both levels' record checks pass.
-- Partition DRC: the whole run's draw and seeds 2 to 9 read 121 of its
-  128 windows (94.5%) on the layout that R11, R12 and R13 share.
 - Specification, interface specification (ports, formats, ordering and
   reset outcomes), integration notes with the hand-off tables, and the
   review table with D1 to D13, the later cases R1 to R6, the model findings
@@ -250,14 +280,17 @@ Closed:
   scan shift of nine balanced `mc_clk` chains, awake share, SLVT share,
   layout figures and power from gate-level activity.
 - `make lint`, which elaborates both levels under the language standard's
-  rules, and `make test-refresh-busy`, the exact REFpb busy time after a
-  `t_rfcpb` write, both in CI and each seen to fail on a bad input.
+  rules, `make test-refresh-busy`, the exact REFpb busy time after a
+  `t_rfcpb` write, `make test-refresh-level`, `make test-partition` and
+  `make check-gate-enables`, all in CI and each seen to fail on a bad
+  input.
 - Protocol model checking of the message protocol and the pick pipeline
   (`make model`).
 - Full-size RTL of both levels, frozen at 001846f, with three changes after
   freeze for idle power, each with its reason in runs/: finished timers hold
   their count, a `noc_clk` branch gate per slice, and own enable gates for
-  the top's configuration copies.
+  the top's configuration copies; release 1.2's local gates; and release
+  1.3's four fixes ("Run R14, release 1.3", Section 2).
 - The self-checking testbench of twelve runs, which alone meets the release
   bars for mutants and coverage at both levels, and the Python reference
   model. The cap shares are checked exactly across a `noc_clk` reset.
@@ -300,41 +333,60 @@ Closed:
 Open (signoff/pending holds no row; each item has its figure here or in
 the run records):
 
+- **The nominal `mc_clk` window** (Specification, Section 9): the
+  flip-flops arrive between 500.1 and 557.2 ps at SS without derates,
+  57.1 ps apart against the window of 500 to 550 ps. The partition's own
+  tree spreads about 32 ps and the top's tree reaches the eight copies'
+  clock pins up to 20 ps apart. The clock report lists both ends of the
+  window as misses (`CLOCK_REPORT_MISSES` in the Makefile), so they print
+  MISS without failing it. Buffers ahead of the early partitions' clock
+  pins, tried once, widened the spread to 68 ps, because they changed the
+  slew at the pins and with it the partitions' own latency. The list is
+  not in signoff/pending, which holds items of the sign-off command; its
+  clock checks pass. The offset to a neighbor at 600 ps and its cost are
+  in the integration notes, Section 3.2.
+- **The column rate at window depths 12 and 13** with reads to banks
+  drawn at random: 0.932 and 0.945 in `make test-partition`, where both
+  runs are listed misses that must keep failing. A bank closed for its
+  refresh collects about ten requests, which a window of 11 or 12 entries
+  for new requests cannot hold beside the other banks' traffic; the
+  Specification, Section 12, states the depths at which the figure holds.
+  The design uses depth 16.
 - DRC windows at the top: the deck reads 332 of the top's 1,656 windows a
-  draw, and release 1.2's top has only the draw of its whole run R13
-  (20.0%), against the aim of 90% of each level's windows. A draw with
-  seed 2 on R13's layout, run at the lowest priority beside the release
-  run, had not ended after 2 h 20 min and was stopped; about ten draws are
-  needed (about 35 minutes each on 14 cores alone). The partition reached
-  94.5% (integration notes, Section 2.5).
-- The top's clock tree stage is not bit-repeatable at 8 threads: R12 and
-  R13 built the top from identical synthesis, floorplan and placement,
-  and their trees differ slightly (the stage's logs differ in the last
-  digit of a skew figure and of one repair count); their sign-off setup
-  and hold figures agree within 1 ps. The
-  partition's layout repeated bit for bit from R11 to R13.
-- Surviving mutants of release 1.2's runs, each a listed miss without a
+  draw, and release 1.3's top has only the draw of its whole run R14
+  (20.0%), against the aim of 90% of each level's windows. One draw takes
+  about 47 minutes on 6 cores here and about eleven are needed. The
+  partition reached 94.5% (integration notes, Section 2.5).
+- Surviving mutants of release 1.3's runs, each a listed miss without a
   better test yet: partition 13 (a reset constant of the window's
-  oldest-miss flags), 92 (the busy gate's enable inverted on a `t_rfcpb`
-  write, which the unit test `make test-refresh-busy` catches but the main
-  bench, which the sign-off command counts, does not) and 108 (the busy
-  timer's comparison with a running count, which no REFpb reaches); top 16
-  (the test enable of a ring pointer gate stuck at 0, which the functional
-  bench does not exercise), 19, 24, 91, 103 and 105. Release 1.1's
-  reasoned survivors (top 17, 19, 24, 91, 103 and 105; partition 12 and
-  105) keep their reasons from "Release 1.1 bench against the surviving
-  mutants", Sections 6 and 7.
-- The top's power row in runs/signoff.csv is release 1.1's 240.456 mW:
-  the `--record` runs of R12 measured 178.7 mW, without the partitions,
-  which the top counts only from a partition run on the same GDS. R13
-  measured 236.32 mW, within the record check's 2%.
+  oldest-miss flags), 91 (the busy gate's enable inverted on a `t_rfcpb`
+  write, which `make test-refresh-busy` catches but the main bench does
+  not) and 108 (the busy timer's comparison with a running count, which
+  no REFpb reaches); top 12 (a bit of the clamped wake level stuck at 1,
+  which the default `ref_wake` of 2 does not show), 16 (the test enable of
+  a ring pointer gate stuck at 0, which the functional bench does not
+  exercise), 19, 24, 91 (the restart's end flag of a REFpb busy timer,
+  which keeps the running-wait rule), 92 (bit 7 of a write timer, which
+  no written value above 127 reaches), 104 and 106. The top's count of 26
+  of 30 is exactly the release bar.
+- Branch coverage of the main bench: the branch that takes a refresh
+  level above 8 as 8 is reached only by `make test-refresh-level`, so the
+  main bench covers 98.2% of the partition's branches and 99.4% of the
+  top's.
+- Refresh taken promptly costs latency in mixed traffic: the mean latency
+  of the bench's random runs rose from 61.8 to 69.9 cycles (seed 1) and
+  from 46.2 to 49.2 (seed 2), and a timing register write now holds
+  every bank timer for its new value, so commands stall briefly after
+  each write.
+- The top's power row rose from 240.456 to 258.42 mW, since the workload
+  now issues one column command per cycle and each partition draws 8.17
+  mW against 7.20 mW.
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
   bench. The row cycle is also judged at the pins in the main bench.
-- Margins that are thin: `col_cmd_rate` exactly 0.95; the main bench
-  takes about 40 s (38 s in the partition's R13 run, 43 s at the top)
-  against the sign-off command's advice of 40 s; top hold +13.5 ps at FF.
+- Margins that are thin: top hold +13.1 ps at FF; the top's mutants at
+  exactly the bar.
 - Bank state next to its window: tried in five forms during R11's layout
   work, each lost setup slack, so the partition keeps its free placement
   ("Window port branches and balanced scan chains").
@@ -346,9 +398,9 @@ the run records):
   the make targets found every one of the 778 outputs' Liberty
   clock-to-output arcs optimistic: the late arc 3.5 to 6.1% below the
   timer's time and the early arc 15.6 to 41.5 ps above it, inside the
-  check's tolerance; this was not repeated on release 1.2. The views are
-  written without the 5% OCV derate that sign-off applies, which may
-  account for it; this was not checked.
+  check's tolerance; this was not repeated on release 1.2 or 1.3. The
+  views are written without the 5% OCV derate that sign-off applies,
+  which may account for it; this was not checked.
 - The sign-off command extracts once, at SS, so the hand-off SPEF of the
   three corners carry the same RC, as the manifest states; the SRAM power
   is the stated macro power.
@@ -356,7 +408,6 @@ the run records):
   shift check runs in two-state simulation from random flip-flop values,
   with the partitions in the top's run replaced by stand-ins of their
   chains.
-
 
 ## Building
 
@@ -369,25 +420,25 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, sixteen steps in all. It ends with a line `N passed, N
-failed`. `.ci/run` installs what it needs and calls it. On a clean clone of
-landing commit 55f3ef3, with one configuration per level, the CI run of
-`.ci/run` passed all sixteen steps in 1,099 s (18.3 minutes), and a dry
-run with an empty HOME on a clean clone of commit a76ebd4, with no other
-run on the machine, passed them in 21 minutes 28 seconds. An earlier
-dry run with an empty HOME, on commit 5200e56, took 49 minutes at nice 10
-beside two sign-off runs (load 25 to 33 on 15 cores).
+three parallel lanes, eighteen steps in all, among them the partition's
+directed tests and the clock gate enable check. It ends with a line `N passed, N
+failed`. `.ci/run` installs what it needs and calls it. A dry run of `.ci/run`
+with an empty HOME on a clean clone of commit 875b1fc passed all eighteen
+steps in 873 s (14.6 minutes), beside two DRC draws of the top at 5 jobs
+each. Release 1.2's landing run of sixteen steps took 1,099 s.
 
 Other targets:
 
 | target | what it does | time |
 |---|---|---|
-| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | 174 minutes from a clean clone for release 1.2 (R13, `SIGNOFF_JOBS=10 PNR_THREADS=8`): layouts 10, partition sign-off 50 beside the own checks, top sign-off 70, power 27, hand-off 16 |
+| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | for release 1.3 in R14, run step by step with 8 layout threads and 9 to 10 sign-off jobs: layouts 4 minutes, partition sign-off 21 beside the own checks and the power windows (15), top sign-off 45, hand-off 10 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/current/, after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
 | `make check-top-views` | the top's LEF against its routed DEF, and its Liberty views against the port timing of the top's sign-off run at each corner; `make handoff` runs it before the manifest | about 20 seconds |
 | `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 11 on both levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes, a top seed about 35 minutes on 14 cores |
-| `make layout` | both levels to GDS | about 11 minutes |
+| `make layout` | both levels to GDS | about 5 minutes |
+| `make test-partition` | directed runs of the partition alone at window depths 12 to 24: column rate with the bank groups in turn and at random, refresh levels above the debt limit and timing registers raised after a command; depths 12 and 13 at random are listed misses | about 2 minutes |
+| `make check-gate-enables` | no clock gate enable of either level takes an asynchronous reset through logic | seconds |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
 | `make clean` | removes build results | |
