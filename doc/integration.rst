@@ -277,7 +277,7 @@ thirds of its windows are unread.
    top         R11 whole run                       332 of 1,656        332 of 1,656 (20.0%)
    top         R13 whole run (release 1.2)         332 of 1,656        332 of 1,656 (20.0%)
    partition   R14 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
-   top         R14 whole run (release 1.3)         332 of 1,656        332 of 1,656 (20.0%)
+   top         R14 whole run, seeds 2 and 3        332 of 1,656        496 of 1,656 (30.0%)
    ==========  ==================================  ==================  ==========================
 
 

@@ -190,13 +190,14 @@ as the source constraints and the sign-off run did.
 
 The partition's whole run and seeds 2 to 9, run on R14's layout beside the
 top's sign-off run, read 121 of its 128 windows (94.5%), each draw
-without a violation. The top has only its whole run's draw, 332 of 1,656
-windows (20.0%). A top draw took about 47 minutes on 6 cores in a trial
-on this revision's first layout, and was stopped; about eleven are needed.
+without a violation. The top's whole run and seeds 2 and 3, run at 5 jobs
+each side by side after the hand-off (43 and 44 minutes), read 496 of its
+1,656 windows (30.0%), each draw without a violation. The draws overlap
+heavily, so the aim of 90% needs many more.
 
 8 Not run
 =========
 
-The top's DRC draws beyond the whole run, the measurement of the top's
+The top's DRC draws beyond seed 3, the measurement of the top's
 Liberty views against a timing session (last made on release 1.1), and an
 ATPG of the block.

@@ -110,7 +110,7 @@ otherwise.
 | main bench time, all twelve runs | 40 s advised | 27.2 s (partition's run), 32.2 s (top's run) | sign-off runs, R14 |
 | partition cells / top cells | ceilings 48,000 / 154,000 | 37,101 / 77,685 synthesized; 42,859 / 107,965 placed | sign-off runs, R14 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R14 |
-| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%, the whole run and seeds 2 to 9 on R14's layout); top 332 of 1,656 (20.0%), the whole run's draw alone: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%, the whole run and seeds 2 to 9 on R14's layout); top 496 of 1,656 (30.0%), the whole run and seeds 2 and 3 on R14's layout, each without a violation: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
 | CI, `.ci/run` on a clean clone | towards 20 minutes | 873 s (14.6 minutes), 18 of 18 steps, dry run with an empty HOME on commit 875b1fc beside two DRC draws | dry run |
 
 **Release 1.2** is declared at commit a2c1926, on run R13 ("Run R13,
@@ -353,9 +353,10 @@ the run records):
   Specification, Section 12, states the depths at which the figure holds.
   The design uses depth 16.
 - DRC windows at the top: the deck reads 332 of the top's 1,656 windows a
-  draw, and release 1.3's top has only the draw of its whole run R14
-  (20.0%), against the aim of 90% of each level's windows. One draw takes
-  about 47 minutes on 6 cores here and about eleven are needed. The
+  draw, and the whole run R14 with seeds 2 and 3 read 496 of them
+  (30.0%), against the aim of 90% of each level's windows. The draws
+  overlap heavily, and each took about 43 minutes at 5 jobs beside
+  another. The
   partition reached 94.5% (integration notes, Section 2.5).
 - Surviving mutants of release 1.3's runs, each a listed miss without a
   better test yet: partition 13 (a reset constant of the window's
