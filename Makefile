@@ -209,10 +209,11 @@ test-check-gate-enables: scripts/check_gate_enables.py tests/cases/gate_enable_r
 # Refresh busy time
 # ----------------------------------------------------------------------
 
-# The refresh unit's busy timers run on a gate of their own, and a value of
-# t_rfcpb written while every timer is done must still give its exact busy
-# time. The main bench checks only that no command comes early, so this
-# unit test also runs on a copy whose gate misses the new value.
+# The refresh unit's busy timers run on a gate of their own. A value of
+# t_rfcpb written while every timer is done, or while the bank's timer runs,
+# must give the busy time of the new value from the REFpb. The main bench
+# checks only that no command comes early, so this unit test also runs on a
+# copy whose running timers ignore a new value.
 REFRESH_BUSY_DIR   = $(BUILD_DIR)/refresh_busy
 REFRESH_BUSY_FILES = rtl/mcs_pkg.sv rtl/chan_timer.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v \
                      tests/refresh_busy_tb.sv
@@ -228,8 +229,8 @@ test-refresh-busy: rtl/chan_refresh.sv $(REFRESH_BUSY_FILES)
 	  grep -q '^PASS refresh_busy' $(REFRESH_BUSY_DIR)/good.log \
 	    || { cat $(REFRESH_BUSY_DIR)/good.log; echo "FAIL refresh_busy on the RTL"; exit 1; }
 	@grep '^PASS refresh_busy' $(REFRESH_BUSY_DIR)/good.log
-	@sed 's/|| busy_update ||/|| !busy_update ||/' rtl/chan_refresh.sv > $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv
-	@! cmp -s rtl/chan_refresh.sv $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv || { echo "no busy gate enable found to invert"; exit 1; }
+	@sed "s/\.change (busy_change)/.change ('0)/" rtl/chan_refresh.sv > $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv
+	@! cmp -s rtl/chan_refresh.sv $(REFRESH_BUSY_DIR)/chan_refresh_bad.sv || { echo "no change of the busy value found to drop"; exit 1; }
 	$(call must_reject,$(call refresh_busy_run,bad,$(REFRESH_BUSY_DIR)/chan_refresh_bad.sv),$(REFRESH_BUSY_DIR)/bad.log,^FAIL refresh_busy)
 
 # A ref_wake or ref_urgent above the debt limit is taken as the limit. The

@@ -2,6 +2,7 @@
  "top": "chan_sched",
  "files": [
   "rtl/mcs_pkg.sv",
+  "rtl/chan_age.sv",
   "rtl/chan_bank_state.sv",
   "rtl/chan_cmd_out.sv",
   "rtl/chan_params.sv",

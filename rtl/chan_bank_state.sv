@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // chan_bank_state.sv
-// Open rows and command timers of one pseudo-channel
+// Open rows and timing rules of one pseudo-channel
 // ----------------------------------------------------------------------
 
 module chan_bank_state
@@ -12,18 +12,12 @@ module chan_bank_state
   input  logic                      rst_n,
 
   input  logic [CFG_DATA_WIDTH-1:0] reload [NUM_PARAMS],
-  input  logic                      update [NUM_PARAMS],
   input  logic [CFG_DATA_WIDTH-1:0] wr_rd_l,
   input  logic [CFG_DATA_WIDTH-1:0] wr_rd_s,
   input  logic [CFG_DATA_WIDTH-1:0] rd_wr_l,
   input  logic [CFG_DATA_WIDTH-1:0] rd_wr_s,
   input  logic [CFG_DATA_WIDTH-1:0] rtp_late,
   input  logic [CFG_DATA_WIDTH-1:0] wrpre_late,
-  input  logic [CFG_DATA_WIDTH-1:0] row_ceiling,
-  input  logic [CFG_DATA_WIDTH-1:0] pre_ceiling,
-  input  logic [CFG_DATA_WIDTH-1:0] read_ceiling,
-  input  logic [CFG_DATA_WIDTH-1:0] write_ceiling,
-  input  logic [CFG_DATA_WIDTH-1:0] act_ceiling,
 
   input  logic [NUM_BANKS-1:0]      act_bank,
   input  logic [NUM_BANKS-1:0]      pre_bank,
@@ -54,37 +48,37 @@ module chan_bank_state
   localparam int W          = CFG_DATA_WIDTH;
 
   // ---------------------------------------------------------------------
-  // Loads of each timer, in the order of its start inputs
+  // Waits in force
   // ---------------------------------------------------------------------
-  logic [W-1:0] row_loads   [2];
-  logic [W-1:0] pre_loads   [3];
-  logic [W-1:0] read_loads  [4];
-  logic [W-1:0] write_loads [4];
-  logic [W-1:0] act_loads   [2];
-  logic [W-1:0] rrefd_loads [1];
-  logic [W-1:0] faw_loads   [1];
+  // Each rule compares the cycles since its earlier command with the
+  // parameter in force, so a written value binds the next command exactly
+  // as the rule states, whether it was raised, kept or lowered.
+  logic [W-1:0] rcd_wait;
+  logic [W-1:0] rp_wait;
+  logic [W-1:0] ras_wait;
+  logic [W-1:0] ccd_l_wait;
+  logic [W-1:0] ccd_s_wait;
+  logic [W-1:0] rrd_l_wait;
+  logic [W-1:0] rrd_s_wait;
+  logic [W-1:0] faw_wait;
+  logic [W-1:0] rrefd_wait;
 
-  assign row_loads   = '{reload[int'(REG_T_RCD)], reload[int'(REG_T_RP)]};
-  assign pre_loads   = '{reload[int'(REG_T_RAS)], rtp_late, wrpre_late};
-  assign read_loads  = '{reload[int'(REG_T_CCD_L)], reload[int'(REG_T_CCD_S)], wr_rd_l, wr_rd_s};
-  assign write_loads = '{reload[int'(REG_T_CCD_L)], reload[int'(REG_T_CCD_S)], rd_wr_l, rd_wr_s};
-  assign act_loads   = '{reload[int'(REG_T_RRD_L)], reload[int'(REG_T_RRD_S)]};
-  assign rrefd_loads = '{reload[int'(REG_T_RREFD)]};
-  assign faw_loads   = '{reload[int'(REG_T_FAW)]};
-  assign rcd_single  = (reload[int'(REG_T_RCD)] == '0);
+  assign rcd_wait   = reload[int'(REG_T_RCD)];
+  assign rp_wait    = reload[int'(REG_T_RP)];
+  assign ras_wait   = reload[int'(REG_T_RAS)];
+  assign ccd_l_wait = reload[int'(REG_T_CCD_L)];
+  assign ccd_s_wait = reload[int'(REG_T_CCD_S)];
+  assign rrd_l_wait = reload[int'(REG_T_RRD_L)];
+  assign rrd_s_wait = reload[int'(REG_T_RRD_S)];
+  assign faw_wait   = reload[int'(REG_T_FAW)];
+  assign rrefd_wait = reload[int'(REG_T_RREFD)];
+  assign rcd_single = (rcd_wait == '0);
 
-  logic row_update;
-  logic pre_update;
-  logic read_update;
-  logic write_update;
-  logic act_update;
-
-  assign row_update   = update[int'(REG_T_RCD)] | update[int'(REG_T_RP)];
-  assign pre_update   = update[int'(REG_T_RAS)] | update[int'(REG_T_RTP)] | update[int'(REG_T_WRPRE)];
-  assign read_update  = update[int'(REG_T_CCD_L)] | update[int'(REG_T_CCD_S)]
-                      | update[int'(REG_T_WTR_L)] | update[int'(REG_T_WTR_S)];
-  assign write_update = update[int'(REG_T_CCD_L)] | update[int'(REG_T_CCD_S)] | update[int'(REG_T_RTW)];
-  assign act_update   = update[int'(REG_T_RRD_L)] | update[int'(REG_T_RRD_S)];
+  // A rule is met in the next cycle when its command issues now and its
+  // wait is zero, or when the cycles since the command reach the wait
+  function automatic logic met_next(logic clear, logic [W-1:0] coming, logic [W-1:0] wait_cycles);
+    return clear ? (wait_cycles == '0) : (coming >= wait_cycles);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Commands by bank group
@@ -127,17 +121,13 @@ module chan_bank_state
   end
 
   // ---------------------------------------------------------------------
-  // Bank timers
+  // Bank rules
   // ---------------------------------------------------------------------
-  // The row timer holds t_rcd while the bank is open and t_rp while it is
-  // closed. The precharge timer keeps the longest of t_ras, t_rtp, t_wrpre.
-  // A column command reaches it one cycle late, with a load one shorter,
-  // to keep the bank timers out of the column pick loop. In that cycle the
-  // registered command itself holds PRE back.
-  //
-  // Timers started by the row pick count on when finished. Their start
-  // depends on refresh state from the free clock, and an enable from the
-  // other clock would leave a multiplexer on every bit without a gate.
+  // One age counts from the last ACT or PRE of the bank: t_rcd and t_ras
+  // while it is open, t_rp while it is closed. A column command reaches
+  // the bank's rules one cycle late, with a wait one shorter, to keep them
+  // out of the column pick loop. In that cycle the registered command
+  // itself holds PRE back.
   logic [NUM_BANKS-1:0] row_done;
   logic [NUM_BANKS-1:0] pre_done;
   logic [NUM_BANKS-1:0] col_bank_late;
@@ -155,137 +145,175 @@ module chan_bank_state
   assign col_pre_wait = col_write_late ? (reload[int'(REG_T_WRPRE)] != '0) : (reload[int'(REG_T_RTP)] != '0);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (2),
-      .HOLD    (1'b0)
-    ) u_row (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   ({pre_bank[b], act_bank[b]}),
-      .reload  (row_loads),
-      .update  (row_update),
-      .ceiling (row_ceiling),
-      .done    (row_done[b]),
-      .ending  (row_ending[b])
+    logic         row_clear;
+    logic         read_clear;
+    logic         write_clear;
+    logic [W-1:0] row_coming;
+    logic [W-1:0] read_coming;
+    logic [W-1:0] write_coming;
+
+    assign row_clear   = act_bank[b] | pre_bank[b];
+    assign read_clear  = col_bank_late[b] & ~col_write_late;
+    assign write_clear = col_bank_late[b] & col_write_late;
+
+    chan_age #(
+      .WIDTH (W)
+    ) u_row_age (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (row_clear),
+      .coming (row_coming)
     );
 
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (3),
-      .HOLD    (1'b0)
-    ) u_pre (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   ({col_bank_late[b] & col_write_late, col_bank_late[b] & ~col_write_late, act_bank[b]}),
-      .reload  (pre_loads),
-      .update  (pre_update),
-      .ceiling (pre_ceiling),
-      .done    (pre_done[b]),
-      .ending  ()
+    chan_age #(
+      .WIDTH (W)
+    ) u_read_age (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (read_clear),
+      .coming (read_coming)
     );
+
+    chan_age #(
+      .WIDTH (W)
+    ) u_write_age (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (write_clear),
+      .coming (write_coming)
+    );
+
+    // Read by the window one cycle ahead, for entries of an open row
+    assign row_ending[b] = (row_coming >= rcd_wait);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_done[b] <= 1'b1;
+        pre_done[b] <= 1'b1;
+      end else begin
+        row_done[b] <= met_next(row_clear, row_coming, rp_wait);
+        pre_done[b] <= met_next(row_clear, row_coming, ras_wait)
+                     & met_next(read_clear, read_coming, rtp_late)
+                     & met_next(write_clear, write_coming, wrpre_late);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
-  // Bank group timers
+  // Bank group rules
   // ---------------------------------------------------------------------
-  // Read and write waits per target group, each fed by the same and the
-  // other groups with the rule that applies.
+  // Column commands to the same and to the other groups are counted apart,
+  // since each pair of command kinds has its own rule for either.
   logic [NUM_BANK_GROUPS-1:0] act_done;
 
   for (genvar g = 0; g < NUM_BANK_GROUPS; g++) begin : g_group
-    logic same_group;
-    logic other_group;
+    logic [3:0]   col_clear;
+    logic [W-1:0] col_coming [4];
+    logic [1:0]   act_clear;
+    logic [W-1:0] act_coming [2];
 
-    assign same_group  = col_group[g];
-    assign other_group = col_any & ~col_group[g];
+    // Reads and writes to the same and to the other groups
+    assign col_clear = {col_any & ~col_group[g] & col_write,
+                        col_group[g] & col_write,
+                        col_any & ~col_group[g] & ~col_write,
+                        col_group[g] & ~col_write};
 
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (4)
-    ) u_read (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   ({other_group & col_write, same_group & col_write,
-                 other_group & ~col_write, same_group & ~col_write}),
-      .reload  (read_loads),
-      .update  (read_update),
-      .ceiling (read_ceiling),
-      .done    (read_done[g]),
-      .ending  ()
-    );
+    // ACT to the same and to the other groups
+    assign act_clear = {act_any & ~act_group[g], act_group[g]};
 
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (4)
-    ) u_write (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   ({other_group & ~col_write, same_group & ~col_write,
-                 other_group & col_write, same_group & col_write}),
-      .reload  (write_loads),
-      .update  (write_update),
-      .ceiling (write_ceiling),
-      .done    (write_done[g]),
-      .ending  ()
-    );
+    for (genvar k = 0; k < 4; k++) begin : g_col
+      chan_age #(
+        .WIDTH (W)
+      ) u_age (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (col_clear[k]),
+        .coming (col_coming[k])
+      );
+    end
 
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (2),
-      .HOLD    (1'b0)
-    ) u_act (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   ({act_any & ~act_group[g], act_group[g]}),
-      .reload  (act_loads),
-      .update  (act_update),
-      .ceiling (act_ceiling),
-      .done    (act_done[g]),
-      .ending  ()
-    );
+    for (genvar k = 0; k < 2; k++) begin : g_act
+      chan_age #(
+        .WIDTH (W)
+      ) u_age (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (act_clear[k]),
+        .coming (act_coming[k])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_done[g]  <= 1'b1;
+        write_done[g] <= 1'b1;
+        act_done[g]   <= 1'b1;
+      end else begin
+        read_done[g]  <= met_next(col_clear[0], col_coming[0], ccd_l_wait)
+                       & met_next(col_clear[1], col_coming[1], ccd_s_wait)
+                       & met_next(col_clear[2], col_coming[2], wr_rd_l)
+                       & met_next(col_clear[3], col_coming[3], wr_rd_s);
+        write_done[g] <= met_next(col_clear[0], col_coming[0], rd_wr_l)
+                       & met_next(col_clear[1], col_coming[1], rd_wr_s)
+                       & met_next(col_clear[2], col_coming[2], ccd_l_wait)
+                       & met_next(col_clear[3], col_coming[3], ccd_s_wait);
+        act_done[g]   <= met_next(act_clear[0], act_coming[0], rrd_l_wait)
+                       & met_next(act_clear[1], act_coming[1], rrd_s_wait);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
-  // Pseudo-channel timers
+  // Pseudo-channel rules
   // ---------------------------------------------------------------------
+  logic                 ref_any;
+  logic [W-1:0]         rrefd_coming;
   logic                 rrefd_done;
   logic [FAW_SLOTS-1:0] faw_done;
   logic [1:0]           faw_slot;
 
+  assign ref_any = |ref_bank;
+
   // Taken for every bank, also the refreshed one, whose own wait is the
   // longer refresh busy time
-  chan_timer #(
-    .WIDTH   (W),
-    .SOURCES (1),
-    .HOLD    (1'b0)
-  ) u_rrefd (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (|ref_bank),
-    .reload  (rrefd_loads),
-    .update  (update[int'(REG_T_RREFD)]),
-    .ceiling (reload[int'(REG_T_RREFD)]),
-    .done    (rrefd_done),
-    .ending  ()
+  chan_age #(
+    .WIDTH (W)
+  ) u_rrefd_age (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (ref_any),
+    .coming (rrefd_coming)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rrefd_done <= 1'b1;
+    else
+      rrefd_done <= met_next(ref_any, rrefd_coming, rrefd_wait);
+  end
 
   // Four-activate window: the slot to be reused holds the fourth ACT back
   for (genvar s = 0; s < FAW_SLOTS; s++) begin : g_faw
-    chan_timer #(
-      .WIDTH   (W),
-      .SOURCES (1),
-      .HOLD    (1'b0)
-    ) u_faw (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .start   (act_any && (faw_slot == 2'(s))),
-      .reload  (faw_loads),
-      .update  (update[int'(REG_T_FAW)]),
-      .ceiling (reload[int'(REG_T_FAW)]),
-      .done    (faw_done[s]),
-      .ending  ()
+    logic         faw_clear;
+    logic [W-1:0] faw_coming;
+
+    assign faw_clear = act_any && (faw_slot == 2'(s));
+
+    chan_age #(
+      .WIDTH (W)
+    ) u_age (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (faw_clear),
+      .coming (faw_coming)
     );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        faw_done[s] <= 1'b1;
+      else
+        faw_done[s] <= met_next(faw_clear, faw_coming, faw_wait);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -15,19 +15,13 @@ module chan_params
   input  logic [CFG_DATA_WIDTH-1:0] cfg_data,
   output logic [CFG_DATA_WIDTH-1:0] value  [NUM_PARAMS],
   output logic [CFG_DATA_WIDTH-1:0] reload [NUM_PARAMS],
-  output logic                      update [NUM_PARAMS],
 
   output logic [CFG_DATA_WIDTH-1:0] wr_rd_l,
   output logic [CFG_DATA_WIDTH-1:0] wr_rd_s,
   output logic [CFG_DATA_WIDTH-1:0] rd_wr_l,
   output logic [CFG_DATA_WIDTH-1:0] rd_wr_s,
   output logic [CFG_DATA_WIDTH-1:0] rtp_late,
-  output logic [CFG_DATA_WIDTH-1:0] wrpre_late,
-  output logic [CFG_DATA_WIDTH-1:0] row_ceiling,
-  output logic [CFG_DATA_WIDTH-1:0] pre_ceiling,
-  output logic [CFG_DATA_WIDTH-1:0] read_ceiling,
-  output logic [CFG_DATA_WIDTH-1:0] write_ceiling,
-  output logic [CFG_DATA_WIDTH-1:0] act_ceiling
+  output logic [CFG_DATA_WIDTH-1:0] wrpre_late
 );
 
   // ---------------------------------------------------------------------
@@ -45,7 +39,6 @@ module chan_params
   // Registers
   // ---------------------------------------------------------------------
   logic                      write   [NUM_PARAMS];
-  logic                      written_late [NUM_PARAMS];
   logic [CFG_DATA_WIDTH-1:0] written;
   logic [CFG_DATA_WIDTH-1:0] written_reload;
 
@@ -61,28 +54,20 @@ module chan_params
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_PARAMS; k++) begin
       if (!rst_n) begin
-        value[k]        <= DEFAULTS[k];
-        reload[k]       <= DEFAULTS[k] - 1'b1;
-        written_late[k] <= 1'b0;
-        update[k]       <= 1'b0;
-      end else begin
-        written_late[k] <= write[k];
-        update[k]       <= written_late[k];
-        if (write[k]) begin
-          value[k]        <= written;
-          reload[k]       <= written_reload;
-        end
+        value[k]  <= DEFAULTS[k];
+        reload[k] <= DEFAULTS[k] - 1'b1;
+      end else if (write[k]) begin
+        value[k]  <= written;
+        reload[k] <= written_reload;
       end
     end
   end
 
   // ---------------------------------------------------------------------
-  // Combined loads and ceilings
+  // Combined waits
   // ---------------------------------------------------------------------
-  // Registered once more to keep the comparators off the timer paths. The
-  // update pulse is delayed to match, so a write takes effect two cycles
-  // after cfg_valid. A ceiling only has to be no shorter than any of its
-  // loads, so it is their bitwise OR.
+  // Registered once more to keep the comparators off the rule paths, so a
+  // write reaches these waits one cycle after the others.
   function automatic logic [CFG_DATA_WIDTH-1:0] longest(logic [CFG_DATA_WIDTH-1:0] a,
                                                         logic [CFG_DATA_WIDTH-1:0] b);
     return (a > b) ? a : b;
@@ -110,12 +95,6 @@ module chan_params
     rd_wr_s       <= rd_wr_s_next;
     rtp_late      <= shorter(reload[int'(REG_T_RTP)]);
     wrpre_late    <= shorter(reload[int'(REG_T_WRPRE)]);
-    row_ceiling   <= reload[int'(REG_T_RCD)] | reload[int'(REG_T_RP)];
-    pre_ceiling   <= reload[int'(REG_T_RAS)] | reload[int'(REG_T_RTP)] | reload[int'(REG_T_WRPRE)];
-    read_ceiling  <= reload[int'(REG_T_CCD_L)] | reload[int'(REG_T_CCD_S)]
-                   | reload[int'(REG_T_WTR_L)] | reload[int'(REG_T_WTR_S)];
-    write_ceiling <= reload[int'(REG_T_CCD_L)] | reload[int'(REG_T_CCD_S)] | reload[int'(REG_T_RTW)];
-    act_ceiling   <= reload[int'(REG_T_RRD_L)] | reload[int'(REG_T_RRD_S)];
   end
 
 endmodule

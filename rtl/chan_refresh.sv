@@ -201,30 +201,28 @@ module chan_refresh
   // ---------------------------------------------------------------------
   // The pseudo-channel's next row cycle is two cycles after the REFpb and
   // sees the bank busy through the event itself. The timer starts one cycle
-  // later with t_rfcpb - 3, or with the full t_rfcpb - 2 when a new value
-  // arrives in that cycle, as a running timer would take it, so the busy
-  // time still ends t_rfcpb cycles after the REFpb.
+  // later with t_rfcpb - 3, so the busy time ends t_rfcpb cycles after the
+  // REFpb. A new value moves the end of a running wait by its change.
   logic [CFG_DATA_WIDTH-1:0] busy_start;
   logic [CFG_DATA_WIDTH-1:0] busy_late;
-  logic [CFG_DATA_WIDTH-1:0] busy_loads [1];
   logic [CFG_DATA_WIDTH-1:0] busy_start_seen;
-  logic                      busy_update;
+  logic [CFG_DATA_WIDTH:0]   busy_change;
   logic                      busy_any;
   logic [NUM_BANKS-1:0]      busy_done;
 
   assign busy_start  = (busy_reload == '0) ? '0 : busy_reload - 1'b1;
-  assign busy_update = (busy_start != busy_start_seen);
-  assign busy_late   = (busy_update || busy_start == '0) ? busy_start : busy_start - 1'b1;
-  assign busy_loads  = '{busy_late};
+  assign busy_change = {1'b0, busy_start} - {1'b0, busy_start_seen};
+  assign busy_late   = (busy_start == '0) ? '0 : busy_start - 1'b1;
   assign busy_any    = (busy_start != '0);
 
-  // The timers and the copy of their start run only while a timer runs,
-  // starts or takes a new value
+  // The timers and the copy of their start run only while a timer runs or
+  // starts. A value written while all are done reaches the copy with the
+  // next start, and the starting timer loads the value itself.
   logic busy_clk;
 
   clock_gate u_busy_gate (
     .clk         (clk),
-    .enable      (!rst_n || busy_update || |refreshed_late || ~&busy_done),
+    .enable      (!rst_n || |refreshed_late || ~&busy_done),
     .test_enable (scan_en),
     .gated_clk   (busy_clk)
   );
@@ -238,18 +236,14 @@ module chan_refresh
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_busy
     chan_timer #(
-      .WIDTH   (CFG_DATA_WIDTH),
-      .RESTART (1'b0),
-      .SOURCES (1)
+      .WIDTH (CFG_DATA_WIDTH)
     ) u_rfcpb (
-      .clk     (busy_clk),
-      .rst_n   (rst_n),
-      .start   (refreshed_late[b]),
-      .reload  (busy_loads),
-      .update  (busy_update),
-      .ceiling (busy_start),
-      .done    (busy_done[b]),
-      .ending  ()
+      .clk    (busy_clk),
+      .rst_n  (rst_n),
+      .start  (refreshed_late[b]),
+      .load   (busy_late),
+      .change (busy_change),
+      .done   (busy_done[b])
     );
   end
 

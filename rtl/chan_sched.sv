@@ -56,18 +56,12 @@ module chan_sched
   // ---------------------------------------------------------------------
   logic [CFG_DATA_WIDTH-1:0] param_value  [NUM_PARAMS];
   logic [CFG_DATA_WIDTH-1:0] param_reload [NUM_PARAMS];
-  logic                      param_update [NUM_PARAMS];
   logic [CFG_DATA_WIDTH-1:0] wr_rd_l;
   logic [CFG_DATA_WIDTH-1:0] wr_rd_s;
   logic [CFG_DATA_WIDTH-1:0] rd_wr_l;
   logic [CFG_DATA_WIDTH-1:0] rd_wr_s;
   logic [CFG_DATA_WIDTH-1:0] rtp_late;
   logic [CFG_DATA_WIDTH-1:0] wrpre_late;
-  logic [CFG_DATA_WIDTH-1:0] row_ceiling;
-  logic [CFG_DATA_WIDTH-1:0] pre_ceiling;
-  logic [CFG_DATA_WIDTH-1:0] read_ceiling;
-  logic [CFG_DATA_WIDTH-1:0] write_ceiling;
-  logic [CFG_DATA_WIDTH-1:0] act_ceiling;
 
   chan_params #(
     .NUM_PARAMS (NUM_PARAMS)
@@ -79,18 +73,12 @@ module chan_sched
     .cfg_data      (cfg_data),
     .value         (param_value),
     .reload        (param_reload),
-    .update        (param_update),
     .wr_rd_l       (wr_rd_l),
     .wr_rd_s       (wr_rd_s),
     .rd_wr_l       (rd_wr_l),
     .rd_wr_s       (rd_wr_s),
     .rtp_late      (rtp_late),
-    .wrpre_late    (wrpre_late),
-    .row_ceiling   (row_ceiling),
-    .pre_ceiling   (pre_ceiling),
-    .read_ceiling  (read_ceiling),
-    .write_ceiling (write_ceiling),
-    .act_ceiling   (act_ceiling)
+    .wrpre_late    (wrpre_late)
   );
 
   // ---------------------------------------------------------------------
@@ -215,18 +203,12 @@ module chan_sched
       .clk         (gclk),
       .rst_n       (rst_n),
       .reload      (param_reload),
-      .update        (param_update),
-      .wr_rd_l       (wr_rd_l),
-      .wr_rd_s       (wr_rd_s),
-      .rd_wr_l       (rd_wr_l),
-      .rd_wr_s       (rd_wr_s),
-      .rtp_late      (rtp_late),
-      .wrpre_late    (wrpre_late),
-      .row_ceiling   (row_ceiling),
-      .pre_ceiling   (pre_ceiling),
-      .read_ceiling  (read_ceiling),
-      .write_ceiling (write_ceiling),
-      .act_ceiling   (act_ceiling),
+      .wr_rd_l     (wr_rd_l),
+      .wr_rd_s     (wr_rd_s),
+      .rd_wr_l     (rd_wr_l),
+      .rd_wr_s     (rd_wr_s),
+      .rtp_late    (rtp_late),
+      .wrpre_late  (wrpre_late),
       .act_bank    (act_bank),
       .pre_bank    (pre_bank),
       .drain_bank  (drain_bank),

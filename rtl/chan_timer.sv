@@ -1,73 +1,53 @@
 // ----------------------------------------------------------------------
 // chan_timer.sv
-// Down counter keeping the longest of several waits
+// Down counter of one wait with a changing value
 // ----------------------------------------------------------------------
 
 module chan_timer #(
-  parameter int WIDTH   = 12,
-  parameter int SOURCES = 1,
-  parameter bit HOLD    = 1'b1,
-  parameter bit RESTART = 1'b1
+  parameter int WIDTH = 12
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic [SOURCES-1:0] start,
-  input  logic [WIDTH-1:0]   reload [SOURCES],
-  input  logic               update,
-  input  logic [WIDTH-1:0]   ceiling,
-  output logic               done,
-  output logic               ending
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [WIDTH-1:0] load,
+  input  logic [WIDTH:0]   change,
+  output logic             done
 );
 
-  logic [WIDTH-1:0]   count;
-  logic [WIDTH-1:0]   remaining;
-  logic [WIDTH-1:0]   count_next;
-  logic [SOURCES-1:0] longer;
-  logic               done_next;
-  logic               restart;
-  logic               hold;
-
-  // ---------------------------------------------------------------------
-  // Remaining wait after this cycle
-  // ---------------------------------------------------------------------
-  // A new parameter value turns the wait into the longest wait the timer
-  // can have, finished or not, because the command that started it may be
-  // closer than the new value allows. Without RESTART only a running wait
-  // takes it. The ending flag is registered by its reader, so it falls
-  // with the restart as well.
-  assign restart   = update & (RESTART | ~done);
-  assign remaining = done ? '0 : count - 1'b1;
-  assign ending    = restart ? (ceiling == '0) : (done | (count == WIDTH'(1)));
-
-  // Compared with the count itself to keep the decrement out of the way
-  always_comb begin
-    for (int k = 0; k < SOURCES; k++)
-      longer[k] = done ? (reload[k] != '0) : (reload[k] >= count);
-  end
+  logic [WIDTH-1:0]        count;
+  logic [WIDTH-1:0]        count_next;
+  logic signed [WIDTH+1:0] moved;
+  logic                    done_next;
 
   // ---------------------------------------------------------------------
   // Next count
   // ---------------------------------------------------------------------
-  // At most one source starts in a cycle, and a wait can only grow
+  // A running wait takes a change of its value (signed, new minus old) as
+  // if it had started with the new value. A finished wait keeps its end.
+  assign moved = $signed({2'b00, count}) - 1 + $signed({change[WIDTH], change});
+
   always_comb begin
-    count_next = remaining;
-    done_next  = ending & ~|(start & longer);
-    if (restart) begin
-      count_next = ceiling;
-      done_next  = (ceiling == '0);
-    end else begin
-      for (int k = 0; k < SOURCES; k++)
-        if (start[k] && longer[k])
-          count_next = reload[k];
+    count_next = count;
+    done_next  = done;
+    if (start) begin
+      count_next = load;
+      done_next  = (load == '0);
+    end else if (!done) begin
+      if (moved <= 0) begin
+        count_next = '0;
+        done_next  = 1'b1;
+      end else if (moved > $signed({2'b00, {WIDTH{1'b1}}})) begin
+        count_next = '1;
+      end else begin
+        count_next = moved[WIDTH-1:0];
+      end
     end
   end
 
   // A finished timer holds its count, which nothing reads until a start
-  // or a restart loads it again, so the count can sit behind a clock gate.
-  assign hold = HOLD & done & ~|start & ~restart;
-
+  // loads it again
   always_ff @(posedge clk) begin
-    if (!hold)
+    if (start || !done)
       count <= count_next;
     if (!rst_n)
       done <= 1'b1;

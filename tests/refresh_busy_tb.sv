@@ -58,6 +58,48 @@ module refresh_busy_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // The same with t_rfcpb changed `after` cycles behind the REFpb, while
+  // the bank's timer runs
+  task automatic busy_cycles_running(input int t_rfcpb, input int after, output int cycles);
+    repeat (8) @(posedge clk);
+    @(negedge clk) begin
+      ref_index  = 4'd3;
+      ref_toggle = ~ref_toggle;
+    end
+    cycles = 0;
+    @(posedge clk);
+    while (refresh_busy[3] || cycles < 2) begin
+      if (cycles == after)
+        @(negedge clk) busy_reload = 12'(t_rfcpb - 1);
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // A running wait takes the new value as if the REFpb had been issued
+  // with it, and ends at once where that end has passed
+  task automatic expect_running(input int from, input int t_rfcpb, input int after, input int reference);
+    int cycles;
+    int expected;
+    @(negedge clk) busy_reload = 12'(from - 1);
+    repeat (20) @(posedge clk);
+    busy_cycles_running(t_rfcpb, after, cycles);
+    // The timer takes the value at the edge after the write, and the count
+    // sees its flag fall one edge later, as in the reference
+    expected = reference + t_rfcpb - int'(DEF_T_RFCPB);
+    if (expected < after + 2)
+      expected = after + 2;
+    if (cycles != expected) begin
+      $display("FAIL refresh_busy: t_rfcpb %0d -> %0d written %0d cycles after the REFpb gives %0d busy cycles, expected %0d",
+               from, t_rfcpb, after, cycles, expected);
+      errors++;
+    end else begin
+      $display("pass t_rfcpb %0d -> %0d written %0d cycles after the REFpb: %0d busy cycles",
+               from, t_rfcpb, after, cycles);
+    end
+  endtask
+
   task automatic expect_busy(input int t_rfcpb, input int lead, input int reference, input int reference_t_rfcpb);
     int cycles;
     busy_cycles(t_rfcpb, lead, cycles);
@@ -86,7 +128,17 @@ module refresh_busy_tb;
     expect_busy(200, 3, reference, int'(DEF_T_RFCPB));
     expect_busy(int'(DEF_T_RFCPB), 12, reference, int'(DEF_T_RFCPB));
 
-    if (errors == 0) $display("PASS refresh_busy: busy time follows every written t_rfcpb exactly");
+    // New values written while the bank's timer runs: raised, kept,
+    // lowered, and lowered below the cycles already passed
+    expect_running(int'(DEF_T_RFCPB), 200, 20, reference);
+    expect_running(int'(DEF_T_RFCPB), int'(DEF_T_RFCPB), 50, reference);
+    expect_running(int'(DEF_T_RFCPB), 100, 20, reference);
+    expect_running(int'(DEF_T_RFCPB), 100, 90, reference);
+    expect_running(int'(DEF_T_RFCPB), 40, 60, reference);
+    expect_running(int'(DEF_T_RFCPB), 3, 10, reference);
+    expect_running(3, 60, 0, reference);
+
+    if (errors == 0) $display("PASS refresh_busy: busy time follows every written t_rfcpb exactly, also in a running wait");
     else $fatal(1, "FAIL refresh_busy: %0d cases", errors);
     $finish;
   end
