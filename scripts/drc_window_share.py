@@ -63,21 +63,69 @@ def window_boxes(run):
     return boxes
 
 
+def pending_rows(path, key):
+    if not os.path.isfile(path):
+        fail(f"missing pending list {path}")
+    rows = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if line.split()[0] == key:
+            rows.append(line)
+    if len(rows) > 1:
+        fail(f"{path} lists {key} {len(rows)} times")
+    return rows
+
+
+def level_share(name, runs):
+    union = set()
+    total = None
+    for run in runs:
+        drawn, windows = drc_notes(run)
+        boxes = window_boxes(run)
+        if len(boxes) != drawn:
+            fail(f"{run}: {len(boxes)} window layouts for {drawn} windows drawn")
+        if total not in (None, windows):
+            fail(f"{run}: {windows} windows, others {total}")
+        total = windows
+        union |= boxes
+        print(f"{name} {run}: {drawn} of {windows} windows")
+    return len(union), total
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("runs", nargs="+")
+parser.add_argument("--level", nargs="+", action="append", required=True, metavar="NAME RUN",
+                    help="a level's name and its runs, the whole run and the seeds")
+parser.add_argument("--min-share", type=float, default=90.0, metavar="PCT")
+parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
-union = set()
-total = None
-for run in args.runs:
-    drawn, windows = drc_notes(run)
-    boxes = window_boxes(run)
-    if len(boxes) != drawn:
-        fail(f"{run}: {len(boxes)} window layouts for {drawn} windows drawn")
-    if total not in (None, windows):
-        fail(f"{run}: {windows} windows, others {total}")
-    total = windows
-    union |= boxes
-    print(f"{run}: {drawn} of {windows} windows")
+key = "drc-window-share"
+listed = bool(pending_rows(args.pending, key))
 
-print(f"drawn at least once: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
+# Shares
+under = []
+for name, *runs in args.level:
+    if not runs:
+        fail(f"level {name} has no runs")
+    drawn, total = level_share(name, runs)
+    share = 100.0 * drawn / total
+    if share >= args.min_share:
+        verdict = "PASS"
+    else:
+        verdict = "MISS" if listed else "FAIL"
+        under.append(name)
+    print(f"{verdict}  {name} drawn at least once: {drawn} of {total} windows ({share:.1f}%), "
+          f"at least {args.min_share:g}%")
+
+# Verdict
+if under and not listed:
+    fail(f"{key}: {', '.join(under)} under {args.min_share:g}%")
+if not under and listed:
+    fail(f"{key}: every level draws at least {args.min_share:g}%, "
+         f"but {args.pending} lists {key}, so the row must be removed")
+if under:
+    print(f"OPEN {key}: {', '.join(under)} under {args.min_share:g}%, listed in {args.pending}")
+else:
+    print(f"PASS {key}: every level draws at least {args.min_share:g}%")
