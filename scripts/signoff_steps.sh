@@ -12,16 +12,23 @@ flags="${SIGNOFF_FLAGS:-}"
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
+# A step that exits 0 with an OPEN verdict (SIGNOFF OPEN, or OPEN from an
+# own check) is counted as open, never as passed: its misses stand in
+# signoff/pending.
 step() {
   local name="$1"
   shift
   local start=$SECONDS
+  local result=FAIL
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    echo "pass $name ($((SECONDS - start)) s)" | tee -a "$log_dir/results"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$log_dir/results"
+    if grep -qE '^(SIGNOFF OPEN|OPEN )' "$log_dir/$name.log"; then
+      result=open
+    else
+      result=pass
+    fi
   fi
-  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' "$log_dir/$name.log" | sed "s/^/    $name: /" || true
+  echo "$result $name ($((SECONDS - start)) s)" | tee -a "$log_dir/results"
+  grep -E '^(PASS|FAIL|OPEN|MISS|N/A|SIGNOFF) ' "$log_dir/$name.log" | sed "s/^/    $name: /" || true
 }
 
 # ----------------------------------------------------------------------
@@ -68,11 +75,30 @@ step handoff make -j 4 BUILD_DIR="$build_dir" PNR_THREADS=1 handoff
 # Results
 # ----------------------------------------------------------------------
 
+# Signed off only when every step passed and the pending list is empty. A
+# row of an own check that no step runs (drc-window-share) counts too.
+pending="${PENDING:-signoff/pending}"
+rows=0
+if [ -f "$pending" ]; then
+  rows=$(grep -cvE '^[[:space:]]*(#|$)' "$pending")
+fi
+
 expected=14
 passed=$(grep -c '^pass ' "$log_dir/results")
+open=$(grep -c '^open ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
-echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ] || [ "$passed" -ne "$expected" ]; then
+echo "$passed passed, $open open, $failed failed of $expected steps"
+if [ "$failed" -ne 0 ] || [ $((passed + open)) -ne "$expected" ]; then
   echo "failed steps: $(grep '^FAIL ' "$log_dir/results" | cut -d' ' -f2 | tr '\n' ' ')"
+  echo "not signed off: a step failed or gave no result"
   exit 1
 fi
+if [ "$open" -ne 0 ] || [ "$rows" -ne 0 ]; then
+  if [ "$open" -ne 0 ]; then
+    echo "open steps: $(grep '^open ' "$log_dir/results" | cut -d' ' -f2 | tr '\n' ' ')"
+  fi
+  echo "rows of $pending: $(grep -vE '^[[:space:]]*(#|$)' "$pending" | awk '{ print $1 }' | tr '\n' ' ')"
+  echo "not signed off: open items stand in $pending"
+  exit 1
+fi
+echo "signed off: all $expected steps passed and $pending is empty"
