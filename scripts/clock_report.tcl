@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 
 # Settings by environment: SDC (functional), TOP_NETLIST, PARTITION_NETLIST,
-# TOP_SPEF, PARTITION_SPEF, OUT (folder), THREADS, and tighter limits.
-# Routed netlists (6_final.v) are timed only with both SPEF files.
+# TOP_SPEF, PARTITION_SPEF, OUT (folder), THREADS, PENDING (the pending
+# list) and tighter limits. Routed netlists (6_final.v) are timed only
+# with both SPEF files.
 
 proc fail {message} {
   puts "FAIL $message"
@@ -57,6 +58,7 @@ set sdc       [setting SDC]
 set top_v     [setting TOP_NETLIST]
 set part_v    [setting PARTITION_NETLIST]
 set out_dir   [setting OUT]
+set pending   [setting PENDING signoff/pending]
 set lib_dir   [setting FLOW_HOME]/platforms/asap7/lib/NLDM
 set partition chan_sched
 set copies    {0 1 2 3 4 5 6 7}
@@ -171,33 +173,23 @@ proc region_gate {copy} {
   return ""
 }
 
-set results {}
-set failures 0
-
-# Figures listed as known misses (MISSES, names joined by ';') are reported
-# as MISS and do not fail the report
-set misses [split [setting MISSES none] ";"]
+# Figures and faults are recorded here and judged at the end, against
+# the pending list, by scripts/clock_verdict.tcl
+set records {}
 
 proc judge {figure value limit unit {sense max}} {
-  global results failures misses
-  set pass [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
-  set verdict [expr {$pass ? "PASS" : "FAIL"}]
-  if {!$pass && $figure in $misses} {
-    set verdict MISS
-  } elseif {!$pass} {
-    incr failures
-  }
-  set bound [expr {$sense eq "max" ? "at most" : "at least"}]
-  lappend results [format "%-4s  %-26s %8.1f %-2s  %s %s %s" \
-    $verdict $figure $value $unit $bound $limit $unit]
+  lappend ::records [list figure $figure $value $unit $sense $limit]
+}
+
+proc fault {text} {
+  lappend ::records [list fault $text]
 }
 
 set gate_outputs {}
 foreach copy $copies {
   set output [region_gate $copy]
   if {$output eq ""} {
-    lappend results "FAIL  no clock gate drives u_chan_$copy/gclk"
-    incr failures
+    fault "no clock gate drives u_chan_$copy/gclk"
   } else {
     lappend gate_outputs [get_full_name $output]
   }
@@ -287,10 +279,9 @@ foreach entry $mc_pins {
 set table [list [format "%-20s %7s %8s %8s %8s %8s" group flops min_ps mean_ps max_ps skew_ps]]
 
 proc spread {group} {
-  global arrivals table failures results
+  global arrivals table
   if {![dict exists $arrivals $group]} {
-    lappend results "FAIL  no flip-flop found in $group"
-    incr failures
+    fault "no flip-flop found in $group"
     return {}
   }
   set times [dict get $arrivals $group]
@@ -334,13 +325,21 @@ if {$mc_flops > 0} {
   judge "gated share" [expr {100.0 * $gated / $mc_flops}] $gated_share_pct % min
 }
 if {$unclocked > 0} {
-  lappend results "FAIL  $unclocked flip-flops have neither mc_clk nor noc_clk"
-  incr failures
+  fault "$unclocked flip-flops have neither mc_clk nor noc_clk"
 }
 
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
+
+set figures [open $out_dir/clock_figures.txt w]
+foreach record $records {
+  puts $figures $record
+}
+close $figures
+
+source scripts/clock_verdict.tcl
+lassign [clock_verdict $records $pending] status results
 
 set lines [concat $table [list "" "gated flip-flops     $gated of $mc_flops" \
   "unclocked flip-flops $unclocked" ""] $results]
@@ -351,4 +350,4 @@ foreach line $lines {
 }
 close $report
 
-exit [expr {$failures > 0}]
+exit $status
