@@ -267,11 +267,16 @@ def check_clock_report(path):
             raise ValueError(f"no {row} row")
     if not re.search(r"^gated flip-flops\s+\d+ of \d+", report, re.M):
         raise ValueError("no gated share")
-    verdicts = re.findall(r"^(PASS|FAIL)\s+(.+?)\s{2,}", report, re.M)
+    verdicts = re.findall(r"^(PASS|FAIL|MISS)\s+(.+?)\s{2,}", report, re.M)
     if not verdicts:
         raise ValueError("no verdict lines")
     failed = [name for verdict, name in verdicts if verdict == "FAIL"]
-    return f"holds FAIL lines: {', '.join(failed)}" if failed else f"{len(verdicts)} PASS lines"
+    missed = [name for verdict, name in verdicts if verdict == "MISS"]
+    if failed:
+        return f"holds FAIL lines: {', '.join(failed)}"
+    if missed:
+        return f"holds MISS lines, open in signoff/pending: {', '.join(missed)}"
+    return f"{len(verdicts)} PASS lines"
 
 
 def check_power_report(path):
