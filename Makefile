@@ -36,6 +36,11 @@ PYTHON        ?= python3
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 2
 
+# Open items of the sign-off runs and of the project's own checks. The
+# clock report and the DRC window share hold a miss open only under a row
+# of their own here.
+PENDING       ?= signoff/pending
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
@@ -588,19 +593,16 @@ layout-figures: $(BUILD_DIR)/chan_sched/$(LAYOUT_STAGE).def $(TOP_DIR)/$(LAYOUT_
 	    --lef $(LAYOUT_LEFS) $(BUILD_DIR)/chan_sched/abstract/chan_sched.lef
 
 # ----------------------------------------------------------------------
-# Rejection tests of the four checks
-# ----------------------------------------------------------------------
-
-# $(1) check command, $(2) log, $(3) line that the check must print
-# ----------------------------------------------------------------------
 # DRC window share
 # ----------------------------------------------------------------------
 
 # Sign-off's deck reads a sample of windows, drawn anew by each --seed. The
-# runs are those of make drc-seeds, with the whole runs' own draw.
+# runs are those of make drc-seeds, with the whole runs' own draw. Every
+# level must draw DRC_MIN_SHARE percent of its windows at least once.
 DRC_SEEDS      ?= 2 3 4 5 6 7 8 9 10 11
 DRC_SEED_DIR    = $(BUILD_DIR)/drc_seeds
 DRC_SEED_LEVELS = chan_sched mcs_top
+DRC_MIN_SHARE  ?= 90
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff
 
 .PHONY: drc-seeds drc-window-share test-drc-window-share
@@ -612,15 +614,36 @@ drc-seeds:
 	done; done
 
 drc-window-share:
-	@for level in $(DRC_SEED_LEVELS); do \
-	  $(PYTHON) scripts/drc_window_share.py $(SIGNOFF_OUT)/$$level \
-	    $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/$${level}_$(seed)) || exit 1; \
-	done
+	@$(PYTHON) scripts/drc_window_share.py --min-share $(DRC_MIN_SHARE) --pending $(PENDING) \
+	    $(foreach level,$(DRC_SEED_LEVELS),--level $(level) $(SIGNOFF_OUT)/$(level) \
+	      $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/$(level)_$(seed)))
 
-# A run whose window layouts are missing must be refused
-test-drc-window-share: scripts/drc_window_share.py tests/cases/drc_share_missing_windows/report.json
-	$(call must_reject,$(PYTHON) scripts/drc_window_share.py tests/cases/drc_share_missing_windows,$(BAD_DIR)/drc_share.log,^FAIL .*0 window layouts for 36)
+# A run whose window layouts are missing must be refused. The case runs
+# draw 3 of 10 windows (low), and 9 of 10 in two runs (the halves): the
+# low level fails with no row and is open under one, and a row while the
+# halves reach 90% fails.
+DRC_SHARE_RUNS = $(BAD_DIR)/drc_share
+drc_share_call = $(PYTHON) scripts/drc_window_share.py --pending tests/cases/$(1) $(2)
+drc_share_low  = --level mcs_top $(DRC_SHARE_RUNS)/low
+drc_share_full = --level chan_sched $(DRC_SHARE_RUNS)/first_half $(DRC_SHARE_RUNS)/second_half
 
+test-drc-window-share: scripts/drc_window_share.py tests/drc_share_runs.py tests/cases/drc_share_missing_windows/report.json \
+    $(wildcard tests/cases/drc_share/*/*) tests/cases/pending_clock_row tests/cases/pending_drc_row
+	$(call must_reject,$(PYTHON) scripts/drc_window_share.py --level mcs_top tests/cases/drc_share_missing_windows,$(BAD_DIR)/drc_share.log,^FAIL .*0 window layouts for 36)
+	@$(PYTHON) tests/drc_share_runs.py --out $(DRC_SHARE_RUNS) > $(BAD_DIR)/drc_share_runs.log \
+	  || { cat $(BAD_DIR)/drc_share_runs.log; exit 1; }
+	$(call must_reject,$(call drc_share_call,pending_clock_row,$(drc_share_low)),$(BAD_DIR)/drc_share_unlisted.log,^FAIL drc-window-share: mcs_top under 90%)
+	$(call must_reject,$(call drc_share_call,pending_drc_row,$(drc_share_full)),$(BAD_DIR)/drc_share_stale.log,^FAIL drc-window-share: every level draws at least 90%.*row must be removed)
+	@$(call drc_share_call,pending_drc_row,$(drc_share_full) $(drc_share_low)) > $(BAD_DIR)/drc_share_open.log 2>&1 \
+	  && grep -q '^OPEN drc-window-share: mcs_top under 90%' $(BAD_DIR)/drc_share_open.log \
+	  || { echo "the window share does not hold a listed level open"; cat $(BAD_DIR)/drc_share_open.log; exit 1; }
+	@echo "open: $$(grep '^OPEN' $(BAD_DIR)/drc_share_open.log)"
+
+# ----------------------------------------------------------------------
+# Rejection tests of the four checks
+# ----------------------------------------------------------------------
+
+# $(1) check command, $(2) log, $(3) line that the check must print
 define must_reject
 @mkdir -p $(dir $(2))
 @if $(1) > $(2) 2>&1; then echo "the check passed a bad input, see $(2)"; exit 1; fi
