@@ -25,14 +25,11 @@ TB_FILES      = $(sort $(wildcard tb/*.sv tb/models/*.v))
 TOP_DIR       = $(BUILD_DIR)/mcs_top
 OWN_DIR       = $(BUILD_DIR)
 
-# Clock report figures that miss the specification, each listed in the
-# README: the mc_clk flip-flops spread over 57 ps nominal, against the 50 ps
-# window of 500 to 550 ps (Specification, Section 9)
-CLOCK_REPORT_MISSES = mc_clk nominal earliest;mc_clk nominal latest
 TOP_JSON      = designs/mcs_top.json
 level_dir     = $(if $(filter mcs_top,$(1)),$(TOP_DIR),$(BUILD_DIR)/$(1))
 
 PYTHON        ?= python3
+TCLSH         ?= tclsh
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 2
 
@@ -638,6 +635,29 @@ test-drc-window-share: scripts/drc_window_share.py tests/drc_share_runs.py tests
 	  && grep -q '^OPEN drc-window-share: mcs_top under 90%' $(BAD_DIR)/drc_share_open.log \
 	  || { echo "the window share does not hold a listed level open"; cat $(BAD_DIR)/drc_share_open.log; exit 1; }
 	@echo "open: $$(grep '^OPEN' $(BAD_DIR)/drc_share_open.log)"
+
+# ----------------------------------------------------------------------
+# Clock report verdict
+# ----------------------------------------------------------------------
+
+# The verdict of the clock report, judged again on figures files without a
+# layout. The missed case holds R14's figures (557.2 ps latest nominal),
+# the met case a latest of 548.6 ps, and the last a noc_clk skew of 86.1 ps
+# beside the listed miss.
+.PHONY: test-clock-verdict
+
+clock_verdict_call = $(TCLSH) scripts/clock_verdict.tcl tests/cases/clock_figures_$(1).txt tests/cases/pending_$(2)
+
+test-clock-verdict: scripts/clock_verdict.tcl $(wildcard tests/cases/clock_figures_*.txt tests/cases/pending_*)
+	$(call must_reject,$(call clock_verdict_call,missed,drc_row),$(BAD_DIR)/clock_unlisted.log,^FAIL  mc_clk nominal latest )
+	$(call must_reject,$(call clock_verdict_call,met,clock_row),$(BAD_DIR)/clock_stale.log,^FAIL  .* lists clock-report.*row must be removed)
+	$(call must_reject,$(call clock_verdict_call,missed,clock_other),$(BAD_DIR)/clock_other.log,^FAIL  the clock-report row states 500.1 to 554.0 ps nominal)
+	$(call must_reject,$(call clock_verdict_call,noc_skew,clock_row),$(BAD_DIR)/clock_noc_skew.log,^FAIL  noc_clk skew block )
+	@$(call clock_verdict_call,missed,clock_row) > $(BAD_DIR)/clock_open.log 2>&1 \
+	  && grep -q '^MISS  mc_clk nominal latest ' $(BAD_DIR)/clock_open.log \
+	  && grep -q '^OPEN clock-report: ' $(BAD_DIR)/clock_open.log \
+	  || { echo "the clock verdict does not hold a listed miss open"; cat $(BAD_DIR)/clock_open.log; exit 1; }
+	@echo "open: $$(grep '^OPEN' $(BAD_DIR)/clock_open.log)"
 
 # ----------------------------------------------------------------------
 # Rejection tests of the four checks
