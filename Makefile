@@ -389,15 +389,18 @@ early: $(BUILD_DIR)/chan_sched/3_global.odb $(BUILD_DIR)/mcs_top/1_synth.v
 
 # Every level from its sources to GDS, the whole sign-off run of each, the
 # project's own checks and the hand-off views, outside CI. A level whose run
-# is OPEN passes here: its misses are in signoff/pending. The release run
-# applies the release bars, at which an open item fails.
+# is OPEN and an own check that ends OPEN are counted as open, not passed,
+# and the design is not signed off (exit 1) while signoff/pending holds a
+# row. The release run applies the release bars, at which an open item
+# fails.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
 
 signoff:
-	BUILD_DIR=$(BUILD_DIR) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_steps.sh
+	BUILD_DIR=$(BUILD_DIR) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" PENDING=$(PENDING) \
+	  scripts/signoff_steps.sh
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
