@@ -103,22 +103,36 @@ test-flat-timing: $(FLAT_FILES)
 # Clock report
 # ----------------------------------------------------------------------
 
+# A nominal mc_clk figure that misses is held open (OPEN, exit 0) only
+# under the clock-report row of $(PENDING)
 clock-report: $(FLAT_FILES)
-	@$(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc MISSES="$(CLOCK_REPORT_MISSES)",$(FLAT_DIR)/clock) \
+	@$(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc PENDING=$(PENDING),$(FLAT_DIR)/clock) \
 	  || { sed -n '/^group /,$$p' $(FLAT_DIR)/clock/session.log | grep . || tail -20 $(FLAT_DIR)/clock/session.log; \
 	       echo "the clock report fails, see $(FLAT_DIR)/clock/clock_report.txt"; exit 1; }
 	@sed -n '/^group /,$$p' $(FLAT_DIR)/clock/session.log
 
 # Skew limits of 1 ps, a gated share of 100% and a nominal window of
-# 540 to 541 ps must fail
-test-clock-report: $(FLAT_FILES)
+# 540 to 541 ps must fail, with a pending list that holds no clock-report
+# row. At the specification's limits, a row whose nominal figures are not
+# the measured ones must fail too. A row left while nothing misses is
+# tested without a layout by make test-clock-verdict, since a setting can
+# only tighten a limit.
+test-clock-report: $(FLAT_FILES) tests/cases/pending_drc_row tests/cases/pending_clock_other
 	@if $(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc \
 	     MC_SKEW_PS=1 MC_PARTITION_SKEW_PS=1 NOC_SKEW_PS=1 GATED_SHARE_PCT=100 \
-	     MC_NOMINAL_MIN_PS=540 MC_NOMINAL_MAX_PS=541,$(FLAT_DIR)/clock_bad); then \
+	     MC_NOMINAL_MIN_PS=540 MC_NOMINAL_MAX_PS=541 PENDING=tests/cases/pending_drc_row,$(FLAT_DIR)/clock_bad); then \
 	  echo "the clock report passes skew limits of 1 ps"; exit 1; fi
 	@for figure in 'mc_clk skew block' 'mc_clk skew u_chan_3' 'noc_clk skew block' 'gated share' \
 	               'mc_clk nominal earliest' 'mc_clk nominal latest'; do \
 	  grep -q "^FAIL  $$figure " $(FLAT_DIR)/clock_bad/session.log \
 	    || { echo "the clock report misses: $$figure"; tail -20 $(FLAT_DIR)/clock_bad/session.log; exit 1; }; \
 	done
-	@echo "the clock report rejects skew limits of 1 ps, a gated share of 100% and a 1 ps nominal window"
+	@grep '^FAIL clock-report: ' $(FLAT_DIR)/clock_bad/session.log \
+	  || { echo "the clock report gives no FAIL verdict"; tail -5 $(FLAT_DIR)/clock_bad/session.log; exit 1; }
+	@if $(call flat_session,scripts/clock_report.tcl,SDC=constraints/mcs_top.func.sdc \
+	     PENDING=tests/cases/pending_clock_other,$(FLAT_DIR)/clock_other_row); then \
+	  echo "the clock report passes a clock-report row of other figures"; exit 1; fi
+	@grep '^FAIL  the clock-report row states ' $(FLAT_DIR)/clock_other_row/session.log \
+	  || { echo "the clock report fails for another reason"; tail -20 $(FLAT_DIR)/clock_other_row/session.log; exit 1; }
+	@echo "the clock report rejects skew limits of 1 ps, a gated share of 100%, a 1 ps nominal window" \
+	  "with no pending row, and a row of other figures"
