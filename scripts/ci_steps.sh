@@ -47,6 +47,7 @@ lane_partition() {
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown
   step drc-share-rejects make BUILD_DIR="$build_dir" PYTHON="${PYTHON_EXE:-python3}" test-drc-window-share
+  step clock-verdict-rejects make BUILD_DIR="$build_dir" test-clock-verdict
   step function-chan_sched function_run chan_sched 3
   step four-state make BUILD_DIR="$build_dir" sim-four-state
 }
@@ -81,7 +82,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=18
+expected=19
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
