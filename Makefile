@@ -266,7 +266,8 @@ test-refresh-level: rtl/chan_refresh.sv $(REFRESH_LEVEL_FILES)
 PARTITION_DIR    = $(BUILD_DIR)/partition_tests
 PARTITION_DEPTHS = 12 13 14 16 20 24
 PARTITION_RUNS   = $(foreach depth,$(PARTITION_DEPTHS),$(depth):rate_turn $(depth):rate_random) \
-                   $(foreach test,refresh_wake9 refresh_urgent9 timing_ras timing_rrd_l timing_faw,16:$(test))
+                   $(foreach test,refresh_wake9 refresh_urgent9 timing_ras timing_rrd_l timing_faw \
+                     timing_write_kept timing_write_lowered timing_write_raised_other,16:$(test))
 PARTITION_MISSES = 12:rate_random 13:rate_random
 PARTITION_FILES  = rtl/mcs_pkg.sv $(filter-out rtl/chan_pick.sv,$(sort $(wildcard rtl/chan_*.sv))) \
                    rtl/clock_gate.sv rtl/gate_ctrl.sv tb/models/ICGx2_ASAP7_75t_R.v tests/chan_sched_tb.sv

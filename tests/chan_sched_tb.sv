@@ -567,6 +567,7 @@ module chan_sched_tb;
   // Helpers
   // ---------------------------------------------------------------------
   string test_name;
+  int    time_limit = 40000;
 
   task automatic cycles(input int count);
     repeat (count) @(posedge mc_clk);
@@ -821,6 +822,221 @@ module chan_sched_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Timing registers written with a value that binds no command
+  // ---------------------------------------------------------------------
+  // A write that keeps or lowers a value, or raises one whose rule has no
+  // earlier command to count from, gives a RD to an open row no reason to
+  // wait. Each sample sends one RD to the open row of SAMPLE_BANK and
+  // counts the edges from the edge that samples its entry to the edge of
+  // its column command. The offset of a sample is the number of edges from
+  // the edge that samples the write to the one that samples the entry.
+  // Every sample with a write is paired with one without, and both are
+  // taken right after a REFpb of pseudo-channel 0, because no other
+  // refresh falls due on it for t_refi / 16 cycles.
+  localparam int SAMPLE_BANK  = 6;
+  localparam int SAMPLE_ROW   = 600;
+  localparam int OFFSET_LAST  = 20;
+  localparam int SAMPLE_TRIES = 3;
+
+  typedef enum int {WRITE_KEPT, WRITE_LOWERED, WRITE_RAISED} write_kind_type;
+
+  int write_edge = NO_CYCLE;
+  int entry_edge = NO_CYCLE;
+
+  // Edges that sample a write and an entry of pseudo-channel 0
+  always @(posedge mc_clk) begin
+    if (rst_n && cfg_valid)
+      write_edge = edge_index + 1;
+    if (rst_n && win_valid[0])
+      entry_edge = edge_index + 1;
+  end
+
+  function automatic string register_name(input int addr);
+    case (addr)
+      int'(REG_T_RCD):   return "t_rcd";
+      int'(REG_T_RP):    return "t_rp";
+      int'(REG_T_RAS):   return "t_ras";
+      int'(REG_T_RRD_S): return "t_rrd_s";
+      int'(REG_T_RRD_L): return "t_rrd_l";
+      int'(REG_T_FAW):   return "t_faw";
+      int'(REG_T_CCD_S): return "t_ccd_s";
+      int'(REG_T_CCD_L): return "t_ccd_l";
+      int'(REG_T_WTR_S): return "t_wtr_s";
+      int'(REG_T_WTR_L): return "t_wtr_l";
+      int'(REG_T_RTW):   return "t_rtw";
+      int'(REG_T_WRPRE): return "t_wrpre";
+      int'(REG_T_RTP):   return "t_rtp";
+      int'(REG_T_RFCPB): return "t_rfcpb";
+      int'(REG_T_RREFD): return "t_rrefd";
+      default:           return $sformatf("0x%02x", addr);
+    endcase
+  endfunction
+
+  function automatic int last_row_command(input int p);
+    int latest = last_ref_any[p];
+    for (int b = 0; b < 16; b++) begin
+      if (last_act[p][b] > latest)
+        latest = last_act[p][b];
+      if (last_pre[p][b] > latest)
+        latest = last_pre[p][b];
+    end
+    return latest;
+  endfunction
+
+  // A request or write queued between a rising and a falling edge is
+  // taken at the next edge, with no race against the sender or the monitor
+  task automatic mid_cycle();
+    @(posedge mc_clk);
+    #300;
+  endtask
+
+  task automatic wait_served(input int limit, input string what);
+    int first = edge_index;
+    while ((queue[0].size() != 0 || outstanding[0].size() != 0) && edge_index < first + limit)
+      @(negedge mc_clk);
+    if (queue[0].size() != 0 || outstanding[0].size() != 0)
+      finish_test(1'b0, $sformatf("no RD to bank %0d within %0d cycles of %s", SAMPLE_BANK, limit, what));
+  endtask
+
+  // Waits for a REFpb of pseudo-channel 0 with the sample row open, and
+  // opens the row again wherever a refresh has closed it
+  task automatic sample_gap_start();
+    forever begin
+      wait_refresh(0);
+      if (bank_open[0][SAMPLE_BANK] && open_row[0][SAMPLE_BANK] == SAMPLE_ROW)
+        break;
+      queue[0].push_back(request_at(SAMPLE_BANK, SAMPLE_ROW));
+      wait_served(400, "the RD that opens its row");
+    end
+  endtask
+
+  // One RD to the open row, with a write of value to addr sampled offset
+  // edges before its entry, or with no write for a negative addr. The
+  // result is NO_CYCLE when a row command of pseudo-channel 0 came during
+  // the sample.
+  task automatic sample_read(input int addr, input int value, input int offset, output int latency);
+    write_type entry;
+    int        start;
+
+    entry.addr  = addr;
+    entry.value = value;
+    mid_cycle();
+    start = edge_index;
+    for (int k = 0; k <= offset || k <= 1; k++) begin
+      if (k == 1 && addr >= 0)
+        write_queue.push_back(entry);
+      if (k == offset)
+        queue[0].push_back(request_at(SAMPLE_BANK, SAMPLE_ROW));
+      mid_cycle();
+    end
+    wait_served(200, "its request");
+
+    if (addr >= 0 && entry_edge - write_edge != offset)
+      fail_later($sformatf("%s write sampled at edge %0d and RD entry at edge %0d, offset %0d intended",
+                           register_name(addr), write_edge, entry_edge, offset));
+    if (last_row_command(0) >= start - 4)
+      latency = NO_CYCLE;
+    else
+      latency = last_read[0][SAMPLE_BANK] - entry_edge;
+  endtask
+
+  task automatic run_timing_write(input write_kind_type kind);
+    int    registers [$];
+    int    samples = 0;
+    int    later = 0;
+    int    skipped = 0;
+    int    worst = 0;
+    string first_late = "";
+    string worst_late = "";
+    string header = "";
+    string summary;
+
+    // No WR is ever sent, so a raised t_wtr binds no RD
+    time_limit = 150000;
+    if (kind == WRITE_RAISED)
+      registers = '{int'(REG_T_WTR_S), int'(REG_T_WTR_L)};
+    else
+      for (int addr = int'(REG_T_RCD); addr <= int'(REG_T_RREFD); addr++)
+        registers.push_back(addr);
+
+    quiet_start();
+    for (int offset = 0; offset <= OFFSET_LAST; offset++)
+      header = {header, $sformatf("%4d", offset)};
+    $display("register  value         offset %s", header);
+
+    foreach (registers[index]) begin
+      int    addr = registers[index];
+      int    present = param[addr];
+      int    value;
+      string name = register_name(addr);
+      string with_write = "";
+      string without_write = "";
+
+      case (kind)
+        WRITE_KEPT:    value = present;
+        WRITE_LOWERED: value = (present > 1) ? present - 1 : 1;
+        default:       value = present + 30;
+      endcase
+
+      for (int offset = 0; offset <= OFFSET_LAST; offset++) begin
+        int    plain = NO_CYCLE;
+        int    written = NO_CYCLE;
+        string sample;
+
+        for (int attempt = 1; attempt <= SAMPLE_TRIES && (plain == NO_CYCLE || written == NO_CYCLE); attempt++) begin
+          sample_gap_start();
+          cycles(8);
+          sample_read(-1, 0, offset, plain);
+          cycles(30);
+          sample_read(addr, value, offset, written);
+          if (value != present)
+            write_register(8'(addr), present);
+          if (plain == NO_CYCLE || written == NO_CYCLE)
+            $display("NOTE %s offset %0d attempt %0d skipped, a row command of pc 0 came during the sample",
+                     name, offset, attempt);
+        end
+
+        samples++;
+        if (plain == NO_CYCLE || written == NO_CYCLE) begin
+          skipped++;
+          with_write    = {with_write, "   -"};
+          without_write = {without_write, "   -"};
+          continue;
+        end
+        with_write    = {with_write, $sformatf("%4d", written)};
+        without_write = {without_write, $sformatf("%4d", plain)};
+
+        sample = $sformatf("%s written %0d (was %0d) at offset %0d, RD %0d edges after entry, %0d without the write",
+                           name, value, present, offset, written, plain);
+        if (written > plain) begin
+          later++;
+          if (first_late == "")
+            first_late = sample;
+          if (written - plain > worst) begin
+            worst      = written - plain;
+            worst_late = sample;
+          end
+        end
+      end
+
+      $display("%-9s %-13s with   %s", name, $sformatf("%0d to %0d", present, value), with_write);
+      $display("%-23s without%s", "", without_write);
+    end
+
+    summary = $sformatf("%0d samples (%0d registers, offsets 0 to %0d, %0d skipped for refresh)",
+                        samples, registers.size(), OFFSET_LAST, skipped);
+    if (skipped == samples)
+      summary = {"every sample skipped, none of ", summary, " measured"};
+    else if (later == 0)
+      summary = {"no RD later with the write in ", summary};
+    else
+      summary = $sformatf("RD later with the write in %0d of %s, first %s", later, summary, first_late);
+    if (later != 0 && worst_late != first_late)
+      summary = {summary, ", worst ", worst_late};
+    finish_test(skipped != samples && later == 0, summary);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------
   initial begin
@@ -843,17 +1059,21 @@ module chan_sched_tb;
 
     fork
       case (test_name)
-        "rate_turn":       run_rate(SOURCE_TURN);
-        "rate_random":     run_rate(SOURCE_RANDOM);
-        "refresh_wake9":   run_refresh_wake9();
-        "refresh_urgent9": run_refresh_urgent9();
-        "timing_ras":      run_timing_ras();
-        "timing_rrd_l":    run_timing_rrd_l();
-        "timing_faw":      run_timing_faw();
-        default:           finish_test(1'b0, "unknown test");
+        "rate_turn":                 run_rate(SOURCE_TURN);
+        "rate_random":               run_rate(SOURCE_RANDOM);
+        "refresh_wake9":             run_refresh_wake9();
+        "refresh_urgent9":           run_refresh_urgent9();
+        "timing_ras":                run_timing_ras();
+        "timing_rrd_l":              run_timing_rrd_l();
+        "timing_faw":                run_timing_faw();
+        "timing_write_kept":         run_timing_write(WRITE_KEPT);
+        "timing_write_lowered":      run_timing_write(WRITE_LOWERED);
+        "timing_write_raised_other": run_timing_write(WRITE_RAISED);
+        default:                     finish_test(1'b0, "unknown test");
       endcase
       begin
-        cycles(40000);
+        while (edge_index < time_limit)
+          @(posedge mc_clk);
         finish_test(1'b0, "timed out");
       end
     join_any
