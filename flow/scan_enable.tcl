@@ -11,9 +11,9 @@
 # the tree is walked from the port through its buffers and inverters, and
 # each driver whose worst load slew exceeds the target is moved up one
 # size of its own family and threshold voltage, until no driver changes.
-# A net that its wire, not its driver, holds above the target may stay
-# there, but none may stay above the ceiling. Only cells of the tree
-# change; legalization follows in the caller.
+# A net that its wire, not its driver, holds above the target is split
+# once, and none may stay above the ceiling. Only cells of the tree change
+# or join it; legalization follows in the caller.
 
 proc scan_enable_tree {block port} {
   set net  [$block findNet $port]
@@ -98,6 +98,49 @@ proc mend_scan_enable {port target_ps ceiling_ps rounds} {
     if {$changed == 0} {
       break
     }
+    estimate_parasitics -placement
+  }
+
+  # A net that its wire holds above the target with the largest driver of
+  # its family is cut in two: a buffer at the mean position of the farther
+  # half of the loads drives that half
+  set split 0
+  foreach entry [scan_enable_tree $block $port] {
+    lassign $entry net driver worst
+    if {$driver eq "" || $worst <= $target_ps
+        || [scan_enable_next_size [[$driver getMaster] getName] $sizes] ne ""} {
+      continue
+    }
+    regexp {_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] flavor
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $distance $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+      lappend pins [get_pins [lindex $load 3]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$sum_x / [llength $far] / $dbu}]
+    set y [expr {$sum_y / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell BUFx12f$flavor -load_pins $pins -location [list $x $y] \
+      -buffer_name scan_enable_split_$split -net_name scan_enable_split_net_$split
+    puts [format "scan enable: %s split, %d of %d loads to a buffer at (%.1f, %.1f) um" \
+            [$net getName] [llength $far] [llength $loads] $x $y]
+    incr split
+  }
+  if {$split > 0} {
     estimate_parasitics -placement
   }
 
