@@ -264,14 +264,16 @@ test-refresh-level: rtl/chan_refresh.sv $(REFRESH_LEVEL_FILES)
 # column rate runs at every depth and the other tests at depth 16. The
 # bench's own protocol check must first reject a copy of the pick that
 # activates open banks. Builds run one after another to stay on 4 threads.
-# The listed misses are runs that fail as the specification says they do
-# (Specification, Section 12): they are reported and must keep failing.
+# A failing run is a listed miss only where the test-partition row of
+# signoff/pending names it with its figure (DEPTH:TEST FIGURE). A listed
+# miss is reported and must keep failing with that figure.
 PARTITION_DIR    = $(BUILD_DIR)/partition_tests
 PARTITION_DEPTHS = 12 13 14 16 20 24
 PARTITION_RUNS   = $(foreach depth,$(PARTITION_DEPTHS),$(depth):rate_turn $(depth):rate_random) \
                    $(foreach test,refresh_wake9 refresh_urgent9 timing_ras timing_rrd_l timing_faw \
                      timing_write_kept timing_write_lowered timing_write_raised_other,16:$(test))
-PARTITION_MISSES = 12:rate_random 13:rate_random
+PARTITION_ROW    = $(shell grep '^test-partition ' $(PENDING))
+PARTITION_MISSES = $(shell grep '^test-partition ' $(PENDING) | grep -o '[0-9]*:[a-z_0-9]*')
 PARTITION_FILES  = rtl/mcs_pkg.sv $(filter-out rtl/chan_pick.sv,$(sort $(wildcard rtl/chan_*.sv))) \
                    rtl/clock_gate.sv rtl/gate_ctrl.sv tb/models/ICGx2_ASAP7_75t_R.v tests/chan_sched_tb.sv
 partition_build  = $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module chan_sched_tb \
@@ -302,8 +304,12 @@ test-partition: rtl/chan_pick.sv $(PARTITION_FILES)
 	    echo "depth $$depth: FAIL chan_sched $$test no result line, exit status $$status, see $$log"; \
 	    failed=1; \
 	  elif echo " $(PARTITION_MISSES) " | grep -q " $$run "; then \
-	    if [ "$${line%% *}" = FAIL ]; then \
-	      echo "depth $$depth: listed miss, $$line"; \
+	    figure=$$(echo "$$line" | cut -d' ' -f4); \
+	    if [ "$${line%% *}" = FAIL ] && ! echo "$(PARTITION_ROW)" | grep -q "$$run $$figure"; then \
+	      echo "depth $$depth: $$line, but the test-partition row of $(PENDING) does not state $$run $$figure"; \
+	      failed=1; \
+	    elif [ "$${line%% *}" = FAIL ]; then \
+	      echo "depth $$depth: listed miss in $(PENDING), $$line"; \
 	    else \
 	      echo "depth $$depth: a listed miss passes, $$line"; \
 	      failed=1; \
