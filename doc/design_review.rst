@@ -100,8 +100,9 @@ fixes and the runs that cover them are listed in Table 1.
    * - D10
      - Refresh keeps every region awake in an idle block
      - serious
-     - A running bank timer does not keep a region awake, tRFCpb counts on
-       the free-running clock, and refreshes are gathered into one wake
+     - A timing rule not yet met does not keep a region awake, tRFCpb
+       counts on the free-running clock, and refreshes are gathered into
+       one wake
      - idle (awake share at most 10%), idle power
    * - D11
      - The skew budget leaves nothing for OCV at the slow corner

@@ -373,7 +373,7 @@ requests, its partition holds window entries or a command in its output
 registers, a refresh is due, a configuration write is in flight, or
 ``mc_rst_n`` is asserted. A ring holds descriptors, for this purpose, from
 the ``noc_clk`` edge that writes one until its write side has seen it read,
-a few cycles after the read. A running bank timer does not keep a region awake.
+a few cycles after the read. A timing rule not yet met does not keep a region awake.
 With no traffic and refresh running, each region is awake for at most 10% of
 cycles. Clock gating cannot be seen at the ports except as latency.
 

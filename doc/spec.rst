@@ -78,9 +78,9 @@ configuration unit and reset control belongs to one channel slice.
    reset control    top        1      mc_clk and noc_clk   reset synchronizers, ring clear after a reset of either domain
    window           partition  2      gclk                 ``WINDOW_DEPTH`` entries, age matrix, same-address dependency
                                                            matrix
-   bank state       partition  2      gclk                 open row and timers of 16 banks, bank-group and
-                                                           pseudo-channel timers, four-activate window
-   pick             partition  2      gclk                 ready check, oldest-ready select and timer update in one cycle
+   bank state       partition  2      gclk                 open row of 16 banks, cycles since the earlier command of each
+                                                           timing rule, four-activate window
+   pick             partition  2      gclk                 ready check, oldest-ready select and rule update in one cycle
    refresh          partition  2      mc_clk               refresh interval, debt and busy counters, wake request,
                                                            post-reset sequence
    command output   partition  1      gclk                 phase slots and output registers
@@ -135,8 +135,8 @@ early in the clock tree (Section 9).
 -------------
 
 The pick completes in one cycle. The ready check reads the bank state, the
-oldest ready entry is selected through the age matrix, and the timers of the
-selected bank are updated, so that the check in the next cycle sees them.
+oldest ready entry is selected through the age matrix, and the rule counts of
+the selected bank are cleared, so that the check in the next cycle sees them.
 Back-to-back column commands to different bank groups (``t_ccd_s`` of 1)
 depend on this loop, and it is the critical path of the partition. Of the
 1,250 ps period, uncertainty, clock-to-Q and setup leave about 1,000 ps of
@@ -473,9 +473,9 @@ refresh units, the configuration unit, the gate controls and the synchronizers
 stay outside the regions. By first estimate they hold about 600
 flip-flops per partition and 1,100 in the top, about 9% of the 67,000
 ``mc_clk`` flip-flops. The wake conditions are given in the Interface
-specification, Section 8. A running bank timer does not keep a region awake,
-because timers in gated logic only count down and a closed gate makes them
-wait longer, never shorter.
+specification, Section 8. A timing rule not yet met does not keep a region
+awake, because the count of cycles since its earlier command stops while the
+gate is closed, so that the rule holds longer, never shorter.
 
 From release 1.2 most of the logic outside the regions also sits behind
 local gates, listed in Table 12a. In every state that reset and the
@@ -498,7 +498,7 @@ steps, caps handshake) also keep their free-running clock.
    refresh unit         ``mc_clk``          quiet period, refresh events, debts, due     reset, quiet period, interval step, REFpb issued
                                             flags, debt clear, sequence done             or seen a cycle before
    refresh unit         ``mc_clk``          urgent and wake levels                       reset, or a level's next value differs
-   refresh unit         ``mc_clk``          16 busy timers (``t_rfcpb``), start copy     reset, a timer runs or starts, ``t_rfcpb`` written
+   refresh unit         ``mc_clk``          16 busy timers (``t_rfcpb``), start copy     reset, a timer runs or starts
    ring write side      ``noc_clk``         read pointer synchronizers (40 stages)       a written descriptor is not yet seen read, a ring
                                                                                          clear or ``mc_clk`` reset, a write in flight
    ring read side       ``mc_clk``          write pointer synchronizers (40 stages)      reset, the write side's activity level, or the
@@ -685,15 +685,13 @@ Interface specification defines them at the ports.
     the range and is kept as written. A REFpb then closes its bank only
     until the next row cycle of its pseudo-channel, two cycles later, which
     meets such a value at the pins. Like every timing register,
-    ``t_rfcpb`` may be written while traffic and refresh run. Where one or
-    more writes fall between a REFpb and the next command to its bank, the
-    two are at least the smallest value in force between them apart, and a REFpb
-    issued after the write has been broadcast takes the new value alone
-    (Interface specification, Sections 3.2 and 5.2). Where one of the two
-    values lies below the range, a REFpb issued two cycles before the new
-    value reaches the refresh unit already takes the new value, and a
-    value raised in this way closes the bank for one cycle more. This
-    meets the rule above, so the write needs no quiet period.
+    ``t_rfcpb`` may be written while traffic and refresh run. A REFpb whose
+    busy time still runs when the new value reaches the refresh unit takes
+    the new value, as if it had been issued with it: the end moves by the
+    change, and comes at once where the new end has passed. A busy time that
+    has ended is not opened again. A REFpb and the next command to its bank
+    are therefore at least the smallest value in force between them apart,
+    which meets the rule above, so the write needs no quiet period.
 
 11. Under traffic a refresh that is not urgent goes to one bank at a time.
     A bank precharged for refresh takes its REFpb before any ACT, and then
