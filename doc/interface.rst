@@ -185,9 +185,10 @@ units. Where the rings that want a shared credit in one cycle are more than
 the shared units left, they are served one per cycle in round-robin order.
 A unit freed when a descriptor leaves its ring is granted again only from
 the second ``noc_clk`` cycle after, because the arbiter sees the return one
-cycle late. With the default cap of 128 a ring with room therefore waits at
-most two ``noc_clk`` cycles for its next credit, and the other rings of the
-channel can wait in the same cycles while the freed units are regranted.
+cycle late. With the default cap of 128 the rings that want a shared unit
+can therefore outnumber the units counted, and are then served one per cycle
+in round-robin order, so a ring with room waits at most 16 ``noc_clk``
+cycles for its next credit.
 
 After the ``noc_clk`` domain leaves reset, the sender holds no credits and
 the block returns up to 16 credits to each ring within the cap. A descriptor
