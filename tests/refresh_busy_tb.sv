@@ -15,6 +15,9 @@ module refresh_busy_tb;
   logic [NUM_BANKS-1:0]      refresh_busy;
   int                        errors = 0;
 
+  // Longest busy time counted; a bank still busy then fails its case
+  localparam int BUSY_LIMIT = 1000;
+
   chan_refresh dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -51,7 +54,7 @@ module refresh_busy_tb;
     end
     cycles = 0;
     @(posedge clk);
-    while (refresh_busy[3] || cycles < 2) begin
+    while ((refresh_busy[3] || cycles < 2) && cycles < BUSY_LIMIT) begin
       @(posedge clk);
       cycles++;
     end
@@ -68,7 +71,7 @@ module refresh_busy_tb;
     end
     cycles = 0;
     @(posedge clk);
-    while (refresh_busy[3] || cycles < 2) begin
+    while ((refresh_busy[3] || cycles < 2) && cycles < BUSY_LIMIT) begin
       if (cycles == after)
         @(negedge clk) busy_reload = 12'(t_rfcpb - 1);
       @(posedge clk);
