@@ -106,6 +106,17 @@ files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb
 timescale = "1ns/1ps"
 plusargs  = ["+test=parity,replay", "+test=order,window", "+test=refresh"]
 
+# The bench's models with a directed test of the project's own: t_rtp and
+# t_wrpre of 1025, whose stored count has one bit set, must hold PRE back
+# at the pins in every pseudo-channel
+[[extra_bench]]
+top       = "mcs_rule_tb"
+files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb/models/fakeregfile_64x64.v",
+             "tb/mcs_tb_pkg.sv", "tb/mcs_tb_mesh.sv", "tb/mcs_tb_datapath.sv", "tb/mcs_tb_scoreboard.sv",
+             "tb/mcs_tb_dram_check.sv", "tests/mcs_rule_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=long_waits"]
+
 # ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
