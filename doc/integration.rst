@@ -34,8 +34,8 @@ the run's figures had been recorded: SIGNOFF PASS.
 ---------
 
 ``make handoff`` builds the views of Table 1 for the current revision,
-release 1.3, into build/handoff/current/, after ``make signoff``; the
-release run R14 wrote them from its own layouts and sign-off runs. Release
+release 1.4, into build/handoff/current/, after ``make signoff``; run R15
+wrote them from its own layouts and sign-off runs. Release
 1.1's views are built from a clone of its commit, fa5398f, where the same
 target writes them into build/handoff/1.1/ from the sign-off runs of
 ``signoff/chan_sched_v1_1.toml`` and ``signoff/mcs_top_v1_1.toml``, and
@@ -260,13 +260,14 @@ drc-window-share`` from the runs' window layouts. A window never drawn has
 not been checked by the deck. The partition of run R12, and of release
 1.2's run built from the same sources, has R11's routed DEF bit for bit
 and a GDS that differs only in its header dates, so R11's draws are draws
-of that layout. Release 1.3's partition was drawn again on R14's layout.
+of that layout. The partitions of releases 1.3 and 1.4 were drawn again on
+the layouts of R14 and R15.
 At the top, seeds 2, 3 and 4 were run for
 release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R14
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R15
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
@@ -278,6 +279,8 @@ thirds of its windows are unread.
    top         R13 whole run (release 1.2)         332 of 1,656        332 of 1,656 (20.0%)
    partition   R14 whole run, seeds 2 to 9         36 of 128           121 of 128 (94.5%)
    top         R14 whole run, seeds 2 and 3        332 of 1,656        496 of 1,656 (30.0%)
+   partition   R15 whole run, seeds 2 to 9         36 of 128           119 of 128 (93.0%)
+   top         R15 whole run (release 1.4)         332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
 
@@ -314,15 +317,15 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 The neighboring data path balances to an ``mc_clk`` insertion of 600 ps. The
 block's tree is built to a window below it: every ``mc_clk`` flip-flop is to
 arrive between 500 and 550 ps at SS without derates, and the insertion with
-OCV is to lie between 560 and 600 ps (Specification, Section 9). In R14 the
-insertion with OCV is 585.0 ps and the mean arrival 554.0 ps, but the
-flip-flops spread over 57.1 ps nominal (500.1 to 557.2 ps) against the 50 ps
-window, which is a listed miss: the partition's own tree spreads about
-32 ps, and the top's tree reaches the eight copies' clock pins up to 20 ps
+OCV is to lie between 560 and 600 ps (Specification, Section 9). In R15 the
+insertion with OCV is 582.5 ps and the mean arrival 550.7 ps, but the
+flip-flops spread over 55.9 ps nominal (498.9 to 554.8 ps) against the 50 ps
+window, which is a listed miss: the partition's own tree spreads 30 to 41
+ps, and the top's tree reaches the eight copies' clock pins up to 20 ps
 apart.
 
 Against a neighbor whose flip-flops arrive at 600 ps, the block's
-registers clock 15 to 75 ps early at SS with OCV, 46 ps early on average.
+registers clock 17 to 76 ps early at SS with OCV, 49 ps early on average.
 That costs the neighbor as much hold margin on ``cmd_*``, which the block
 launches early, and as much setup margin on ``cpl_*``, which the block
 captures early. The block's own port budgets count from its mean arrival,
@@ -332,16 +335,16 @@ corner for a 0 ps input slope: the partition's from the views that the
 top's sign-off run reads, and the top's from its hand-off views, with the
 clock report's figure at SS with OCV beside them.
 
-.. table:: Table 8. Clock pins and insertion, R14
+.. table:: Table 8. Clock pins and insertion, R15
 
    ===========  ==========  ===================  ================  ================  ================  ==================
    pin          level       position on south    SS, Liberty       TT, Liberty       FF, Liberty       SS with OCV,
                             edge (M5)                                                                  clock report
    ===========  ==========  ===================  ================  ================  ================  ==================
-   ``mc_clk``   mcs_top     x = 356.78 um        449.0 to 546.3    334.5 to 404.6    267.2 to 327.2    525.1 to 585.0
-   ``noc_clk``  mcs_top     x = 357.79 um        252.2 to 298.9    185.4 to 217.5    147.3 to 177.0    292.1 to 328.2
-   ``gclk``     chan_sched  x = 38.50 um         194.0 to 238.4    142.4 to 174.4    113.8 to 138.4
-   ``mc_clk``   chan_sched  x = 38.78 um         222.6 to 240.9    166.6 to 179.1    134.7 to 144.2
+   ``mc_clk``   mcs_top     x = 356.78 um        452.6 to 543.5    334.4 to 407.3    266.3 to 330.4    523.8 to 582.5
+   ``noc_clk``  mcs_top     x = 357.79 um        266.1 to 303.1    193.7 to 224.2    153.2 to 180.3    307.4 to 332.3
+   ``gclk``     chan_sched  x = 38.50 um         177.1 to 219.3    130.7 to 160.5    103.7 to 127.5
+   ``mc_clk``   chan_sched  x = 38.78 um         185.6 to 208.5    138.2 to 155.1    111.5 to 126.3
    ===========  ==========  ===================  ================  ================  ================  ==================
 
 All values are in ps. The Liberty figures are the minimum and maximum clock
@@ -355,29 +358,29 @@ Section 5).
 ----------------
 
 ``make clock-report`` times both routed levels flat at SS with OCV. Table 9
-gives its groups on R14, with the limits of the Specification, Section 9.
+gives its groups on R15, with the limits of the Specification, Section 9.
 
-.. table:: Table 9. Clock report, SS with OCV, R14
+.. table:: Table 9. Clock report, SS with OCV, R15
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
    =======================  ===========  =========  ==========  =========  =========  ==========
-   ``mc_clk``, block-wide   62,603       525.1      554.0       585.0      59.9       100 ps
-   ``mc_clk``, u_chan_0     6,235        551.3      567.7       585.0      33.8       80 ps
-   ``mc_clk``, u_chan_1     6,235        542.0      558.0       575.8      33.8       80 ps
-   ``mc_clk``, u_chan_2     6,235        536.4      553.3       570.2      33.8       80 ps
-   ``mc_clk``, u_chan_3     6,235        546.0      561.2       579.8      33.8       80 ps
-   ``mc_clk``, u_chan_4     6,235        541.2      558.8       575.7      34.5       80 ps
-   ``mc_clk``, u_chan_5     6,235        530.3      546.8       564.1      33.8       80 ps
-   ``mc_clk``, u_chan_6     6,235        539.1      555.7       572.9      33.8       80 ps
-   ``mc_clk``, u_chan_7     6,235        546.8      563.1       580.5      33.8       80 ps
-   ``mc_clk``, top          12,723       525.1      538.2       562.6      37.5       100 ps
-   ``noc_clk``              3,817        292.1      310.2       328.2      36.1       80 ps
+   ``mc_clk``, block-wide   67,275       523.8      550.7       582.5      58.7       100 ps
+   ``mc_clk``, u_chan_0     6,819        546.4      559.8       582.5      36.1       80 ps
+   ``mc_clk``, u_chan_1     6,819        531.7      545.4       571.0      39.3       80 ps
+   ``mc_clk``, u_chan_2     6,819        533.0      546.5       569.9      36.9       80 ps
+   ``mc_clk``, u_chan_3     6,819        536.5      550.5       577.7      41.1       80 ps
+   ``mc_clk``, u_chan_4     6,819        536.3      548.4       566.2      29.9       80 ps
+   ``mc_clk``, u_chan_5     6,819        540.2      553.6       576.6      36.4       80 ps
+   ``mc_clk``, u_chan_6     6,819        547.4      559.6       577.3      29.9       80 ps
+   ``mc_clk``, u_chan_7     6,819        551.7      564.0       581.7      29.9       80 ps
+   ``mc_clk``, top          12,723       523.8      538.7       568.5      44.7       100 ps
+   ``noc_clk``              3,817        307.4      318.7       332.3      24.9       80 ps
    =======================  ===========  =========  ==========  =========  =========  ==========
 
-Without derates the ``mc_clk`` flip-flops arrive between 500.1 and 557.2 ps,
-against the window of 500 to 550 ps. Of the 62,603 ``mc_clk`` flip-flops,
-55,224 (88.2%) are behind a regional clock gate, against at least 80%. No
+Without derates the ``mc_clk`` flip-flops arrive between 498.9 and 554.8 ps,
+against the window of 500 to 550 ps. Of the 67,275 ``mc_clk`` flip-flops,
+59,896 (89.0%) are behind a regional clock gate, against at least 80%. No
 flip-flop is unclocked, and every insertion and skew of the table is within
 its limit.
 

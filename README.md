@@ -11,7 +11,7 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of run R14, release 1.3 (commit 875b1fc): the eight partitions along the north edge, drawn with their
+*Routed top level of run R15, release 1.4: the eight partitions along the north edge, drawn with their
 placed cells, and the slice strip with its 32 SRAMs along the south edge,
 with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by `make
 picture-mcs_top` in that run; the routed partition of the same run is
@@ -21,97 +21,102 @@ slices 3 and 4 with the central units are
 
 ## Status
 
-**Release 1.3 is declared at commit 875b1fc**, on run R14: both levels
-built from their sources to GDS in a clean clone, then the partition's
-sign-off run at the release bars beside the project's own checks, the
-top's power recorded from that run (the one row in which commit 875b1fc
-differs from the cloned d67afae), the top's sign-off run at the release
-bars, power from gate-level activity and the hand-off. Both
-levels end on **SIGNOFF PASS** at the release bars: the partition
-`chan_sched` with 27 checks passed, the top `mcs_top` with 29, levels,
-record and goals among them. The run and its figures are recorded in "Run
-R14, release 1.3"; the commits after 875b1fc change documents and
-pictures only.
+**The design is not signed off.** Release 1.4 is built from the sources
+of commit e0221cf and checked in run R15; the commits after it add the
+project's own directed bench, the rows of signoff/pending, the recorded
+figures and documents, and change no RTL, constraint or flow file. The
+partition `chan_sched` ends on **SIGNOFF PASS** at the release bars with
+28 checks passed. The top
+`mcs_top` passes 29 checks at the release bars and **fails mutants**: the
+main bench alone catches 25 of the top's 30 mutants, one under the bar of
+26. The new RTL changed the top's draw of mutants; the main bench is
+locked, and the release bars count it alone. Counted with the project's
+own directed bench, tests/mcs_rule_tb.sv, which catches survivor 19 (a
+`t_rtp` of 1025), the top catches 26 of 30 outside a release, and its
+function checks pass in CI. Three targets of the project's own scripts are
+missed as well, and each stands in signoff/pending with its figure:
 
-Release 1.3 mends five faults of release 1.2:
+- `clock-report`: the `mc_clk` flip-flops arrive between 498.9 and 554.8
+  ps at SS without derates, against the window of 500 to 550 ps
+  (Specification, Section 9). The clock report prints OPEN while the row
+  stands and fails without it.
+- `drc-window-share`: the top's DRC draw of run R15 reads 332 of its
+  1,656 windows (20.0%), against at least 90% at each level. The partition
+  reads 119 of 128 (93.0%) over the whole run and seeds 2 to 9.
+- `test-partition`: the column rate of the partition alone with reads to
+  random banks is 0.932 at window depth 12 and 0.945 at depth 13, against
+  at least 0.95. The rate holds from depth 14 (Specification, Section 12),
+  and the design uses depth 16.
 
-- **Column rate with the bank groups taken in turn.** Refresh was put off
-  in repeated PRE and ACT pairs until debts were urgent, and the owed REFpb
-  then closed several banks at once while their requests filled the
-  window: the locked workload, now counted over 16,000 cycles, gave 0.940.
-  Refresh now goes to one bank at a time under traffic, a bank precharged
-  for refresh takes its REFpb before any ACT, and a refreshed bank serves
-  its requests before the rest of its debt (Specification, Section 13,
-  decision 11). The workload gives 1.000 at both levels, and the partition
-  tests give 0.966 to 1.000 at window depths 14 to 24 with the bank groups
-  in turn and at random (Specification, Section 12).
-- **`ref_wake` and `ref_urgent` above 8.** The debt stops at 8, so a higher
-  level was never reached and refresh was lost. Any level above 8 is now
-  taken as 8 (Interface specification, Section 3.2).
-- **Timing registers raised after a command.** A new value now restarts
-  finished waits too, so the next command is spaced by the value in force
-  (Interface specification, Sections 3.2 and 5.2). The REFpb busy timers
-  keep the weaker `t_rfcpb` rule of the Specification, Section 13,
-  decision 10.
-- **A reset term in a clock gate enable.** The read pointer gate of each
-  ring write side took the reset synchronizer's output through logic; it
-  now takes the reset from a register, and `make check-gate-enables`
-  fails on any enable that an asynchronous reset reaches through logic.
-- **mc_clk insertion.** The tree is built to a window below the
-  neighbor's 600 ps instead of under a ceiling: the insertion with OCV is
-  585.0 ps, in its window of 560 to 600 ps. The flip-flops' nominal
-  arrivals, 500.1 to 557.2 ps, spread over 57.1 ps against the window of
-  500 to 550 ps, which is **a listed miss** (integration notes, Section
-  3.2, give the offset to the neighbor and its cost).
+`make signoff` ends with "not signed off" while any row stands. The run
+and its figures are recorded in "Run R15, release 1.4".
 
-Each fault has a test of the project's own that fails on release 1.2:
-the locked workload run, `make test-partition` (directed runs of the
-partition at six window depths), `make test-refresh-level`,
-`make check-gate-enables` and the clock report's nominal window. The bench,
-the power windows (scripts/activity_window.sv), the random run's vectors
-under model/ and the limits files are locked, and `signoff lock` passes on
-this checkout. In the clean clone, which has no locked copies beside it,
-the sign-off runs give the lock check as not applicable. There is one
-sign-off configuration per level and one list of open items,
-signoff/pending, which holds no row.
+Release 1.4 mends one fault of release 1.3. A write to a timing register
+restarted every timer of the written class at the class's longest wait,
+finished waits included, whatever the new value. A write that kept or
+lowered a value could then hold back column commands to open rows for up
+to 16 cycles, so that an open-row read missed the latency limit of the
+Interface specification, Section 9, and a written `t_rfcpb` restarted the
+running REFpb busy times. Each timing rule of the bank state now compares
+the cycles since its earlier command with the parameter in force, so a
+write delays only commands whose earlier command is closer than the new
+value allows, and a raised value still binds the next command. A running
+REFpb busy time takes a new `t_rfcpb` as if its REFpb had been issued with
+it (Specification, Section 13, decision 10). The tests of the project's own
+that fail on release 1.3 are `make test-partition`'s `timing_write_kept`,
+`timing_write_lowered` and `timing_write_raised_other` (82, 82 and 38
+samples later, the read up to 16 and 46 edges after entry against 1) and
+the running-wait cases of `make test-refresh-busy` (6 of 7). All pass on release 1.4. The rule counts
+cost 2.3% more partition cells and 8.2% more full-load cell power.
 
-Table 1 lists release 1.3's figures, from run R14 unless the source says
+The bench, the power windows (scripts/activity_window.sv), the random run's
+vectors under model/ and the limits files are locked, and `signoff lock`
+passes on this checkout with the three rows. There is one sign-off
+configuration per level.
+
+Table 1 lists release 1.4's figures, from run R15 unless the source says
 otherwise.
 
-| target (specification) | limit | release 1.3 | source |
+| target (specification) | limit | release 1.4 | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | sign-off run, R14 |
-| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | sign-off run, R14 |
-| sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels (release 1.2: 0.940 over 16,000 cycles) | sign-off runs, R14 |
-| column rate of the partition alone, window depths 14 to 24, bank groups in turn / at random | at least 0.95 | 0.998 to 1.000 / 0.966 to 1.000; at depths 12 and 13 in turn 0.964 and 0.985, at random 0.932 and 0.945, **listed misses** | `make test-partition` |
-| idle cell power against full load, SS | at most 15% | **13.0%** (10.886 of 83.711 mW); every pin annotated | `make power-report`, R14 |
-| idle cell power against full load, TT | at most 15% | **10.4%** (10.772 of 103.101 mW) | `make power-report`, R14 |
-| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | 83.711 mW (2.6% below release 1.1) | `make power-report`, R14 |
-| SRAM power beside it, idle / full load | reported | 8.0 mW / 108.2 mW | `make power-report`, R14 |
-| partition setup / hold, func | 0 ps | +55.8 ps (SS) / +17.2 ps (FF); +333.3 / +31.2 ps at TT; shift setup +5,116.9 ps | sign-off run, R14 |
-| top setup / hold, func | 0 ps | +158.8 ps (SS) / +13.1 ps (FF); +355.6 / +21.4 ps at TT; shift setup +209.0 ps | sign-off run, R14 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +41.5 ps (SS) / +13.6 ps (FF); shift +194.5 ps (SS) | `make flat-timing`, R14 |
-| mc_clk insertion with OCV, SS | 560 to 600 ps | 585.0 ps | `make clock-report`, R14 |
-| mc_clk nominal arrival of every flip-flop, SS without derates | 500 to 550 ps | 500.1 to 557.2 ps, **a listed miss** | `make clock-report`, R14 |
-| mc_clk skew block-wide / within a partition | 100 ps / 80 ps | 59.9 ps / 33.8 to 34.5 ps (top's own flops 37.5 ps) | `make clock-report`, R14 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 328.2 ps / 36.1 ps | `make clock-report`, R14 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 88.2% (55,224 of 62,603) | `make clock-report`, R14 |
-| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception; no enable takes an asynchronous reset through logic | sign-off runs, R14; `make check-gate-enables` |
-| pin slew at SS, scan enable pins included | 320 ps | 145.3 ps worst, at a partition's scan enable pin | top sign-off run, R14 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R14 |
-| SLVT share of cells | at most 35% | 1.9% flat (2.0% partition, 1.6% top) | `make slvt-share`, R14 |
-| partition utilization, routed | 50 +/- 3% | 51.5% | `make layout-figures`, R14 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R14 |
-| longest mc_clk scan chain, within 10% of the mean of nine | 7,557 | 6,870 (mean 6,869.7); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R14 |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.44% / 1.08% on VDD; 0.58% / 1.10% on VSS | sign-off runs, R14 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R15 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, mutants failed (25 of 30 by the main bench alone) | sign-off run, R15 |
+| open-row read after a timing write that keeps, lowers or raises an unrelated value | no later than without the write | no read later in 672 samples (release 1.3: 202 later, up to 46 edges after entry against 1) | `make test-partition` |
+| sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels | sign-off runs, R15 |
+| column rate of the partition alone, window depths 14 to 24, bank groups in turn / at random | at least 0.95 | 0.998 to 1.000 / 0.966 to 1.000; at depths 12 and 13 in turn 0.964 and 0.985, at random 0.932 and 0.945, **open** (signoff/pending) | `make test-partition` |
+| idle cell power against full load, SS | at most 15% | **13.4%** (12.153 of 90.583 mW); every pin annotated | `make power-report`, R15 |
+| idle cell power against full load, TT | at most 15% | **10.4%** (11.603 of 111.091 mW) | `make power-report`, R15 |
+| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | **90.583 mW, over** (release 1.3: 83.711 mW); the rule counts cost 6.9 mW | `make power-report`, R15 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 108.2 mW | `make power-report`, R15 |
+| partition setup / hold, func | 0 ps | +55.9 ps (SS) / +17.2 ps (FF); +349.7 / +29.4 ps at TT; shift setup +5,147.8 ps | sign-off run, R15 |
+| top setup / hold, func | 0 ps | +78.1 ps (SS) / +14.3 ps (FF); +353.7 / +26.2 ps at TT; shift setup +132.5 ps | sign-off run, R15 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +37.8 ps (SS) / +13.7 ps (FF); shift +110.5 ps (SS) | `make flat-timing`, R15 |
+| mc_clk insertion with OCV, SS | 560 to 600 ps | 582.5 ps | `make clock-report`, R15 |
+| mc_clk nominal arrival of every flip-flop, SS without derates | 500 to 550 ps | 498.9 to 554.8 ps, **open** (signoff/pending) | `make clock-report`, R15 |
+| mc_clk skew block-wide / within a partition | 100 ps / 80 ps | 58.7 ps / 29.9 to 41.1 ps (top's own flops 44.7 ps) | `make clock-report`, R15 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 332.3 ps / 24.9 ps | `make clock-report`, R15 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 89.0% (59,896 of 67,275) | `make clock-report`, R15 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception; no enable takes an asynchronous reset through logic | sign-off runs, R15; `make check-gate-enables` |
+| pin slew at SS, scan enable pins included | 320 ps | 167.3 ps worst (a repair buffer's input); every pin within 320 ps | top sign-off run, R15 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R15 |
+| SLVT share of cells | at most 35% | 3.4% flat (3.9% partition, 1.5% top) | `make slvt-share`, R15 |
+| partition utilization, routed | 50 +/- 3% | 52.2% | `make layout-figures`, R15 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R15 |
+| longest mc_clk scan chain, within 10% of the mean of nine | 8,128 | 7,389 (mean 7,388.8); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R15 |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.57% / 1.20% on VDD; 0.63% / 1.22% on VSS | sign-off runs, R15 |
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
-| line / branch coverage, main bench alone | at least 90% | 100% / 98.2% (partition), 100% / 99.4% (top); the branch of a refresh level above 8 is reached only by `make test-refresh-level` | sign-off runs, R14 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18 (survivors 13, 91, 108); top 26 / 16 (survivors 12, 16, 19, 24, 91, 92, 104, 106) | sign-off runs, R14 |
-| main bench time, all twelve runs | 40 s advised | 27.2 s (partition's run), 32.2 s (top's run) | sign-off runs, R14 |
-| partition cells / top cells | ceilings 48,000 / 154,000 | 37,101 / 77,685 synthesized; 42,859 / 107,965 placed | sign-off runs, R14 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R14 |
-| DRC windows drawn at least once | at least 90% (each level) | partition 121 of 128 (94.5%, the whole run and seeds 2 to 9 on R14's layout); top 496 of 1,656 (30.0%), the whole run and seeds 2 and 3 on R14's layout, each without a violation: **under the target** | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 873 s (14.6 minutes), 18 of 18 steps, dry run with an empty HOME on commit 875b1fc beside two DRC draws | dry run |
+| line / branch coverage, main bench alone | at least 90% | 99.5% / 97.5% (partition), 99.8% / 99.1% (top); not reached: the count limit of a REFpb busy timer and the branch of a refresh level above 8, which `make test-refresh-level` reaches | sign-off runs, R15 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 16 (survivors 9, 15, 22, 92, 95, 96); top 25 / 18 by the main bench alone, **under the bar** (survivors 11, 16, 19, 20, 26, 99, 103); 26 / 18 with tests/mcs_rule_tb.sv, which catches 19 | sign-off runs, R15 |
+| main bench time, all twelve runs | 40 s advised | 25.6 s (partition's run), 26.8 s (top's run) | sign-off runs, R15 |
+| partition cells / top cells | ceilings 48,000 / 154,000 | 37,960 / 77,514 synthesized; 43,503 / 107,654 placed | sign-off runs, R15 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R15 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 119 of 128 (93.0%, the whole run and seeds 2 to 9); top 332 of 1,656 (20.0%), the whole run; no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 863 s (14.4 minutes), 19 of 19 steps, dry run with an empty HOME on a clean clone of 8eb0bbd | dry run |
+
+**Release 1.3** is declared at commit 875b1fc, on run R14 ("Run R14,
+release 1.3"): SIGNOFF PASS at the release bars at both levels, with the
+nominal `mc_clk` window and the top's DRC window share missed. It holds the
+timing write fault that release 1.4 mends.
 
 **Release 1.2** is declared at commit a2c1926, on run R13 ("Run R13,
 release 1.2"): one `make release` from a clean clone, SIGNOFF PASS at the
@@ -233,24 +238,37 @@ to R8c, release 1.1" under runs/.
 
 Closed:
 
-- Release 1.3 (run R14, commit 875b1fc): both levels built from a clean
-  clone, SIGNOFF PASS at the release bars at both levels, every own check
-  passing except the listed miss of the nominal `mc_clk` window; idle cell
-  power 13.0% of full load at SS and 10.4% at TT with every pin
-  annotated.
-- The column rate with the bank groups in turn (1.000 on the locked
-  workload counted over 16,000 cycles), refresh levels above the debt
-  limit, timing registers raised after a command, the reset term of the
-  ring pointer gate, and the `mc_clk` insertion with OCV in its window,
-  each with a test of the project's own that fails on release 1.2:
-  `make test-partition`, `make test-refresh-level`, `make
-  check-gate-enables` (each seen to fail on a bad input) and the clock
-  report's insertion window.
-- The recorded figures of release 1.3 in runs/signoff.csv, written by
-  `--record` runs on R14's layouts (the top's power from the partition's
+- Release 1.4 (run R15): both levels laid out anew from the mended RTL;
+  the partition's SIGNOFF PASS at the release bars, the top's run at the
+  release bars with every check but mutants passed; every own check
+  passing but the three rows of signoff/pending; idle cell power 13.4% of
+  full load at SS and 10.4% at TT with every pin annotated.
+- Timing writes: each rule of the bank state counts the cycles since its
+  earlier command against the value in force, and a running REFpb busy time
+  takes a new `t_rfcpb` as if issued with it. `make test-partition`
+  (timing_write_kept, timing_write_lowered, timing_write_raised_other) and
+  `make test-refresh-busy` fail on release 1.3 and pass now; the raised
+  values of `timing_ras`, `timing_rrd_l` and `timing_faw` still bind (PRE 60
+  cycles after ACT for `t_ras` 60, where release 1.3 gave 64).
+- Listed misses of the project's own scripts stand in signoff/pending: the
+  clock report, the DRC window share and `make test-partition` each pass a
+  miss only where its row names it with the figure measured, fail without
+  the row, and fail on a row under which nothing misses (`make
+  test-clock-verdict`, `make test-drc-window-share`); `make signoff` says
+  "not signed off" while a row stands.
+- The credit wait at the default cap in the Interface specification,
+  Section 4.2: at most 16 `noc_clk` cycles, from a bounded proof of the
+  credit arbiter alone, run outside the repository, with a case from reset
+  that reaches 16.
+- The recorded figures of release 1.4 in runs/signoff.csv, written by
+  `--record` runs on R15's layouts (the top's power from the partition's
   whole run), against which both levels' record checks pass.
-- Partition DRC: the whole run's draw and seeds 2 to 9 read 121 of its
-  128 windows (94.5%) on R14's layout, with no violation.
+- Partition DRC: the whole run's draw and seeds 2 to 9 read 119 of its
+  128 windows (93.0%) on R15's layout, with no violation.
+- Release 1.3 (run R14, commit 875b1fc): the column rate with the bank
+  groups in turn, refresh levels above the debt limit, timing registers
+  raised after a command, the reset term of the ring pointer gate and the
+  `mc_clk` insertion with OCV in its window.
 - Release 1.2 (run R13, commit a2c1926): one `make release` from a clean
   clone built both levels and passed all fourteen steps; SIGNOFF PASS at
   the release bars at both levels; idle cell power 13.6% of full load at
@@ -261,8 +279,6 @@ Closed:
   enable switching (worst pin slew at SS 190.2 ps against 320 ps; R11 had
   414 ps on 92 SE pins), and the scan segments after each partition's
   chain, with which the top's equiv and rtl checks pass.
-- The recorded figures of the current revision in runs/signoff.csv
-  (`--record` runs of R12), against which both levels' record checks pass.
 - Specification, interface specification (ports, formats, ordering and
   reset outcomes), integration notes with the hand-off tables, and the
   review table with D1 to D13, the later cases R1 to R6, the model findings
@@ -290,7 +306,8 @@ Closed:
   freeze for idle power, each with its reason in runs/: finished timers hold
   their count, a `noc_clk` branch gate per slice, and own enable gates for
   the top's configuration copies; release 1.2's local gates; and release
-  1.3's four fixes ("Run R14, release 1.3", Section 2).
+  1.3's four fixes ("Run R14, release 1.3", Section 2) and release 1.4's
+  timing rule counts ("Run R15, release 1.4", Section 2).
 - The self-checking testbench of twelve runs, which alone meets the release
   bars for mutants and coverage at both levels, and the Python reference
   model. The cap shares are checked exactly across a `noc_clk` reset.
@@ -330,64 +347,75 @@ Closed:
   widths, the routed ECO stage's route check, the hand-off manifest and the
   top's own LEF and Liberty views.
 
-Open (signoff/pending holds no row; each item has its figure here or in
-the run records):
+Open (the second to fourth items stand in signoff/pending; each item has
+its figure here or in the run records):
+
+- **The top's mutants at the release bars**: the main bench alone catches
+  25 of the top's 30 mutants against 26, so the top's run at the release
+  bars ends on SIGNOFF FAIL with every other check passed. The locked bench
+  cannot change, and the draw follows the design. tests/mcs_rule_tb.sv
+  catches survivor 19, which counts outside a release only.
 
 - **The nominal `mc_clk` window** (Specification, Section 9): the
-  flip-flops arrive between 500.1 and 557.2 ps at SS without derates,
-  57.1 ps apart against the window of 500 to 550 ps. The partition's own
-  tree spreads about 32 ps and the top's tree reaches the eight copies'
-  clock pins up to 20 ps apart. The clock report lists both ends of the
-  window as misses (`CLOCK_REPORT_MISSES` in the Makefile), so they print
-  MISS without failing it. Buffers ahead of the early partitions' clock
-  pins, tried once, widened the spread to 68 ps, because they changed the
-  slew at the pins and with it the partitions' own latency. The list is
-  not in signoff/pending, which holds items of the sign-off command; its
-  clock checks pass. The offset to a neighbor at 600 ps and its cost are
-  in the integration notes, Section 3.2.
+  flip-flops arrive between 498.9 and 554.8 ps at SS without derates,
+  55.9 ps apart against the window of 500 to 550 ps. The partition's own
+  tree spreads about 30 to 41 ps and the top's tree reaches the eight
+  copies' clock pins up to 20 ps apart. Buffers ahead of the early
+  partitions' clock pins, tried once on release 1.3, widened the spread to
+  68 ps, because they changed the slew at the pins and with it the
+  partitions' own latency. The offset to a neighbor at 600 ps and its cost
+  are in the integration notes, Section 3.2.
 - **The column rate at window depths 12 and 13** with reads to banks
-  drawn at random: 0.932 and 0.945 in `make test-partition`, where both
-  runs are listed misses that must keep failing. A bank closed for its
-  refresh collects about ten requests, which a window of 11 or 12 entries
-  for new requests cannot hold beside the other banks' traffic; the
+  drawn at random: 0.932 and 0.945 in `make test-partition`. A bank closed
+  for its refresh collects about ten requests, which a window of 11 or 12
+  entries for new requests cannot hold beside the other banks' traffic; the
   Specification, Section 12, states the depths at which the figure holds.
   The design uses depth 16.
-- DRC windows at the top: the deck reads 332 of the top's 1,656 windows a
-  draw, and the whole run R14 with seeds 2 and 3 read 496 of them
-  (30.0%), against the aim of 90% of each level's windows. The draws
-  overlap heavily, and each took about 43 minutes at 5 jobs beside
-  another. The
-  partition reached 94.5% (integration notes, Section 2.5).
-- Surviving mutants of release 1.3's runs, each a listed miss without a
-  better test yet: partition 13 (a reset constant of the window's
-  oldest-miss flags), 91 (the busy gate's enable inverted on a `t_rfcpb`
-  write, which `make test-refresh-busy` catches but the main bench does
-  not) and 108 (the busy timer's comparison with a running count, which
-  no REFpb reaches); top 12 (a bit of the clamped wake level stuck at 1,
-  which the default `ref_wake` of 2 does not show), 16 (the test enable of
-  a ring pointer gate stuck at 0, which the functional bench does not
-  exercise), 19, 24, 91 (the restart's end flag of a REFpb busy timer,
-  which keeps the running-wait rule), 92 (bit 7 of a write timer, which
-  no written value above 127 reaches), 104 and 106. The top's count of 26
-  of 30 is exactly the release bar.
+- **DRC windows at the top**: the deck reads about a fifth of the top's
+  1,656 windows a draw, and run R15's whole run read 332 of 1,656 (20.0%), against the
+  aim of 90% of each level's windows. A top draw takes about 43 minutes at
+  5 jobs, and draws overlap heavily; release 1.3's layout reached 496
+  windows (30.0%) with three draws. The partition reached 93.0%.
+- **Full-load cell power**: 90.583 mW at SS, 8.2% above release 1.3 and
+  over the 87.6 mW bound set at release 1.1. The rule counts of the bank
+  state count every cycle until they reach 4,095, where release 1.3's
+  timers stopped at the end of each wait; the partition draws 9.12 mW
+  against 8.17 mW in the sign-off workload. Counts kept as time stamps,
+  loaded only at commands, would clock far fewer flip-flops; this was not
+  tried.
+- Surviving mutants of release 1.4's main bench, without a better test
+  except where named: partition
+  9 (the test enable of a busy timer gate inverted), 15 (a reset constant
+  of the window's oldest-miss flags), 22 (the same-group ACT count's clear
+  ignored in the `t_rrd_l` rule; with row cycles two cycles apart it
+  changes no command at the default `t_rrd_l`), 92 (the other-group column
+  count also cleared by commands to its own group), 95 (the busy gate's
+  running-timer term stuck at 0, which `make test-refresh-busy` catches
+  but the main bench does not) and 96 (a bit of a rule count's reset
+  value); top 11 (a bit of the clamped wake level stuck at 1, which the default
+  `ref_wake` of 2 does not show), 16 (the test enable of a ring pointer
+  gate stuck at 0, which the functional bench does not exercise), 19 (a
+  bit of the stored `t_rtp` taken as 0 in the test for a zero wait, which
+  only a value of 1025 shows; tests/mcs_rule_tb.sv catches it), 20 (the
+  retry copy's write enable stuck at 1), 26 (one same-address dependency
+  bit of the window stuck at 0), 99 (the broadcast data register loaded
+  every cycle) and 103 (a full replay queue ignored when a parity error
+  arrives). The main bench alone catches 25 of 30, under the bar of 26.
 - Branch coverage of the main bench: the branch that takes a refresh
-  level above 8 as 8 is reached only by `make test-refresh-level`, so the
-  main bench covers 98.2% of the partition's branches and 99.4% of the
-  top's.
-- Refresh taken promptly costs latency in mixed traffic: the mean latency
-  of the bench's random runs rose from 61.8 to 69.9 cycles (seed 1) and
-  from 46.2 to 49.2 (seed 2), and a timing register write now holds
-  every bank timer for its new value, so commands stall briefly after
-  each write.
-- The top's power row rose from 240.456 to 258.42 mW, since the workload
-  now issues one column command per cycle and each partition draws 8.17
-  mW against 7.20 mW.
+  level above 8 as 8 is reached only by `make test-refresh-level`, and the
+  count limit of a REFpb busy timer (a running wait raised past 4,095
+  cycles) by no test, so the main bench covers 97.5% of the partition's
+  branches and 99.1% of the top's.
+- Refresh taken promptly (release 1.3) costs latency in mixed traffic: the
+  mean latency of the bench's random run is 69.85 cycles (release 1.2:
+  61.8).
 - The bench's checker of the partition's window ports (replay hold and the
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
   bench. The row cycle is also judged at the pins in the main bench.
-- Margins that are thin: top hold +13.1 ps at FF; the top's mutants at
-  exactly the bar.
+- Margins that are thin: top hold +14.3 ps at FF. The top's setup margin
+  fell from +158.8 to +78.1 ps at SS on a path of the top's own logic (a
+  retry slot flag to a region's gate enable) after the new placement.
 - Bank state next to its window: tried in five forms during R11's layout
   work, each lost setup slack, so the partition keeps its free placement
   ("Window port branches and balanced scan chains").
@@ -421,24 +449,23 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, eighteen steps in all, among them the partition's
-directed tests and the clock gate enable check. It ends with a line `N passed, N
-failed`. `.ci/run` installs what it needs and calls it. A dry run of `.ci/run`
-with an empty HOME on a clean clone of commit 875b1fc passed all eighteen
-steps in 873 s (14.6 minutes), beside two DRC draws of the top at 5 jobs
-each. Release 1.2's landing run of sixteen steps took 1,099 s.
+three parallel lanes, nineteen steps in all, among them the partition's
+directed tests, the clock gate enable check and the verdicts of the clock
+report and the DRC window share against signoff/pending. It ends with a
+line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8eb0bbd passed all nineteen steps in 863 s (14.4 minutes).
 
 Other targets:
 
 | target | what it does | time |
 |---|---|---|
-| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off | for release 1.3 in R14, run step by step with 8 layout threads and 9 to 10 sign-off jobs: layouts 4 minutes, partition sign-off 21 beside the own checks and the power windows (15), top sign-off 45, hand-off 10 |
+| `make signoff` | both levels of the current revision from their sources to GDS, the partition's whole sign-off run beside the project's own checks, then the top's, the gate-level power windows and the hand-off; it ends "not signed off" while a row stands in signoff/pending | for release 1.4 in R15, run step by step with 8 layout threads and 8 to 9 sign-off jobs: layouts 4 minutes, partition sign-off 18 beside the own checks and the power windows (14), top sign-off 48, hand-off 9 |
 | `make release` | `make signoff` with the release bars, at which an open item fails and an extra bench does not count | the same |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and resolved SDC of both levels with a manifest, into build/handoff/current/, after `make signoff`; each SDC is timed against the sign-off run | 28 minutes at make -j 3, one core a session |
 | `make check-top-views` | the top's LEF against its routed DEF, and its Liberty views against the port timing of the top's sign-off run at each corner; `make handoff` runs it before the manifest | about 20 seconds |
 | `make drc-seeds`, `make drc-window-share` | the sign-off DRC deck with seeds 2 to 11 on both levels, and the share of windows drawn at least once | a partition seed 10 to 15 minutes, a top seed about 35 minutes on 14 cores |
 | `make layout` | both levels to GDS | about 5 minutes |
-| `make test-partition` | directed runs of the partition alone at window depths 12 to 24: column rate with the bank groups in turn and at random, refresh levels above the debt limit and timing registers raised after a command; depths 12 and 13 at random are listed misses | about 2 minutes |
+| `make test-partition` | directed runs of the partition alone at window depths 12 to 24: column rate with the bank groups in turn and at random, refresh levels above the debt limit, timing registers raised after a command, and open-row reads after timing writes that keep, lower or raise a value; depths 12 and 13 at random stand in signoff/pending | about 2 minutes |
 | `make check-gate-enables` | no clock gate enable of either level takes an asynchronous reset through logic | seconds |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
@@ -455,7 +482,7 @@ Other targets:
   tools/README.rst, which says which tool runs each step.
 - Verilator, OpenROAD (pictures), KLayout with its Python module (GDS),
   a C compiler (activity counts of the power windows), Python 3 with pytest,
-  and rumur for `make model`.
+  tclsh (the clock report's verdict), and rumur for `make model`.
 
 ## Repository
 
