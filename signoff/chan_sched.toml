@@ -37,6 +37,24 @@ name = "shift"
 sdc  = ["constraints/chan_sched.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------
+
+# The top and the bench's models with directed tests of the project's own: long
+# t_rrd_l, t_ccd_s above t_ccd_l and the ACT that ends a REFpb busy time
+[[extra_bench]]
+top       = "chan_survivor_tb"
+files     = ["rtl/cap_crossing.sv", "rtl/clock_gate.sv", "rtl/config_unit.sv", "rtl/credit_arbiter.sv",
+             "rtl/gate_ctrl.sv", "rtl/ingress.sv", "rtl/ingress_read.sv", "rtl/ingress_write.sv",
+             "rtl/mcs_slice.sv", "rtl/mcs_top.sv", "rtl/reset_ctrl.sv", "rtl/reset_sync.sv",
+             "rtl/retry_list.sv", "rtl/retry_sram.sv", "rtl/ring_sram.sv", "rtl/sync_bit.sv", "rtl/sync_bus.sv",
+             "tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb/models/fakeregfile_64x64.v",
+             "tb/mcs_tb_pkg.sv", "tb/mcs_tb_mesh.sv", "tb/mcs_tb_datapath.sv", "tb/mcs_tb_scoreboard.sv",
+             "tb/mcs_tb_dram_check.sv", "tests/chan_survivor_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=first_act", "+test=act_spacing", "+test=same_group", "+test=refbusy"]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
