@@ -307,10 +307,10 @@ module chan_survivor_tb;
   // No ACT has gone to any bank group since reset, so t_rrd_l binds none
   // of these (Interface specification, Section 5.2, Table 5). Each RD goes
   // to a closed bank, so the ACT comes in a free row cycle and the column
-  // command t_rcd later. The bound adds to the gated-state limit of
-  // Section 9 the ACT, its t_rcd and one row cycle for each of the four
-  // ACT of the pseudo-channel (Section 5.1). A bank that takes a REFpb
-  // meanwhile is closed for t_rfcpb (Section 7) and is not judged.
+  // command t_rcd later. The bound adds t_rcd to the gated-state limit of
+  // Section 9, and a row cycle of two cycles (Section 5.1) for each of the
+  // four ACT of the pseudo-channel and for its own. A bank that takes a
+  // REFpb meanwhile is closed for t_rfcpb (Section 7) and is not judged.
   localparam int FIRST_RRD_L = 4095;
   localparam int FIRST_SLACK = 10;
   localparam int FIRST_WAIT  = 400;
