@@ -117,6 +117,16 @@ files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb
 timescale = "1ns/1ps"
 plusargs  = ["+test=long_waits"]
 
+# The bench's models with a stream that keeps one bank at a time from its
+# refresh: once its debt reaches ref_wake, the region must wake to refresh it
+[[extra_bench]]
+top       = "mcs_survivor_tb"
+files     = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/models/fakeram7_128x64.v", "tb/models/fakeregfile_64x64.v",
+             "tb/mcs_tb_pkg.sv", "tb/mcs_tb_mesh.sv", "tb/mcs_tb_datapath.sv", "tb/mcs_tb_scoreboard.sv",
+             "tb/mcs_tb_dram_check.sv", "tests/mcs_survivor_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=wake_level"]
+
 # ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
