@@ -261,13 +261,14 @@ not been checked by the deck. The partition of run R12, and of release
 1.2's run built from the same sources, has R11's routed DEF bit for bit
 and a GDS that differs only in its header dates, so R11's draws are draws
 of that layout. The partitions of releases 1.3 and 1.4 were drawn again on
-the layouts of R14 and R15.
+the layouts of R14 and R15. R16 rebuilt release 1.4 from a clean clone
+with R15's layout figures, and its top was drawn with seed 2.
 At the top, seeds 2, 3 and 4 were run for
 release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R15
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R16
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
@@ -281,6 +282,7 @@ thirds of its windows are unread.
    top         R14 whole run, seeds 2 and 3        332 of 1,656        496 of 1,656 (30.0%)
    partition   R15 whole run, seeds 2 to 9         36 of 128           119 of 128 (93.0%)
    top         R15 whole run (release 1.4)         332 of 1,656        332 of 1,656 (20.0%)
+   top         R16 whole run, seed 2               332 of 1,656        428 of 1,656 (25.8%)
    ==========  ==================================  ==================  ==========================
 
 

@@ -54,6 +54,8 @@ the router's markers after fill ("--" where nothing was routed).
    R14  875b1fc         mcs_top     routed        +154.3          0         +13.6         2         0    77,685 synthesized  --
    R15  e0221cf         chan_sched  routed        +45.4           0         +18.1         1         0    37,960 synthesized  --
    R15  e0221cf         mcs_top     routed        +78.7           0         +14.6         2         0    77,514 synthesized  --
+   R16  130579d         chan_sched  routed        +45.4           0         +18.1         1         0    37,960 synthesized  --
+   R16  130579d         mcs_top     routed        +78.7           0         +14.6         2         0    77,514 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -86,9 +88,12 @@ release bars at both levels ("Run R13, release 1.2"). R14 is release 1.3: both
 levels from a clean clone with the column-rate, refresh-level, timer and
 gate-enable fixes and the ``mc_clk`` insertion window, SIGNOFF PASS at the
 release bars at both levels ("Run R14, release 1.3"). R15 is release 1.4:
-both levels laid out anew with the bank state's rule counts, SIGNOFF PASS at
-the release bars at both levels, and three misses of the project's own
-scripts in signoff/pending ("Run R15, release 1.4"). From R6 on, the setup and hold columns are the
+both levels laid out anew with the bank state's rule counts, the
+partition's SIGNOFF PASS and the top's SIGNOFF FAIL on mutants alone at the
+release bars, and three misses of the project's own scripts in
+signoff/pending ("Run R15, release 1.4"). R16 rebuilds release 1.4 from a
+clean clone and repeats R15's figures ("Run R16, clean-clone rebuild of
+release 1.4"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 

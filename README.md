@@ -22,34 +22,38 @@ slices 3 and 4 with the central units are
 ## Status
 
 **The design is not signed off.** Release 1.4 is built from the sources
-of commit e0221cf and checked in run R15; the commits after it add the
-project's own directed bench, the rows of signoff/pending, the recorded
-figures and documents, and change no RTL, constraint or flow file. The
-partition `chan_sched` ends on **SIGNOFF PASS** at the release bars with
-28 checks passed. The top
+of commit e0221cf and checked in run R15, and run R16 rebuilt it from a
+clean clone of commit 130579d with the same layouts and figures. The
+commits after e0221cf add the project's own directed benches, the rows of
+signoff/pending, the recorded figures and documents, and change no RTL,
+constraint or flow file. The partition `chan_sched` ends on **SIGNOFF
+PASS** at the release bars with 28 checks passed, in both runs. The top
 `mcs_top` passes 29 checks at the release bars and **fails mutants**: the
 main bench alone catches 25 of the top's 30 mutants, one under the bar of
 26. The new RTL changed the top's draw of mutants; the main bench is
-locked, and the release bars count it alone. Counted with the project's
-own directed bench, tests/mcs_rule_tb.sv, which catches survivor 19 (a
-`t_rtp` of 1025), the top catches 26 of 30 outside a release, and its
-function checks pass in CI. Three targets of the project's own scripts are
-missed as well, and each stands in signoff/pending with its figure:
+locked, and the release bars count it alone. The project's own directed
+benches catch survivors 19 (tests/mcs_rule_tb.sv, a `t_rtp` of 1025) and
+11 (tests/mcs_survivor_tb.sv, a refresh wake level of 4), so the top
+catches 27 of 30 outside a release, and its function checks pass in CI.
+Three targets of the project's own scripts are missed as well, and each
+stands in signoff/pending with its figure:
 
 - `clock-report`: the `mc_clk` flip-flops arrive between 498.9 and 554.8
   ps at SS without derates, against the window of 500 to 550 ps
   (Specification, Section 9). The clock report prints OPEN while the row
   stands and fails without it.
-- `drc-window-share`: the top's DRC draw of run R15 reads 332 of its
-  1,656 windows (20.0%), against at least 90% at each level. The partition
-  reads 119 of 128 (93.0%) over the whole run and seeds 2 to 9.
+- `drc-window-share`: the top's DRC draws of run R16, the whole run and
+  seed 2, read 428 of its 1,656 windows (25.8%), against at least 90% at
+  each level. The partition reads 119 of 128 (93.0%) over the whole run
+  and seeds 2 to 9 of run R15.
 - `test-partition`: the column rate of the partition alone with reads to
   random banks is 0.932 at window depth 12 and 0.945 at depth 13, against
   at least 0.95. The rate holds from depth 14 (Specification, Section 12),
   and the design uses depth 16.
 
-`make signoff` ends with "not signed off" while any row stands. The run
-and its figures are recorded in "Run R15, release 1.4".
+`make signoff` ends with "not signed off" while any row stands. The runs
+and their figures are recorded in "Run R15, release 1.4" and "Run R16,
+clean-clone rebuild of release 1.4".
 
 Release 1.4 mends one fault of release 1.3. A write to a timing register
 restarted every timer of the written class at the class's longest wait,
@@ -79,8 +83,8 @@ otherwise.
 
 | target (specification) | limit | release 1.4 | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R15 |
-| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, mutants failed (25 of 30 by the main bench alone) | sign-off run, R15 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off runs, R15 and R16 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, mutants failed (25 of 30 by the main bench alone) | sign-off runs, R15 and R16 |
 | open-row read after a timing write that keeps, lowers or raises an unrelated value | no later than without the write | no read later in 672 samples (release 1.3: 202 later, up to 46 edges after entry against 1) | `make test-partition` |
 | sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels | sign-off runs, R15 |
 | column rate of the partition alone, window depths 14 to 24, bank groups in turn / at random | at least 0.95 | 0.998 to 1.000 / 0.966 to 1.000; at depths 12 and 13 in turn 0.964 and 0.985, at random 0.932 and 0.945, **open** (signoff/pending) | `make test-partition` |
@@ -106,11 +110,11 @@ otherwise.
 | static IR drop, partition / top | 1.0% / 2.0% | 0.57% / 1.20% on VDD; 0.63% / 1.22% on VSS | sign-off runs, R15 |
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
 | line / branch coverage, main bench alone | at least 90% | 99.5% / 97.5% (partition), 99.8% / 99.1% (top); not reached: the count limit of a REFpb busy timer and the branch of a refresh level above 8, which `make test-refresh-level` reaches | sign-off runs, R15 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 16 (survivors 9, 15, 22, 92, 95, 96); top 25 / 18 by the main bench alone, **under the bar** (survivors 11, 16, 19, 20, 26, 99, 103); 26 / 18 with tests/mcs_rule_tb.sv, which catches 19 | sign-off runs, R15 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 16 by the main bench (survivors 9, 15, 22; control 92, 95, 96, 105), 27 / 18 with tests/chan_survivor_tb.sv, which catches 92 and 105; top 25 / 18 by the main bench alone, **under the bar** (survivors 11, 16, 19, 20, 26; control 99, 103), 27 / 18 with tests/mcs_rule_tb.sv and tests/mcs_survivor_tb.sv, which catch 19 and 11 | sign-off runs, R15 and R16; function runs with the extra benches |
 | main bench time, all twelve runs | 40 s advised | 25.6 s (partition's run), 26.8 s (top's run) | sign-off runs, R15 |
 | partition cells / top cells | ceilings 48,000 / 154,000 | 37,960 / 77,514 synthesized; 43,503 / 107,654 placed | sign-off runs, R15 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R15 |
-| DRC windows drawn at least once | at least 90% (each level) | partition 119 of 128 (93.0%, the whole run and seeds 2 to 9); top 332 of 1,656 (20.0%), the whole run; no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 119 of 128 (93.0%, the whole run and seeds 2 to 9); top 428 of 1,656 (25.8%, R16's whole run and seed 2); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
 | CI, `.ci/run` on a clean clone | towards 20 minutes | 863 s (14.4 minutes), 19 of 19 steps, dry run with an empty HOME on a clean clone of 8eb0bbd | dry run |
 
 **Release 1.3** is declared at commit 875b1fc, on run R14 ("Run R14,
@@ -242,7 +246,15 @@ Closed:
   the partition's SIGNOFF PASS at the release bars, the top's run at the
   release bars with every check but mutants passed; every own check
   passing but the three rows of signoff/pending; idle cell power 13.4% of
-  full load at SS and 10.4% at TT with every pin annotated.
+  full load at SS and 10.4% at TT with every pin annotated. Run R16 built
+  both levels again from a clean clone of commit 130579d with the same
+  layout figures, slack, clock report and verdicts.
+- Directed benches of the project's own for surviving mutants, listed as
+  extra benches: tests/chan_survivor_tb.sv for the partition (a first ACT
+  with `t_rrd_l` of 4,095, ACT spacing at `t_rrd_l` of 200, `t_ccd_s`
+  above `t_ccd_l`, the ACT that ends a REFpb busy time) and
+  tests/mcs_survivor_tb.sv for the top (the refresh wake level). Each
+  test fails on its mutant and passes on the design.
 - Timing writes: each rule of the bank state counts the cycles since its
   earlier command against the value in force, and a running REFpb busy time
   takes a new `t_rfcpb` as if issued with it. `make test-partition`
@@ -352,9 +364,13 @@ its figure here or in the run records):
 
 - **The top's mutants at the release bars**: the main bench alone catches
   25 of the top's 30 mutants against 26, so the top's run at the release
-  bars ends on SIGNOFF FAIL with every other check passed. The locked bench
-  cannot change, and the draw follows the design. tests/mcs_rule_tb.sv
-  catches survivor 19, which counts outside a release only.
+  bars ends on SIGNOFF FAIL with every other check passed (R15 and R16).
+  The locked bench cannot change, and the draw follows the design. The
+  project's own benches catch survivors 19 and 11, which counts outside a
+  release only. Of the others, 16 shows only in scan shift, and 20, 26 and
+  99 change no output by the reasoning given below; the command's own proof
+  of unused differences does not run on a design of this size, so they stay
+  survivors.
 
 - **The nominal `mc_clk` window** (Specification, Section 9): the
   flip-flops arrive between 498.9 and 554.8 ps at SS without derates,
@@ -372,8 +388,8 @@ its figure here or in the run records):
   Specification, Section 12, states the depths at which the figure holds.
   The design uses depth 16.
 - **DRC windows at the top**: the deck reads about a fifth of the top's
-  1,656 windows a draw, and run R15's whole run read 332 of 1,656 (20.0%), against the
-  aim of 90% of each level's windows. A top draw takes about 43 minutes at
+  1,656 windows a draw, and run R16's whole run and seed 2 read 428 of
+  1,656 (25.8%), against the aim of 90% of each level's windows. A top draw takes about 43 minutes at
   5 jobs, and draws overlap heavily; release 1.3's layout reached 496
   windows (30.0%) with three draws. The partition reached 93.0%.
 - **Full-load cell power**: 90.583 mW at SS, 8.2% above release 1.3 and
@@ -383,24 +399,45 @@ its figure here or in the run records):
   against 8.17 mW in the sign-off workload. Counts kept as time stamps,
   loaded only at commands, would clock far fewer flip-flops; this was not
   tried.
-- Surviving mutants of release 1.4's main bench, without a better test
-  except where named: partition
-  9 (the test enable of a busy timer gate inverted), 15 (a reset constant
-  of the window's oldest-miss flags), 22 (the same-group ACT count's clear
-  ignored in the `t_rrd_l` rule; with row cycles two cycles apart it
-  changes no command at the default `t_rrd_l`), 92 (the other-group column
-  count also cleared by commands to its own group), 95 (the busy gate's
-  running-timer term stuck at 0, which `make test-refresh-busy` catches
-  but the main bench does not) and 96 (a bit of a rule count's reset
-  value); top 11 (a bit of the clamped wake level stuck at 1, which the default
-  `ref_wake` of 2 does not show), 16 (the test enable of a ring pointer
-  gate stuck at 0, which the functional bench does not exercise), 19 (a
-  bit of the stored `t_rtp` taken as 0 in the test for a zero wait, which
-  only a value of 1025 shows; tests/mcs_rule_tb.sv catches it), 20 (the
-  retry copy's write enable stuck at 1), 26 (one same-address dependency
-  bit of the window stuck at 0), 99 (the broadcast data register loaded
-  every cycle) and 103 (a full replay queue ignored when a parity error
-  arrives). The main bench alone catches 25 of 30, under the bar of 26.
+- Surviving mutants of release 1.4's main bench (runs R15 and R16, the
+  same draw). Partition: 9 (the busy timers' clock gate held open by its
+  test enable) and 95 (the same gate held open through its enable, since
+  the AND of the done flags is what the draw sticks at 0) change no output,
+  because a finished timer reloads the value it holds and a starting timer
+  takes the current value; `make test-refresh-busy` catches the opposite
+  fault, a gate shut between starts, and so does tests/chan_survivor_tb.sv.
+  15 (a reset value of the window's oldest-miss flags) is recomputed at the
+  first edge after reset, inside the quiet period before any row pick. 96
+  (a bit of a rule count's reset value) is gone after 128 edges of the
+  region clock, which runs after reset before any request can arrive. 22
+  (the same-group ACT count's clear ignored in the `t_rrd_l` rule) differs
+  only in the cycle after the ACT, which belongs to the other
+  pseudo-channel's row commands. tests/chan_survivor_tb.sv catches 92 (a
+  `t_ccd_s` above `t_ccd_l` binding column commands of one group) and 105
+  (an ACT 128 cycles back seen as recent). Top: tests/mcs_rule_tb.sv
+  catches 19 (a `t_rtp` of 1025) and tests/mcs_survivor_tb.sv catches 11
+  (a bit of the wake level stuck at 1, shown by a written `ref_wake` of 4
+  with one bank kept from its refresh). 16 (the test enable of a ring
+  pointer gate stuck at 0) shows only in scan shift. 20 (the retry copy's
+  chip enable stuck at 1) adds reads that nothing uses, and the one read
+  that is used, in the cycle after a replay starts, is the same, 26 (bit 105 of the window's dependency matrix, an
+  entry's dependence on itself, which is always 0) is stuck at its only
+  value, and 99 (the broadcast data register loaded every cycle) holds the
+  same value in the cycle the slices take it. 103 (a full replay queue
+  ignored when a parity error arrives) needs a seventeenth error before
+  the oldest replay re-enters, which the Interface specification, Section
+  6.2, forbids the data path to report. These reasons come from reading
+  the design and the mutated netlists; no formal proof of them was run.
+- `t_rrd_l` and the same bank: Table 3 of the Interface specification
+  gives `t_rrd_l` as ACT to ACT in the same bank group, and Table 5 as
+  ACT to ACT in the same bank group, other bank. The design holds a
+  second ACT to the same bank to `t_rrd_l` as well, seen in a draft of
+  tests/chan_survivor_tb.sv with `t_rrd_l` of 4,095, where a bank closed
+  for its refresh waited that long to open again. No rule of Table 5 is
+  broken, and the extra wait shows only where `t_rrd_l` exceeds the
+  same bank's own waits (`t_ras` and `t_rp`, or `t_rfcpb` after a
+  refresh), which the defaults never do. The documents and the design
+  were not changed.
 - Branch coverage of the main bench: the branch that takes a refresh
   level above 8 as 8 is reached only by `make test-refresh-level`, and the
   count limit of a REFpb busy timer (a running wait raised past 4,095
