@@ -48,7 +48,7 @@ lane_partition() {
   step breakdown-rejects make BUILD_DIR="$build_dir" test-power-breakdown
   step drc-share-rejects make BUILD_DIR="$build_dir" PYTHON="${PYTHON_EXE:-python3}" test-drc-window-share
   step clock-verdict-rejects make BUILD_DIR="$build_dir" test-clock-verdict
-  step function-chan_sched function_run chan_sched 3
+  step function-chan_sched function_run chan_sched 5
   step four-state make BUILD_DIR="$build_dir" sim-four-state
 }
 
