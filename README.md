@@ -115,7 +115,7 @@ otherwise.
 | partition cells / top cells | ceilings 48,000 / 154,000 | 37,960 / 77,514 synthesized; 43,503 / 107,654 placed | sign-off runs, R15 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R15 |
 | DRC windows drawn at least once | at least 90% (each level) | partition 119 of 128 (93.0%, the whole run and seeds 2 to 9); top 428 of 1,656 (25.8%, R16's whole run and seed 2); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 863 s (14.4 minutes), 19 of 19 steps, dry run with an empty HOME on a clean clone of 8eb0bbd | dry run |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,035 s (17.3 minutes), 19 of 19 steps, dry run with an empty HOME on a clean clone of f04b131; the top's function run with its two extra benches takes 996 s of it | dry run |
 
 **Release 1.3** is declared at commit 875b1fc, on run R14 ("Run R14,
 release 1.3"): SIGNOFF PASS at the release bars at both levels, with the
@@ -490,7 +490,7 @@ three parallel lanes, nineteen steps in all, among them the partition's
 directed tests, the clock gate enable check and the verdicts of the clock
 report and the DRC window share against signoff/pending. It ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
-A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8eb0bbd passed all nineteen steps in 863 s (14.4 minutes).
+A dry run of `.ci/run` with an empty HOME on a clean clone of commit f04b131 passed all nineteen steps in 1,035 s (17.3 minutes).
 
 Other targets:
 
