@@ -81,6 +81,21 @@ module chan_bank_state
   endfunction
 
   // ---------------------------------------------------------------------
+  // Free count
+  // ---------------------------------------------------------------------
+  // The one count of the pseudo-channel that advances in every cycle. Each
+  // rule keeps the value it held at the rule's command and reads its age
+  // as the difference, so the rules' registers change only at commands.
+  logic [W:0] now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      now <= '0;
+    else
+      now <= now + 1'b1;
+  end
+
+  // ---------------------------------------------------------------------
   // Commands by bank group
   // ---------------------------------------------------------------------
   logic [NUM_BANK_GROUPS-1:0] act_group;
@@ -161,6 +176,7 @@ module chan_bank_state
     ) u_row_age (
       .clk    (clk),
       .rst_n  (rst_n),
+      .now    (now),
       .clear  (row_clear),
       .coming (row_coming)
     );
@@ -170,6 +186,7 @@ module chan_bank_state
     ) u_read_age (
       .clk    (clk),
       .rst_n  (rst_n),
+      .now    (now),
       .clear  (read_clear),
       .coming (read_coming)
     );
@@ -179,6 +196,7 @@ module chan_bank_state
     ) u_write_age (
       .clk    (clk),
       .rst_n  (rst_n),
+      .now    (now),
       .clear  (write_clear),
       .coming (write_coming)
     );
@@ -227,6 +245,7 @@ module chan_bank_state
       ) u_age (
         .clk    (clk),
         .rst_n  (rst_n),
+        .now    (now),
         .clear  (col_clear[k]),
         .coming (col_coming[k])
       );
@@ -238,6 +257,7 @@ module chan_bank_state
       ) u_age (
         .clk    (clk),
         .rst_n  (rst_n),
+        .now    (now),
         .clear  (act_clear[k]),
         .coming (act_coming[k])
       );
@@ -281,6 +301,7 @@ module chan_bank_state
   ) u_rrefd_age (
     .clk    (clk),
     .rst_n  (rst_n),
+    .now    (now),
     .clear  (ref_any),
     .coming (rrefd_coming)
   );
@@ -304,6 +325,7 @@ module chan_bank_state
     ) u_age (
       .clk    (clk),
       .rst_n  (rst_n),
+      .now    (now),
       .clear  (faw_clear),
       .coming (faw_coming)
     );
