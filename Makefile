@@ -208,6 +208,51 @@ test-check-gate-enables: scripts/check_gate_enables.py tests/cases/gate_enable_r
 	  || { echo "the check rejected the registered reset term of u_registered_gate"; exit 1; }
 
 # ----------------------------------------------------------------------
+# Rule ages
+# ----------------------------------------------------------------------
+
+# Each timing rule of the bank state keeps a time stamp that must read as
+# the count of cycles since its command, stopping at its largest value, in
+# every cycle from any pattern of commands and resets. The proof closes by
+# induction; only a proof that ends PASS passes. The bad case loads the
+# stamp one cycle late.
+AGE_PROOF_DIR = $(BUILD_DIR)/age_proof
+SBY          ?= sby
+age_proof_call = ( $(SBY) -f -d $(AGE_PROOF_DIR)/$(1) $(AGE_PROOF_DIR)/$(1).sby > $(AGE_PROOF_DIR)/$(1).log 2>&1; \
+                   tail -1 $(AGE_PROOF_DIR)/$(1).log; grep -q 'DONE .PASS, rc=0.' $(AGE_PROOF_DIR)/$(1).log )
+define age_proof_job
+[options]
+mode prove
+depth 4
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang chan_age.sv age_stamp_proof.sv --top age_stamp_proof
+prep -flatten -top age_stamp_proof
+
+[files]
+chan_age.sv $(abspath $(1))
+$(abspath tests/age_stamp_proof.sv)
+endef
+
+.PHONY: prove-age test-prove-age
+
+prove-age: rtl/chan_age.sv tests/age_stamp_proof.sv
+	@mkdir -p $(AGE_PROOF_DIR)
+	$(file >$(AGE_PROOF_DIR)/age.sby,$(call age_proof_job,rtl/chan_age.sv))
+	@$(call age_proof_call,age) && echo "PASS age_proof: rule time stamp equals the saturating count" \
+	  || { echo "FAIL age_proof: see $(AGE_PROOF_DIR)/age.log"; exit 1; }
+
+test-prove-age: rtl/chan_age.sv tests/age_stamp_proof.sv
+	@mkdir -p $(AGE_PROOF_DIR)
+	@sed 's/stamp <= now;/stamp <= now + 1;/' rtl/chan_age.sv > $(AGE_PROOF_DIR)/chan_age_bad.sv
+	@! cmp -s rtl/chan_age.sv $(AGE_PROOF_DIR)/chan_age_bad.sv || { echo "no stamp load found to change"; exit 1; }
+	$(file >$(AGE_PROOF_DIR)/bad.sby,$(call age_proof_job,$(AGE_PROOF_DIR)/chan_age_bad.sv))
+	$(call must_reject,$(call age_proof_call,bad),$(AGE_PROOF_DIR)/bad_verdict.log,DONE .FAIL$(comma) rc=2.)
+
+# ----------------------------------------------------------------------
 # Refresh busy time
 # ----------------------------------------------------------------------
 
@@ -566,7 +611,12 @@ $(GATE_DIR)/%.saif: $(GATE_DIR)/%.vcd $(GATE_DIR)/vcd_counts scripts/saif_activi
 
 .PRECIOUS: $(GATE_DIR)/%.saif
 
-POWER_JUDGE = $(PYTHON) scripts/power_report.py
+# Full-load cell power at SS is bound to release 1.1's figure plus 2%
+# (README, Table 1), so that the idle ratio is not met by a higher full load
+FULL_POWER_BASE_MW    = 85.910
+FULL_POWER_MARGIN_PCT = 2
+POWER_JUDGE = $(PYTHON) scripts/power_report.py --full-base-mw $(FULL_POWER_BASE_MW) \
+              --full-margin-pct $(FULL_POWER_MARGIN_PCT)
 
 power-report: $(POWER_REPORTS) scripts/power_report.py
 	$(POWER_JUDGE) $(foreach report,$(POWER_REPORTS),$(basename $(notdir $(report)))=$(report)) \
@@ -686,13 +736,12 @@ BAD_DIR = $(BUILD_DIR)/bad_inputs
 comma  := ,
 
 # Idle cell power at 20% of full load, then pins left to the timer's
-# estimate, a partition clock that is not simulated and a window cut short
+# estimate, a partition clock that is not simulated and a window cut short,
+# and last release 1.4's figures at SS (run R16), whose ratio is met and
+# whose full load is over its bound
 power_bad_call = $(POWER_JUDGE) idle_ss=$(BAD_DIR)/idle_ss workload_ss=$(BAD_DIR)/workload_ss \
   --window idle=$(1) workload=tests/cases/power_window_workload.log
-
-test-power-report: scripts/power_report.py scripts/saif_activity.py scripts/vcd_counts.c $(wildcard tests/cases/power_*)
-	@mkdir -p $(BAD_DIR)
-	@for run in idle_ss:0.020:0.030 workload_ss:0.100:0.110; do \
+power_bad_runs = for run in $(1); do \
 	  IFS=: read name cell total <<< "$$run"; \
 	  { printf '{"Sequential": {"internal": %s, "switching": 0, "leakage": 0, "total": %s},\n' $$cell $$cell; \
 	    for group in Combinational Clock Pad; do \
@@ -704,6 +753,13 @@ test-power-report: scripts/power_report.py scripts/saif_activity.py scripts/vcd_
 	  cp tests/cases/power_full.annotation $(BAD_DIR)/$$name.annotation; \
 	  cp tests/cases/power_simulated.regions $(BAD_DIR)/$$name.regions; \
 	done
+
+test-power-report: scripts/power_report.py scripts/saif_activity.py scripts/vcd_counts.c $(wildcard tests/cases/power_*)
+	@mkdir -p $(BAD_DIR)
+	@$(call power_bad_runs,idle_ss:0.012153:0.022153 workload_ss:0.090583:0.100583)
+	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power_full.log,^FAIL power_full_ss: full-load cell power 90.583 mW)
+	@! grep -q '^FAIL power_ratio' $(BAD_DIR)/power_full.log || { echo "the ratio of release 1.4's figures failed"; exit 1; }
+	@$(call power_bad_runs,idle_ss:0.020:0.030 workload_ss:0.100:0.110)
 	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power.log,^FAIL power_ratio_ss)
 	@cp tests/cases/power_partial.annotation $(BAD_DIR)/idle_ss.annotation
 	$(call must_reject,$(call power_bad_call,tests/cases/power_window_idle.log),$(BAD_DIR)/power_annotation.log,^FAIL power_annotation_idle_ss)

@@ -3,7 +3,8 @@
 # power_report.py
 # Idle against full-load cell power of the block
 # ----------------------------------------------------------------------
-"""Judges idle cell power against full-load cell power at each corner.
+"""Judges idle cell power against full-load cell power at each corner, and
+full-load cell power at one corner against its bound.
 
 Each run is given as NAME=PREFIX, where PREFIX.groups.json and
 PREFIX.macros.json are the timer's power by group and of the macros,
@@ -99,6 +100,11 @@ def main():
     parser.add_argument("--idle", default="idle")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--full-base-mw", type=float, required=True,
+                        help="full-load cell power that the bound starts from, in mW")
+    parser.add_argument("--full-margin-pct", type=float, required=True,
+                        help="share by which full-load cell power may exceed --full-base-mw")
+    parser.add_argument("--full-corner", default="ss", help="corner of the full-load bound")
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--period-ps", type=float, default=1250.0, help="period of mc_clk")
     parser.add_argument("--window", nargs="+", required=True, help="TEST=LOG, the bench log of each window")
@@ -182,6 +188,19 @@ def main():
               f"({shares[f'{args.idle}_{corner}']:.1f}% of pins annotated) over full {full['cell'] * 1e3:.3f} mW "
               f"({shares[f'{args.full}_{corner}']:.1f}%) is {ratio:.1f}% (limit {args.limit_pct:g}%), "
               f"macros {idle['macro'] * 1e3:.3f} and {full['macro'] * 1e3:.3f} mW beside")
+
+    # Full-load cell power against its bound, so that the ratio is not met
+    # by a higher full load
+    bound = args.full_base_mw * (1.0 + args.full_margin_pct / 100.0)
+    full = runs.get(f"{args.full}_{args.full_corner}")
+    if full is None:
+        print(f"FAIL power_full_{args.full_corner}: the {args.full} run at {args.full_corner} is missing")
+        failed = True
+    else:
+        verdict = "PASS" if full["cell"] * 1e3 <= bound else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} power_full_{args.full_corner}: full-load cell power {full['cell'] * 1e3:.3f} mW "
+              f"(limit {bound:.3f} mW, {args.full_base_mw:g} mW + {args.full_margin_pct:g}%)")
     return 1 if failed else 0
 
 
