@@ -79,7 +79,7 @@ configuration unit and reset control belongs to one channel slice.
    window           partition  2      gclk                 ``WINDOW_DEPTH`` entries, age matrix, same-address dependency
                                                            matrix
    bank state       partition  2      gclk                 open row of 16 banks, cycles since the earlier command of each
-                                                           timing rule, four-activate window
+                                                           timing rule as a stamp of one free count, four-activate window
    pick             partition  2      gclk                 ready check, oldest-ready select and rule update in one cycle
    refresh          partition  2      mc_clk               refresh interval, debt and busy counters, wake request,
                                                            post-reset sequence
@@ -135,8 +135,8 @@ early in the clock tree (Section 9).
 -------------
 
 The pick completes in one cycle. The ready check reads the bank state, the
-oldest ready entry is selected through the age matrix, and the rule counts of
-the selected bank are cleared, so that the check in the next cycle sees them.
+oldest ready entry is selected through the age matrix, and the rule stamps of
+the selected bank are loaded, so that the check in the next cycle sees them.
 Back-to-back column commands to different bank groups (``t_ccd_s`` of 1)
 depend on this loop, and it is the critical path of the partition. Of the
 1,250 ps period, uncertainty, clock-to-Q and setup leave about 1,000 ps of
@@ -474,8 +474,9 @@ stay outside the regions. By first estimate they hold about 600
 flip-flops per partition and 1,100 in the top, about 9% of the 67,000
 ``mc_clk`` flip-flops. The wake conditions are given in the Interface
 specification, Section 8. A timing rule not yet met does not keep a region
-awake, because the count of cycles since its earlier command stops while the
-gate is closed, so that the rule holds longer, never shorter.
+awake, because the free count from which each rule reads the cycles since its
+earlier command stops while the gate is closed, so that the rule holds longer,
+never shorter.
 
 From release 1.2 most of the logic outside the regions also sits behind
 local gates, listed in Table 12a. In every state that reset and the
