@@ -4,6 +4,7 @@
   "rtl/mcs_pkg.sv",
   "rtl/cap_crossing.sv",
   "rtl/chan_age.sv",
+  "rtl/chan_free_count.sv",
   "rtl/chan_bank_state.sv",
   "rtl/chan_cmd_out.sv",
   "rtl/chan_params.sv",

@@ -6,41 +6,45 @@
 module chan_age #(
   parameter int WIDTH = 12
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [WIDTH:0]   now,
-  input  logic             clear,
-  output logic [WIDTH-1:0] coming
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [WIDTH:0] now,
+  input  logic [WIDTH:0] mark,
+  input  logic           load,
+  output logic [WIDTH:0] coming
 );
 
-  // The stamp holds the free count `now` as it stood at the command, one
-  // bit wider than the age, and is loaded only then, so its flip-flops take
-  // no clock between commands. `now` counts up by one in every cycle, and
-  // the difference is the age of the next cycle.
+  // The stamp takes `mark`, the free count `now` (chan_free_count) as it
+  // stood in the cycle of the command, when `load` is set: in that cycle,
+  // or in the next, where `mark` is then the count of the cycle before.
+  // The difference from `now` is the age of the next cycle. It has one bit
+  // more than the age: a value in its upper half stands for the largest
+  // age, which meets every wait, so a command long past is never seen as
+  // recent again. Before the difference leaves the upper half, at three
+  // quarters of its range, the stamp is moved to half the range behind
+  // `mark`, which keeps it there. The stamp's flip-flops therefore take the
+  // clock only at a command, once in 2,048 cycles of a long past command,
+  // and in reset.
   logic [WIDTH:0] stamp;
-  logic [WIDTH:0] since;
-  logic           stale;
+  logic           renew;
 
-  assign since = now - stamp;
-
-  // The age stops at its largest value, which meets every wait, so a
-  // command long past is never seen as recent again. The difference
-  // reaches the upper half of its range at one more than that value, and
-  // the stale flag then holds the age there before the difference wraps.
-  assign coming = (stale | since[WIDTH]) ? '1 : since[WIDTH-1:0];
+  assign coming = now - stamp;
+  assign renew  = coming[WIDTH] & coming[WIDTH-1];
 
   always_ff @(posedge clk) begin
-    if (clear)
-      stamp <= now;
+    if (load || renew)
+      stamp[WIDTH-1:0] <= mark[WIDTH-1:0];
   end
 
+  // After a reset `now` holds its largest value, so the stamp that the
+  // reset leaves, with its upper bit clear, gives an upper-half difference
+  // whatever its other bits hold. The reset reaches the upper bit alone,
+  // so the enable of the other bits stays free of it.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      stale <= 1'b1;
-    else if (clear)
-      stale <= 1'b0;
-    else if (since[WIDTH])
-      stale <= 1'b1;
+      stamp[WIDTH] <= 1'b0;
+    else if (load || renew)
+      stamp[WIDTH] <= load ~^ mark[WIDTH];
   end
 
 endmodule

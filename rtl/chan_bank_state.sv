@@ -75,38 +75,68 @@ module chan_bank_state
   assign rcd_single = (rcd_wait == '0);
 
   // A rule is met in the next cycle when its command issues now and its
-  // wait is zero, or when the cycles since the command reach the wait
-  function automatic logic met_next(logic clear, logic [W-1:0] coming, logic [W-1:0] wait_cycles);
-    return clear ? (wait_cycles == '0) : (coming >= wait_cycles);
+  // wait is zero, or when the cycles since the command reach the wait. An
+  // age in the upper half of its range meets every wait (chan_age). A
+  // stamp loaded one cycle after its command (`fresh`) reads the age of
+  // the next cycle as one, since its load is still to come.
+  function automatic logic met_next(logic clear, logic fresh, logic [W:0] coming, logic [W-1:0] wait_cycles);
+    return clear ? (wait_cycles == '0) : fresh ? (wait_cycles <= W'(1)) : (coming >= {1'b0, wait_cycles});
   endfunction
 
   // ---------------------------------------------------------------------
   // Free count
   // ---------------------------------------------------------------------
-  // The one count of the pseudo-channel that advances in every cycle. Each
-  // rule keeps the value it held at the rule's command and reads its age
-  // as the difference, so the rules' registers change only at commands.
+  // Each rule keeps the value that this count held at the rule's command
+  // and reads its age as the difference, so the rules' registers change
+  // only at commands.
   logic [W:0] now;
+  logic [W:0] was;
+
+  chan_free_count #(
+    .WIDTH (W + 1)
+  ) u_free_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .now   (now),
+    .was   (was)
+  );
+
+  // Row commands come late in the cycle from the pick, so the stamps of
+  // their rules load one cycle later, from these registers, as the clock
+  // gates of the stamps need an early enable
+  logic [NUM_BANKS-1:0] act_bank_late;
+  logic [NUM_BANKS-1:0] pre_bank_late;
+  logic                 ref_any_late;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      now <= '0;
-    else
-      now <= now + 1'b1;
+    if (!rst_n) begin
+      act_bank_late <= '0;
+      pre_bank_late <= '0;
+      ref_any_late  <= 1'b0;
+    end else begin
+      act_bank_late <= act_bank;
+      pre_bank_late <= pre_bank;
+      ref_any_late  <= |ref_bank;
+    end
   end
 
   // ---------------------------------------------------------------------
   // Commands by bank group
   // ---------------------------------------------------------------------
   logic [NUM_BANK_GROUPS-1:0] act_group;
+  logic [NUM_BANK_GROUPS-1:0] act_group_late;
   logic                       act_any;
+  logic                       act_any_late;
 
   always_comb begin
-    for (int g = 0; g < NUM_BANK_GROUPS; g++)
-      act_group[g] = |act_bank[g*GROUP_SIZE +: GROUP_SIZE];
+    for (int g = 0; g < NUM_BANK_GROUPS; g++) begin
+      act_group[g]      = |act_bank[g*GROUP_SIZE +: GROUP_SIZE];
+      act_group_late[g] = |act_bank_late[g*GROUP_SIZE +: GROUP_SIZE];
+    end
   end
 
-  assign act_any = |act_bank;
+  assign act_any      = |act_bank;
+  assign act_any_late = |act_bank_late;
 
   // ---------------------------------------------------------------------
   // Open rows
@@ -161,13 +191,15 @@ module chan_bank_state
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic         row_clear;
+    logic         row_fresh;
     logic         read_clear;
     logic         write_clear;
-    logic [W-1:0] row_coming;
-    logic [W-1:0] read_coming;
-    logic [W-1:0] write_coming;
+    logic [W:0]   row_coming;
+    logic [W:0]   read_coming;
+    logic [W:0]   write_coming;
 
     assign row_clear   = act_bank[b] | pre_bank[b];
+    assign row_fresh   = act_bank_late[b] | pre_bank_late[b];
     assign read_clear  = col_bank_late[b] & ~col_write_late;
     assign write_clear = col_bank_late[b] & col_write_late;
 
@@ -177,7 +209,8 @@ module chan_bank_state
       .clk    (clk),
       .rst_n  (rst_n),
       .now    (now),
-      .clear  (row_clear),
+      .mark   (was),
+      .load   (row_fresh),
       .coming (row_coming)
     );
 
@@ -187,7 +220,8 @@ module chan_bank_state
       .clk    (clk),
       .rst_n  (rst_n),
       .now    (now),
-      .clear  (read_clear),
+      .mark   (now),
+      .load   (read_clear),
       .coming (read_coming)
     );
 
@@ -197,22 +231,23 @@ module chan_bank_state
       .clk    (clk),
       .rst_n  (rst_n),
       .now    (now),
-      .clear  (write_clear),
+      .mark   (now),
+      .load   (write_clear),
       .coming (write_coming)
     );
 
     // Read by the window one cycle ahead, for entries of an open row
-    assign row_ending[b] = (row_coming >= rcd_wait);
+    assign row_ending[b] = row_fresh ? (rcd_wait <= W'(1)) : (row_coming >= {1'b0, rcd_wait});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_done[b] <= 1'b1;
         pre_done[b] <= 1'b1;
       end else begin
-        row_done[b] <= met_next(row_clear, row_coming, rp_wait);
-        pre_done[b] <= met_next(row_clear, row_coming, ras_wait)
-                     & met_next(read_clear, read_coming, rtp_late)
-                     & met_next(write_clear, write_coming, wrpre_late);
+        row_done[b] <= met_next(row_clear, row_fresh, row_coming, rp_wait);
+        pre_done[b] <= met_next(row_clear, row_fresh, row_coming, ras_wait)
+                     & met_next(read_clear, 1'b0, read_coming, rtp_late)
+                     & met_next(write_clear, 1'b0, write_coming, wrpre_late);
       end
     end
   end
@@ -226,9 +261,10 @@ module chan_bank_state
 
   for (genvar g = 0; g < NUM_BANK_GROUPS; g++) begin : g_group
     logic [3:0]   col_clear;
-    logic [W-1:0] col_coming [4];
+    logic [W:0]   col_coming [4];
     logic [1:0]   act_clear;
-    logic [W-1:0] act_coming [2];
+    logic [1:0]   act_fresh;
+    logic [W:0]   act_coming [2];
 
     // Reads and writes to the same and to the other groups
     assign col_clear = {col_any & ~col_group[g] & col_write,
@@ -238,6 +274,7 @@ module chan_bank_state
 
     // ACT to the same and to the other groups
     assign act_clear = {act_any & ~act_group[g], act_group[g]};
+    assign act_fresh = {act_any_late & ~act_group_late[g], act_group_late[g]};
 
     for (genvar k = 0; k < 4; k++) begin : g_col
       chan_age #(
@@ -246,7 +283,8 @@ module chan_bank_state
         .clk    (clk),
         .rst_n  (rst_n),
         .now    (now),
-        .clear  (col_clear[k]),
+        .mark   (now),
+        .load   (col_clear[k]),
         .coming (col_coming[k])
       );
     end
@@ -258,7 +296,8 @@ module chan_bank_state
         .clk    (clk),
         .rst_n  (rst_n),
         .now    (now),
-        .clear  (act_clear[k]),
+        .mark   (was),
+        .load   (act_fresh[k]),
         .coming (act_coming[k])
       );
     end
@@ -269,16 +308,16 @@ module chan_bank_state
         write_done[g] <= 1'b1;
         act_done[g]   <= 1'b1;
       end else begin
-        read_done[g]  <= met_next(col_clear[0], col_coming[0], ccd_l_wait)
-                       & met_next(col_clear[1], col_coming[1], ccd_s_wait)
-                       & met_next(col_clear[2], col_coming[2], wr_rd_l)
-                       & met_next(col_clear[3], col_coming[3], wr_rd_s);
-        write_done[g] <= met_next(col_clear[0], col_coming[0], rd_wr_l)
-                       & met_next(col_clear[1], col_coming[1], rd_wr_s)
-                       & met_next(col_clear[2], col_coming[2], ccd_l_wait)
-                       & met_next(col_clear[3], col_coming[3], ccd_s_wait);
-        act_done[g]   <= met_next(act_clear[0], act_coming[0], rrd_l_wait)
-                       & met_next(act_clear[1], act_coming[1], rrd_s_wait);
+        read_done[g]  <= met_next(col_clear[0], 1'b0, col_coming[0], ccd_l_wait)
+                       & met_next(col_clear[1], 1'b0, col_coming[1], ccd_s_wait)
+                       & met_next(col_clear[2], 1'b0, col_coming[2], wr_rd_l)
+                       & met_next(col_clear[3], 1'b0, col_coming[3], wr_rd_s);
+        write_done[g] <= met_next(col_clear[0], 1'b0, col_coming[0], rd_wr_l)
+                       & met_next(col_clear[1], 1'b0, col_coming[1], rd_wr_s)
+                       & met_next(col_clear[2], 1'b0, col_coming[2], ccd_l_wait)
+                       & met_next(col_clear[3], 1'b0, col_coming[3], ccd_s_wait);
+        act_done[g]   <= met_next(act_clear[0], act_fresh[0], act_coming[0], rrd_l_wait)
+                       & met_next(act_clear[1], act_fresh[1], act_coming[1], rrd_s_wait);
       end
     end
   end
@@ -287,7 +326,7 @@ module chan_bank_state
   // Pseudo-channel rules
   // ---------------------------------------------------------------------
   logic                 ref_any;
-  logic [W-1:0]         rrefd_coming;
+  logic [W:0]           rrefd_coming;
   logic                 rrefd_done;
   logic [FAW_SLOTS-1:0] faw_done;
   logic [1:0]           faw_slot;
@@ -302,7 +341,8 @@ module chan_bank_state
     .clk    (clk),
     .rst_n  (rst_n),
     .now    (now),
-    .clear  (ref_any),
+    .mark   (was),
+    .load   (ref_any_late),
     .coming (rrefd_coming)
   );
 
@@ -310,15 +350,18 @@ module chan_bank_state
     if (!rst_n)
       rrefd_done <= 1'b1;
     else
-      rrefd_done <= met_next(ref_any, rrefd_coming, rrefd_wait);
+      rrefd_done <= met_next(ref_any, ref_any_late, rrefd_coming, rrefd_wait);
   end
 
   // Four-activate window: the slot to be reused holds the fourth ACT back
   for (genvar s = 0; s < FAW_SLOTS; s++) begin : g_faw
     logic         faw_clear;
-    logic [W-1:0] faw_coming;
+    logic         faw_fresh;
+    logic [W:0]   faw_coming;
 
+    // The slot count has moved on by the cycle after the ACT
     assign faw_clear = act_any && (faw_slot == 2'(s));
+    assign faw_fresh = act_any_late && (faw_slot == 2'(s + 1));
 
     chan_age #(
       .WIDTH (W)
@@ -326,7 +369,8 @@ module chan_bank_state
       .clk    (clk),
       .rst_n  (rst_n),
       .now    (now),
-      .clear  (faw_clear),
+      .mark   (was),
+      .load   (faw_fresh),
       .coming (faw_coming)
     );
 
@@ -334,7 +378,7 @@ module chan_bank_state
       if (!rst_n)
         faw_done[s] <= 1'b1;
       else
-        faw_done[s] <= met_next(faw_clear, faw_coming, faw_wait);
+        faw_done[s] <= met_next(faw_clear, faw_fresh, faw_coming, faw_wait);
     end
   end
 
