@@ -214,8 +214,8 @@ test-check-gate-enables: scripts/check_gate_enables.py tests/cases/gate_enable_r
 # Each timing rule of the bank state keeps a time stamp that must read as
 # the count of cycles since its command, stopping at its largest value, in
 # every cycle from any pattern of commands and resets. The proof closes by
-# induction; only a proof that ends PASS passes. The bad case loads the
-# stamp one cycle late.
+# induction; only a proof that ends PASS passes. In the bad case the
+# reset loads the stamp's upper bit from the free count.
 AGE_PROOF_DIR = $(BUILD_DIR)/age_proof
 SBY          ?= sby
 age_proof_call = ( $(SBY) -f -d $(AGE_PROOF_DIR)/$(1) $(AGE_PROOF_DIR)/$(1).sby > $(AGE_PROOF_DIR)/$(1).log 2>&1; \
@@ -229,28 +229,67 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang chan_age.sv age_stamp_proof.sv --top age_stamp_proof
+read_slang chan_free_count.sv chan_age.sv age_stamp_proof.sv --top age_stamp_proof
 prep -flatten -top age_stamp_proof
 
 [files]
+$(abspath rtl/chan_free_count.sv)
 chan_age.sv $(abspath $(1))
 $(abspath tests/age_stamp_proof.sv)
 endef
 
 .PHONY: prove-age test-prove-age
 
-prove-age: rtl/chan_age.sv tests/age_stamp_proof.sv
+prove-age: rtl/chan_age.sv rtl/chan_free_count.sv tests/age_stamp_proof.sv
 	@mkdir -p $(AGE_PROOF_DIR)
 	$(file >$(AGE_PROOF_DIR)/age.sby,$(call age_proof_job,rtl/chan_age.sv))
 	@$(call age_proof_call,age) && echo "PASS age_proof: rule time stamp equals the saturating count" \
 	  || { echo "FAIL age_proof: see $(AGE_PROOF_DIR)/age.log"; exit 1; }
 
-test-prove-age: rtl/chan_age.sv tests/age_stamp_proof.sv
+test-prove-age: rtl/chan_age.sv rtl/chan_free_count.sv tests/age_stamp_proof.sv
 	@mkdir -p $(AGE_PROOF_DIR)
-	@sed 's/stamp <= now;/stamp <= now + 1;/' rtl/chan_age.sv > $(AGE_PROOF_DIR)/chan_age_bad.sv
-	@! cmp -s rtl/chan_age.sv $(AGE_PROOF_DIR)/chan_age_bad.sv || { echo "no stamp load found to change"; exit 1; }
+	@sed 's/stamp\[WIDTH\] <= 1.b0;/stamp[WIDTH] <= now[WIDTH];/' rtl/chan_age.sv > $(AGE_PROOF_DIR)/chan_age_bad.sv
+	@! cmp -s rtl/chan_age.sv $(AGE_PROOF_DIR)/chan_age_bad.sv || { echo "no reset of the stamp found to change"; exit 1; }
 	$(file >$(AGE_PROOF_DIR)/bad.sby,$(call age_proof_job,$(AGE_PROOF_DIR)/chan_age_bad.sv))
 	$(call must_reject,$(call age_proof_call,bad),$(AGE_PROOF_DIR)/bad_verdict.log,DONE .FAIL$(comma) rc=2.)
+
+# The bank state against release 1.4's, whose rule counts take the clock in
+# every cycle: random commands, timing values and resets, with quiet
+# stretches past the largest wait, must give equal outputs in every cycle.
+# The bad case never moves a long past stamp. The reference file is made
+# from release 1.4's commit by `make bank-state-reference`.
+BANK_EQUIV_DIR   = $(BUILD_DIR)/bank_state_equiv
+BANK_EQUIV_SEEDS = 1 2 3 4
+BANK_EQUIV_FILES = rtl/chan_free_count.sv rtl/chan_bank_state.sv tests/cases/chan_bank_state_v1_4.sv \
+                   tests/bank_state_equiv_tb.sv
+bank_equiv_build = $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module bank_state_equiv_tb --Mdir $(BANK_EQUIV_DIR)/$(1) -o tb \
+                   rtl/mcs_pkg.sv $(2) $(BANK_EQUIV_FILES) > $(BANK_EQUIV_DIR)/$(1).build.log 2>&1 \
+                   || { tail -20 $(BANK_EQUIV_DIR)/$(1).build.log; echo "FAIL bank_state_equiv build $(1)"; exit 1; }
+
+.PHONY: test-bank-state bank-state-reference
+
+test-bank-state: rtl/chan_age.sv $(BANK_EQUIV_FILES)
+	@mkdir -p $(BANK_EQUIV_DIR)
+	@sed 's/assign renew  = .*/assign renew  = 1'"'"'b0;/' rtl/chan_age.sv > $(BANK_EQUIV_DIR)/chan_age_bad.sv
+	@! cmp -s rtl/chan_age.sv $(BANK_EQUIV_DIR)/chan_age_bad.sv || { echo "no renewal found to change"; exit 1; }
+	@$(call bank_equiv_build,bad,$(BANK_EQUIV_DIR)/chan_age_bad.sv)
+	$(call must_reject,$(BANK_EQUIV_DIR)/bad/tb +seed=1 +cycles=500000,$(BANK_EQUIV_DIR)/bad.log,FAIL bank_state_equiv seed 1)
+	@$(call bank_equiv_build,good,rtl/chan_age.sv)
+	@for seed in $(BANK_EQUIV_SEEDS); do \
+	  $(BANK_EQUIV_DIR)/good/tb +seed=$$seed > $(BANK_EQUIV_DIR)/seed_$$seed.log 2>&1 \
+	    && grep -q '^PASS bank_state_equiv' $(BANK_EQUIV_DIR)/seed_$$seed.log \
+	    || { grep -m5 'MISMATCH\|FAIL\|Error' $(BANK_EQUIV_DIR)/seed_$$seed.log; echo "FAIL bank_state_equiv seed $$seed"; exit 1; }; \
+	  grep '^PASS bank_state_equiv' $(BANK_EQUIV_DIR)/seed_$$seed.log; \
+	done
+
+# Regenerates the reference from release 1.4's commit; needs the history
+bank-state-reference:
+	@{ sed -n '1,/^$$/p' tests/cases/chan_bank_state_v1_4.sv; \
+	  for file in chan_age chan_bank_state; do \
+	    git show e0221cf:rtl/$$file.sv | sed 's/\bchan_age\b/chan_age_v1_4/g; s/\bchan_bank_state\b/chan_bank_state_v1_4/g'; \
+	  done; } > $(BANK_EQUIV_DIR).reference.sv
+	mv $(BANK_EQUIV_DIR).reference.sv tests/cases/chan_bank_state_v1_4.sv
 
 # ----------------------------------------------------------------------
 # Refresh busy time
