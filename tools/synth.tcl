@@ -56,7 +56,15 @@ if {$level ne "mcs_top"} {
     read_rtl -top mcs_top -blackbox chan_sched {*}$sources
 }
 
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# A gate of the partition may drive up to 16 flip-flops, so that each rule
+# stamp of the bank state takes one gate rather than two; layout builds the
+# tree behind a gate. Fewer gates keep the partition's cells within its
+# core and take fewer clock pins.
+if {$level eq "chan_sched"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 16
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 read_sdc -read_dir /opt/signoff $sdc
 
