@@ -43,7 +43,7 @@ lane_partition() {
   step refresh-busy make BUILD_DIR="$build_dir" test-refresh-busy test-refresh-level
   step partition-tests make BUILD_DIR="$build_dir" test-partition
   step gate-enables make BUILD_DIR="$build_dir" check-gate-enables test-check-gate-enables
-  step age-proof make BUILD_DIR="$build_dir" prove-age test-prove-age
+  step age-proof make BUILD_DIR="$build_dir" prove-age test-prove-age test-bank-state
   step power-rejects make BUILD_DIR="$build_dir" test-power-report
   step handoff-rejects make BUILD_DIR="$build_dir" test-handoff
   step top-views-rejects make BUILD_DIR="$build_dir" test-check-top-views
