@@ -196,6 +196,40 @@ foreach chain $scan_chains {
   set flops [lsort -integer -index 1 $keyed]
   set flops [lsort -integer -index 0 $flops]
 
+  # Flops behind one clock gate of at most scan_gate_group sinks follow one
+  # another, at the place of the group's middle flop, so that a shift step
+  # crosses from one clock's arrival to another's once per group rather
+  # than at every flop
+  if {[info exists scan_gate_group] && $scan_gate_group > 0} {
+    set group_flops [dict create]
+    set rank 0
+    foreach flop $flops {
+      set clock_net [[[lindex $flop 2] findITerm CLK] getNet]
+      if {$clock_net ne "NULL" && [llength [$clock_net getITerms]] <= $scan_gate_group + 1} {
+        dict lappend group_flops [$clock_net getName] $rank
+      }
+      incr rank
+    }
+    set group_rank [dict create]
+    dict for {name ranks} $group_flops {
+      set middle [lindex $ranks [expr {[llength $ranks] / 2}]]
+      foreach member $ranks {
+        dict set group_rank $member $middle
+      }
+    }
+    set ordered {}
+    set rank 0
+    foreach flop $flops {
+      set key [expr {[dict exists $group_rank $rank] ? [dict get $group_rank $rank] : $rank}]
+      lappend ordered [list $key $rank [lindex $flop 2]]
+      incr rank
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set flops $ordered
+    puts "scan: [dict size $group_flops] clock gate groups of at most $scan_gate_group flops kept together"
+  }
+
   # Scan input
   set in_term [$block findBTerm $in_port]
   set previous [$in_term getNet]
