@@ -11,6 +11,7 @@ module chan_age #(
   input  logic [WIDTH:0] now,
   input  logic [WIDTH:0] mark,
   input  logic           load,
+  input  logic           restart,
   output logic [WIDTH:0] coming
 );
 
@@ -24,26 +25,29 @@ module chan_age #(
   // quarters of its range, the stamp is moved to half the range behind
   // `mark`, which keeps it there. The stamp's flip-flops therefore take the
   // clock only at a command, once in 2,048 cycles of a long past command,
-  // and in reset.
+  // and in and just after reset.
   logic [WIDTH:0] stamp;
   logic           renew;
 
   assign coming = now - stamp;
   assign renew  = coming[WIDTH] & coming[WIDTH-1];
 
-  always_ff @(posedge clk) begin
-    if (load || renew)
-      stamp[WIDTH-1:0] <= mark[WIDTH-1:0];
-  end
-
   // After a reset `now` holds its largest value, so the stamp that the
   // reset leaves, with its upper bit clear, gives an upper-half difference
   // whatever its other bits hold. The reset reaches the upper bit alone,
-  // so the enable of the other bits stays free of it.
+  // so the enable of the other bits stays free of it. `restart`, the reset
+  // of the cycle before from a register, loads the other bits too, as a
+  // renewal, so that a simulation that starts them unknown knows them once
+  // the reset has lasted two cycles.
+  always_ff @(posedge clk) begin
+    if (load || renew || restart)
+      stamp[WIDTH-1:0] <= mark[WIDTH-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       stamp[WIDTH] <= 1'b0;
-    else if (load || renew)
+    else if (load || renew || restart)
       stamp[WIDTH] <= load ~^ mark[WIDTH];
   end
 

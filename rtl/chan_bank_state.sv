@@ -91,14 +91,16 @@ module chan_bank_state
   // only at commands.
   logic [W:0] now;
   logic [W:0] was;
+  logic       restart;
 
   chan_free_count #(
     .WIDTH (W + 1)
   ) u_free_count (
     .clk   (clk),
     .rst_n (rst_n),
-    .now   (now),
-    .was   (was)
+    .now     (now),
+    .was     (was),
+    .restart (restart)
   );
 
   // Row commands come late in the cycle from the pick, so the stamps of
@@ -211,6 +213,7 @@ module chan_bank_state
       .now    (now),
       .mark   (was),
       .load   (row_fresh),
+      .restart (restart),
       .coming (row_coming)
     );
 
@@ -222,6 +225,7 @@ module chan_bank_state
       .now    (now),
       .mark   (now),
       .load   (read_clear),
+      .restart (restart),
       .coming (read_coming)
     );
 
@@ -233,6 +237,7 @@ module chan_bank_state
       .now    (now),
       .mark   (now),
       .load   (write_clear),
+      .restart (restart),
       .coming (write_coming)
     );
 
@@ -285,6 +290,7 @@ module chan_bank_state
         .now    (now),
         .mark   (now),
         .load   (col_clear[k]),
+        .restart (restart),
         .coming (col_coming[k])
       );
     end
@@ -298,6 +304,7 @@ module chan_bank_state
         .now    (now),
         .mark   (was),
         .load   (act_fresh[k]),
+        .restart (restart),
         .coming (act_coming[k])
       );
     end
@@ -343,6 +350,7 @@ module chan_bank_state
     .now    (now),
     .mark   (was),
     .load   (ref_any_late),
+    .restart (restart),
     .coming (rrefd_coming)
   );
 
@@ -371,6 +379,7 @@ module chan_bank_state
       .now    (now),
       .mark   (was),
       .load   (faw_fresh),
+      .restart (restart),
       .coming (faw_coming)
     );
 

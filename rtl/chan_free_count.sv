@@ -9,7 +9,8 @@ module chan_free_count #(
   input  logic             clk,
   input  logic             rst_n,
   output logic [WIDTH-1:0] now,
-  output logic [WIDTH-1:0] was
+  output logic [WIDTH-1:0] was,
+  output logic             restart
 );
 
   // The one count of the pseudo-channel that advances in every cycle. It
@@ -27,5 +28,10 @@ module chan_free_count #(
       was <= now;
     end
   end
+
+  // The reset of the cycle before, from a register, so that the enables
+  // of the stamps' clock gates take no reset through logic
+  always_ff @(posedge clk)
+    restart <= !rst_n;
 
 endmodule

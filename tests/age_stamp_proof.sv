@@ -42,6 +42,7 @@ module age_stamp_proof #(
   // Free count and the command one cycle late, as the bank state keeps them
   logic [WIDTH:0] now;
   logic [WIDTH:0] was;
+  logic           restart;
   logic           clear_late;
 
   chan_free_count #(
@@ -49,8 +50,9 @@ module age_stamp_proof #(
   ) u_free_count (
     .clk   (clk),
     .rst_n (rst_n),
-    .now   (now),
-    .was   (was)
+    .now     (now),
+    .was     (was),
+    .restart (restart)
   );
 
   always_ff @(posedge clk) begin
@@ -72,6 +74,7 @@ module age_stamp_proof #(
     .now    (now),
     .mark   (now),
     .load   (clear),
+    .restart (restart),
     .coming (coming)
   );
 
@@ -83,6 +86,7 @@ module age_stamp_proof #(
     .now    (now),
     .mark   (was),
     .load   (clear_late),
+    .restart (restart),
     .coming (coming_late)
   );
 
