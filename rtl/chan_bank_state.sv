@@ -12,6 +12,7 @@ module chan_bank_state
   input  logic                      rst_n,
 
   input  logic [CFG_DATA_WIDTH-1:0] reload [NUM_PARAMS],
+  input  logic [CFG_DATA_WIDTH-1:0] rcd_next,
   input  logic [CFG_DATA_WIDTH-1:0] wr_rd_l,
   input  logic [CFG_DATA_WIDTH-1:0] wr_rd_s,
   input  logic [CFG_DATA_WIDTH-1:0] rd_wr_l,
@@ -241,8 +242,19 @@ module chan_bank_state
       .coming (write_coming)
     );
 
-    // Read by the window one cycle ahead, for entries of an open row
-    assign row_ending[b] = row_fresh ? (rcd_wait <= W'(1)) : (row_coming >= {1'b0, rcd_wait});
+    // Read by the window one cycle ahead, for entries of an open row. It
+    // is judged a cycle early, on the age that the row will have and the
+    // t_rcd that will be in force, so that the window reads a register.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        row_ending[b] <= 1'b1;
+      else if (row_clear)
+        row_ending[b] <= (rcd_next <= W'(1));
+      else if (row_fresh)
+        row_ending[b] <= (rcd_next <= W'(2));
+      else
+        row_ending[b] <= row_coming[W] | ({1'b0, row_coming} + 1'b1 >= {2'b0, rcd_next});
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

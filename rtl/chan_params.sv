@@ -15,6 +15,7 @@ module chan_params
   input  logic [CFG_DATA_WIDTH-1:0] cfg_data,
   output logic [CFG_DATA_WIDTH-1:0] value  [NUM_PARAMS],
   output logic [CFG_DATA_WIDTH-1:0] reload [NUM_PARAMS],
+  output logic [CFG_DATA_WIDTH-1:0] rcd_next,
 
   output logic [CFG_DATA_WIDTH-1:0] wr_rd_l,
   output logic [CFG_DATA_WIDTH-1:0] wr_rd_s,
@@ -68,6 +69,11 @@ module chan_params
   // ---------------------------------------------------------------------
   // Registered once more to keep the comparators off the rule paths, so a
   // write reaches these waits one cycle after the others.
+  // The t_rcd reload of the next cycle, against which the bank state
+  // compares its row ages a cycle ahead
+  assign rcd_next = !rst_n ? DEFAULTS[int'(REG_T_RCD)] - 1'b1
+                  : write[int'(REG_T_RCD)] ? written_reload : reload[int'(REG_T_RCD)];
+
   function automatic logic [CFG_DATA_WIDTH-1:0] longest(logic [CFG_DATA_WIDTH-1:0] a,
                                                         logic [CFG_DATA_WIDTH-1:0] b);
     return (a > b) ? a : b;

@@ -56,6 +56,7 @@ module chan_sched
   // ---------------------------------------------------------------------
   logic [CFG_DATA_WIDTH-1:0] param_value  [NUM_PARAMS];
   logic [CFG_DATA_WIDTH-1:0] param_reload [NUM_PARAMS];
+  logic [CFG_DATA_WIDTH-1:0] rcd_next;
   logic [CFG_DATA_WIDTH-1:0] wr_rd_l;
   logic [CFG_DATA_WIDTH-1:0] wr_rd_s;
   logic [CFG_DATA_WIDTH-1:0] rd_wr_l;
@@ -73,6 +74,7 @@ module chan_sched
     .cfg_data      (cfg_data),
     .value         (param_value),
     .reload        (param_reload),
+    .rcd_next      (rcd_next),
     .wr_rd_l       (wr_rd_l),
     .wr_rd_s       (wr_rd_s),
     .rd_wr_l       (rd_wr_l),
@@ -203,6 +205,7 @@ module chan_sched
       .clk         (gclk),
       .rst_n       (rst_n),
       .reload      (param_reload),
+      .rcd_next    (rcd_next),
       .wr_rd_l     (wr_rd_l),
       .wr_rd_s     (wr_rd_s),
       .rd_wr_l     (rd_wr_l),

@@ -6,8 +6,11 @@
 // output must agree in every cycle. Commands come in bursts between quiet
 // stretches of up to 12,000 cycles, so that rules stay met long past the
 // largest wait, and timing values change now and then, to every value a
-// register holds. Commands need not keep the protocol: any input pattern
-// must give equal outputs.
+// register holds, t_rcd the most often. The inputs change between clock
+// edges and both designs sample them at the next edge, where the parameter
+// copy gives the bank state the t_rcd of the next cycle; here that is the
+// value the reference reads with the state after that edge. Commands need
+// not keep the protocol: any input pattern must give equal outputs.
 
 module bank_state_equiv_tb;
   import mcs_pkg::*;
@@ -43,7 +46,7 @@ module bank_state_equiv_tb;
   logic [ROW_WIDTH-1:0] ref_row [NUM_BANKS];
 
   chan_bank_state dut (
-    .clk (clk), .rst_n (rst_n), .reload (reload),
+    .clk (clk), .rst_n (rst_n), .reload (reload), .rcd_next (reload[int'(REG_T_RCD)]),
     .wr_rd_l (wr_rd_l), .wr_rd_s (wr_rd_s), .rd_wr_l (rd_wr_l), .rd_wr_s (rd_wr_s),
     .rtp_late (rtp_late), .wrpre_late (wrpre_late),
     .act_bank (act_bank), .pre_bank (pre_bank), .drain_bank (drain_bank), .ref_bank (ref_bank),
@@ -121,13 +124,15 @@ module bank_state_equiv_tb;
         if (dut_out !== ref_out || dut_row != ref_row) begin
           mismatches++;
           if (mismatches <= 5)
-            $display("MISMATCH cycle %0d: %h against %h", c, dut_out, ref_out);
+            $display("MISMATCH cycle %0d: %h against %h (row_ending %h against %h, rcd %0d)", c, dut_out, ref_out, dut_out.row_ending, ref_out.row_ending, reload[int'(REG_T_RCD)]);
         end
       end
       // Next inputs
       rst_n = ($urandom_range(0, 49999) != 0);
       if ($urandom_range(0, 1999) == 0)
         reload[$urandom_range(0, NUM_PARAMS - 1)] = draw_wait();
+      if ($urandom_range(0, 999) == 0)
+        reload[int'(REG_T_RCD)] = draw_wait();
       if ($urandom_range(0, 1999) == 0)
         case ($urandom_range(0, 5))
           0: wr_rd_l    = draw_wait();
