@@ -135,8 +135,10 @@ early in the clock tree (Section 9).
 -------------
 
 The pick completes in one cycle. The ready check reads the bank state, the
-oldest ready entry is selected through the age matrix, and the rule stamps of
-the selected bank are loaded, so that the check in the next cycle sees them.
+oldest ready entry is selected through the age matrix, and the rules of the
+selected bank take the command, so that the check in the next cycle sees it.
+The stamps of row command rules load one cycle later, from registered
+commands, and their rules read the age of that cycle as one.
 Back-to-back column commands to different bank groups (``t_ccd_s`` of 1)
 depend on this loop, and it is the critical path of the partition. Of the
 1,250 ps period, uncertainty, clock-to-Q and setup leave about 1,000 ps of
