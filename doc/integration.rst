@@ -319,15 +319,15 @@ the nets and partition pins keep the names ``gclk[0]`` to ``gclk[7]``.
 The neighboring data path balances to an ``mc_clk`` insertion of 600 ps. The
 block's tree is built to a window below it: every ``mc_clk`` flip-flop is to
 arrive between 500 and 550 ps at SS without derates, and the insertion with
-OCV is to lie between 560 and 600 ps (Specification, Section 9). In R15 the
-insertion with OCV is 582.5 ps and the mean arrival 550.7 ps, but the
-flip-flops spread over 55.9 ps nominal (498.9 to 554.8 ps) against the 50 ps
-window, which is a listed miss: the partition's own tree spreads 30 to 41
-ps, and the top's tree reaches the eight copies' clock pins up to 20 ps
-apart.
+OCV is to lie between 560 and 600 ps (Specification, Section 9). In R17 the
+insertion with OCV is 579.5 ps and the mean arrival 559.5 ps, but the
+flip-flops spread over 50.1 ps nominal (501.8 to 551.9 ps) against the 50 ps
+window, and the latest ends 1.9 ps late, which is a listed miss: the
+partition's own tree spreads 17 to 22 ps, and the top's tree reaches the
+eight copies' clock pins up to 19 ps apart.
 
 Against a neighbor whose flip-flops arrive at 600 ps, the block's
-registers clock 17 to 76 ps early at SS with OCV, 49 ps early on average.
+registers clock 20 to 73 ps early at SS with OCV, 40 ps early on average.
 That costs the neighbor as much hold margin on ``cmd_*``, which the block
 launches early, and as much setup margin on ``cpl_*``, which the block
 captures early. The block's own port budgets count from its mean arrival,
@@ -360,29 +360,29 @@ Section 5).
 ----------------
 
 ``make clock-report`` times both routed levels flat at SS with OCV. Table 9
-gives its groups on R15, with the limits of the Specification, Section 9.
+gives its groups on R17, with the limits of the Specification, Section 9.
 
-.. table:: Table 9. Clock report, SS with OCV, R15
+.. table:: Table 9. Clock report, SS with OCV, R17
 
    =======================  ===========  =========  ==========  =========  =========  ==========
    group                    flip-flops   min (ps)   mean (ps)   max (ps)   skew (ps)  skew limit
    =======================  ===========  =========  ==========  =========  =========  ==========
-   ``mc_clk``, block-wide   67,275       523.8      550.7       582.5      58.7       100 ps
-   ``mc_clk``, u_chan_0     6,819        546.4      559.8       582.5      36.1       80 ps
-   ``mc_clk``, u_chan_1     6,819        531.7      545.4       571.0      39.3       80 ps
-   ``mc_clk``, u_chan_2     6,819        533.0      546.5       569.9      36.9       80 ps
-   ``mc_clk``, u_chan_3     6,819        536.5      550.5       577.7      41.1       80 ps
-   ``mc_clk``, u_chan_4     6,819        536.3      548.4       566.2      29.9       80 ps
-   ``mc_clk``, u_chan_5     6,819        540.2      553.6       576.6      36.4       80 ps
-   ``mc_clk``, u_chan_6     6,819        547.4      559.6       577.3      29.9       80 ps
-   ``mc_clk``, u_chan_7     6,819        551.7      564.0       581.7      29.9       80 ps
-   ``mc_clk``, top          12,723       523.8      538.7       568.5      44.7       100 ps
-   ``noc_clk``              3,817        307.4      318.7       332.3      24.9       80 ps
+   ``mc_clk``, block-wide   69,723       526.9      559.5       579.5      52.6       100 ps
+   ``mc_clk``, u_chan_0     7,125        557.5      569.6       579.5      22.0       80 ps
+   ``mc_clk``, u_chan_1     7,125        561.7      569.7       578.7      17.1       80 ps
+   ``mc_clk``, u_chan_2     7,125        542.4      554.4       564.3      21.8       80 ps
+   ``mc_clk``, u_chan_3     7,125        553.7      561.6       570.8      17.1       80 ps
+   ``mc_clk``, u_chan_4     7,125        546.9      559.3       569.2      22.3       80 ps
+   ``mc_clk``, u_chan_5     7,125        552.4      560.5       569.5      17.1       80 ps
+   ``mc_clk``, u_chan_6     7,125        548.4      556.5       565.4      17.1       80 ps
+   ``mc_clk``, u_chan_7     7,125        560.5      568.3       577.5      17.1       80 ps
+   ``mc_clk``, top          12,723       526.9      545.9       561.8      34.9       100 ps
+   ``noc_clk``              3,817        302.5      323.4       338.5      36.0       80 ps
    =======================  ===========  =========  ==========  =========  =========  ==========
 
-Without derates the ``mc_clk`` flip-flops arrive between 498.9 and 554.8 ps,
-against the window of 500 to 550 ps. Of the 67,275 ``mc_clk`` flip-flops,
-59,896 (89.0%) are behind a regional clock gate, against at least 80%. No
+Without derates the ``mc_clk`` flip-flops arrive between 501.8 and 551.9 ps,
+against the window of 500 to 550 ps. Of the 69,723 ``mc_clk`` flip-flops,
+62,344 (89.4%) are behind a regional clock gate, against at least 80%. No
 flip-flop is unclocked, and every insertion and skew of the table is within
 its limit.
 
