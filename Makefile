@@ -241,13 +241,12 @@ endef
 .PHONY: prove-age test-prove-age
 
 prove-age: rtl/chan_age.sv rtl/chan_free_count.sv tests/age_stamp_proof.sv
-	@mkdir -p $(AGE_PROOF_DIR)
-	$(file >$(AGE_PROOF_DIR)/age.sby,$(call age_proof_job,rtl/chan_age.sv))
+	$(shell mkdir -p $(AGE_PROOF_DIR))$(file >$(AGE_PROOF_DIR)/age.sby,$(call age_proof_job,rtl/chan_age.sv))
 	@$(call age_proof_call,age) && echo "PASS age_proof: rule time stamp equals the saturating count" \
 	  || { echo "FAIL age_proof: see $(AGE_PROOF_DIR)/age.log"; exit 1; }
 
 test-prove-age: rtl/chan_age.sv rtl/chan_free_count.sv tests/age_stamp_proof.sv
-	@mkdir -p $(AGE_PROOF_DIR)
+	$(shell mkdir -p $(AGE_PROOF_DIR))
 	@sed 's/stamp\[WIDTH\] <= 1.b0;/stamp[WIDTH] <= now[WIDTH];/' rtl/chan_age.sv > $(AGE_PROOF_DIR)/chan_age_bad.sv
 	@! cmp -s rtl/chan_age.sv $(AGE_PROOF_DIR)/chan_age_bad.sv || { echo "no reset of the stamp found to change"; exit 1; }
 	$(file >$(AGE_PROOF_DIR)/bad.sby,$(call age_proof_job,$(AGE_PROOF_DIR)/chan_age_bad.sv))
