@@ -262,13 +262,15 @@ not been checked by the deck. The partition of run R12, and of release
 and a GDS that differs only in its header dates, so R11's draws are draws
 of that layout. The partitions of releases 1.3 and 1.4 were drawn again on
 the layouts of R14 and R15. R16 rebuilt release 1.4 from a clean clone
-with R15's layout figures, and its top was drawn with seed 2.
+with R15's layout figures, and its top was drawn with seed 2. Release
+1.5's layouts (R17) were drawn by both whole runs and the partition's seed
+2; its seeds 3 to 9 were stopped for time.
 At the top, seeds 2, 3 and 4 were run for
 release 1.1 (about 2 h 20 min at 3 jobs, or 35 minutes at 14), and seed 5
 was not. The top's draws overlap, so four draws read 562 windows, and two
 thirds of its windows are unread.
 
-.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R16
+.. table:: Table 6. DRC runs on the release 1.1 layouts and on runs R11 to R17
 
    ==========  ==================================  ==================  ==========================
    level       runs                                windows per run     drawn at least once
@@ -283,6 +285,8 @@ thirds of its windows are unread.
    partition   R15 whole run, seeds 2 to 9         36 of 128           119 of 128 (93.0%)
    top         R15 whole run (release 1.4)         332 of 1,656        332 of 1,656 (20.0%)
    top         R16 whole run, seed 2               332 of 1,656        428 of 1,656 (25.8%)
+   partition   R17 whole run, seed 2               36 of 128           61 of 128 (47.7%)
+   top         R17 whole run (release 1.5)         332 of 1,656        332 of 1,656 (20.0%)
    ==========  ==================================  ==================  ==========================
 
 

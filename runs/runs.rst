@@ -56,6 +56,8 @@ the router's markers after fill ("--" where nothing was routed).
    R15  e0221cf         mcs_top     routed        +78.7           0         +14.6         2         0    77,514 synthesized  --
    R16  130579d         chan_sched  routed        +45.4           0         +18.1         1         0    37,960 synthesized  --
    R16  130579d         mcs_top     routed        +78.7           0         +14.6         2         0    77,514 synthesized  --
+   R17  21a188f         chan_sched  routed        +34.9           0         +18.7         1         0    35,806 synthesized  --
+   R17  21a188f         mcs_top     routed        +116.3          0         +14.4         1         0    77,785 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -93,7 +95,10 @@ partition's SIGNOFF PASS and the top's SIGNOFF FAIL on mutants alone at the
 release bars, and three misses of the project's own scripts in
 signoff/pending ("Run R15, release 1.4"). R16 rebuilds release 1.4 from a
 clean clone and repeats R15's figures ("Run R16, clean-clone rebuild of
-release 1.4"). From R6 on, the setup and hold columns are the
+release 1.4"). R17 is release 1.5: both levels laid out anew with the rule
+ages kept as stamps, full-load cell power back within its bound, the
+partition's SIGNOFF PASS and the top's SIGNOFF FAIL on mutants at the
+release bars ("Run R17, release 1.5"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
