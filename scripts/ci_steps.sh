@@ -84,7 +84,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=19
+expected=21
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"
