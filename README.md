@@ -11,7 +11,7 @@ with 32 SRAM macros, and the partition `chan_sched`, placed eight times.
 
 ![Routed top level](doc/images/mcs_top_route.png)
 
-*Routed top level of run R15, release 1.4: the eight partitions along the north edge, drawn with their
+*Routed top level of run R17, release 1.5: the eight partitions along the north edge, drawn with their
 placed cells, and the slice strip with its 32 SRAMs along the south edge,
 with the signal routing from M4 up. Die 714.64 x 220.32 um. Drawn by `make
 picture-mcs_top` in that run; the routed partition of the same run is
@@ -21,101 +21,103 @@ slices 3 and 4 with the central units are
 
 ## Status
 
-**The design is not signed off.** Release 1.4 is built from the sources
-of commit e0221cf and checked in run R15, and run R16 rebuilt it from a
-clean clone of commit 130579d with the same layouts and figures. The
-commits after e0221cf add the project's own directed benches, the rows of
-signoff/pending, the recorded figures and documents, and change no RTL,
-constraint or flow file. The partition `chan_sched` ends on **SIGNOFF
-PASS** at the release bars with 28 checks passed, in both runs. The top
-`mcs_top` passes 29 checks at the release bars and **fails mutants**: the
-main bench alone catches 25 of the top's 30 mutants, one under the bar of
-26. The new RTL changed the top's draw of mutants; the main bench is
-locked, and the release bars count it alone. The project's own directed
-benches catch survivors 19 (tests/mcs_rule_tb.sv, a `t_rtp` of 1025) and
+**The design is not signed off.** Release 1.5 is built from the sources
+of commit 21a188f and checked in run R17 ("Run R17, release 1.5"); the
+commits after it change documents, a make rule of the stamp proof, the
+recorded figures, pictures and signoff/pending, and no RTL, constraint or
+flow file. The partition `chan_sched` ends on **SIGNOFF PASS**
+at the release bars with 28 checks passed. The top `mcs_top` passes 29 checks at the release bars, the record of
+its new figures among them, and **fails mutants**: the main bench alone
+catches 25 of the top's 30 mutants, one under the bar of 26, as in release
+1.4, whose survivors the draw repeats under new numbers. The main bench is
+locked and the release bars count it alone; the project's own directed
+benches catch survivors 20 (tests/mcs_rule_tb.sv, a `t_rtp` of 1025) and
 11 (tests/mcs_survivor_tb.sv, a refresh wake level of 4), so the top
-catches 27 of 30 outside a release, and its function checks pass in CI.
-Three targets of the project's own scripts are missed as well, and each
-stands in signoff/pending with its figure:
+catches 27 of 30 outside a release. Three targets of
+the project's own scripts are missed, and each stands in signoff/pending
+with its figure:
 
-- `clock-report`: the `mc_clk` flip-flops arrive between 498.9 and 554.8
-  ps at SS without derates, against the window of 500 to 550 ps
-  (Specification, Section 9). The clock report prints OPEN while the row
-  stands and fails without it.
-- `drc-window-share`: the top's DRC draws of run R16, the whole run and
-  seed 2, read 428 of its 1,656 windows (25.8%), against at least 90% at
-  each level. The partition reads 119 of 128 (93.0%) over the whole run
-  and seeds 2 to 9 of run R15.
+- `clock-report`: the latest `mc_clk` flip-flop arrives at 551.9 ps at SS
+  without derates, against the window of 500 to 550 ps (Specification,
+  Section 9); the earliest arrives at 501.8 ps. The clock report prints
+  OPEN while the row stands and fails without it.
+- `drc-window-share`: the top's DRC draw of run R17, its whole run, reads 332 of
+  1,656 windows (20.0%), and the partition's whole run and seed 2 read 61
+  of 128 (47.7%), against at least 90% at each level.
 - `test-partition`: the column rate of the partition alone with reads to
   random banks is 0.932 at window depth 12 and 0.945 at depth 13, against
   at least 0.95. The rate holds from depth 14 (Specification, Section 12),
   and the design uses depth 16.
 
-`make signoff` ends with "not signed off" while any row stands. The runs
-and their figures are recorded in "Run R15, release 1.4" and "Run R16,
-clean-clone rebuild of release 1.4".
+`make signoff` ends with "not signed off" while any row stands. The
+hand-off of release 1.5 also fails, at the check of the top's own views,
+on one setup arc of 1,210 at SS (see "What is closed and what is open").
 
-Release 1.4 mends one fault of release 1.3. A write to a timing register
-restarted every timer of the written class at the class's longest wait,
-finished waits included, whatever the new value. A write that kept or
-lowered a value could then hold back column commands to open rows for up
-to 16 cycles, so that an open-row read missed the latency limit of the
-Interface specification, Section 9, and a written `t_rfcpb` restarted the
-running REFpb busy times. Each timing rule of the bank state now compares
-the cycles since its earlier command with the parameter in force, so a
-write delays only commands whose earlier command is closer than the new
-value allows, and a raised value still binds the next command. A running
-REFpb busy time takes a new `t_rfcpb` as if its REFpb had been issued with
-it (Specification, Section 13, decision 10). The tests of the project's own
-that fail on release 1.3 are `make test-partition`'s `timing_write_kept`,
-`timing_write_lowered` and `timing_write_raised_other` (82, 82 and 38
-samples later, the read up to 16 and 46 edges after entry against 1) and
-the running-wait cases of `make test-refresh-busy` (6 of 7). All pass on release 1.4. The rule counts
-cost 2.3% more partition cells and 8.2% more full-load cell power.
+Each timing rule of the bank state compares the cycles since its earlier
+command with the parameter in force, so a timing write delays only
+commands whose earlier command is closer than the new value allows, and a
+raised value binds the next command; a running REFpb busy time takes a new
+`t_rfcpb` as if its REFpb had been issued with it (Specification, Section
+13, decision 10). Each rule keeps the cycles since its command as a stamp
+of one free count per pseudo-channel, loaded only at a command, so its
+flip-flops take the clock only then (Specification, Section 3.2). The
+stamps read the same ages as release 1.4's counts in every cycle: `make
+prove-age` proves a stamp equal to the saturating count by induction, and
+`make test-bank-state` compares the bank state with release 1.4's in every
+cycle over random commands, timing writes and resets. Against release 1.4,
+full-load cell power at SS falls from 90.583 to 75.273 mW (release 1.3:
+83.711 mW), within its bound of release 1.1's 85.910 mW plus 2%, which
+`make power-report` now judges and which fails on release 1.4's reports.
 
 The bench, the power windows (scripts/activity_window.sv), the random run's
 vectors under model/ and the limits files are locked, and `signoff lock`
 passes on this checkout with the three rows. There is one sign-off
 configuration per level.
 
-Table 1 lists release 1.4's figures, from run R15 unless the source says
+Table 1 lists release 1.5's figures, from run R17 unless the source says
 otherwise.
 
-| target (specification) | limit | release 1.4 | source |
+| target (specification) | limit | release 1.5 | source |
 |---|---|---|---|
-| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off runs, R15 and R16 |
-| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, mutants failed (25 of 30 by the main bench alone) | sign-off runs, R15 and R16 |
+| partition sign-off at the release bars | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | sign-off run, R17 |
+| top sign-off at the release bars | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, mutants failed (25 of 30 by the main bench alone) | sign-off run, R17 |
 | open-row read after a timing write that keeps, lowers or raises an unrelated value | no later than without the write | no read later in 672 samples (release 1.3: 202 later, up to 46 edges after entry against 1) | `make test-partition` |
-| sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels | sign-off runs, R15 |
+| sustained column commands per cycle, workload counted over 16,000 cycles | at least 0.95 | **1.000** at both levels | sign-off runs, R17 |
 | column rate of the partition alone, window depths 14 to 24, bank groups in turn / at random | at least 0.95 | 0.998 to 1.000 / 0.966 to 1.000; at depths 12 and 13 in turn 0.964 and 0.985, at random 0.932 and 0.945, **open** (signoff/pending) | `make test-partition` |
-| idle cell power against full load, SS | at most 15% | **13.4%** (12.153 of 90.583 mW); every pin annotated | `make power-report`, R15 |
-| idle cell power against full load, TT | at most 15% | **10.4%** (11.603 of 111.091 mW) | `make power-report`, R15 |
-| full-load cell power, SS | at most 85.9 mW + 2% (release 1.1) | **90.583 mW, over** (release 1.3: 83.711 mW); the rule counts cost 6.9 mW | `make power-report`, R15 |
-| SRAM power beside it, idle / full load | reported | 8.0 mW / 108.2 mW | `make power-report`, R15 |
-| partition setup / hold, func | 0 ps | +55.9 ps (SS) / +17.2 ps (FF); +349.7 / +29.4 ps at TT; shift setup +5,147.8 ps | sign-off run, R15 |
-| top setup / hold, func | 0 ps | +78.1 ps (SS) / +14.3 ps (FF); +353.7 / +26.2 ps at TT; shift setup +132.5 ps | sign-off run, R15 |
-| flat setup / hold, func (top and eight partitions) | 0 ps | +37.8 ps (SS) / +13.7 ps (FF); shift +110.5 ps (SS) | `make flat-timing`, R15 |
-| mc_clk insertion with OCV, SS | 560 to 600 ps | 582.5 ps | `make clock-report`, R15 |
-| mc_clk nominal arrival of every flip-flop, SS without derates | 500 to 550 ps | 498.9 to 554.8 ps, **open** (signoff/pending) | `make clock-report`, R15 |
-| mc_clk skew block-wide / within a partition | 100 ps / 80 ps | 58.7 ps / 29.9 to 41.1 ps (top's own flops 44.7 ps) | `make clock-report`, R15 |
-| noc_clk insertion / skew | 350 ps / 80 ps | 332.3 ps / 24.9 ps | `make clock-report`, R15 |
-| mc_clk flip-flops behind a regional gate | at least 80% | 89.0% (59,896 of 67,275) | `make clock-report`, R15 |
-| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception; no enable takes an asynchronous reset through logic | sign-off runs, R15; `make check-gate-enables` |
-| pin slew at SS, scan enable pins included | 320 ps | 167.3 ps worst (a repair buffer's input); every pin within 320 ps | top sign-off run, R15 |
-| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R15 |
-| SLVT share of cells | at most 35% | 3.4% flat (3.9% partition, 1.5% top) | `make slvt-share`, R15 |
-| partition utilization, routed | 50 +/- 3% | 52.2% | `make layout-figures`, R15 |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R15 |
-| longest mc_clk scan chain, within 10% of the mean of nine | 8,128 | 7,389 (mean 7,388.8); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R15 |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.57% / 1.20% on VDD; 0.63% / 1.22% on VSS | sign-off runs, R15 |
+| idle cell power against full load, SS | at most 15% | **14.4%** (10.866 of 75.273 mW); every pin annotated | `make power-report`, R17 |
+| idle cell power against full load, TT | at most 15% | **11.1%** (10.187 of 91.909 mW) | `make power-report`, R17 |
+| full-load cell power, SS | at most 85.910 mW + 2% (release 1.1), 87.628 mW | **75.273 mW** (release 1.4: 90.583 mW, release 1.3: 83.711 mW) | `make power-report`, R17 |
+| SRAM power beside it, idle / full load | reported | 8.0 mW / 108.2 mW | `make power-report`, R17 |
+| partition setup / hold, func | 0 ps | +37.6 ps (SS) / +18.2 ps (FF); +291.9 / +29.6 ps at TT; shift setup +5,087.6 ps | sign-off run, R17 |
+| top setup / hold, func | 0 ps | +120.9 ps (SS) / +14.3 ps (FF); +345.3 / +27.5 ps at TT; shift setup +136.9 ps | sign-off run, R17 |
+| flat setup / hold, func (top and eight partitions) | 0 ps | +44.4 ps (SS) / +14.4 ps (FF); shift +126.5 ps (SS) | `make flat-timing`, R17 |
+| mc_clk insertion with OCV, SS | 560 to 600 ps | 579.5 ps | `make clock-report`, R17 |
+| mc_clk nominal arrival of every flip-flop, SS without derates | 500 to 550 ps | 501.8 to 551.9 ps, **open** (signoff/pending) | `make clock-report`, R17 |
+| mc_clk skew block-wide / within a partition | 100 ps / 80 ps | 52.6 ps / 17.1 to 22.3 ps (top's own flops 34.9 ps) | `make clock-report`, R17 |
+| noc_clk insertion / skew | 350 ps / 80 ps | 338.5 ps / 36.0 ps | `make clock-report`, R17 |
+| mc_clk flip-flops behind a regional gate | at least 80% | 89.4% (62,344 of 69,723) | `make clock-report`, R17 |
+| clock gate enables, every corner | no exceptions | gating checks met in both levels' runs, no exception; no enable takes an asynchronous reset through logic | sign-off runs, R17; `make check-gate-enables` |
+| pin slew at SS, scan enable pins included | 320 ps | 156.3 ps worst (a repair buffer's input); every pin within 320 ps | top sign-off run, R17 |
+| idle awake share per region | at most 10% | 5.7% in every region | `make awake-share`, R17 |
+| SLVT share of cells | at most 35% | 3.9% flat (4.6% partition, 1.7% top) | `make slvt-share`, R17 |
+| partition utilization, routed | 50 +/- 3% | 52.0% | `make layout-figures`, R17 |
+| channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, R17 |
+| longest mc_clk scan chain, within 10% of the mean of nine | 8,426 | 7,661 (mean 7,660.8); `noc_clk` chain 3,043 | `make check-scan-mcs_top`, R17 |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.49% / 1.06%, the worse of VDD and VSS | sign-off runs, R17 |
 | latency from a gated state / awake | 14 / 12 cycles | 10.30 / 8.50 | bench latency test, R10 |
-| line / branch coverage, main bench alone | at least 90% | 99.5% / 97.5% (partition), 99.8% / 99.1% (top); not reached: the count limit of a REFpb busy timer and the branch of a refresh level above 8, which `make test-refresh-level` reaches | sign-off runs, R15 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 16 by the main bench (survivors 9, 15, 22; control 92, 95, 96, 105), 27 / 18 with tests/chan_survivor_tb.sv, which catches 92 and 105; top 25 / 18 by the main bench alone, **under the bar** (survivors 11, 16, 19, 20, 26; control 99, 103), 27 / 18 with tests/mcs_rule_tb.sv and tests/mcs_survivor_tb.sv, which catch 19 and 11 | sign-off runs, R15 and R16; function runs with the extra benches |
-| main bench time, all twelve runs | 40 s advised | 25.6 s (partition's run), 26.8 s (top's run) | sign-off runs, R15 |
-| partition cells / top cells | ceilings 48,000 / 154,000 | 37,960 / 77,514 synthesized; 43,503 / 107,654 placed | sign-off runs, R15 |
-| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R15 |
-| DRC windows drawn at least once | at least 90% (each level) | partition 119 of 128 (93.0%, the whole run and seeds 2 to 9); top 428 of 1,656 (25.8%, R16's whole run and seed 2); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,035 s (17.3 minutes), 19 of 19 steps, dry run with an empty HOME on a clean clone of f04b131; the top's function run with its two extra benches takes 996 s of it | dry run |
+| line / branch coverage, main bench alone | at least 90% | 99.5% / 97.8% (partition), 99.8% / 99.1% (top); not reached: the count limit of a REFpb busy timer and the branch of a refresh level above 8, which `make test-refresh-level` reaches | sign-off runs, R17 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 / 19 by the main bench (survivors 10, 15, 18; control 92); top 25 / 18 by the main bench alone, **under the bar** (survivors 11, 17, 20, 21, 28; control 99, 102), 27 / 18 with tests/mcs_rule_tb.sv and tests/mcs_survivor_tb.sv, which catch 20 and 11 (outside a release) | sign-off runs, R17 |
+| main bench time, all twelve runs | 40 s advised | 41 s (partition's run, beside other runs), 44 s (top's run, beside other runs) | sign-off runs, R17 |
+| partition cells / top cells | ceilings 48,000 / 154,000 | 35,806 / 77,745 synthesized; 40,765 / 109,237 placed | sign-off runs, R17 |
+| die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R17 |
+| DRC windows drawn at least once | at least 90% (each level) | partition 61 of 128 (47.7%, R17's whole run and seed 2); top 332 of 1,656 (20.0%, R17's whole run); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,142 s (19.0 minutes), 21 of 21 steps, dry run with an empty HOME on a clean clone of 8dfadf8; the top's function run takes about 1,060 s of it | dry run |
+
+**Release 1.4** (runs R15 and R16, sources of commit e0221cf) mended the
+timing write fault of release 1.3 with rule counts that took the clock in
+every cycle; its full-load cell power, 90.583 mW at SS, was over the bound,
+and its top failed mutants at the release bars (25 of 30 by the main
+bench). Release 1.5 keeps its function and replaces the counts with stamps.
 
 **Release 1.3** is declared at commit 875b1fc, on run R14 ("Run R14,
 release 1.3"): SIGNOFF PASS at the release bars at both levels, with the
@@ -242,6 +244,16 @@ to R8c, release 1.1" under runs/.
 
 Closed:
 
+- Release 1.5 (run R17): the bank state's rule ages kept as stamps of one
+  free count per pseudo-channel, loaded only at commands, with the same
+  ages as release 1.4's counts in every cycle (`make prove-age`, `make
+  test-bank-state`); full-load cell power at SS 75.273 mW against the bound
+  of 87.628 mW, judged by `make power-report` (which fails on release 1.4's
+  90.583 mW); idle 14.4% of full load at SS and 11.1% at TT; both levels
+  laid out anew, the partition's SIGNOFF PASS at the release bars, the
+  partition's utilization 52.0% and its leakage back at release 1.4's; the
+  four-state runs of the bench, which the first form of the stamps failed,
+  pass.
 - Release 1.4 (run R15): both levels laid out anew from the mended RTL;
   the partition's SIGNOFF PASS at the release bars, the top's run at the
   release bars with every check but mutants passed; every own check
@@ -364,66 +376,57 @@ its figure here or in the run records):
 
 - **The top's mutants at the release bars**: the main bench alone catches
   25 of the top's 30 mutants against 26, so the top's run at the release
-  bars ends on SIGNOFF FAIL with every other check passed (R15 and R16).
-  The locked bench cannot change, and the draw follows the design. The
-  project's own benches catch survivors 19 and 11, which counts outside a
-  release only. Of the others, 16 shows only in scan shift, and 20, 26 and
-  99 change no output by the reasoning given below; the command's own proof
-  of unused differences does not run on a design of this size, so they stay
-  survivors.
+  bars ends on SIGNOFF FAIL (R15, R16 and R17). The locked bench cannot
+  change, and the draw follows the design; release 1.5 draws the same
+  mutants as release 1.4, numbered anew. The project's own benches catch
+  survivors 20 and 11, which counts outside a release only. Of the others,
+  17 shows only in scan shift, and 21, 28 and 99 change no output by the
+  reasoning given below; the command's own proof of unused differences does
+  not run on a design of this size, so they stay survivors.
 
 - **The nominal `mc_clk` window** (Specification, Section 9): the
-  flip-flops arrive between 498.9 and 554.8 ps at SS without derates,
-  55.9 ps apart against the window of 500 to 550 ps. The partition's own
-  tree spreads about 30 to 41 ps and the top's tree reaches the eight
-  copies' clock pins up to 20 ps apart. Buffers ahead of the early
-  partitions' clock pins, tried once on release 1.3, widened the spread to
-  68 ps, because they changed the slew at the pins and with it the
-  partitions' own latency. The offset to a neighbor at 600 ps and its cost
-  are in the integration notes, Section 3.2.
+  flip-flops arrive between 501.8 and 551.9 ps at SS without derates,
+  50.1 ps apart against the window of 500 to 550 ps, so the latest are 1.9
+  ps late. The partition's own tree spreads 17 to 22 ps and the top's tree
+  reaches the eight copies' clock pins up to 19 ps apart. Buffers ahead of
+  the early partitions' clock pins, tried once on release 1.3, widened the
+  spread to 68 ps, because they changed the slew at the pins and with it
+  the partitions' own latency. The offset to a neighbor at 600 ps and its
+  cost are in the integration notes, Section 3.2.
 - **The column rate at window depths 12 and 13** with reads to banks
   drawn at random: 0.932 and 0.945 in `make test-partition`. A bank closed
   for its refresh collects about ten requests, which a window of 11 or 12
   entries for new requests cannot hold beside the other banks' traffic; the
   Specification, Section 12, states the depths at which the figure holds.
   The design uses depth 16.
-- **DRC windows at the top**: the deck reads about a fifth of the top's
-  1,656 windows a draw, and run R16's whole run and seed 2 read 428 of
-  1,656 (25.8%), against the aim of 90% of each level's windows. A top draw takes about 43 minutes at
-  5 jobs, and draws overlap heavily; release 1.3's layout reached 496
-  windows (30.0%) with three draws. The partition reached 93.0%.
-- **Full-load cell power**: 90.583 mW at SS, 8.2% above release 1.3 and
-  over the 87.6 mW bound set at release 1.1. The rule counts of the bank
-  state count every cycle until they reach 4,095, where release 1.3's
-  timers stopped at the end of each wait; the partition draws 9.12 mW
-  against 8.17 mW in the sign-off workload. Counts kept as time stamps,
-  loaded only at commands, would clock far fewer flip-flops; this was not
-  tried.
-- Surviving mutants of release 1.4's main bench (runs R15 and R16, the
-  same draw). Partition: 9 (the busy timers' clock gate held open by its
-  test enable) and 95 (the same gate held open through its enable, since
-  the AND of the done flags is what the draw sticks at 0) change no output,
-  because a finished timer reloads the value it holds and a starting timer
-  takes the current value; `make test-refresh-busy` catches the opposite
-  fault, a gate shut between starts, and so does tests/chan_survivor_tb.sv.
-  15 (a reset value of the window's oldest-miss flags) is recomputed at the
-  first edge after reset, inside the quiet period before any row pick. 96
-  (a bit of a rule count's reset value) is gone after 128 edges of the
-  region clock, which runs after reset before any request can arrive. 22
-  (the same-group ACT count's clear ignored in the `t_rrd_l` rule) differs
-  only in the cycle after the ACT, which belongs to the other
-  pseudo-channel's row commands. tests/chan_survivor_tb.sv catches 92 (a
-  `t_ccd_s` above `t_ccd_l` binding column commands of one group) and 105
-  (an ACT 128 cycles back seen as recent). Top: tests/mcs_rule_tb.sv
-  catches 19 (a `t_rtp` of 1025) and tests/mcs_survivor_tb.sv catches 11
-  (a bit of the wake level stuck at 1, shown by a written `ref_wake` of 4
-  with one bank kept from its refresh). 16 (the test enable of a ring
-  pointer gate stuck at 0) shows only in scan shift. 20 (the retry copy's
-  chip enable stuck at 1) adds reads that nothing uses, and the one read
-  that is used, in the cycle after a replay starts, is the same, 26 (bit 105 of the window's dependency matrix, an
+- **DRC windows**: the deck reads 36 of the partition's 128 windows and 332 of the
+  top's 1,656 a draw. On release 1.5's layouts the partition's whole run
+  and seed 2 read 61 windows (47.7%) and the top's whole run 332 (20.0%),
+  against the aim of 90% of each level's windows; seeds 3 to 9 of the
+  partition were stopped for time, and no further top seed was run. A top
+  draw takes about 43 minutes at 5 jobs, and draws overlap heavily; release
+  1.4's partition reached 93.0% with nine draws.
+- Surviving mutants of release 1.5's main bench (run R17). Partition: 10
+  (the busy timers' clock gate held open by its test enable) and 92 (the
+  same gate held open through its enable, since the AND of the done flags
+  is what the draw sticks at 0) change no output, because a finished timer
+  reloads the value it holds and a starting timer takes the current value;
+  `make test-refresh-busy` catches the opposite fault, a gate shut between
+  starts, and so does tests/chan_survivor_tb.sv. 18 (a reset value of the
+  window's oldest-miss flags) is recomputed at the first edge after reset,
+  inside the quiet period before any row pick. 15 (the reset value of a
+  bank's `row_ending`) is replaced at the first edge after reset, and the
+  window reads it only for an entry, which no request can have made so
+  soon. Top: tests/mcs_rule_tb.sv catches 20 (a `t_rtp` of 1025) and
+  tests/mcs_survivor_tb.sv catches 11 (a bit of the wake level stuck at 1,
+  shown by a written `ref_wake` of 4 with one bank kept from its refresh).
+  17 (the test enable of a ring pointer gate stuck at 0) shows only in
+  scan shift. 21 (the retry copy's chip enable stuck at 1) adds reads that
+  nothing uses, and the one read that is used, in the cycle after a replay
+  starts, is the same, 28 (bit 105 of the window's dependency matrix, an
   entry's dependence on itself, which is always 0) is stuck at its only
   value, and 99 (the broadcast data register loaded every cycle) holds the
-  same value in the cycle the slices take it. 103 (a full replay queue
+  same value in the cycle the slices take it. 102 (a full replay queue
   ignored when a parity error arrives) needs a seventeenth error before
   the oldest replay re-enters, which the Interface specification, Section
   6.2, forbids the data path to report. These reasons come from reading
@@ -450,9 +453,14 @@ its figure here or in the run records):
   row cycle at the partition's outputs) runs only in the top's extra bench,
   because the sign-off command refuses a bind into the design in the main
   bench. The row cycle is also judged at the pins in the main bench.
-- Margins that are thin: top hold +14.3 ps at FF. The top's setup margin
-  fell from +158.8 to +78.1 ps at SS on a path of the top's own logic (a
-  retry slot flag to a region's gate enable) after the new placement.
+- Margins that are thin: top hold +14.3 ps at FF. The partition's setup
+  margin at SS falls from +55.9 ps (release 1.4) to +37.6 ps; its worst
+  paths run from a pseudo-channel's free count through a stamp's difference
+  and compare to the registered rule flags. The idle ratio at SS rises from
+  13.4% to 14.4% of full load, because full load falls by more than idle.
+- The main bench takes 41 s (partition) and 44 s (top) in R17's sign-off
+  runs, which ran beside other runs, against the 40 s that the sign-off
+  command advises.
 - Bank state next to its window: tried in five forms during R11's layout
   work, each lost setup slack, so the partition keeps its free placement
   ("Window port branches and balanced scan chains").
@@ -470,6 +478,12 @@ its figure here or in the run records):
 - The sign-off command extracts once, at SS, so the hand-off SPEF of the
   three corners carry the same RC, as the manifest states; the SRAM power
   is the stated macro power.
+- Not run on release 1.5: a clean-clone rebuild of its layouts, DRC
+  seeds beyond the partition's seed 2, ATPG. Its hand-off (`make handoff`) **fails** its check of the top's own
+  views: of 1,210 setup arcs at SS, the Liberty setup of `desc_valid[1]`
+  from `noc_clk` is 14.2 ps where the sign-off run's slack gives -42.5 ps,
+  56.7 ps apart against the 40.5 ps allowed, so no manifest of release 1.5
+  was written. The cause was not examined.
 - Not run: an ATPG of the block (design review, Table 3, E7); the scan
   shift check runs in two-state simulation from random flip-flop values,
   with the partitions in the top's run replaced by stand-ins of their
@@ -486,11 +500,13 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, nineteen steps in all, among them the partition's
-directed tests, the clock gate enable check and the verdicts of the clock
-report and the DRC window share against signoff/pending. It ends with a
+three parallel lanes, twenty-one steps in all, among them the partition's
+directed tests, the clock gate enable check, the proof of the rule stamps
+with the bank state's comparison against release 1.4, the power judge's
+rejects and the verdicts of the clock report and the DRC window share
+against signoff/pending. It ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
-A dry run of `.ci/run` with an empty HOME on a clean clone of commit f04b131 passed all nineteen steps in 1,035 s (17.3 minutes).
+A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8dfadf8 passed all twenty-one steps in 1,142 s (19.0 minutes).
 
 Other targets:
 
@@ -504,6 +520,8 @@ Other targets:
 | `make layout` | both levels to GDS | about 5 minutes |
 | `make test-partition` | directed runs of the partition alone at window depths 12 to 24: column rate with the bank groups in turn and at random, refresh levels above the debt limit, timing registers raised after a command, and open-row reads after timing writes that keep, lower or raise a value; depths 12 and 13 at random stand in signoff/pending | about 2 minutes |
 | `make check-gate-enables` | no clock gate enable of either level takes an asynchronous reset through logic | seconds |
+| `make prove-age`, `make test-bank-state` | induction proof that a rule's time stamp reads as the saturating count of cycles since its command; the bank state against release 1.4's (tests/cases/chan_bank_state_v1_4.sv) over four random seeds of two million cycles | seconds; under a minute |
+| `make power-report` | idle against full-load cell power at SS and TT from gate-level activity on the routed netlists, and full-load cell power at SS against release 1.1's 85.910 mW plus 2% | about 25 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
 | `make clean` | removes build results | |
@@ -519,7 +537,8 @@ Other targets:
   tools/README.rst, which says which tool runs each step.
 - Verilator, OpenROAD (pictures), KLayout with its Python module (GDS),
   a C compiler (activity counts of the power windows), Python 3 with pytest,
-  tclsh (the clock report's verdict), and rumur for `make model`.
+  tclsh (the clock report's verdict), SymbiYosys with Yices (`make
+  prove-age`), and rumur for `make model`.
 
 ## Repository
 
