@@ -52,6 +52,7 @@ lane_partition() {
   step clock-verdict-rejects make BUILD_DIR="$build_dir" test-clock-verdict
   step function-chan_sched function_run chan_sched 5
   step four-state make BUILD_DIR="$build_dir" sim-four-state
+  step encodings make BUILD_DIR="$build_dir" test-encodings test-bench-faults
 }
 
 # Partition flow through global placement, then the early constraint runs
@@ -84,7 +85,7 @@ for log in "$log_dir"/*.log; do
   fi
 done
 
-expected=21
+expected=22
 passed=$(grep -c '^pass ' "$log_dir/results")
 failed=$(grep -c '^FAIL ' "$log_dir/results")
 echo "$passed passed, $failed failed"

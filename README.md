@@ -261,6 +261,19 @@ Closed:
   full load at SS and 10.4% at TT with every pin annotated. Run R16 built
   both levels again from a clean clone of commit 130579d with the same
   layout figures, slack, clock report and verdicts.
+- Descriptor encodings at the top's ports: tests/mcs_encoding_tb.sv
+  imports no package and writes the opcodes, the descriptor fields, the
+  address of `t_rcd` and the command slot fields from the Interface
+  specification, Sections 3 and 5.1. It checks the ACT to RD distance at
+  the default `t_rcd` and after a configuration descriptor (opcode 0xF,
+  ring 3 of pseudo-channel 11) writes 40, and that the configuration
+  descriptor makes no command. `make test-encodings` runs it; `make
+  test-bench-faults` runs it on each case of tests/cases/bench_faults/,
+  where the configuration opcode narrowed to three bits (0x7) ends on BENCH
+  FAIL with 4 errors, a WR where the configuration descriptor went and a
+  distance of 12 under a `t_rcd` of 40. The main bench passes that fault,
+  since it takes its opcodes from the design's package. Both targets run in
+  CI, about 10 seconds.
 - Directed benches of the project's own for surviving mutants, listed as
   extra benches: tests/chan_survivor_tb.sv for the partition (a first ACT
   with `t_rrd_l` of 4,095, ACT spacing at `t_rrd_l` of 200, `t_ccd_s`
@@ -431,6 +444,20 @@ its figure here or in the run records):
   the oldest replay re-enters, which the Interface specification, Section
   6.2, forbids the data path to report. These reasons come from reading
   the design and the mutated netlists; no formal proof of them was run.
+- **The main bench shares the design's package.** It imports
+  rtl/mcs_pkg.sv for its register addresses, defaults, cap limits and
+  command encodings, so a fault there that both read alike passes it. A
+  probe changed the default `t_rp` from 12 to 10 in the package: the main
+  bench passed all ten of its single-run test groups (the random runs were
+  not tried), because its DRAM checker then allows 10 as well. The
+  encoding bench writes only the opcodes, descriptor fields, the address
+  and default of `t_rcd` and the ACT and RD encodings from the
+  specification; no test of the project's own reads the other defaults and
+  addresses from the specification. The project's other benches
+  (tests/chan_sched_tb.sv, tests/mcs_rule_tb.sv, tests/mcs_survivor_tb.sv,
+  tests/chan_survivor_tb.sv, the refresh and bank state tests) import the
+  package too. The main bench is locked and cannot change. A probe of the
+  address of `t_rp` moved to 0x13 was caught by the main bench.
 - `t_rrd_l` and the same bank: Table 3 of the Interface specification
   gives `t_rrd_l` as ACT to ACT in the same bank group, and Table 5 as
   ACT to ACT in the same bank group, other bank. The design holds a
@@ -500,11 +527,12 @@ testbench, coverage and mutants of both levels through the sign-off
 command, four-state runs, the partition's flow through global placement with
 its checks and an equivalence proof, the floorplan check, the checks'
 rejection of bad inputs and the early constraint runs of both levels, in
-three parallel lanes, twenty-one steps in all, among them the partition's
+three parallel lanes, twenty-two steps in all, among them the partition's
 directed tests, the clock gate enable check, the proof of the rule stamps
 with the bank state's comparison against release 1.4, the power judge's
-rejects and the verdicts of the clock report and the DRC window share
-against signoff/pending. It ends with a
+rejects, the verdicts of the clock report and the DRC window share
+against signoff/pending, and the encoding bench with its fault cases. It
+ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8dfadf8 passed all twenty-one steps in 1,142 s (19.0 minutes).
 
@@ -521,6 +549,7 @@ Other targets:
 | `make test-partition` | directed runs of the partition alone at window depths 12 to 24: column rate with the bank groups in turn and at random, refresh levels above the debt limit, timing registers raised after a command, and open-row reads after timing writes that keep, lower or raise a value; depths 12 and 13 at random stand in signoff/pending | about 2 minutes |
 | `make check-gate-enables` | no clock gate enable of either level takes an asynchronous reset through logic | seconds |
 | `make prove-age`, `make test-bank-state` | induction proof that a rule's time stamp reads as the saturating count of cycles since its command; the bank state against release 1.4's (tests/cases/chan_bank_state_v1_4.sv) over four random seeds of two million cycles | seconds; under a minute |
+| `make test-encodings`, `make test-bench-faults` | the encoding bench on the design; each fault case of tests/cases/bench_faults/ with and without its fault, which must fail every run it names | about 10 seconds |
 | `make power-report` | idle against full-load cell power at SS and TT from gate-level activity on the routed netlists, and full-load cell power at SS against release 1.1's 85.910 mW plus 2% | about 25 minutes |
 | `make all` | synthesis of both levels and the partition's equivalence proof | |
 | `make model` | protocol model checking | |
