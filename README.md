@@ -24,8 +24,8 @@ slices 3 and 4 with the central units are
 **The design is not signed off.** Release 1.5 is built from the sources
 of commit 21a188f and checked in run R17 ("Run R17, release 1.5"); the
 commits after it change documents, a make rule of the stamp proof, the
-recorded figures, pictures and signoff/pending, and no RTL, constraint or
-flow file. The partition `chan_sched` ends on **SIGNOFF PASS**
+recorded figures, pictures and signoff/pending, and add the encoding bench
+with its fault cases and CI step, and no RTL, constraint or flow file. The partition `chan_sched` ends on **SIGNOFF PASS**
 at the release bars with 28 checks passed. The top `mcs_top` passes 29 checks at the release bars, the record of
 its new figures among them, and **fails mutants**: the main bench alone
 catches 25 of the top's 30 mutants, one under the bar of 26, as in release
@@ -111,7 +111,7 @@ otherwise.
 | partition cells / top cells | ceilings 48,000 / 154,000 | 35,806 / 77,745 synthesized; 40,765 / 109,237 placed | sign-off runs, R17 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R17 |
 | DRC windows drawn at least once | at least 90% (each level) | partition 61 of 128 (47.7%, R17's whole run and seed 2); top 332 of 1,656 (20.0%, R17's whole run); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 1,142 s (19.0 minutes), 21 of 21 steps, dry run with an empty HOME on a clean clone of 8dfadf8; the top's function run takes about 1,060 s of it | dry run |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 756 s (12.6 minutes), 22 of 22 steps, dry run with an empty HOME on a clean clone of 78b5f98; the top's function run takes 753 s of it | dry run |
 
 **Release 1.4** (runs R15 and R16, sources of commit e0221cf) mended the
 timing write fault of release 1.3 with rule counts that took the clock in
@@ -534,7 +534,7 @@ rejects, the verdicts of the clock report and the DRC window share
 against signoff/pending, and the encoding bench with its fault cases. It
 ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
-A dry run of `.ci/run` with an empty HOME on a clean clone of commit 8dfadf8 passed all twenty-one steps in 1,142 s (19.0 minutes).
+A dry run of `.ci/run` with an empty HOME on a clean clone of commit 78b5f98 passed all twenty-two steps in 756 s (12.6 minutes).
 
 Other targets:
 
