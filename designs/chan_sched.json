@@ -75,7 +75,7 @@
    "+test=noc_reset,pairs,refill",
    "+test=mc_reset,gate_precharge,turnaround,rfclow",
    "+test=parity,replay",
-   "+test=config,caps",
+   "+test=config,caps,long_waits",
    "+test=order,window",
    "+test=latency,slots,senders",
    "+test=random +seed=1",
