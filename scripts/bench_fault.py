@@ -16,9 +16,11 @@ A fault case is a text file of four keys, each on a line of its own:
 The text after "old: " and "new: " is taken exactly, leading spaces
 included. The old line must occur exactly once and differ from the new one,
 so a case whose line has left the design is refused instead of running the
-bench on the design unchanged. The copy goes to OUT/NAME/, where NAME is the
-case file's name without its suffix, together with a source list that names
-the copy in place of the original and the list of runs, one per line.
+bench on the design unchanged. Each bench named by a run has its source list
+LISTS/TOP.f, which must name the file once. The copy goes to OUT/NAME/,
+where NAME is the case file's name without its suffix, together with a
+source list TOP.f for each bench named, with the copy in place of the
+original, and the list of runs, one per line.
 """
 
 import argparse
@@ -59,17 +61,27 @@ def read_case(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", help="fault case file")
-    parser.add_argument("--files", required=True, help="source list of the bench, one file per line")
+    parser.add_argument("--lists", required=True, help="folder of the benches' source lists, TOP.f each")
     parser.add_argument("--out", required=True, help="folder for the faulty copies")
     args = parser.parse_args()
 
     name = os.path.splitext(os.path.basename(args.case))[0]
     case = read_case(args.case)
 
-    with open(args.files) as handle:
-        sources = [line.strip() for line in handle if line.strip()]
-    if sources.count(case["file"]) != 1:
-        fail(f"{name}: {case['file']} is named {sources.count(case['file'])} times in {args.files}, not once")
+    # Source lists of the benches named
+    benches = {}
+    for run in case["runs"].split():
+        top = run.split(":")[0]
+        if top in benches:
+            continue
+        path = os.path.join(args.lists, f"{top}.f")
+        if not os.path.isfile(path):
+            fail(f"{name}: run {run} names bench {top}, which has no source list {path}")
+        with open(path) as handle:
+            sources = [line.strip() for line in handle if line.strip()]
+        if sources.count(case["file"]) != 1:
+            fail(f"{name}: {case['file']} is named {sources.count(case['file'])} times in {path}, not once")
+        benches[top] = sources
 
     with open(case["file"]) as handle:
         lines = handle.read().split("\n")
@@ -83,8 +95,9 @@ def main():
     copy = os.path.join(folder, os.path.basename(case["file"]))
     with open(copy, "w") as handle:
         handle.write("\n".join(lines))
-    with open(os.path.join(folder, "files.f"), "w") as handle:
-        handle.write("\n".join(copy if source == case["file"] else source for source in sources) + "\n")
+    for top, sources in benches.items():
+        with open(os.path.join(folder, f"{top}.f"), "w") as handle:
+            handle.write("\n".join(copy if source == case["file"] else source for source in sources) + "\n")
     with open(os.path.join(folder, "runs"), "w") as handle:
         handle.write("\n".join(case["runs"].split()) + "\n")
     print(f"{name}: {case['file']} line {found[0] + 1} replaced in {copy}; runs {case['runs']}")

@@ -6,9 +6,70 @@
 `timescale 1ps/1ps
 
 module chan_sched_tb;
-  import mcs_pkg::*;
 
   parameter int WINDOW_DEPTH = 16;
+
+  // ---------------------------------------------------------------------
+  // Figures of the interface
+  // ---------------------------------------------------------------------
+  // Written from the interface specification rather than taken from the
+  // design's package, so that a wrong figure in the design fails the checks
+  // instead of moving them with it.
+
+  // Sizes and field widths
+  localparam int PCS_PER_CHANNEL  = 2;
+  localparam int BANK_WIDTH       = 4;
+  localparam int ROW_WIDTH        = 15;
+  localparam int COL_WIDTH        = 6;
+  localparam int TAG_WIDTH        = 8;
+  localparam int REFRESH_DEBT_MAX = 8;
+
+  // Row commands
+  localparam logic [1:0] ROW_ACT   = 2'd0;
+  localparam logic [1:0] ROW_PRE   = 2'd1;
+  localparam logic [1:0] ROW_REFPB = 2'd2;
+
+  // Register addresses
+  localparam logic [7:0] REG_T_RCD      = 8'h00;
+  localparam logic [7:0] REG_T_RP       = 8'h01;
+  localparam logic [7:0] REG_T_RAS      = 8'h02;
+  localparam logic [7:0] REG_T_RRD_S    = 8'h03;
+  localparam logic [7:0] REG_T_RRD_L    = 8'h04;
+  localparam logic [7:0] REG_T_FAW      = 8'h05;
+  localparam logic [7:0] REG_T_CCD_S    = 8'h06;
+  localparam logic [7:0] REG_T_CCD_L    = 8'h07;
+  localparam logic [7:0] REG_T_WTR_S    = 8'h08;
+  localparam logic [7:0] REG_T_WTR_L    = 8'h09;
+  localparam logic [7:0] REG_T_RTW      = 8'h0A;
+  localparam logic [7:0] REG_T_WRPRE    = 8'h0B;
+  localparam logic [7:0] REG_T_RTP      = 8'h0C;
+  localparam logic [7:0] REG_T_RFCPB    = 8'h0D;
+  localparam logic [7:0] REG_T_RREFD    = 8'h0E;
+  localparam logic [7:0] REG_T_REFI     = 8'h0F;
+  localparam logic [7:0] REG_REF_WAKE   = 8'h10;
+  localparam logic [7:0] REG_REF_URGENT = 8'h11;
+  localparam logic [7:0] REG_WAKE_HOLD  = 8'h12;
+
+  // Register defaults
+  localparam logic [11:0] DEF_T_RCD      = 12'd12;
+  localparam logic [11:0] DEF_T_RP       = 12'd12;
+  localparam logic [11:0] DEF_T_RAS      = 12'd27;
+  localparam logic [11:0] DEF_T_RRD_S    = 12'd2;
+  localparam logic [11:0] DEF_T_RRD_L    = 12'd3;
+  localparam logic [11:0] DEF_T_FAW      = 12'd12;
+  localparam logic [11:0] DEF_T_CCD_S    = 12'd1;
+  localparam logic [11:0] DEF_T_CCD_L    = 12'd2;
+  localparam logic [11:0] DEF_T_WTR_S    = 12'd8;
+  localparam logic [11:0] DEF_T_WTR_L    = 12'd10;
+  localparam logic [11:0] DEF_T_RTW      = 12'd6;
+  localparam logic [11:0] DEF_T_WRPRE    = 12'd20;
+  localparam logic [11:0] DEF_T_RTP      = 12'd4;
+  localparam logic [11:0] DEF_T_RFCPB    = 12'd128;
+  localparam logic [11:0] DEF_T_RREFD    = 12'd6;
+  localparam logic [11:0] DEF_T_REFI     = 12'd3120;
+  localparam logic [11:0] DEF_REF_WAKE   = 12'd2;
+  localparam logic [11:0] DEF_REF_URGENT = 12'd6;
+  localparam logic [11:0] DEF_WAKE_HOLD  = 12'd16;
 
   localparam int PCS        = PCS_PER_CHANNEL;
   localparam int NUM_PARAMS = int'(REG_WAKE_HOLD) + 1;

@@ -8,7 +8,6 @@ module chan_survivor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import mcs_pkg::*;
   import mcs_tb_pkg::*;
 
   // ---------------------------------------------------------------------

@@ -8,7 +8,6 @@ module mcs_survivor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import mcs_pkg::*;
   import mcs_tb_pkg::*;
 
   // ---------------------------------------------------------------------

@@ -4,16 +4,21 @@
 // ----------------------------------------------------------------------
 
 module refresh_busy_tb;
-  import mcs_pkg::*;
 
-  logic                      clk = 1'b0;
-  logic                      rst_n = 1'b0;
-  logic [CFG_DATA_WIDTH-5:0] refresh_step = '1;
-  logic [CFG_DATA_WIDTH-1:0] busy_reload = DEF_T_RFCPB - 12'd1;
-  logic                      ref_toggle = 1'b0;
-  logic [BANK_WIDTH-1:0]     ref_index = '0;
-  logic [NUM_BANKS-1:0]      refresh_busy;
-  int                        errors = 0;
+  // Register defaults of the interface specification, Table 3, not taken
+  // from the design's package
+  localparam logic [11:0] DEF_T_RFCPB    = 12'd128;
+  localparam logic [11:0] DEF_REF_WAKE   = 12'd2;
+  localparam logic [11:0] DEF_REF_URGENT = 12'd6;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  refresh_step = '1;
+  logic [11:0] busy_reload = DEF_T_RFCPB - 12'd1;
+  logic        ref_toggle = 1'b0;
+  logic [3:0]  ref_index = '0;
+  logic [15:0] refresh_busy;
+  int          errors = 0;
 
   // Longest busy time counted; a bank still busy then fails its case
   localparam int BUSY_LIMIT = 1000;

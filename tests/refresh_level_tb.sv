@@ -4,15 +4,21 @@
 // ----------------------------------------------------------------------
 
 module refresh_level_tb;
-  import mcs_pkg::*;
 
-  logic                      clk = 1'b0;
-  logic                      rst_n = 1'b0;
-  logic [CFG_DATA_WIDTH-1:0] wake_level;
-  logic [CFG_DATA_WIDTH-1:0] urgent_level;
-  logic [NUM_BANKS-1:0]      urgent;
-  logic                      wake_reached;
-  int                        errors = 0;
+  // Register defaults and the debt limit of the interface specification,
+  // Table 3 and Section 7, not taken from the design's package
+  localparam logic [11:0] DEF_T_RFCPB      = 12'd128;
+  localparam logic [11:0] DEF_REF_WAKE     = 12'd2;
+  localparam logic [11:0] DEF_REF_URGENT   = 12'd6;
+  localparam int          REFRESH_DEBT_MAX = 8;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [11:0] wake_level;
+  logic [11:0] urgent_level;
+  logic [15:0] urgent;
+  logic        wake_reached;
+  int          errors = 0;
 
   // t_refi of 256, so each bank's debt grows every 256 cycles
   chan_refresh dut (
