@@ -859,19 +859,24 @@ TOP_VIEWS_LOG    = $(HANDOFF_LOGS)/top_views
 TOP_VIEWS_FILES  = $(addprefix $(HANDOFF_DIR)/mcs_top/mcs_top,.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 TOP_VIEWS_JUDGE  = $(PYTHON) scripts/check_top_views.py --cell-libraries $(PLATFORM_DIR)/lib/NLDM
 
-# $(1) views folder, $(2) routed DEF, $(3) sign-off run, $(4) corners
-top_views_call = $(TOP_VIEWS_JUDGE) --views $(1) --def $(2) --run $(3) --corners $(4)
+# Each port's own worst slack comes from the hand-off session of the top's
+# functional constraints at the corner, which times like the sign-off run
+TOP_VIEWS_PORTS = $(HANDOFF_LOGS)/sdc/mcs_top_%.func.ports.tsv
+
+# $(1) views folder, $(2) routed DEF, $(3) sign-off run, $(4) corners, $(5) port tables
+top_views_call = $(TOP_VIEWS_JUDGE) --views $(1) --def $(2) --run $(3) --corners $(4) --port-slacks $(5)
 
 define top_views_check
 @mkdir -p $(HANDOFF_LOGS)
-@$(call top_views_call,$(HANDOFF_DIR)/mcs_top,$(TOP_DIR)/6_final.def,$(TOP_VIEWS_RUN),$(HANDOFF_CORNERS)) \
+@$(call top_views_call,$(HANDOFF_DIR)/mcs_top,$(TOP_DIR)/6_final.def,$(TOP_VIEWS_RUN),$(HANDOFF_CORNERS),$(TOP_VIEWS_PORTS)) \
     > $(TOP_VIEWS_LOG).log 2>&1; status=$$?; cat $(TOP_VIEWS_LOG).log; exit $$status
 endef
 
 .PHONY: check-top-views test-check-top-views
 
 # The hand-off manifest waits for this pass
-$(TOP_VIEWS_LOG).pass: $(TOP_VIEWS_FILES) $(TOP_DIR)/6_final.def $(TOP_VIEWS_RUN)/report.json scripts/check_top_views.py
+$(TOP_VIEWS_LOG).pass: $(TOP_VIEWS_FILES) $(TOP_DIR)/6_final.def $(TOP_VIEWS_RUN)/report.json scripts/check_top_views.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(subst %,$(corner),$(TOP_VIEWS_PORTS)))
 	$(top_views_check)
 	@grep '^PASS' $(TOP_VIEWS_LOG).log > $@
 
@@ -880,19 +885,35 @@ check-top-views:
 
 # An excerpt of release 1.1's views at SS must pass, and each bad copy of
 # one view must fail: a pin moved by a track, a LEF cut short, one output
-# arc 200 ps slow, a missing pin and an input timed against the other clock
+# arc 200 ps slow, a missing pin and an input timed against the other clock.
+# The excerpt must also pass with a timing table whose endpoint lines hide
+# the worst path of desc_valid[0] behind another startpoint, and fail with a
+# port table that is cut short or above the run's endpoint slack.
 TOP_VIEWS_CASE = tests/cases/top_views
 TOP_VIEWS_BAD  = $(BAD_DIR)/top_views
 TOP_VIEWS_SWAP = moved_pin.lef:mcs_top.lef cut.lef:mcs_top.lef slow_arc.lib:mcs_top_ss.lib \
                  no_pin.lib:mcs_top_ss.lib wrong_clock.lib:mcs_top_ss.lib
 
-top_views_case = $(call top_views_call,$(1),$(TOP_VIEWS_CASE)/mcs_top.def,$(TOP_VIEWS_CASE)/run,ss)
+# $(1) views folder, $(2) sign-off run, $(3) port tables
+top_views_case = $(call top_views_call,$(1),$(TOP_VIEWS_CASE)/mcs_top.def,$(or $(2),$(TOP_VIEWS_CASE)/run),ss,\
+                   $(or $(3),$(TOP_VIEWS_CASE)/ports_%.tsv))
 
-test-check-top-views: scripts/check_top_views.py $(wildcard $(TOP_VIEWS_CASE)/*/* $(TOP_VIEWS_CASE)_*)
+test-check-top-views: scripts/check_top_views.py $(wildcard $(TOP_VIEWS_CASE)/*/* $(TOP_VIEWS_CASE)/*.tsv $(TOP_VIEWS_CASE)_*)
 	@rm -rf $(TOP_VIEWS_BAD) && mkdir -p $(TOP_VIEWS_BAD)
 	@$(call top_views_case,$(TOP_VIEWS_CASE)/views) > $(TOP_VIEWS_BAD)/good.log 2>&1 \
 	  || { echo "the check fails the excerpt of release 1.1"; cat $(TOP_VIEWS_BAD)/good.log; exit 1; }
 	@echo "passed: $$(grep '^PASS' $(TOP_VIEWS_BAD)/good.log)"
+	@mkdir -p $(TOP_VIEWS_BAD)/hidden_run/timing/func/SS \
+	  && cp $(TOP_VIEWS_CASE)/run/timing/func/SS/effective.sdc $(TOP_VIEWS_BAD)/hidden_run/timing/func/SS/ \
+	  && cp $(TOP_VIEWS_CASE)_hidden_sta.tsv $(TOP_VIEWS_BAD)/hidden_run/timing/func/SS/sta.tsv
+	@$(call top_views_case,$(TOP_VIEWS_CASE)/views,$(TOP_VIEWS_BAD)/hidden_run) > $(TOP_VIEWS_BAD)/hidden.log 2>&1 \
+	  || { echo "the check fails the excerpt when the run's endpoint lines hide a port's worst path"; \
+	       cat $(TOP_VIEWS_BAD)/hidden.log; exit 1; }
+	@grep -q '^ports    ss  1 port sides whose worst path' $(TOP_VIEWS_BAD)/hidden.log \
+	  || { echo "the check does not count the hidden path of desc_valid[0]"; cat $(TOP_VIEWS_BAD)/hidden.log; exit 1; }
+	@echo "passed with a hidden path: $$(grep '^PASS' $(TOP_VIEWS_BAD)/hidden.log)"
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_CASE)/views,,$(TOP_VIEWS_CASE)_ports_above.tsv),$(TOP_VIEWS_BAD)/ports_above.log,^FAIL port_table ss desc_valid\[0\]: max slack 300.0 ps)
+	$(call must_reject,$(call top_views_case,$(TOP_VIEWS_CASE)/views,,$(TOP_VIEWS_CASE)_ports_cut.tsv),$(TOP_VIEWS_BAD)/ports_cut.log,^FAIL read: .*ports_cut.tsv: no end line)
 	@for swap in $(TOP_VIEWS_SWAP); do \
 	  IFS=: read bad view <<< "$$swap"; \
 	  mkdir -p $(TOP_VIEWS_BAD)/$${bad%.*} && cp $(TOP_VIEWS_CASE)/views/* $(TOP_VIEWS_BAD)/$${bad%.*}/ \

@@ -21,6 +21,11 @@ MODE = "func"
 # the pin load without the port wire, and tables are read linearly.
 RESIDUAL_PS = 10.0
 
+# The port table comes from a session that times the routed layout with the
+# sign-off run's parasitics and the source constraints, whose endpoint
+# slacks agree with the run's within 10 fs. Its figures are rounded to 1 fs.
+PORT_TOLERANCE_PS = 0.1
+
 LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "OUTPUT TRISTATE": "output"}
 
 
@@ -655,7 +660,7 @@ def read_effective_sdc(path):
 
 def read_facts(path):
     """Clocks, reference pin arrivals, ports and port path slacks of the sign-off run's timing table"""
-    facts = {"clocks": {}, "references": {}, "ports": {}, "slacks": defaultdict(list)}
+    facts = {"clocks": {}, "references": {}, "ports": {}, "slacks": defaultdict(list), "on_port": set()}
     ended = False
     widths = {"clock": 4, "reference": 4, "port": 6, "slack": 7}
     with opened(path) as stream:
@@ -682,6 +687,7 @@ def read_facts(path):
                     side, _, on_port, slack, pin, start = fields[1:7]
                     if on_port == "1":
                         facts["slacks"][(side, pin)].append(float(slack) * 1000)
+                        facts["on_port"].add((side, pin))
                     else:
                         facts["slacks"][(side, start)].append(float(slack) * 1000)
             except ValueError:
@@ -692,6 +698,27 @@ def read_facts(path):
         if not facts[kind]:
             raise ParseError(f"{path}: no {kind[:-1]} lines")
     return facts
+
+
+def read_port_slacks(path):
+    """Worst slack of each port's own paths, {(side, port): ps or None}"""
+    slacks = {}
+    ended = False
+    with opened(path) as stream:
+        for number, raw in enumerate(stream, 1):
+            fields = raw.rstrip("\n").split("\t")
+            if fields[0] == "end" and len(fields) == 2 and fields[1] == str(len(slacks)):
+                ended = True
+                continue
+            if ended or fields[0] != "port" or len(fields) != 4 or fields[2] not in ("max", "min"):
+                raise ParseError(f"{path}:{number}: {raw.strip()[:160]}")
+            try:
+                slacks[(fields[2], fields[1])] = None if fields[3] == "none" else float(fields[3]) * 1000
+            except ValueError:
+                raise ParseError(f"{path}:{number}: {raw.strip()[:160]}") from None
+    if not ended:
+        raise ParseError(f"{path}: no end line with the count of its {len(slacks)} lines, the table is incomplete")
+    return slacks
 
 
 def root_port(clock, clocks):
@@ -777,7 +804,7 @@ def clock_path_tolerance(reference, derate):
     return (late - early) / ((late + early) / 2) * reference + RESIDUAL_PS
 
 
-def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_libraries, failures):
+def compare_liberty(corner, library_path, lef, netlist, facts, port_slacks, sdc, cell_libraries, failures):
     """Returns ({check: [(difference, allowed)]}, ports whose paths sign-off did not report)"""
     label = f"{corner.lower()}"
     library = read_liberty(library_path)
@@ -865,6 +892,7 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
 
     compared = defaultdict(list)
     unreported = []
+    hidden = []
     for name in sorted(ports):
         if name not in pins or name in clock_ports:
             continue
@@ -888,16 +916,34 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
         kinds = (("setup_rising", "max"), ("hold_rising", "min")) if inputs else \
                 (("rising_edge", "max"), ("rising_edge", "min"))
         for timing_type, side in kinds:
+            # The port's own worst slack, which the run's endpoint lines
+            # bound from above and give exactly where the port is the endpoint
             reported = facts["slacks"].get((side, name))
+            if (side, name) not in port_slacks:
+                failures.append(f"port_table {label} {name}: no {side} line in the port table")
+                continue
+            own = port_slacks[(side, name)]
+            if reported and own is None:
+                failures.append(f"port_table {label} {name}: no {side} path in the port table, though the sign-off "
+                                f"run's endpoints give {min(reported):.1f} ps")
+                continue
+            if reported and (own > min(reported) + PORT_TOLERANCE_PS or ((side, name) in facts["on_port"]
+                                                                         and own < min(reported) - PORT_TOLERANCE_PS)):
+                failures.append(f"port_table {label} {name}: {side} slack {own:.1f} ps in the port table, "
+                                f"{min(reported):.1f} ps at the sign-off run's endpoints")
+                continue
+            if own is not None and (not reported or own < min(reported) - PORT_TOLERANCE_PS):
+                hidden.append((own - min(reported) if reported else None, side, name))
+
             arcs = [arc for arc in pin["arcs"] if arc["type"] == timing_type and arc["related"] == related
                     and (inputs or arc["early"] == (side == "min"))]
             what = {"setup_rising": "setup", "hold_rising": "hold"}.get(timing_type,
                                                                         f"{side} clock-to-output")
             if not arcs:
-                if side == "max" or reported:
+                if side == "max" or own is not None:
                     failures.append(f"liberty_arc {label} {name}: no {what} arc from {related}")
                 continue
-            if side not in delays or not reported:
+            if side not in delays or own is None:
                 unreported.append(name)
                 continue
             if sdc["excepted"].get(name):
@@ -926,7 +972,7 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
                 if key not in facts["references"]:
                     raise ParseError(f"no arrival of reference pin {delay['reference']} in the {corner} timing table")
                 reference = facts["references"][key]
-            slack = min(reported)
+            slack = own
             setup = uncertainty[(related, "setup")]
             hold = uncertainty[(related, "hold")]
             if inputs and side == "max":
@@ -947,6 +993,11 @@ def compare_liberty(corner, library_path, lef, netlist, facts, sdc, cell_librari
                 failures.append(f"liberty_value {label} {name}: {what} from {related} {liberty:.1f} ps in the Liberty, "
                                 f"{signoff:.1f} ps from the sign-off run's slack {slack:.1f} ps; "
                                 f"{difference:+.1f} ps against {allowed:.1f} ps allowed")
+    if hidden:
+        known = sorted(item for item in hidden if item[0] is not None)
+        worst = f", worst {known[0][0]:+.1f} ps at the {known[0][1]} side of {known[0][2]}" if known else ""
+        print(f"ports    {label}  {len(hidden)} port sides whose worst path the sign-off run's endpoint lines "
+              f"name no slack for or a higher one{worst}")
     for name in sorted(clock_ports):
         print(f"liberty  {label}  {name} slew {slew(name):.1f} ps, delay {drive_delay(name, 'early'):.1f} to "
               f"{drive_delay(name, 'late'):.1f} ps from its driving cell")
@@ -964,6 +1015,8 @@ def main():
     parser.add_argument("--run", required=True, help="the top's sign-off run folder")
     parser.add_argument("--cell-libraries", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    parser.add_argument("--port-slacks", required=True,
+                        help="port table of each corner, with %% standing for the corner, such as ports_%%.tsv")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -988,9 +1041,10 @@ def main():
             upper = corner.upper()
             timing = Path(args.run) / "timing" / MODE / upper
             facts = read_facts(timing / "sta.tsv")
+            port_slacks = read_port_slacks(args.port_slacks.replace("%", corner))
             sdc = read_effective_sdc(timing / "effective.sdc")
             compared, unreported = compare_liberty(upper, views / f"{LEVEL}_{corner}.lib", lef, netlist,
-                                                   facts, sdc, args.cell_libraries, failures)
+                                                   facts, port_slacks, sdc, args.cell_libraries, failures)
             arcs = sum(len(rows) for rows in compared.values())
             if arcs == 0:
                 failures.append(f"liberty_value {corner}: no arc compared with the sign-off run")

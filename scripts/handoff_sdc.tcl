@@ -91,6 +91,9 @@ close $stream
 # ----------------------------------------------------------------------
 
 write_endpoint_slacks $::env(TABLE)
+if {[info exists ::env(PORT_TABLE)]} {
+  write_port_slacks $::env(PORT_TABLE)
+}
 file rename -force $out_name.tmp $out_name
 
 set references {}

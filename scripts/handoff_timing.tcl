@@ -90,3 +90,41 @@ proc write_endpoint_slacks {path} {
   puts $stream [join [lsort $lines] \n]
   close $stream
 }
+
+# Worst setup and hold slack of every path from an input port or to an
+# output port, which is the slack of the port's own pin. An endpoint's line
+# in the table above names only the startpoint of its worst path, so a port
+# whose worst path ends where another startpoint is worse does not show its
+# own slack there. A port on no timed path has none.
+proc write_port_slacks {path {patterns *}} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set lines {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] ni {input output} || $name in $clock_ports} {
+      continue
+    }
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        set slack [format %.6f [expr {[sta::time_ui_sta $slack] * 1e9}]]
+      } else {
+        set slack none
+      }
+      lappend lines [join [list port $name $side $slack] \t]
+    }
+  }
+  if {![llength $lines]} {
+    error "no port timed"
+  }
+
+  set stream [open $path w]
+  puts $stream [join [lsort $lines] \n]
+  puts $stream "end\t[llength $lines]"
+  close $stream
+}
