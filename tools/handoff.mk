@@ -137,6 +137,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).$(3).sdc: constraints/$(1).$(3).sdc $(call level_d
 	LEVEL=$(1) MODE=$(3) CORNER=$(call upper,$(2)) BLOCK_DIR=$(HANDOFF_BLOCKS) THREADS=$(HANDOFF_THREADS) \
 	    LIBERTY_COPIES=$(call handoff_run,$(1))/liberty SDC=$$< LAYOUT=$(call level_dir,$(1))/6_final.def SPEF=$(call handoff_run,$(1))/parasitics/$(call upper,$(2)).spef \
 	    OUT=$$@ TABLE=$(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).source.tsv \
+	    $(if $(filter mcs_top.func,$(1).$(3)),PORT_TABLE=$(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).ports.tsv) \
 	    $$(OPENROAD) -exit -threads $(HANDOFF_THREADS) -no_splash scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).source.log 2>&1 \
 	    || { rm -f $$@; grep -v STA-1212 $(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).source.log | tail -20; exit 1; }; \
@@ -144,6 +145,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).$(3).sdc: constraints/$(1).$(3).sdc $(call level_d
 	grep '^reference' $(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).source.log | sed 's/^/    /'
 
 $(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).source.tsv: $(HANDOFF_DIR)/$(1)/$(1)_$(2).$(3).sdc
+	@test -s $$@
+
+$(HANDOFF_LOGS)/sdc/$(1)_$(2).$(3).ports.tsv: $(HANDOFF_DIR)/$(1)/$(1)_$(2).$(3).sdc
 	@test -s $$@
 endef
 
