@@ -34,7 +34,7 @@ the run's figures had been recorded: SIGNOFF PASS.
 ---------
 
 ``make handoff`` builds the views of Table 1 for the current revision,
-release 1.4, into build/handoff/current/, after ``make signoff``; run R15
+release 1.5, into build/handoff/current/, after ``make signoff``; run R18
 wrote them from its own layouts and sign-off runs. Release
 1.1's views are built from a clone of its commit, fa5398f, where the same
 target writes them into build/handoff/1.1/ from the sign-off runs of
@@ -220,10 +220,28 @@ verdict is PARTIAL. A whole run leaves the same files.
 ----------------------------
 
 The sign-off command judges the partition's views where the top uses them,
-and the top's own abstract views are not judged by anything, as Table 5
-shows. The top's LEF and Liberty views are written by the same commands as
-the partition's, but no check has read them back. Timing the top's netlist
-with its SPEF at the chip level does not rest on them.
+and not the top's own abstract views, as Table 5 shows. The top's LEF and
+Liberty views are written by the same commands as the partition's and are
+judged by ``make check-top-views``, which ``make handoff`` runs before the
+manifest. The LEF must match the routed DEF pin for pin and shape for
+shape. Each Liberty setup, hold and clock-to-output arc, looked up at the
+sign-off run's port slews and loads, must lie within 10% of the port's
+reference clock latency plus 10 ps of the figure that the sign-off slack of
+the port gives, since the run reports that latency as the midpoint of its
+early and late times. Timing the top's netlist with its SPEF at the chip
+level does not rest on these views.
+
+The port's slack is that of its own pin in the hand-off session of the
+top's ``func`` constraints at the corner (Section 2.3), whose endpoint
+slacks equal the sign-off run's within 10 fs. The run's timing table gives
+each endpoint the slack and startpoint of its worst path only, so a port
+whose worst path ends where another startpoint is worse is named there
+with a higher slack or not at all. The check therefore requires the pin's
+slack to be no higher than the lowest endpoint line that names the port,
+and equal to it where the port is itself the endpoint. In run R18, 23 of
+the top's port sides at SS had their worst path hidden in this way, the
+setup of ``desc_valid[1]`` by 71.7 ps behind the ``noc_clk`` reset
+synchronizer at ``write_pending`` of pseudo-channel 1.
 
 .. table:: Table 5. Views and the sign-off runs, R6 and R6b
 
@@ -235,7 +253,7 @@ with its SPEF at the chip level does not rest on them.
    partition constraints, both modes    partition run                                       PASS
    top GDS and constraints, both modes  top run                                             PASS
    SPEF of both levels                  extracted by the runs themselves                    --
-   top LEF and Liberty, 3 views         not judged                                          --
+   top LEF and Liberty, 3 views         not judged; ``make check-top-views``                --
    netlists of both levels              not judged as files. Both runs write their own      --
                                         netlists from the same layouts
    ===================================  ==================================================  ==========

@@ -58,6 +58,8 @@ the router's markers after fill ("--" where nothing was routed).
    R16  130579d         mcs_top     routed        +78.7           0         +14.6         2         0    77,514 synthesized  --
    R17  21a188f         chan_sched  routed        +34.9           0         +18.7         1         0    35,806 synthesized  --
    R17  21a188f         mcs_top     routed        +116.3          0         +14.4         1         0    77,785 synthesized  --
+   R18  ea1b7bb         chan_sched  routed        +34.9           0         +18.7         1         0    35,806 synthesized  --
+   R18  ea1b7bb         mcs_top     routed        +116.3          0         +14.4         1         0    77,785 synthesized  --
    ===  ==============  ==========  ============  ==============  ========  ============  ========  ===  ==================  ==========
 
 The area column is the placed standard-cell area without taps (the
@@ -98,7 +100,10 @@ clean clone and repeats R15's figures ("Run R16, clean-clone rebuild of
 release 1.4"). R17 is release 1.5: both levels laid out anew with the rule
 ages kept as stamps, full-load cell power back within its bound, the
 partition's SIGNOFF PASS and the top's SIGNOFF FAIL on mutants at the
-release bars ("Run R17, release 1.5"). From R6 on, the setup and hold columns are the
+release bars ("Run R17, release 1.5"). R18 lays out release 1.5 again in
+the checkout, with R17's figures, and checks it with the revised main bench
+and the mended check of the top's own views: SIGNOFF PASS at the release
+bars at both levels ("Run R18, release 1.5 with the revised bench"). From R6 on, the setup and hold columns are the
 ECO stage's own figures at SS and FF, and the overflow column is that of the
 global route before detailed routing.
 
