@@ -109,7 +109,7 @@ that names R17 alone was not measured again.
 | partition cells / top cells | ceilings 48,000 / 154,000 | 35,806 / 77,745 synthesized; 40,765 / 109,237 placed | sign-off runs, R17 and R18 |
 | die area, partition / top | at most 12,450 / 157,500 um2 | 12,423 / 157,449 um2 | sign-off runs, R17 and R18 |
 | DRC windows drawn at least once | at least 90% (each level) | partition 61 of 128 (47.7%, R17's whole run and seed 2); top 332 of 1,656 (20.0%, R17's whole run); no violation: **open** (signoff/pending) | `make drc-window-share`; integration notes, Section 2.5 |
-| CI, `.ci/run` on a clean clone | towards 20 minutes | 756 s (12.6 minutes), 22 of 22 steps, dry run with an empty HOME on a clean clone of 78b5f98; the top's function run takes 753 s of it | dry run |
+| CI, `.ci/run` on a clean clone | towards 20 minutes | 839 s (14.0 minutes), 22 of 22 steps, dry run with an empty HOME on a clean clone of a037575; the top's function run takes 828 s of it | dry run |
 
 **Release 1.4** (runs R15 and R16, sources of commit e0221cf) mended the
 timing write fault of release 1.3 with rule counts that took the clock in
@@ -546,7 +546,7 @@ rejects, the verdicts of the clock report and the DRC window share
 against signoff/pending, and the encoding bench with its fault cases. It
 ends with a
 line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
-A dry run of `.ci/run` with an empty HOME on a clean clone of commit 78b5f98 passed all twenty-two steps in 756 s (12.6 minutes).
+A dry run of `.ci/run` with an empty HOME on a clean clone of commit a037575 passed all twenty-two steps in 839 s (14.0 minutes).
 
 Other targets:
 
